@@ -1,0 +1,144 @@
+=========================
+Ovalle-VRF Design Review
+=========================
+
+The architecture was reviewed against the requirements before implementation,
+and each fault was shown with a failing case. Rows 1 to 13 are the findings of
+that review, and rows 14 to 19 the cases of a second pass over the same
+architecture. The following table gives each case, its severity, the fix as the
+design now stands and the bench run or flow run that covers it.
+
++-----+----------------------------------+----------+------------------------------------+----------------------------------+
+| No. | Failing case                     | Severity | Fix                                | Covered by                       |
++=====+==================================+==========+====================================+==================================+
+| 1   | A strided permute with stride 0  | High     | Lane reads rank ahead of permute   | ``+test=latency``,               |
+|     | or 64 sends every pass to one    |          | reads, permute reads are buffered  | ``+test=random``                 |
+|     | bank of one slice for 256        |          | in the pass buffer ahead of an     |                                  |
+|     | passes. With permute reads       |          | elastic launch, and lane read      |                                  |
+|     | ranked first, a lane read of     |          | ``ready`` is held low once a       |                                  |
+|     | that bank waits about 256        |          | permute read has waited four       |                                  |
+|     | cycles.                          |          | cycles. This replaces the first    |                                  |
+|     |                                  |          | fix, which promised a bank in at   |                                  |
+|     |                                  |          | most one pass of three.            |                                  |
++-----+----------------------------------+----------+------------------------------------+----------------------------------+
+| 2   | v0, v8 and v16 share a bank at   | High     | The pipeline is cut to 4 cycles,   | ``+test=latency``,               |
+|     | one element. With a 5-cycle      |          | with the output register at the    | ``+test=workload``               |
+|     | pipeline and one read a cycle,   |          | crossbar. Lane reads rank ahead of | (``read_latency_cycles``)        |
+|     | the third operand takes 7        |          | permute reads, so three operands   |                                  |
+|     | cycles, and 8 with a permute.    |          | in one bank take 6. The register   |                                  |
+|     |                                  |          | allocation rule of the first fix   |                                  |
+|     |                                  |          | is no longer needed.               |                                  |
++-----+----------------------------------+----------+------------------------------------+----------------------------------+
+| 3   | Command 1 writes v3 with vl = 20 | High     | The two slots of a destination     | ``+test=ordering``,              |
+|     | and command 2 writes v5 with no  |          | slice are admitted together only   | ``+test=random``                 |
+|     | gap. Both slots of destination   |          | when their destination banks       |                                  |
+|     | slice 0 name bank 5, both win,   |          | differ (selector level 0).         |                                  |
+|     | and one write is lost.           |          |                                    |                                  |
++-----+----------------------------------+----------+------------------------------------+----------------------------------+
+| 4   | Command 1 gathers v2 from v1     | High     | WAR hold. A command waits while an | ``+test=ordering``               |
+|     | slowly (stride 0), and command 2 |          | unfinished command still reads its |                                  |
+|     | writes v1 from v3 at once. The   |          | ``vd`` as ``vs`` or ``vi``.        |                                  |
+|     | late reads of command 1 return   |          |                                    |                                  |
+|     | data of v3.                      |          |                                    |                                  |
++-----+----------------------------------+----------+------------------------------------+----------------------------------+
+| 5   | A lane write to v1[0] waits in   | High     | The slice marks the lane requests  | ``+test=ordering``               |
+|     | its skid buffer behind an older  |          | in its skid buffers when a command |                                  |
+|     | read, and a permute reading v1   |          | is broadcast, and the command      |                                  |
+|     | is issued next. The permute      |          | waits until they are performed.    |                                  |
+|     | reads the old value.             |          | The fence now also holds index     |                                  |
+|     |                                  |          | reads (row 19).                    |                                  |
++-----+----------------------------------+----------+------------------------------------+----------------------------------+
+| 6   | rd0 and rd1 of one lane name     | Medium   | A write-back waits while a read of | ``+test=ordering``               |
+|     | bank 0, and wb0 writes the       |          | its element accepted at the same   |                                  |
+|     | element of rd1 at the same edge. |          | or an earlier edge waits.          |                                  |
+|     | rd1 loses to rd0, wb0 is         |          |                                    |                                  |
+|     | granted, and rd1 returns the new |          |                                    |                                  |
+|     | value.                           |          |                                    |                                  |
++-----+----------------------------------+----------+------------------------------------+----------------------------------+
+| 7   | ``ready`` is loaded high just    | Medium   | ``ready`` is cleared from the      | ``+test=reset_vclk``,            |
+|     | before a reset and stays high in |          | reset pipeline one stage ahead of  | ``+test=reset_both``             |
+|     | its first cycle. A held          |          | the logic and rises when the logic |                                  |
+|     | ``valid`` completes a transfer   |          | leaves reset.                      |                                  |
+|     | that the reset then clears.      |          |                                    |                                  |
+|     | ``cmd_ready`` has the same       |          |                                    |                                  |
+|     | window.                          |          |                                    |                                  |
++-----+----------------------------------+----------+------------------------------------+----------------------------------+
+| 8   | vl = 256 and nf = 3 give R = 86, | Medium   | The segment index is computed to 9 | ``+test=segment`` in both        |
+|     | and i = 171 gives src = 256 (258 |          | bits. Revision A reads src mod     | revisions                        |
+|     | for nf = 5). An 8-bit index      |          | 256, and revision B masks every    |                                  |
+|     | wraps to element 0, and the      |          | src at or past vl on all 9 bits.   |                                  |
+|     | revision B mask misses it.       |          |                                    |                                  |
++-----+----------------------------------+----------+------------------------------------+----------------------------------+
+| 9   | A segment permute with nf = 2    | Medium   | Each destination slice starts its  | ``+test=segment``,               |
+|     | and vl = 256 draws on the even   |          | walk at a rotated element.         | ``+test=workload``               |
+|     | slices only, 8 elements a pass.  |          | Admission takes two levels, and    | (``segment_elements_per_cycle``) |
+|     | With nf = 8 a losing slot still  |          | only bank winners count against a  |                                  |
+|     | counts against other slots.      |          | source slice. The three-pass bank  |                                  |
+|     |                                  |          | rule, which also cut the rate, is  |                                  |
+|     |                                  |          | gone (row 18).                     |                                  |
++-----+----------------------------------+----------+------------------------------------+----------------------------------+
+| 10  | M6 is horizontal in the ASAP7    | Medium   | Slice edge pins are on M5, about   | Floorplan run of the slice, CI   |
+|     | technology LEF and M7 lies above |          | 1,390 clear tracks across 70 um,   | floorplan check of pin sides and |
+|     | the slice, so neither can carry  |          | with the top's lane pins on M5     | layers                           |
+|     | the slice's north and south edge |          | under them.                        |                                  |
+|     | pins.                            |          |                                    |                                  |
++-----+----------------------------------+----------+------------------------------------+----------------------------------+
+| 11  | A slice lane budget of 400 ps    | Low      | The slice lane budgets are 460 ps  | Flat timing of the top with the  |
+|     | against the top's 380 ps leaves  |          | each way.                          | routed slices                    |
+|     | 20 ps, less than the 45 ps of    |          |                                    |                                  |
+|     | the top's port buffer at SS.     |          |                                    |                                  |
++-----+----------------------------------+----------+------------------------------------+----------------------------------+
+| 12  | 32 permutes of 16 passes carry   | Medium   | The figure counts from the first   | ``+test=workload``               |
+|     | at least 15 cycles of fill and   |          | to the last pass of a burst of at  | (``permute_elements_per_cycle``, |
+|     | drain, so the figure stays at    |          | least 64 permutes that no hazard   | goal 15.0)                       |
+|     | 15.3 to 15.5 elements per cycle. |          | holds.                             |                                  |
++-----+----------------------------------+----------+------------------------------------+----------------------------------+
+| 13  | Five registered stages of 16 x   | Low      | The estimate is noted, the spine   | First synthesis run, cell count  |
+|     | 64 bits take about 10,000 cells, |          | is registered only where the wire  | per level                        |
+|     | and a count from the datapath up |          | needs it, and the first synthesis  |                                  |
+|     | gives 21,000 for the top against |          | decides. The capacity is 0.5 Mbit. |                                  |
+|     | 17,000. The capacity was given   |          |                                    |                                  |
+|     | as 2 Mbit.                       |          |                                    |                                  |
++-----+----------------------------------+----------+------------------------------------+----------------------------------+
+| 14  | Indexed command A (vd = 1, vl =  | High     | WAW hold. A command also waits     | ``+test=ordering``               |
+|     | 8, all indices 0) waits on one   |          | while an unfinished command writes |                                  |
+|     | source bank, and strided command |          | the same ``vd``.                   |                                  |
+|     | B (vd = 1) follows with no gap.  |          |                                    |                                  |
+|     | B writes element 7 first, so     |          |                                    |                                  |
+|     | v1[7] ends with the value of A.  |          |                                    |                                  |
++-----+----------------------------------+----------+------------------------------------+----------------------------------+
+| 15  | Two retried slots want one bank  | High     | Within a class, slots rank by age, | ``+test=starvation``             |
+|     | and the lower slot number wins   |          | kept as registered pairwise order  |                                  |
+|     | every tie, so the other slot's   |          | bits, in both revisions. In        |                                  |
+|     | element never moves and its      |          | revision B a slot is admitted      |                                  |
+|     | command never completes, in      |          | within 17 passes.                  |                                  |
+|     | revision B too.                  |          |                                    |                                  |
++-----+----------------------------------+----------+------------------------------------+----------------------------------+
+| 16  | With a permute taking the bank,  | High     | As in row 1. Lane reads rank ahead | ``+test=latency``                |
+|     | ports streaming v0 and v8 reach  |          | of permute reads, so lock-step     |                                  |
+|     | latency 7, and 8 with v16 as     |          | streams give 4, 5 and 6 with or    |                                  |
+|     | well, because a port's next      |          | without permutes.                  |                                  |
+|     | request waits behind its head.   |          |                                    |                                  |
++-----+----------------------------------+----------+------------------------------------+----------------------------------+
+| 17  | wb1 to v1[0] loses its bank to a | High     | Write-backs to one element are     | ``+test=ordering``               |
+|     | permute write, and wb0 to v1[0]  |          | performed in acceptance order, and |                                  |
+|     | is accepted a cycle later. A     |          | at one edge ``wb1`` last, so its   |                                  |
+|     | fixed port order leaves the      |          | value remains.                     |                                  |
+|     | older value, and same-edge       |          |                                    |                                  |
+|     | write-backs have no defined      |          |                                    |                                  |
+|     | outcome.                         |          |                                    |                                  |
++-----+----------------------------------+----------+------------------------------------+----------------------------------+
+| 18  | A segment permute with nf = 4    | Medium   | The three-pass rule is dropped and | ``+test=segment``,               |
+|     | draws each destination slice's   |          | the walk rotation follows the      | ``+test=workload``               |
+|     | sources from two banks. The      |          | segment fields, so nf = 2 and nf = | (``segment_elements_per_cycle``) |
+|     | three-pass bank rule then needs  |          | 4 run at 16 elements per pass. The |                                  |
+|     | about 40 passes for a register   |          | bank mapping is unchanged.         |                                  |
+|     | instead of 16.                   |          |                                    |                                  |
++-----+----------------------------------+----------+------------------------------------+----------------------------------+
+| 19  | Write-backs to v3[0] wait behind | High     | The fence holds the command's      | ``+test=ordering``               |
+|     | permute writes, and an indexed   |          | index reads as well as its         |                                  |
+|     | command with vi = 3 reads its    |          | candidates and source reads until  |                                  |
+|     | index before the write lands.    |          | the marked lane requests are       |                                  |
+|     | The permute moves the wrong      |          | performed.                         |                                  |
+|     | element.                         |          |                                    |                                  |
++-----+----------------------------------+----------+------------------------------------+----------------------------------+

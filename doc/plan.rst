@@ -1,0 +1,811 @@
+========================
+Ovalle-VRF Specification
+========================
+
+1. Design
+=========
+
+Ovalle-VRF is the permuting vector register file of one vector core. It holds
+32 registers of 256 elements of 64 bits (0.5 Mbit) in 64 banks of the kit's
+1R1W 128 x 64 register-file macro (``fakeregfile_128x64``, 8.36 x 33.6 um, all
+pins on its west edge on M4). The design is split into eight identical lane
+slices, hardened once and placed eight times, and a top that holds the inner
+stages of the permute network, the pass selector, the command queue and the APB
+registers. The kit is ASAP7, and figures are at the SS corner (0.63 V, 100 C)
+unless a figure says otherwise. The ports and their behaviour are given in the
+interface specification.
+
+The hierarchy is given in the following table. Cell counts are estimates that
+the first synthesis replaces.
+
++--------+---------------+--------------------+--------------------+----------+--------------------+
+| Level  | Module        | Instances          | Cells (estimate)   | Macros   | Sign-off names     |
++========+===============+====================+====================+==========+====================+
+| Slice  | ``vrf_slice`` | 8, ``u_slice0`` to | 20,000             | 8 banks  | ``vrf_slice``,     |
+|        |               | ``u_slice7``       |                    |          | ``vrf_slice_revb`` |
++--------+---------------+--------------------+--------------------+----------+--------------------+
+| Top    | ``vrf_top``   | 1, with the        | 17,000 own (21,000 | 8 slices | ``vrf_top``,       |
+|        |               | network in         | counted from the   |          | ``vrf_top_revb``   |
+|        |               | ``u_spine``        | datapath up)       |          |                    |
+|        |               | (``vrf_spine``)    |                    |          |                    |
++--------+---------------+--------------------+--------------------+----------+--------------------+
+
+Macros, clock gates and synchronizers are instantiated only through their
+wrappers (``vrf_bank``, ``vrf_clock_gate`` and ``vrf_sync``). Every flop is reset
+synchronously or has no reset, because no ASAP7 scan flop has an asynchronous
+reset.
+
+2. Slice Interface
+==================
+
+The slice has the lane ports of one lane, named as at the top without the lane
+number (``lane_rd0_valid`` and so on), on its south edge. It also has ``vclk``, a
+synchronous ``rst_n`` from the top's reset pipeline, ``slice_id[2:0]`` tied per
+instance, ``scan_en``, ``scan_in[3:0]`` and ``scan_out[3:0]``. Its network ports
+are prefixed ``net_`` and leave the north edge. Every network port is driven
+straight from a register on its source side. With P = 2 items per bundle (network
+width 16), item m of a bundle sits at bits [m x W +: W].
+
+The network ports that the top drives are listed in the following table.
+
++------------------------------------------------+---------+--------------------------------------+
+| Ports                                          | Width   | Use                                  |
++================================================+=========+======================================+
+| ``net_cmd_valid``, ``net_cmd_tag``,            | 49      | Command broadcast, a one-cycle pulse |
+| ``net_cmd_op``, ``net_cmd_vd``,                |         | in all slices at once, with the      |
+| ``net_cmd_vs``, ``net_cmd_vi``,                |         | internal tag (0 to 3)                |
+| ``net_cmd_vl``, ``net_cmd_stride``,            |         |                                      |
+| ``net_cmd_offset``, ``net_cmd_nf``             |         |                                      |
++------------------------------------------------+---------+--------------------------------------+
+| ``net_cand_ready``                             | 1       | The slice's candidate FIFO takes two |
+|                                                |         | more candidates in each of the next  |
+|                                                |         | two cycles                           |
++------------------------------------------------+---------+--------------------------------------+
+| ``net_pass_valid``                             | 1       | A pass is allocated, and every slice |
+|                                                |         | pushes one entry                     |
++------------------------------------------------+---------+--------------------------------------+
+| ``net_rd_valid``, ``net_rd_bank``,             | 26      | Source reads of the pass in this     |
+| ``net_rd_addr``, ``net_rd_tag``                |         | slice, input 2s + k                  |
++------------------------------------------------+---------+--------------------------------------+
+| ``net_wr_valid``, ``net_wr_zero``,             | 24      | Destination writes of the pass in    |
+| ``net_wr_bank``, ``net_wr_addr``               |         | this slice, output 2d + m            |
++------------------------------------------------+---------+--------------------------------------+
+| ``net_launch``, ``net_swap_in``                | 2       | Launch of the oldest unlaunched      |
+|                                                |         | pass, with its stage 1 setting       |
++------------------------------------------------+---------+--------------------------------------+
+| ``net_in_valid``, ``net_swap_out``             | 2       | Delivery of the oldest undelivered   |
+|                                                |         | pass, with its stage 7 setting       |
++------------------------------------------------+---------+--------------------------------------+
+| ``net_in_data``                                | 128     | Network output for this slice        |
++------------------------------------------------+---------+--------------------------------------+
+
+The network ports that the slice drives are listed in the following table.
+
++------------------------------------------------+---------+--------------------------------------+
+| Ports                                          | Width   | Use                                  |
++================================================+=========+======================================+
+| ``net_cand_valid``, ``net_cand_src_slice``,    | 54      | Two candidates per cycle in walk     |
+| ``net_cand_src_bank``, ``net_cand_src_addr``,  |         | order, item 0 the older              |
+| ``net_cand_dst_bank``, ``net_cand_dst_addr``,  |         |                                      |
+| ``net_cand_zero``, ``net_cand_tag``            |         |                                      |
++------------------------------------------------+---------+--------------------------------------+
+| ``net_pass_ready``                             | 2       | Bit 0, the oldest unlaunched entry   |
+|                                                |         | holds all its valid read data. Bit   |
+|                                                |         | 1, the same for the next entry. Both |
+|                                                |         | describe the entries after the pop   |
+|                                                |         | of a launch seen in the same cycle   |
++------------------------------------------------+---------+--------------------------------------+
+| ``net_out_data``                               | 128     | Data of the pass launched one cycle  |
+|                                                |         | earlier, after the stage 1 switch    |
++------------------------------------------------+---------+--------------------------------------+
+
+A slice therefore has 417 network pins, 256 for data and 161 for control, and
+383 lane pins.
+
+3. Element Mapping
+==================
+
+The mapping of elements to slices, banks and words is given in the interface
+specification (section 3). The bank is (j + r) mod 8, so the same element of
+registers that differ mod 8 falls in different banks, and a lane that streams
+consecutive elements moves to a new bank every cycle. The bank and word address
+of a lane request are computed as it is accepted and stored with it in the skid
+buffer.
+
+4. Lane Access Pipeline
+=======================
+
+4.1 Stages
+----------
+
+A lane read passes the stages given in the following table. Edge E0 accepts
+the request.
+
++--------+------------------------------------+--------------------------------------------------+
+| Edge   | Register                           | Work in the following cycle                      |
++========+====================================+==================================================+
+| E0     | Request with bank and word         | Bank arbitration and ordering interlocks         |
+|        | address, in the skid buffer at the |                                                  |
+|        | south edge                         |                                                  |
++--------+------------------------------------+--------------------------------------------------+
+| E1     | Bank read address and enable,      | Macro access                                     |
+|        | beside each macro                  |                                                  |
++--------+------------------------------------+--------------------------------------------------+
+| E2     | Macro read edge                    | Read data after about 220 ps, read crossbar      |
+|        |                                    | (one-hot AND-OR)                                 |
++--------+------------------------------------+--------------------------------------------------+
+| E3     | Output register at the crossbar,   | About 80 um of wire to the south pin, 380 ps     |
+|        | driving ``rvalid`` and ``rdata``   | outside the top                                  |
++--------+------------------------------------+--------------------------------------------------+
+| E4     | Receiver samples the data          |                                                  |
++--------+------------------------------------+--------------------------------------------------+
+
+A read that wins its bank at once therefore has a latency of 4 cycles. The two
+cycles up to the limit of 6 are kept for bank waits. A write-back granted in
+cycle t loads the bank write registers at t + 1 and writes the macro at t + 2,
+the same edge at which a read granted in cycle t reads it. The interlocks in
+section 4.3 keep a dependent read or write at least one cycle after the access
+it depends on, so the design never relies on the macro's behaviour when one
+address is read and written at the same edge.
+
+4.2 Bank Priorities
+-------------------
+
+Each bank has one read port and one write port, granted in each cycle in the
+orders given in the following table. Only the head entry of each lane port
+competes.
+
++------------+--------------------------------------+--------------------------------------------+
+| Port       | First                                | Then                                       |
++============+======================================+============================================+
+| Read       | Lane read heads, oldest first, lower | Permute source reads, then index reads of  |
+|            | port number at one edge              | indexed permutes                           |
++------------+--------------------------------------+--------------------------------------------+
+| Write      | Permute writes, which arrive from    | Lane write-back heads, oldest first,       |
+|            | the network at a fixed time and are  | ``wb0`` before ``wb1`` at one edge         |
+|            | always accepted                      |                                            |
++------------+--------------------------------------+--------------------------------------------+
+
+Lane reads rank ahead of permute reads, so a permute never adds latency to an
+accepted lane read. Permute reads make progress because the slice holds the
+``ready`` of its three lane read ports low while any permute or index read has
+waited four cycles or more. The lane reads already accepted then drain, and the
+waiting permute read takes the bank. Write-back ports are not held.
+
+4.3 Ordering Interlocks
+-----------------------
+
+Each lane entry stores its register and element, and the interlocks compare
+every entry of both skid buffer slots of every port, not only the heads.
+The following rules hold.
+
+* A read head is not granted while a write-back to the same element accepted at
+  an earlier edge has not been granted.
+* A write-back head is not granted while a read of the same element accepted at
+  the same or an earlier edge has not been granted.
+* A write-back head is not granted while another write-back to the same
+  element accepted earlier has not been granted (at one edge, ``wb0`` first).
+
+Age among the ten entries of a lane is kept exactly, with an age matrix or
+acceptance stamps.
+
+4.4 Reset of the Lane Ports
+---------------------------
+
+The slice registers ``rst_n`` once (``rst_q``) and clears its logic from
+``rst_q``. The lane ``ready`` registers are cleared from ``rst_n`` directly, one
+stage earlier, so ``ready`` is low in every cycle in which ``rst_q`` is low and
+rises at the edge at which ``rst_q`` rises. A transfer accepted at the edge at
+which ``rst_q`` falls is cleared with the rest of the logic. The banks are not
+cleared.
+
+5. Permute Path
+===============
+
+The permute path has five parts: the command queue, an address generator in
+each slice, the window and pass selector, the switch-setting pipeline, and the
+network with the pass buffers. The permute formulas are given in the interface
+specification (section 5).
+
+5.1 Command Queue and Issue
+---------------------------
+
+The top holds a four-entry command queue behind ``cmd_valid`` and
+``cmd_ready``. Up to four commands are in flight, each with an internal tag
+(0 to 3), and ``cmd_tag`` is kept beside the internal tag. The queue head is
+broadcast to all slices (``net_cmd_valid``) when a tag is free and the head has
+no RAW, WAR or WAW hazard with a command in flight. A hazard holds it until
+that command is done. Error commands and commands with vl = 0 are never
+broadcast. They complete in order without an internal tag.
+
+5.2 Address Generator
+---------------------
+
+Each slice's address generator (``vrf_addr_gen``) walks the local elements j of
+the destination with 8j + d < vl, for its slice d, and produces two candidates
+per cycle. A candidate carries the source slice, source bank and word, the
+destination bank and word, a zero flag and the internal tag. It holds two
+command contexts, current and next, so the set-up of the next command (such as
+the divisions of a segment permute) overlaps the current walk. For an indexed
+permute it reads ``vi`` in its own slice with index reads, up to two per cycle
+in walk order.
+
+The walk starts at a rotated local element j0 and runs j0, j0 + 1, and so on
+up to the last local element below vl, and then from 0 up to j0 - 1. The
+rotation spreads the sources of one pass over the slices. It is
+j0 = 4 x (d AND mask), with the mask given in the following table, and j0 = 0
+when that element is at or past vl.
+
++----------------------------+----------------+----------------------------------------------+
+| Kind                       | mask           | Sources of destination slice d at vl = 256   |
++============================+================+==============================================+
+| Strided, indexed           | 0              | No rotation                                  |
++----------------------------+----------------+----------------------------------------------+
+| Segment, nf = 2            | 4 (binary 100) | Slices 0 to 3 start in field 0, slices 4 to  |
+|                            |                | 7 in field 1                                 |
++----------------------------+----------------+----------------------------------------------+
+| Segment, nf = 4            | 6 (binary 110) | Slices 2m and 2m + 1 start in field m        |
++----------------------------+----------------+----------------------------------------------+
+| Segment, nf = 8            | 7 (binary 111) | Slice d starts in field d                    |
++----------------------------+----------------+----------------------------------------------+
+| Segment, other nf          | 0              | The sources already spread                   |
++----------------------------+----------------+----------------------------------------------+
+
+With vl = 256, nf = 2 and nf = 4 then give each source slice two reads per pass
+in different banks, which is the full rate of 16 elements per pass. Without the
+rotation, nf = 2 draws on the even slices only and runs at half rate. With
+nf = 8, both slots of a destination slice mostly name one source bank, so that
+case stays below full rate. The rotation is fixed by nf, so at vl below 256 the
+fields no longer line up with it and nf = 2 and nf = 4 run below full rate.
+
+When a command is broadcast, the slice marks every lane request in its skid
+buffers with the command's tag. Until no marked request remains, the slice
+emits no candidate of that command, issues no index read of it and performs
+no source read of it. A mark clears when its request is granted. This fence
+orders the permute after every lane access accepted before the command.
+
+5.3 Window and Pass Selector
+----------------------------
+
+The top keeps a candidate FIFO of eight entries per destination slice. The
+window holds 16 slots, two per destination slice (slots 2d and 2d + 1),
+refilled in order from that slice's FIFO. A slot holds a candidate, a valid bit
+and a class, new or retried. The age order of the 16 slots is kept as
+registered pairwise order bits. A refilled slot becomes the youngest, and slots
+refilled at one edge are ordered by slot number.
+
+Slot a ranks ahead of slot b by class first and then by age, as given in the
+following table. The class order is a local parameter of the selector
+(``RETRY_FIRST``).
+
++--------------+----------------------------+------------------------------------------------+
+| Revision     | Class order                | Within a class                                 |
++==============+============================+================================================+
+| A            | New ahead of retried       | Older ahead of younger                         |
++--------------+----------------------------+------------------------------------------------+
+| B            | Retried ahead of new       | Older ahead of younger                         |
++--------------+----------------------------+------------------------------------------------+
+
+The selector admits a set of slots in one cycle by a parallel rule of three
+levels, given in the following table.
+
++----------+----------------------------------------------------------------------------------+
+| Level    | Rule                                                                             |
++==========+==================================================================================+
+| 0        | Of the two slots of one destination slice that name the same destination bank,   |
+|          | only the higher-ranked may be admitted in this pass                              |
++----------+----------------------------------------------------------------------------------+
+| 1        | A slot that passes level 0 and is not a zero slot wins its source bank when no   |
+|          | higher-ranked slot that passes level 0 and is not a zero slot names the same     |
+|          | source slice and bank                                                            |
++----------+----------------------------------------------------------------------------------+
+| 2        | A bank winner is admitted when fewer than two bank winners of higher rank name   |
+|          | its source slice. A zero slot is admitted when it passes level 0                 |
++----------+----------------------------------------------------------------------------------+
+
+Valid slots that are not admitted become retried. An admitted slot is refilled
+at the same edge. A pass is allocated only when at least one slot is admitted.
+Within source slice s, the first admitted read by rank takes network input
+2s and the second 2s + 1. Slot 2d + m takes output 2d + m. No slot is admitted
+while the passes allocated but not launched fill the 16-entry pass buffer.
+
+The highest-ranked valid slot is admitted in every pass, because no slot ranks
+ahead of it at any level. In revision B this is the oldest retried slot, so a
+slot is admitted within 17 passes of entering the window, at most one pass as
+a new slot and 15 behind older retried slots. In revision A it is the oldest new
+slot, and a retried slot can wait as long as new slots keep naming its bank or
+its source slice.
+
+The pass selector is the design's only single-cycle loop. Everything after it,
+from request formatting to the switch settings, is pipelined.
+
+5.4 Switch Setting and Network
+------------------------------
+
+The network is a Benes network of 16 inputs with seven stages of eight
+two-by-two switches. The switch-setting pipeline completes the admitted set to
+a full permutation, sending unused inputs to unused outputs, and computes the
+56 switch settings by the looping algorithm over several pipelined cycles. The
+settings are queued per pass in a 16-entry FIFO. The stages are placed as given
+in the following table.
+
++------------+--------------------------------+--------------------------------------------------+
+| Stage      | Place                          | Notes                                            |
++============+================================+==================================================+
+| 1          | Source slice s (switch s)      | After the read crossbar, inputs 2s and 2s + 1    |
++------------+--------------------------------+--------------------------------------------------+
+| 2 to 6     | Spine, above the slices they   | Registered where the wire needs it, at least     |
+|            | serve                          | every second stage                               |
++------------+--------------------------------+--------------------------------------------------+
+| 7          | Destination slice d (switch d) | Ahead of the bank write registers, outputs 2d    |
+|            |                                | and 2d + 1                                       |
++------------+--------------------------------+--------------------------------------------------+
+
+5.5 Pass Buffer and Launch
+--------------------------
+
+Each slice holds a pass buffer of 16 entries. An entry holds P reads (valid,
+bank, word, tag, done flag and 64 bits of data) and P writes (valid, zero flag,
+bank, word). Entries are pushed in order on ``net_pass_valid``. For each input
+k the reads issue in pass order, one per cycle, when the bank is not taken by
+a lane read and the fence of the read's tag is clear. The data lands in the
+entry through the permute outputs of the read crossbar.
+
+Launch is elastic. The top launches a pass when its switch settings are ready
+and all eight slices report it ready on ``net_pass_ready``, at most one pass per
+cycle. A top register set at edge t drives its port during the following cycle,
+and the slice acts at edge t + 1. For a launch at edge t, the slice applies
+stage 1 to the oldest entry's data and registers ``net_out_data`` at t + 1. The
+spine carries the data through stages 2 to 6 and drives ``net_in_data`` with
+``net_in_valid`` and ``net_swap_out`` from a register set at edge u. The
+destination slice applies stage 7, loads its bank write registers at u + 1 and
+writes the macro at u + 2. Zero entries write 0, and entries with write valid
+low write nothing.
+
+Because the source reads are performed ahead of the launch and held in the
+buffer, a lane read that takes a bank delays only the launch, never the pass
+selector.
+
+5.6 Completion
+--------------
+
+The top counts the elements of each internal tag per pass and counts them down
+as they are delivered. A command is done when all its vl writes are in the
+bank write registers. ``cmd_done`` then reports it, in order of acceptance,
+after every older command. A lane read accepted at or after the edge at which
+``cmd_done`` is sampled is granted in the cycle after that edge at the earliest
+and reads the macro two edges later, after the permute's last write.
+
+5.7 Network Width 8
+-------------------
+
+The network width is a parameter (``NET_WIDTH``) with the values 16 (the design)
+and 8. At 8, each slice offers one read and one write per pass, the slices hold
+no stage 1 or stage 7, and the top holds the whole 8-input Benes network of
+five stages. Level 2 then admits one read per source slice, and the window
+holds one slot per destination slice. Width 8 must elaborate and synthesize.
+
+6. Revisions
+============
+
+Revision B carries two changes made as ECOs on the routed databases of revision
+A, given in the following table. Both revisions ship.
+
++----------------+----------------+--------------------------------+--------------------------------+
+| Change         | Level          | Revision A                     | Revision B                     |
++================+================+================================+================================+
+| Retry priority | Top, pass      | New slots rank ahead of        | Retried slots rank ahead of    |
+|                | selector       | retried ones, so a gather      | new ones (``RETRY_FIRST`` = 1) |
+|                |                | element can starve             |                                |
++----------------+----------------+--------------------------------+--------------------------------+
+| Segment mask   | Slice, address | A segment read past vl reads   | The zero flag is set for src   |
+|                | generator      | the bank and writes element    | >= vl on all 9 bits, so the    |
+|                |                | src mod 256                    | bank read is masked and zero   |
+|                |                |                                | is written                     |
++----------------+----------------+--------------------------------+--------------------------------+
+
+Both are designed in from the start. The first changes only the order of the
+two classes, which the selector already compares, so the loop keeps its depth.
+The second adds one 9-bit compare and reuses the zero flag that indexed
+permutes already carry to the source slice. All eight slice instances take it.
+
+The budgets of each change are given in the following table.
+
++----------------------------------------------+----------------------+----------------------+
+| Budget                                       | Slice                | Top                  |
++==============================================+======================+======================+
+| Gates added by the change                    | under 150            | under 150            |
++----------------------------------------------+----------------------+----------------------+
+| Cells added or moved                         | 200                  | 250                  |
++----------------------------------------------+----------------------+----------------------+
+| Clock gates added                            | 0                    | 0                    |
++----------------------------------------------+----------------------+----------------------+
+
+The clock tree is frozen. A new flop, where one cannot be avoided, goes on an
+existing clock leaf and an existing scan chain. Spare cells are placed in each
+level after global placement, densest around the pass selector and the address
+generator. The revision A RTL and scripts stay as they are, and each change is
+kept as a patch that the ECO build applies to a copy.
+
+7. Clocks and Resets
+====================
+
+7.1 Clocks
+----------
+
+The clocks are given in the following table. They are asynchronous to each
+other.
+
++----------+----------+--------------+--------------+--------------------------------------------------+
+| Clock    | Port     | Function     | Scan shift   | Domain                                           |
++==========+==========+==============+==============+==================================================+
+| vclk     | ``vclk`` | 1.0 ns       | 10.0 ns      | Slices, network, command queue, ``vclk`` side of |
+|          |          |              |              | the APB registers                                |
++----------+----------+--------------+--------------+--------------------------------------------------+
+| pclk     | ``pclk`` | 10.0 ns      | 10.0 ns      | APB logic                                        |
++----------+----------+--------------+--------------+--------------------------------------------------+
+
+7.2 Reset Pipeline
+------------------
+
+The raw resets reach only their synchronizers at the west end. The
+synchronized ``vclk`` reset is carried to every slice by a register pipeline of
+equal depth, so all slices and the top's own ``vclk`` logic leave reset in the
+same cycle. The stages are given in the following table, counted in ``vclk``
+edges after ``vrst_n`` changes.
+
++--------+--------------------------------------------+------------------------------------------+
+| Edge   | Stage                                      | Place                                    |
++========+============================================+==========================================+
+| 1      | Synchronizer, first flop                   | West end                                 |
++--------+--------------------------------------------+------------------------------------------+
+| 2      | Synchronizer, second flop                  | West end                                 |
++--------+--------------------------------------------+------------------------------------------+
+| 3      | Stage A                                    | West end of the spine                    |
++--------+--------------------------------------------+------------------------------------------+
+| 4      | Stage B                                    | Spine centre                             |
++--------+--------------------------------------------+------------------------------------------+
+| 5      | One register per slice, driving the        | Spine, above the slice's north edge      |
+|        | slice's ``rst_n``                          |                                          |
++--------+--------------------------------------------+------------------------------------------+
+| 6      | ``rst_q`` and the lane ``ready`` registers | Slice                                    |
++--------+--------------------------------------------+------------------------------------------+
+| 7      | Logic cleared                              | Slice                                    |
++--------+--------------------------------------------+------------------------------------------+
+
+A metastable first flop can add one edge. The top's command port and
+registers use a pipeline of the same depth. ``prst_n`` passes through its own
+two-flop synchronizer on ``pclk`` to the APB logic. In test mode both
+synchronizers are bypassed, so ``vrst_n`` drives stage A and ``prst_n`` the APB
+logic directly, and the resets can be controlled in capture.
+
+Ready falls one stage ahead of the logic's reset, so no transfer is accepted
+into logic that is being cleared. This closes the case of a ``ready`` that was
+loaded high just before the reset arrived.
+
+7.3 Crossings
+-------------
+
+Single bits cross between the clocks through two-flop synchronizers. Register
+values cross by a four-phase request and acknowledge handshake. The request
+and the acknowledge each pass a synchronizer, and the data is held stable while
+the request is up. The ``vclk`` side samples a register in one cycle and holds
+the value with its acknowledge. A synchronized copy of the ``vclk`` reset state
+tells the APB logic to end ``vclk`` register accesses with PSLVERR, including one
+that is waiting for its handshake.
+
+7.4 Minimum Reset Lengths
+-------------------------
+
+The minimum lengths follow from the stages above and are given in the
+following table, with the ``pclk`` period of 10 ns.
+
++------------+----------------------------------------------------+----------------------------+
+| Reset      | Path to clear                                      | Length                     |
++============+====================================================+============================+
+| ``vrst_n`` | 7 to 8 ``vclk`` edges to clear the logic, then     | 64 ``vclk`` cycles         |
+|            | about 3 ``pclk`` cycles for the ``pclk`` side to   |                            |
+|            | see the reset and 2 more to end a waiting access,  |                            |
+|            | about 58 ``vclk`` cycles                           |                            |
++------------+----------------------------------------------------+----------------------------+
+| ``prst_n`` | 2 ``pclk`` cycles in the synchronizer, 1 to clear  | 8 ``pclk`` cycles          |
+|            | the APB logic, then one full handshake (request    |                            |
+|            | low seen in ``vclk``, acknowledge low seen in      |                            |
+|            | ``pclk`` after 2 flops), about 3 more              |                            |
++------------+----------------------------------------------------+----------------------------+
+
+8. Test
+=======
+
+Every flop except the first flop of each synchronizer becomes a scan flop. The
+flow swaps the flops after the floorplan and stitches the chains by location
+after a first global placement, and the RTL ties ``scan_out`` low. A chain holds
+at most 2,000 flops, stays in one clock domain, and never ends on a
+synchronizer's first flop.
+
+The chains are planned as given in the following table. The flop counts are
+estimates.
+
++------------+------------+----------+--------------------+----------------------+
+| Level      | Clock      | Chains   | Flops (estimate)   | Flops per chain      |
++============+============+==========+====================+======================+
+| Slice      | vclk       | 4        | 4,900              | about 1,230          |
++------------+------------+----------+--------------------+----------------------+
+| Top        | vclk       | 5        | 8,100              | about 1,620          |
++------------+------------+----------+--------------------+----------------------+
+| Top        | pclk       | 1        | 150                | 150                  |
++------------+------------+----------+--------------------+----------------------+
+
+The largest slice groups are the pass buffer (about 2,900 flops) and the bank
+write registers (about 580). The largest top groups are the spine's data
+registers (about 3,100) and the candidate FIFOs (about 1,700).
+
+Clock gates are used only through ``vrf_clock_gate``, which wraps the kit's ICG
+cell with its test enable driven by ``scan_en``. There is one gate per register
+group with an enable: pass buffer entries, skid entries, window slots, bank
+write data and the wide pipeline registers.
+
+9. Floorplan
+============
+
+9.1 Top
+-------
+
+The top is one row of the eight slices along the south edge, lane 0 at the
+west, under a spine band along the north edge. The sizes are given in the
+following table. They are a first estimate that the first placement corrects.
+
++------------------------------+--------------------+------------------------------------------+
+| Item                         | Size               | Derivation                               |
++==============================+====================+==========================================+
+| Slice                        | 70 x 150 um        | Section 9.2                              |
++------------------------------+--------------------+------------------------------------------+
+| Channel between slices       | 10 um              | At most 12 um                            |
++------------------------------+--------------------+------------------------------------------+
+| West and east ends           | 30 um each         | APB, resets and scan at the west,        |
+|                              |                    | command port at the east                 |
++------------------------------+--------------------+------------------------------------------+
+| Width                        | 690 um             | 30 + 8 x 70 + 7 x 10 + 30                |
++------------------------------+--------------------+------------------------------------------+
+| South margin                 | 5 um               | Port buffers under the slices            |
++------------------------------+--------------------+------------------------------------------+
+| Gap above the slices         | 5 um               | Keep-out between the slices and the band |
++------------------------------+--------------------+------------------------------------------+
+| Spine band                   | 75 um, full width  | Section 9.4                              |
++------------------------------+--------------------+------------------------------------------+
+| Height                       | 235 um             | 5 + 150 + 5 + 75                         |
++------------------------------+--------------------+------------------------------------------+
+| Aspect ratio                 | 2.9 to 1           |                                          |
++------------------------------+--------------------+------------------------------------------+
+
+Slice s is placed at x = 30 + 80s um, y = 5 um, in R0. The inner switch
+columns sit in the band above the slices they serve, with the pass selector
+and the switch-setting pipeline at its centre, the candidate FIFOs of slices 0
+to 3 west of the centre and those of slices 4 to 7 east of it. The command
+queue sits at the band's east end and the APB registers at its west end.
+
+9.2 Slice
+---------
+
+The slice core is about 70 x 150 um at 46% utilization, counting cells and
+macros. The eight macros take 8 x 8.36 x 33.6 = 2,247 um2, 21% of the core,
+which leaves about 2,580 um2 for 20,000 cells (0.13 um2 per cell on average,
+an estimate). The core size is computed from the synthesized cell area at the
+floorplan, so these figures move with the netlist. The macros stand in two
+columns of four, at the west and east edges of the core. The west column is
+mirrored (MY) and the east column is in R0, so the pins of both face the
+central strip. A column is 4 x 33.6 = 134.4 um of macros in the 150 um height.
+With a 1 um halo, the central strip is about 51 um wide. The read and write
+crossbars, the skid buffers and the pass buffer are placed in it.
+
+The lane ports enter the south edge in the top's pin order, and the network
+ports leave the north edge straight into the band. The slice routes on M1 to
+M6.
+
+9.3 Pins
+--------
+
+The pins are placed as given in the following table.
+
++--------------------------+--------------+------------------------------------------------------+
+| Pins                     | Layer        | Place                                                |
++==========================+==============+======================================================+
+| Slice lane ports (383)   | M5           | South edge, in the top's order                       |
++--------------------------+--------------+------------------------------------------------------+
+| Slice network ports      | M5           | North edge. Command, candidate and launch-ready      |
+| (417)                    |              | ports west of the centre, pass entries and delivery  |
+|                          |              | east of it                                           |
++--------------------------+--------------+------------------------------------------------------+
+| Slice clock, reset,      | M5           | North edge centre, the clock on the track nearest    |
+| ``slice_id`` and scan    |              | the centre                                           |
++--------------------------+--------------+------------------------------------------------------+
+| Slice supplies           | M6           | Straps of the slice grid                             |
++--------------------------+--------------+------------------------------------------------------+
+| Top lane ports (3,064)   | M5           | South edge, under the slice pins they feed           |
++--------------------------+--------------+------------------------------------------------------+
+| Top command port         | M5           | South edge, east end                                 |
++--------------------------+--------------+------------------------------------------------------+
+| Top APB, reset and test  | M6           | West edge                                            |
++--------------------------+--------------+------------------------------------------------------+
+| Top ``vclk``             | M7           | North edge centre                                    |
++--------------------------+--------------+------------------------------------------------------+
+
+M5 is the highest vertical layer of the slice and carries its edge pins.
+At 0.048 um it gives 1,458 tracks across 70 um, about 1,390 of them clear of
+the M5 straps, against 383 lane pins and 417 network pins. On the south edge,
+lanes run 0 to 7 from west to east. Each lane's ports run ``rd0``, ``rd1``,
+``rd2``, ``wb0``, ``wb1``, each port's signals in the order of the lane port table of the interface
+specification (section 2.1),
+and each bus LSB first. The command port follows lane 7.
+
+9.4 Spine Band Height
+---------------------
+
+The band is sized by its wires. About 1,024 data wires of the inner network
+(16 buses of 64 bits) cross its middle vertical cut. Up to about 400 control
+wires cross it as well: the command broadcast, the pass entries of one half of
+the slices and the selector's own wiring. Both counts are estimates from the
+stage placement. The density of this cut is therefore about 1,424 nets.
+
+"Nearly Optimal Algorithms and Bounds for Multilayer Channel Routing" (Section
+1) defines the density of a channel as the largest number of nets that cross
+one vertical cut and shows it to be a lower bound on the number of tracks.
+Every net that crosses the cut needs a horizontal track of its own on one of
+the band's horizontal layers (M2, M4 and M6). The usable tracks summed over
+these layers must exceed the density by at least a third, which leaves room for
+the detours of a real router and for the clock trunk and reset pipeline.
+
+The track pitches are those of the kit's technology LEF. The usable share of
+each layer is an estimate, given in the following table with the tracks that
+a band of 75 um offers.
+
++--------+-----------+------------+--------------------------------+------------+--------------+
+| Layer  | Pitch     | Tracks per | Taken by                       | Usable     | Usable in 75 |
+|        | (um)      | um         |                                | share      | um           |
++========+===========+============+================================+============+==============+
+| M2     | 0.036     | 27.8       | Rails, cell pins and local     | 25%        | 521          |
+|        |           |            | nets                           |            |              |
++--------+-----------+------------+--------------------------------+------------+--------------+
+| M4     | 0.048     | 20.8       | Vias to M3 and M5              | 60%        | 938          |
++--------+-----------+------------+--------------------------------+------------+--------------+
+| M6     | 0.064     | 15.6       | Power straps (7%), vias        | 60% of the | 654          |
+|        |           |            |                                | rest       |              |
++--------+-----------+------------+--------------------------------+------------+--------------+
+| All    |           |            |                                |            | 2,113        |
++--------+-----------+------------+--------------------------------+------------+--------------+
+
+The usable tracks come to 28.2 per um of band height. A third above 1,424 nets
+is 1,899 tracks, which needs at least 68 um. The band is made 75 um, which
+offers about 2,113 tracks, 48% above the density. If all the control wires of
+the western slices crossed the centre (about 500), the band would still hold a
+third in reserve (2,032 tracks needed).
+
+10. Power Grid
+==============
+
+The grid layers are given in the following table. Strap widths and pitches are
+first choices that the first power figure confirms.
+
++----------+----------+--------------+--------------------------------------------------------------+
+| Level    | Layer    | Direction    | Use                                                          |
++==========+==========+==============+==============================================================+
+| Slice    | M1, M2   | Horizontal   | Rails on every row (0.27 um), M2 over M1                     |
++----------+----------+--------------+--------------------------------------------------------------+
+| Slice    | M5       | Vertical     | Straps 0.144 um wide, VDD and VSS alternating every 5.4 um   |
+|          |          |              | (about 5% of M5 tracks)                                      |
++----------+----------+--------------+--------------------------------------------------------------+
+| Slice    | M5       | Vertical     | Over each macro, straps 0.144 um wide every 2.16 um,         |
+|          |          |              | crossing its M4 supply pins and meeting the M6 straps        |
++----------+----------+--------------+--------------------------------------------------------------+
+| Slice    | M6       | Horizontal   | Straps 0.288 um wide, VDD and VSS alternating every 5.4 um   |
+|          |          |              | (about 7% of M6 tracks). The slice's supply pins             |
++----------+----------+--------------+--------------------------------------------------------------+
+| Top      | M1, M2,  |              | As in the slice, in the band and the ends                    |
+|          | M5, M6   |              |                                                              |
++----------+----------+--------------+--------------------------------------------------------------+
+| Top      | M7       | Vertical     | Straps over the whole top, landing on the slices' M6 pins    |
++----------+----------+--------------+--------------------------------------------------------------+
+| Top      | M8, M9   | Mesh         | Fed from bump positions on a regular pitch, chosen from the  |
+|          |          |              | first power figure                                           |
++----------+----------+--------------+--------------------------------------------------------------+
+
+Static IR drop is limited to 3% of the supply per rail and shared out between
+the levels, because their drops add. The slice takes 0.8% and the top 2.2%,
+with 2.0 mW for each macro. The first estimate of current is given in the
+following table, at the supply of 0.7 V at which the drop is checked.
+
++--------------+----------------------------------------------+----------------+------------------+
+| Level        | Power (estimate)                             | Current        | IR budget        |
++==============+==============================================+================+==================+
+| Slice        | 16 mW for the macros and about 20 mW of      | 51 mA          | 0.8%, 5.6 mV     |
+|              | logic, 36 mW                                 |                |                  |
++--------------+----------------------------------------------+----------------+------------------+
+| Top          | 8 slices and about 25 mW of its own logic    | 0.45 A         | 2.2%, 15.4 mV    |
+|              | and spine wires, 313 mW                      |                |                  |
++--------------+----------------------------------------------+----------------+------------------+
+
+11. Clock Structure
+===================
+
+The clock enters at the north edge centre and runs on a balanced trunk along
+the band. The trunk splits at the centre, at the quarter points and at the
+eighth points, and each branch ends at a slice's clock pin at the centre of its
+north edge, so all eight slices see the same trunk delay. Each slice builds its
+own tree, and its timing views give its internal latency. The top's registers
+are balanced to that latency. Inside the slice, the macros' clock pins are
+joined to the register tree after it is built, at the leaf buffer nearest each
+macro, so each macro is clocked with the registers that drive and capture it.
+
+12. Budgets and Margins
+=======================
+
+12.1 Port Budgets
+-----------------
+
+The port budgets are given in the following table.
+
++--------------------------------+--------------+--------------+----------------------------------+
+| Boundary                       | Input delay  | Output delay | Source                           |
++================================+==============+==============+==================================+
+| Top lane ports                 | 380 ps       | 380 ps       | Requirement                      |
++--------------------------------+--------------+--------------+----------------------------------+
+| Top command port               | 500 ps       | 500 ps       | Requirement                      |
++--------------------------------+--------------+--------------+----------------------------------+
+| Top APB ports (pclk)           | 5 ns         | 5 ns         | Requirement                      |
++--------------------------------+--------------+--------------+----------------------------------+
+| Top scan ports, scan shift     | 4 ns         | 4 ns         | Requirement                      |
++--------------------------------+--------------+--------------+----------------------------------+
+| Slice lane ports               | 460 ps       | 460 ps       | 380 ps plus 80 ps for the top's  |
+|                                |              |              | port buffer and 10 um of wire    |
++--------------------------------+--------------+--------------+----------------------------------+
+| Slice network ports            | 500 ps       | 500 ps       | Half the cycle to the spine      |
+|                                |              |              | register                         |
++--------------------------------+--------------+--------------+----------------------------------+
+
+Setup uncertainty is 30 ps and hold uncertainty 8 ps, with 5% OCV on cells and
+nets and 10% on the macros, whose only view is typical. A macro's clock to
+output is about 220 ps and its setup 50 ps. Each slice keeps 10 ps of hold margin
+for flat timing across the hierarchy. SLVT cells stay at or below 28% of each
+level's cells. At the first placement, with scan flops, clock gates, OCV and
+uncertainty in, every path must be within 50 ps of the period. The pass
+selector loop must keep this margin in revision B.
+
+12.2 Derived Margins
+--------------------
+
+The main sizes and margins that follow from the budgets are given in the
+following table. Figures that rest on the typical-only macro view are
+estimates.
+
++----------------------------------+----------------------------------------------------------+
+| Item                             | Figure                                                   |
++==================================+==========================================================+
+| Capacity                         | 32 x 256 x 64 bits = 64 x 128 x 64 bits = 0.5 Mbit       |
++----------------------------------+----------------------------------------------------------+
+| Lane pins                        | 3 x (11 in, 1 ready, 65 out) + 2 x (75 in, 1 ready) =    |
+|                                  | 383 per lane, 3,064 in all                               |
++----------------------------------+----------------------------------------------------------+
+| Slice lane input to E0           | 1,000 - 460 - 30 = 510 ps for the pin wire, the bank and |
+|                                  | word address and setup                                   |
++----------------------------------+----------------------------------------------------------+
+| E3 to slice lane output          | 510 ps for clock to output, about 80 um of wire and the  |
+|                                  | output buffer                                            |
++----------------------------------+----------------------------------------------------------+
+| Macro read to E3 (estimate)      | 1,000 - 242 (220 ps with 10% OCV) - 30 = about 730 ps    |
+|                                  | for the crossbar and its wire, less setup                |
++----------------------------------+----------------------------------------------------------+
+| Slice network ports              | 1,000 - 500 - 30 = 470 ps inside the slice on each side  |
++----------------------------------+----------------------------------------------------------+
+| Read latency                     | 4 cycles, 6 with two waits for the bank                  |
++----------------------------------+----------------------------------------------------------+
+| Pass rate                        | 16 elements per pass, a register of 256 in 16 passes     |
++----------------------------------+----------------------------------------------------------+
+| Lane pin tracks                  | 383 pins in about 1,390 clear M5 tracks                  |
++----------------------------------+----------------------------------------------------------+
+| Band tracks                      | 2,113 usable against 1,424 nets, 48% above the density   |
++----------------------------------+----------------------------------------------------------+
+
+13. Status
+==========
+
+The RTL is not frozen yet.
