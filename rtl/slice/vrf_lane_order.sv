@@ -1,0 +1,147 @@
+// ============================================================================
+// vrf_lane_order.sv : acceptance order, interlocks and fences of lane entries
+// ============================================================================
+module vrf_lane_order #(
+  parameter int READ_PORTS = vrf_pkg::READ_PORTS,
+  parameter int WB_PORTS   = vrf_pkg::WB_PORTS,
+  parameter int PORTS      = READ_PORTS + WB_PORTS,
+  parameter int ENTRIES    = 2 * PORTS
+) (
+  input  logic                             clk,
+  input  logic                             rst_q_n,
+
+  input  logic [ENTRIES-1:0]               load,
+  input  logic [PORTS-1:0][9:0]            load_key,
+  input  logic [PORTS-1:0][7:0]            load_bank,
+  input  logic [ENTRIES-1:0]               valid,
+  input  logic [ENTRIES-1:0][9:0]          key,
+  input  logic [ENTRIES-1:0][7:0]          bank,
+  input  logic [ENTRIES-1:0]               pop,
+
+  input  logic                             cmd_valid,
+  input  logic [vrf_pkg::TAG_BITS-1:0]     cmd_tag,
+
+  output logic [ENTRIES-1:0]               blocked,
+  output logic [ENTRIES-1:0][ENTRIES-1:0]  bank_older,
+  output logic [vrf_pkg::NUM_TAGS-1:0]     fence_clear
+);
+
+  localparam int FIRST_WB = 2 * READ_PORTS;
+
+  // hazard[x][y]: entry x was accepted first, names the same element as y,
+  // and one of the two writes it, so y must wait for x
+  logic [ENTRIES-1:0][ENTRIES-1:0] hazard;
+
+  // ==========================================================================
+  // Pairwise order
+  // ==========================================================================
+  // Both matrices are written when the younger entry of a pair is loaded.
+  // Entries loaded at one edge are ordered by port number, which puts reads
+  // ahead of write-backs and wb0 ahead of wb1.
+  for (genvar x = 0; x < ENTRIES; x++) begin : g_first
+    for (genvar y = 0; y < ENTRIES; y++) begin : g_second
+      localparam bit SAME_PORT = (x / 2) == (y / 2);
+      localparam bit X_WRITES  = x >= FIRST_WB;
+      localparam bit Y_WRITES  = y >= FIRST_WB;
+      localparam bit X_FIRST   = (x / 2) < (y / 2);
+
+      // interlock
+      if (!SAME_PORT && (X_WRITES || Y_WRITES)) begin : g_hazard
+        logic [9:0] key_x;
+        logic       hazard_q;
+
+        assign key_x = load[x] ? load_key[x / 2] : key[x];
+
+        always_ff @(posedge clk) begin
+          if (!rst_q_n) begin
+            hazard_q <= 1'b0;
+          end else if (pop[x]) begin
+            hazard_q <= 1'b0;
+          end else if (load[y]) begin
+            hazard_q <= (load[x] ? X_FIRST : valid[x]) & (key_x == load_key[y / 2]);
+          end else if (load[x]) begin
+            hazard_q <= 1'b0;
+          end
+        end
+
+        assign hazard[x][y] = hazard_q;
+      end else begin : g_no_hazard
+        assign hazard[x][y] = 1'b0;
+      end
+
+      // same bank, same direction
+      if (!SAME_PORT && (X_WRITES == Y_WRITES)) begin : g_bank
+        logic [7:0] bank_x;
+        logic       older_q;
+
+        assign bank_x = load[x] ? load_bank[x / 2] : bank[x];
+
+        always_ff @(posedge clk) begin
+          if (load[y]) begin
+            older_q <= (load[x] ? X_FIRST : 1'b1) & (|(bank_x & load_bank[y / 2]));
+          end else if (load[x]) begin
+            older_q <= 1'b0;
+          end
+        end
+
+        assign bank_older[x][y] = older_q;
+      end else begin : g_no_bank
+        assign bank_older[x][y] = 1'b0;
+      end
+    end
+  end
+
+  for (genvar y = 0; y < ENTRIES; y++) begin : g_blocked
+    logic [ENTRIES-1:0] column;
+
+    for (genvar x = 0; x < ENTRIES; x++) begin : g_row
+      assign column[x] = hazard[x][y];
+    end
+
+    assign blocked[y] = |column;
+  end
+
+  // ==========================================================================
+  // Fence marks
+  // ==========================================================================
+  logic [vrf_pkg::NUM_TAGS-1:0]              cmd_hit;
+  logic [ENTRIES-1:0][vrf_pkg::NUM_TAGS-1:0] mark_q;
+  logic [vrf_pkg::NUM_TAGS-1:0]              marked;
+  logic [vrf_pkg::NUM_TAGS-1:0]              fence_clear_q;
+
+  assign cmd_hit = cmd_valid ? (vrf_pkg::NUM_TAGS'(1) << cmd_tag) : '0;
+
+  // An entry loaded at the broadcast edge is marked too, which only delays
+  // the command.
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_mark
+    always_ff @(posedge clk) begin
+      if (!rst_q_n) begin
+        mark_q[e] <= '0;
+      end else if (load[e]) begin
+        mark_q[e] <= cmd_hit;
+      end else if (pop[e]) begin
+        mark_q[e] <= '0;
+      end else if (valid[e]) begin
+        mark_q[e] <= mark_q[e] | cmd_hit;
+      end
+    end
+  end
+
+  always_comb begin
+    marked = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      marked = marked | mark_q[e];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_q_n) begin
+      fence_clear_q <= '1;
+    end else begin
+      fence_clear_q <= ~marked & ~cmd_hit;
+    end
+  end
+
+  assign fence_clear = fence_clear_q;
+
+endmodule
