@@ -1,0 +1,147 @@
+# ============================================================================
+# vrf_top.sdc : top constraints for every mode
+# ============================================================================
+# Times in ps, loads in fF. SIGNOFF_MODE selects func, shift or layout. The
+# layout flow reads mode layout, which is func with scan_en and test_mode left
+# free, so that the shift paths get hold repair.
+
+if {[info exists ::SIGNOFF_MODE]} {
+    set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+} else {
+    set mode func
+}
+if {$mode ni {func shift layout}} {
+    error "vrf_top.sdc: unknown mode $mode"
+}
+
+# ============================================================================
+# Clocks
+# ============================================================================
+
+if {$mode eq "shift"} {
+    set vclk_period 10000
+} else {
+    set vclk_period 1000
+}
+create_clock -name vclk -period $vclk_period [get_ports vclk]
+create_clock -name pclk -period 10000        [get_ports pclk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+# ============================================================================
+# Derates
+# ============================================================================
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The bank macro has a typical view only, so it gets twice the cell derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+# ============================================================================
+# Test mode
+# ============================================================================
+
+# Functional mode: scan muxes and clock gate test enables off, reset
+# synchronizer in use.
+if {$mode eq "func"} {
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
+}
+# Shift mode: every scan mux selects the chain, every clock gate is open, and
+# test_mode bypasses the reset synchronizer.
+if {$mode eq "shift"} {
+    set_case_analysis 1 [get_ports scan_en]
+    set_case_analysis 1 [get_ports test_mode]
+}
+
+# ============================================================================
+# Port drivers and loads
+# ============================================================================
+
+if {![info exists ::env(SDC_NO_DRIVERS)]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 3.0  [get_ports {lane*_ready lane*_rvalid lane*_rdata*}]
+set_load 10.0 [get_ports {cmd_ready cmd_done cmd_done_tag*}]
+set_load 10.0 [get_ports {apb_prdata* apb_pready apb_pslverr}]
+set_load 10.0 [get_ports scan_out*]
+
+# ============================================================================
+# Clock crossings and asynchronous resets
+# ============================================================================
+
+# pclk and vclk are asynchronous. Every crossing goes through a two-flop
+# synchronizer or a handshake whose data is held while the request is up, so
+# the path is bounded to one vclk period and has no hold check.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks vclk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks vclk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks vclk]
+set_false_path -hold -from [get_clocks vclk] -to [get_clocks pclk]
+
+# The raw resets are asynchronous inputs that reach only their synchronizers
+# (and, in test_mode, the reset pipeline), so they are bounded the same way.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {vrst_n prst_n}]
+set_false_path -hold -from [get_ports {vrst_n prst_n}]
+
+# ============================================================================
+# Port budgets
+# ============================================================================
+
+source /opt/signoff/sdc.tcl
+set outside  [at_mean_arrival vclk]
+set apb_side [at_mean_arrival pclk]
+
+# Lane ports
+set lane_inputs  [get_ports {lane*_valid lane*_reg* lane*_elem* lane*_data*}]
+set lane_outputs [get_ports {lane*_ready lane*_rvalid lane*_rdata*}]
+set_input_delay  {*}$outside -max 380 $lane_inputs
+set_input_delay  {*}$outside -min 0   $lane_inputs
+set_output_delay {*}$outside -max 380 $lane_outputs
+set_output_delay {*}$outside -min 0   $lane_outputs
+
+# Command port
+set cmd_inputs  [get_ports {cmd_valid cmd_op* cmd_vd* cmd_vs* cmd_vi* cmd_vl* cmd_stride* cmd_offset* cmd_nf* cmd_tag*}]
+set cmd_outputs [get_ports {cmd_ready cmd_done cmd_done_tag*}]
+set_input_delay  {*}$outside -max 500 $cmd_inputs
+set_input_delay  {*}$outside -min 0   $cmd_inputs
+set_output_delay {*}$outside -max 500 $cmd_outputs
+set_output_delay {*}$outside -min 0   $cmd_outputs
+
+# APB on pclk
+set apb_inputs  [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr}]
+set_input_delay  {*}$apb_side -max 5000 $apb_inputs
+set_input_delay  {*}$apb_side -min 0    $apb_inputs
+set_output_delay {*}$apb_side -max 5000 $apb_outputs
+set_output_delay {*}$apb_side -min 0    $apb_outputs
+
+# Test ports: scan bit 37 is the pclk chain, the others are vclk chains
+if {$mode eq "shift"} {
+    set scan_budget 4000
+} else {
+    set scan_budget 380
+}
+set vclk_scan_in  {}
+set vclk_scan_out {}
+for {set bit 0} {$bit < 37} {incr bit} {
+    lappend vclk_scan_in  "scan_in\[$bit\]"
+    lappend vclk_scan_out "scan_out\[$bit\]"
+}
+set vclk_scan_in  [get_ports $vclk_scan_in]
+set vclk_scan_out [get_ports $vclk_scan_out]
+set_input_delay  {*}$outside  -max $scan_budget $vclk_scan_in
+set_input_delay  {*}$outside  -min 0            $vclk_scan_in
+set_output_delay {*}$outside  -max $scan_budget $vclk_scan_out
+set_output_delay {*}$outside  -min 0            $vclk_scan_out
+set_input_delay  {*}$apb_side -max 4000 [get_ports {scan_in[37]}]
+set_input_delay  {*}$apb_side -min 0    [get_ports {scan_in[37]}]
+set_output_delay {*}$apb_side -max 4000 [get_ports {scan_out[37]}]
+set_output_delay {*}$apb_side -min 0    [get_ports {scan_out[37]}]
+set_input_delay  {*}$outside  -max 500 [get_ports {scan_en test_mode}]
+set_input_delay  {*}$outside  -min 0   [get_ports {scan_en test_mode}]
