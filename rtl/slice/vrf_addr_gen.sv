@@ -48,22 +48,28 @@ module vrf_addr_gen
   // --------------------------------------------------------------------------
   // Broadcast queue
   // --------------------------------------------------------------------------
-  // Four tags can be in flight, and a walk can end before its command is done,
-  // so two broadcasts may wait here behind the current and next contexts.
-  logic [COMMAND_BITS-1:0] command   [2];
-  logic                    write_ptr_q;
-  logic                    read_ptr_q;
+  // A slice keeps only commands with local elements, so every command held
+  // here is unfinished and owns one of the four tags. With the next context
+  // still in set-up and no current one, three more can arrive.
+  localparam int QUEUE_DEPTH = 3;
+
+  logic [COMMAND_BITS-1:0] command [QUEUE_DEPTH];
+  logic                    accept;
+  logic [1:0]              write_ptr_q;
+  logic [1:0]              read_ptr_q;
   logic [1:0]              queued_q;
   logic                    setup_start;
   logic                    setup_idle;
 
-  for (genvar entry = 0; entry < 2; entry++) begin : g_queue
+  assign accept = cmd_valid & (cmd_vl > {6'd0, slice_id});
+
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_queue
     logic                    entry_clk;
     logic [COMMAND_BITS-1:0] command_q;
 
     vrf_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (cmd_valid & (write_ptr_q == 1'(entry))),
+      .enable      (accept & (write_ptr_q == 2'(entry))),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -79,17 +85,17 @@ module vrf_addr_gen
 
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
-      write_ptr_q <= 1'b0;
-      read_ptr_q  <= 1'b0;
+      write_ptr_q <= 2'd0;
+      read_ptr_q  <= 2'd0;
       queued_q    <= 2'd0;
     end else begin
-      if (cmd_valid) begin
-        write_ptr_q <= ~write_ptr_q;
+      if (accept) begin
+        write_ptr_q <= (write_ptr_q == 2'(QUEUE_DEPTH - 1)) ? 2'd0 : write_ptr_q + 2'd1;
       end
       if (setup_start) begin
-        read_ptr_q <= ~read_ptr_q;
+        read_ptr_q <= (read_ptr_q == 2'(QUEUE_DEPTH - 1)) ? 2'd0 : read_ptr_q + 2'd1;
       end
-      queued_q <= queued_q + {1'b0, cmd_valid} - {1'b0, setup_start};
+      queued_q <= queued_q + {1'b0, accept} - {1'b0, setup_start};
     end
   end
 
@@ -255,6 +261,9 @@ module vrf_addr_gen
   logic                     lane_clk;
   logic [LOCAL_BITS-1:0]    lane_j_q    [2];
   logic [ELEM_IDX_BITS-1:0] lane_rem_q  [2];
+  // The source index is held to 9 bits although revision A reads only the low
+  // 8, so that the segment mask of revision B needs no new register.
+  (* keep *)
   logic [SRC_IDX_BITS-1:0]  lane_src_q  [2];
   logic [LOCAL_BITS-1:0]    lane_j_d    [2];
   logic [ELEM_IDX_BITS-1:0] lane_rem_d  [2];
@@ -322,10 +331,13 @@ module vrf_addr_gen
   // --------------------------------------------------------------------------
   // Index reads
   // --------------------------------------------------------------------------
+  // Item 1 goes unused at network width 8.
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [1:0]                 index_valid;
   logic [1:0]                 index_zero;
   logic [2*ELEM_IDX_BITS-1:0] index_value;
   logic [2*LOCAL_BITS-1:0]    index_j;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [1:0]                 index_accept;
 
   vrf_addr_gen_index u_index (

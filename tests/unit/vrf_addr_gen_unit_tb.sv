@@ -437,6 +437,16 @@ module vrf_addr_gen_unit_tb;
     end
   endtask
 
+  // progress report
+  initial begin
+    if ($test$plusargs("verbose")) begin
+      forever begin
+        #20000;
+        $display("%0t: commands %0d, candidates %0d, errors %0d", $time, issued, checked, errors);
+      end
+    end
+  end
+
   initial begin
     revision_b = $test$plusargs("revb");
     quick      = $test$plusargs("quick");
