@@ -51,6 +51,7 @@
    "rtl/top/vrf_vclk_regs.sv",
    "rtl/top/vrf_window.sv",
    "tb/vrf_tb_pkg.sv",
+   "tb/vrf_tb_fifo.sv",
    "tb/vrf_ref_model.sv",
    "tb/vrf_tb.sv"
   ],

@@ -63,6 +63,7 @@
   "top": "vrf_tb",
   "files": [
    "tb/vrf_tb_pkg.sv",
+   "tb/vrf_tb_fifo.sv",
    "tb/vrf_ref_model.sv",
    "tb/vrf_tb.sv"
   ],
