@@ -137,9 +137,9 @@ The remaining ports are listed in the following table.
 +------------------+-------+--------+---------------------------------------------------------------+
 | ``test_mode``    | in    | 1      | Test mode, low in functional operation                        |
 +------------------+-------+--------+---------------------------------------------------------------+
-| ``scan_in``      | in    | 38     | Scan chain inputs, one per chain                              |
+| ``scan_in``      | in    | 40     | Scan chain inputs, one per chain                              |
 +------------------+-------+--------+---------------------------------------------------------------+
-| ``scan_out``     | out   | 38     | Scan chain outputs, one per chain                             |
+| ``scan_out``     | out   | 40     | Scan chain outputs, one per chain                             |
 +------------------+-------+--------+---------------------------------------------------------------+
 
 3. Element Mapping
@@ -590,7 +590,7 @@ following table. Both clocks run at 10 ns while shifting.
 | ``scan_out``     | undefined                  |                                                |
 +------------------+----------------------------+------------------------------------------------+
 
-The 38 chains are numbered as given in the following table. A chain holds at
+The 40 chains are numbered as given in the following table. A chain holds at
 most 2,000 flops and stays inside one clock domain.
 
 +----------------------+--------------------+------------------------------------------+
@@ -598,7 +598,7 @@ most 2,000 flops and stays inside one clock domain.
 +======================+====================+==========================================+
 | 4s + c (0 to 31)     | ``vclk``           | Chain c (0 to 3) of lane slice s         |
 +----------------------+--------------------+------------------------------------------+
-| 32 to 36             | ``vclk``           | Chains of the top                        |
+| 32 to 38             | ``vclk``           | Chains of the top                        |
 +----------------------+--------------------+------------------------------------------+
-| 37                   | ``pclk``           | Chain of the APB logic                   |
+| 39                   | ``pclk``           | Chain of the APB logic                   |
 +----------------------+--------------------+------------------------------------------+

@@ -523,17 +523,17 @@ after a first global placement, and the RTL ties ``scan_out`` low. A chain holds
 at most 2,000 flops, stays in one clock domain, and never ends on a
 synchronizer's first flop.
 
-The chains are planned as given in the following table. The flop counts are
-estimates.
+The chains are given in the following table, with the register counts of the
+first synthesis (runs/first_synthesis.rst).
 
 +------------+------------+----------+--------------------+----------------------+
-| Level      | Clock      | Chains   | Flops (estimate)   | Flops per chain      |
+| Level      | Clock      | Chains   | Flops              | Flops per chain      |
 +============+============+==========+====================+======================+
-| Slice      | vclk       | 4        | 4,900              | about 1,230          |
+| Slice      | vclk       | 4        | 6,479              | about 1,620          |
 +------------+------------+----------+--------------------+----------------------+
-| Top        | vclk       | 5        | 8,100              | about 1,620          |
+| Top        | vclk       | 7        | 10,900             | about 1,560          |
 +------------+------------+----------+--------------------+----------------------+
-| Top        | pclk       | 1        | 150                | 150                  |
+| Top        | pclk       | 1        | about 150          | about 150            |
 +------------+------------+----------+--------------------+----------------------+
 
 The largest slice groups are the pass buffer (about 2,900 flops) and the bank

@@ -45,7 +45,7 @@ package vrf_pkg;
 
   // scan
   localparam int SLICE_CHAINS   = 4;
-  localparam int TOP_CHAINS     = 6;
+  localparam int TOP_CHAINS     = 8;
   localparam int SCAN_PORTS     = NUM_SLICES * SLICE_CHAINS + TOP_CHAINS;
 
   // bank of element j of register r

@@ -102,8 +102,8 @@ module vrf_tb;
 
   logic        scan_en;
   logic        test_mode;
-  logic [37:0] scan_in;
-  wire  [37:0] scan_out;
+  logic [39:0] scan_in;
+  wire  [39:0] scan_out;
 
   vrf_top dut (
     .vclk                  (vclk),

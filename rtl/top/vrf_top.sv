@@ -288,11 +288,11 @@ module vrf_top
   input  logic         vrst_n,
   input  logic         scan_en,
   input  logic         test_mode,
-  // Bits 32 to 37 feed the top's own chains, which are stitched after placement.
+  // Bits 32 to 39 feed the top's own chains, which are stitched after placement.
   // verilator lint_off UNUSEDSIGNAL
-  input  logic [37:0]  scan_in,
+  input  logic [39:0]  scan_in,
   // verilator lint_on UNUSEDSIGNAL
-  output logic [37:0]  scan_out,
+  output logic [39:0]  scan_out,
   input  logic         vclk
 );
 
@@ -1120,6 +1120,6 @@ module vrf_top
   );
 
   // top chains, tied until stitched
-  assign scan_out[37:32] = '0;
+  assign scan_out[39:32] = '0;
 
 endmodule
