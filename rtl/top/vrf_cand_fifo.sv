@@ -27,7 +27,6 @@ module vrf_cand_fifo #(
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
   logic [PTR_BITS-1:0]   write_ptr_q;
-  logic [PTR_BITS-1:0]   read_ptr_q;
   logic [COUNT_BITS-1:0] count_q;
   logic                  ready_q;
 
@@ -93,11 +92,9 @@ module vrf_cand_fifo #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_ptr_q <= '0;
-      read_ptr_q  <= '0;
       count_q     <= '0;
     end else begin
       write_ptr_q <= write_ptr_q + PTR_BITS'(push_count);
-      read_ptr_q  <= read_ptr_q + PTR_BITS'(pop_count);
       count_q     <= count_next;
     end
   end
@@ -117,12 +114,47 @@ module vrf_cand_fifo #(
   // ==========================================================================
   // Head entries
   // ==========================================================================
-  for (genvar m = 0; m < PORTS; m++) begin : g_head
-    logic [PTR_BITS-1:0] head_ptr;
+  // The heads feed the selector loop, so the read pointer is also kept
+  // one-hot, in two copies that serve the low and the high half of the word.
+  // That leaves a plain AND-OR for the read and no decode.
+  localparam int LOW_BITS = WIDTH / 2;
 
-    assign head_ptr                      = read_ptr_q + PTR_BITS'(m);
-    assign head_data[m*WIDTH +: WIDTH]   = entry_value[head_ptr];
-    assign head_avail[m]                 = int'(count_q) > m;
+  logic [DEPTH-1:0] low_hot_q;
+  logic [DEPTH-1:0] high_hot_q;
+  logic [DEPTH-1:0] hot_next;
+
+  always_comb begin
+    case (pop_count)
+      2'd1:    hot_next = {low_hot_q[DEPTH-2:0], low_hot_q[DEPTH-1]};
+      2'd2:    hot_next = {low_hot_q[DEPTH-3:0], low_hot_q[DEPTH-1:DEPTH-2]};
+      default: hot_next = low_hot_q;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      low_hot_q  <= DEPTH'(1);
+      high_hot_q <= DEPTH'(1);
+    end else begin
+      low_hot_q  <= hot_next;
+      high_hot_q <= hot_next;
+    end
+  end
+
+  for (genvar m = 0; m < PORTS; m++) begin : g_head
+    always_comb begin
+      logic [WIDTH-1:0] word;
+      word = '0;
+      for (int e = 0; e < DEPTH; e++) begin
+        word[LOW_BITS-1:0]     |= {LOW_BITS{low_hot_q[(e-m+DEPTH)%DEPTH]}} &
+                                  entry_value[e][LOW_BITS-1:0];
+        word[WIDTH-1:LOW_BITS] |= {WIDTH-LOW_BITS{high_hot_q[(e-m+DEPTH)%DEPTH]}} &
+                                  entry_value[e][WIDTH-1:LOW_BITS];
+      end
+      head_data[m*WIDTH +: WIDTH] = word;
+    end
+
+    assign head_avail[m] = int'(count_q) > m;
   end
 
 endmodule
