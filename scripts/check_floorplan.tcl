@@ -52,6 +52,7 @@ set used 0.0
 set cells {}
 set macros {}
 foreach inst [$block getInsts] {
+    if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} continue
     set used [expr {$used + [box_area [$inst getBBox]]}]
     if {[[$inst getMaster] isBlock]} {
         lappend macros $inst
@@ -64,6 +65,26 @@ puts [format "floorplan: core %.3f x %.3f um, utilization %.1f%%, %d cells, %d m
     [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] $utilization [llength $cells] [llength $macros]]
 if {$utilization < 44.0 || $utilization > 50.0} {
     fault [format "utilization %.1f%% outside 44 to 50%%" $utilization]
+}
+
+# ============================================================================
+# Vt share
+# ============================================================================
+
+set logic 0
+set slvt  0
+foreach inst $cells {
+    set master [[$inst getMaster] getName]
+    if {[string match TAPCELL* $master]} continue
+    incr logic
+    if {[string match *_ASAP7_75t_SL $master]} {
+        incr slvt
+    }
+}
+set slvt_share [expr {100.0 * $slvt / $logic}]
+puts [format "floorplan: SLVT %d of %d cells, %.1f%%" $slvt $logic $slvt_share]
+if {$slvt_share > 28.0} {
+    fault [format "SLVT share %.1f%% over 28%%" $slvt_share]
 }
 
 # ============================================================================
@@ -101,7 +122,7 @@ foreach inst $macros {
     # No cell in the halo, and a strip of limited density beyond it
     set halo  [expr {$west ? [list $x1 $y0 [expr {$x1 + $pin_halo}] $y1] : [list [expr {$x0 - $pin_halo}] $y0 $x0 $y1]}]
     foreach cell $cells {
-        if {[overlap $halo [box_list [$cell getBBox]]] > 0.0} {
+        if {[overlap $halo [box_list [$cell getBBox]]] > 1e-6} {
             fault "[$cell getName] lies in the halo of $name"
             break
         }
@@ -149,6 +170,23 @@ foreach k {0 1} {
         lane_wb${k}_data lane_wb${k}_ready
 }
 
+# Core M5 straps, which run the core's height, and whose tracks the edge
+# pins must keep clear of
+set straps {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M5"} continue
+            lassign [box_list $wire] x0 y0 x1 y1
+            if {$y1 - $y0 > 0.5 * ($core_y1 - $core_y0)} {
+                lappend straps [list $x0 $x1]
+            }
+        }
+    }
+}
+set strap_spacing 0.040
+
 set lane_pins {}
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
@@ -175,6 +213,13 @@ foreach bterm [$block getBTerms] {
     set wanted [expr {[string match lane_* $name] ? "south" : "north"}]
     if {$layer ne "M5" || $side ne $wanted} {
         fault "port $name on $layer at the $side edge, $wanted M5 expected"
+    }
+    foreach strap $straps {
+        lassign $strap sx0 sx1
+        if {$x0 < $sx1 + $strap_spacing && $x1 > $sx0 - $strap_spacing} {
+            fault [format "port %s at x %.3f is on the track of an M5 strap" $name $x]
+            break
+        }
     }
     if {$name eq "vclk" && abs($x - $centre) > 1.0} {
         fault [format "vclk %.2f um from the north edge centre" [expr {$x - $centre}]]
@@ -318,14 +363,41 @@ set enable_pins [lmap pin [reached [[$block findBTerm scan_en] getNet]] {
     if {[string match *BTerm* $pin]} continue
     set pin
 }]
-set enable_fanout [llength [[[$block findBTerm scan_en] getNet] getITerms]]
-puts "floorplan: scan_en reaches [llength $enable_pins] pins, [expr {$enable_fanout}] on the port's own net"
 if {[llength $enable_pins] < $flop_count} {
     fault "scan_en reaches [llength $enable_pins] pins, fewer than the $flop_count scan flops"
 }
-if {$enable_fanout > 64} {
-    fault "scan_en has no buffer tree ($enable_fanout loads on the port's net)"
+
+# Every net of the scan_en tree within the constraints' fanout limit
+set fanout_limit 32
+set nets [list [[$block findBTerm scan_en] getNet]]
+set tree_nets 0
+set depth 0
+set widest 0
+while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            incr loads
+            set inst [$iterm getInst]
+            if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend next [$output getNet]
+                }
+            }
+        }
+        set widest [expr {max($widest, $loads)}]
+        if {$loads > $fanout_limit} {
+            fault "scan_en tree net [$net getName] has $loads loads, over $fanout_limit"
+        }
+        incr tree_nets
+    }
+    set nets $next
+    incr depth
 }
+puts "floorplan: scan_en reaches [llength $enable_pins] pins over $tree_nets nets, $depth levels, widest $widest loads"
 
 # ============================================================================
 # Routing layers

@@ -37,6 +37,8 @@ set east_x    [expr {$core_x0 + floor(($core_x1 - $core_x0 - $macro_width) / $si
 set buffer_strip 3.0
 set pin_halo     0.540
 set end_cap      0.540
+set pin_access   0.100
+set m5           [[ord::get_db_tech] findLayer M5]
 
 foreach name $macros {
     if {![regexp {bank\\?\[?(\d)} $name -> bank]} {
@@ -57,4 +59,11 @@ foreach name $macros {
     set inst [$block findInst $name]
     $inst setPlacementStatus FIRM
     set_macro_halo -macro_name $name -halo [list $pin_halo 0 0 0]
+
+    # The pins stand 0.144 um apart on the edge, and an M5 track runs through
+    # them on the east column. Vias to it put the pins' M5 stubs into each
+    # other, so M5 is closed over the pin edge and the pins leave on M4.
+    odb::dbObstruction_create $block $m5 \
+        [expr {round(($pin_edge - $pin_access) * $dbu)}] [expr {round($y * $dbu)}] \
+        [expr {round(($pin_edge + $pin_access) * $dbu)}] [expr {round(($y + $macro_height) * $dbu)}]
 }

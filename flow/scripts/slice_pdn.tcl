@@ -1,9 +1,9 @@
 # ============================================================================
 # slice_pdn.tcl : slice power grid, M1 to M6
 # ============================================================================
-# M1 and M2 rails, M5 straps (pitch and offset shared with slice_pins.tcl) and
-# M6 straps, which are the block's supply pins. Over each bank, M5 straps
-# cross its M4 supply pins and meet the M6 straps.
+# M1 and M2 rails, M5 straps (the flow's strap settings, which slice_pins.tcl
+# keeps its pins clear of) and M6 straps, which are the block's supply pins.
+# Over each bank, M5 straps cross its M4 supply pins and meet the M6 straps.
 
 # ============================================================================
 # Supply nets
@@ -23,8 +23,12 @@ define_pdn_grid -name core -pins {M6} -starts_with POWER
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.120 -pitch 10.8 -spacing 5.280 -offset 2.7
-add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 10.8 -spacing 5.112 -offset 2.7 -extend_to_boundary
+set strap_width  $::env(SLICE_STRAP_WIDTH)
+set strap_pitch  $::env(SLICE_STRAP_PITCH)
+set strap_offset $::env(SLICE_STRAP_OFFSET)
+add_pdn_stripe -grid core -layer M5 -width $strap_width -pitch $strap_pitch \
+    -spacing [expr {$strap_pitch / 2 - $strap_width}] -offset $strap_offset
+add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 5.4 -spacing 2.412 -offset 2.7 -extend_to_boundary
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -36,6 +40,6 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 define_pdn_grid -name bank -macro -cells {fakeregfile_128x64} -starts_with POWER -halo {0.54 0.27}
 
-add_pdn_stripe -grid bank -layer M5 -width 0.120 -pitch 2.16 -spacing 0.960 -offset 0.54
+add_pdn_stripe -grid bank -layer M5 -width 0.216 -pitch 2.16 -spacing 0.864 -offset 0.54
 add_pdn_connect -grid bank -layers {M4 M5}
 add_pdn_connect -grid bank -layers {M5 M6}

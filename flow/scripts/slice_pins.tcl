@@ -1,9 +1,10 @@
 # ============================================================================
 # slice_pins.tcl : slice pins on M5, lanes south and network north
 # ============================================================================
-# Pins stand on free M5 tracks between the core grid's M5 straps, whose pitch
-# and offset must follow slice_pdn.tcl. The flow sources this file inside a
-# proc, so the settings that the procs share are global.
+# Pins stand on free M5 tracks between the core grid's M5 straps, whose width,
+# pitch and offset are the flow's settings that slice_pdn.tcl draws with. The
+# flow sources this file inside a proc, so the settings that the procs share
+# are global.
 
 set block  [ord::get_db_block]
 set dbu    [$block getDefUnits]
@@ -16,9 +17,9 @@ set ::core_x0 [expr {double([$core xMin]) / $dbu}]
 
 set ::track_offset 0.012
 set ::track_pitch  0.048
-set ::strap_offset 2.700
-set ::strap_step   5.400
-set ::strap_width  0.120
+set ::strap_offset $::env(SLICE_STRAP_OFFSET)
+set ::strap_step   [expr {$::env(SLICE_STRAP_PITCH) / 2.0}]
+set ::strap_width  $::env(SLICE_STRAP_WIDTH)
 
 # Bits of one port, LSB first
 proc port_bits {name} {

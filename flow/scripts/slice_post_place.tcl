@@ -119,6 +119,32 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 
 # ============================================================================
+# Port buffers
+# ============================================================================
+# Every port's own buffer is set to RVT and held, so that the repairs neither
+# size it nor swap it to a faster Vt. Timing-driven placement may already
+# have swapped some. The slice's timing views then keep the port delays that
+# the top was budgeted with.
+
+set port_buffers 0
+set swapped 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getSigType] in {POWER GROUND} || $net eq "NULL"} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} continue
+    set buffer [[lindex $iterms 0] getInst]
+    if {![regexp {^(BUFx\d+f?_ASAP7_75t_)(L|SL|R)$} [[$buffer getMaster] getName] -> size vt]} continue
+    if {$vt ne "R"} {
+        $buffer swapMaster [$db findMaster ${size}R]
+        incr swapped
+    }
+    $buffer setDoNotTouch 1
+    incr port_buffers
+}
+puts "port buffers: $port_buffers held, $swapped set to RVT"
+
+# ============================================================================
 # Spare cells
 # ============================================================================
 # Groups of spare gates with tied inputs, two large ones beside the address

@@ -1,9 +1,9 @@
 # ============================================================================
 # slice_size.tcl : slice die and core from the netlist's area
 # ============================================================================
-# The width is fixed by the top's row of slices. The height gives 46% of the
-# core to cells and macros, with the growth of the scan swap counted in, and
-# never less than the macro columns need.
+# The width is the flow's setting, from the top's row of eight slices. The
+# height gives the set utilization to cells and macros, with the growth of the
+# scan swap counted in, and never less than the macro columns need.
 
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
@@ -39,11 +39,13 @@ foreach inst [$block getInsts] {
 # Core and die
 # ============================================================================
 
-set utilization  0.46
-set site_width   0.054
-set row_height   0.270
+set utilization  $::env(SLICE_UTILIZATION)
 set margin       1.080
-set core_width   [expr {1296 * $site_width}]
+
+# The width snaps to 0.432 um, a whole number of sites (0.054) and M5 tracks
+# (0.048), so that the pin tracks keep their phase at every width.
+set width_step   0.432
+set core_width   [expr {round($::env(SLICE_CORE_WIDTH) / $width_step) * $width_step}]
 
 set macro_height 33.600
 set column_height [expr {4 * $macro_height + 2 * 4.32}]

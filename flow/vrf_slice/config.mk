@@ -25,6 +25,9 @@ export ADDITIONAL_LEFS     = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 export ADDITIONAL_LIBS     = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export GDS_ALLOW_EMPTY     = fakeregfile.*
 
+# Clock wires are estimated on M5, where the tree is routed.
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/slice_rc.tcl
+
 # ============================================================================
 # Corners
 # ============================================================================
@@ -33,6 +36,7 @@ export CORNER              = WC
 export CORNERS             = slow fast
 export SLOW_LIB_FILES      = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES   = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Flops without a scan twin stay barred in every repair.
 export DONT_USE_CELLS      = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL*
@@ -40,6 +44,15 @@ export DONT_USE_CELLS      = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQ*
 # ============================================================================
 # Floorplan
 # ============================================================================
+
+# Core width from the top's row of eight slices, height from the area.
+export SLICE_CORE_WIDTH    = 77.0
+export SLICE_UTILIZATION   = 0.46
+
+# Core M5 straps, shared by the grid and the pin placement
+export SLICE_STRAP_WIDTH   = 0.120
+export SLICE_STRAP_PITCH   = 2.7
+export SLICE_STRAP_OFFSET  = 2.7
 
 export PRE_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/slice_size.tcl
 export FOOTPRINT_TCL       = $(FLOW_SCRIPTS)/slice_pins.tcl
@@ -60,6 +73,7 @@ export NUM_CORES           = 8
 export PLACE_DENSITY       = 0.62
 export GPL_TIMING_DRIVEN   = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export BUFFER_PORTS_ARGS   = -buffer_cell BUFx4_ASAP7_75t_R
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/slice_post_place.tcl
 
 # ============================================================================
@@ -67,8 +81,22 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/slice_post_place.tcl
 # ============================================================================
 
 export PRE_CTS_TCL         = $(FLOW_SCRIPTS)/macro_clock_detach.tcl
-export POST_CTS_TCL        = $(FLOW_SCRIPTS)/macro_clock_attach.tcl
+export POST_CTS_TCL        = $(FLOW_SCRIPTS)/slice_post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN   = 15
+
+# Setup repair leaves the built tree as it is.
+export SKIP_LAST_GASP      = 1
+
+# Hold keeps 10 ps for flat timing at the top and 5 ps for the flow's
+# estimate. Setup keeps 15 ps, which evening out the routed tree takes back.
+# The routing stage repairs again with the same margins.
+export SLICE_HOLD_MARGIN   = 15
+export SLICE_SETUP_MARGIN  = 15
+export HOLD_SLACK_MARGIN   = $(SLICE_HOLD_MARGIN)
+export SETUP_SLACK_MARGIN  = $(SLICE_SETUP_MARGIN)
+
+# ============================================================================
+# Routing and finishing
+# ============================================================================
 
 export SKIP_REPORT_METRICS = 1

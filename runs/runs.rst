@@ -1,0 +1,59 @@
+.. ============================================================================
+.. runs.rst : table of the layout runs
+.. ============================================================================
+
+Runs
+====
+
+1. Lane slice
+-------------
+
+Each run of the slice's layout that decided something is listed in the
+following table, oldest first. Setup is the worst slack at SS and hold the
+worst at any corner, both in mode func, from sign-off where the last column
+says so and from the flow's own reports otherwise. Overflow is that of the
+last pass of the first global route, in tracks over the adjusted capacity,
+and DRC is the router's count. Utilization counts cells, taps and macros over the core,
+without fillers.
+
++-----+--------------------+-----------+--------+----------+---------+----------+-------+--------+------------+
+| Run | Stage reached      | Core (um) | WNS    | TNS      | Hold    | Overflow | DRC   | Util.  | Figures    |
+|     |                    |           | (ps)   | (ps)     | (ps)    |          |       |        | from       |
++=====+====================+===========+========+==========+=========+==========+=======+========+============+
+| 0   | Placement          | 69.98 x   | -35.2  | -278.5   | +16.6   | --       | --    | 47.8%  | flow,      |
+|     |                    | 183.60    |        |          |         |          |       |        | ideal      |
+|     |                    |           |        |          |         |          |       |        | clocks     |
++-----+--------------------+-----------+--------+----------+---------+----------+-------+--------+------------+
+| 0a  | Placement, width   | 76.90 x   | -15.1  | -70.2    | +17.0   | --       | --    | 48.0%  | flow,      |
+|     | setting 77 um      | 166.32    |        |          |         |          |       |        | ideal      |
+|     |                    |           |        |          |         |          |       |        | clocks     |
++-----+--------------------+-----------+--------+----------+---------+----------+-------+--------+------------+
+| 1   | Detailed route,    | 76.90 x   | not    | not      | not     | not read | 1,350 | not    | flow       |
+|     | not closed         | 166.32    | timed  | timed    | timed   |          |       | read   |            |
++-----+--------------------+-----------+--------+----------+---------+----------+-------+--------+------------+
+| 2   | Final, GDS         | 76.90 x   | +25.2  | 0        | +12.5   | not read | 0     | not    | sign-off   |
+|     |                    | 168.48    |        |          |         |          |       | read   |            |
++-----+--------------------+-----------+--------+----------+---------+----------+-------+--------+------------+
+| 3   | Final              | 76.90 x   | not    | not      | not     | not read | 0     | not    | flow       |
+|     |                    | 168.48    | timed  | timed    | timed   |          |       | read   |            |
++-----+--------------------+-----------+--------+----------+---------+----------+-------+--------+------------+
+| 4   | Final, GDS         | 76.90 x   | +5.1   | 0        | +14.7   | not read | 0     | 51.3%  | sign-off   |
+|     |                    | 168.48    |        |          |         |          |       |        |            |
++-----+--------------------+-----------+--------+----------+---------+----------+-------+--------+------------+
+| 5   | Final, GDS         | 76.90 x   | +13.9  | 0        | +18.0   | 3        | 0     | 49.9%  | flow;      |
+|     |                    | 168.48    |        |          |         |          |       |        | layout     |
+|     |                    |           |        |          |         |          |       |        | checks     |
+|     |                    |           |        |          |         |          |       |        | sign-off   |
++-----+--------------------+-----------+--------+----------+---------+----------+-------+--------+------------+
+| 6   | Final, GDS, views  | 76.90 x   | +39.3  | 0        | +17.9   | 34       | 0     | 49.7%  | sign-off   |
+|     |                    | 168.48    |        |          |         |          |       |        |            |
++-----+--------------------+-----------+--------+----------+---------+----------+-------+--------+------------+
+
+The records are the following files:
+
+* Run 1: slice_layout_01_pin_access.rst
+* Run 2: slice_layout_02_first_signoff.rst
+* Run 3: slice_layout_03_grid_bank_clocks.rst
+* Run 4: slice_layout_04_port_skew.rst
+* Run 5: slice_layout_05_scan_order.rst
+* Run 6: slice_layout_06_grid_edges.rst and slice_layout_07_signoff.rst

@@ -1,0 +1,87 @@
+# ============================================================================
+# vrf_slice.toml : lane slice sign-off configuration
+# ============================================================================
+
+include = "signoff/vrf_slice.limits.toml"
+design = "designs/vrf_slice.json"
+
+[files]
+synth = "build/flow/synth/vrf_slice/vrf_slice.v"
+def   = "build/flow/vrf_slice/results/asap7/vrf_slice/base/6_final.def"
+gds   = "build/flow/vrf_slice/results/asap7/vrf_slice/base/6_final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+# The constraints pick the mode from SIGNOFF_MODE.
+[[mode]]
+name = "func"
+sdc  = ["constraints/vrf_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/vrf_slice.sdc"]
+
+# ============================================================================
+# Banks
+# ============================================================================
+
+# The kit's views, with a model of the LEF's ports
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+# ============================================================================
+# Port budgets
+# ============================================================================
+
+# Lane ports: the top's 380 ps and 80 ps for its port buffer and wire
+[[timing.port]]
+name      = ["lane*"]
+input_ns  = [0.0, 0.46]
+output_ns = [0.0, 0.46]
+
+# Network ports: half the cycle to the spine's register
+[[timing.port]]
+name      = ["net_*", "rst_n", "slice_id*", "scan_en"]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+# Scan data in functional mode, timed as the network ports
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+# Scan data: half the shift cycle, the top's 4 ns and its route
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# Drivers and loads of every port
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 3.0
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+[[inserted]]
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "chains are stitched after global placement; the RTL ties scan_out low"
+
+# ============================================================================
+# Power
+# ============================================================================
+
+# The grid is fed at its M6 straps, which are the block's supply pins, where
+# the top's M7 straps land on them.
+[power]
+mode = "func"
