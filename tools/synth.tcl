@@ -42,6 +42,12 @@ set_keep_registers
 set_design_rules -same_polarity
 set_thread_count 8
 
+# Hardened blocks below this level, named in SYNTH_BLACKBOX, keep their ports only.
+if {[info exists ::env(SYNTH_BLACKBOX)]} {
+    foreach block $::env(SYNTH_BLACKBOX) {
+        read_rtl -blackbox $block
+    }
+}
 read_rtl -top $top {*}$sources
 link_design $top
 
