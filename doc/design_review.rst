@@ -78,7 +78,7 @@ design now stands and the bench run or flow run that covers it.
 |     |                                  |          | gone (row 18).                     |                                  |
 +-----+----------------------------------+----------+------------------------------------+----------------------------------+
 | 10  | M6 is horizontal in the ASAP7    | Medium   | Slice edge pins are on M5, about   | Floorplan run of the slice, CI   |
-|     | technology LEF and M7 lies above |          | 1,390 clear tracks across 70 um,   | floorplan check of pin sides and |
+|     | technology LEF and M7 lies above |          | 1,530 clear tracks across 77 um,   | floorplan check of pin sides and |
 |     | the slice, so neither can carry  |          | with the top's lane pins on M5     | layers                           |
 |     | the slice's north and south edge |          | under them.                        |                                  |
 |     | pins.                            |          |                                    |                                  |

@@ -207,10 +207,11 @@ Each bank serves one read and one write per cycle. In each cycle, a read port
 offers only its head, the oldest of its requests not yet granted. A lane read
 head is granted in the first cycle in which all of the following hold:
 
-* No other lane read head of its lane that names the same bank was accepted at
-  an earlier edge, or at the same edge on a lower port number.
 * Every write-back of its lane to the same element that was accepted at an
   earlier edge was granted in an earlier cycle.
+* No other lane read head of its lane that names the same bank, and that meets
+  the first condition, was accepted at an earlier edge, or at the same edge on a
+  lower port number.
 
 Permute reads and index reads of the slice take a bank only in a cycle in which
 no lane read is granted on it, so they never delay a lane read. Counting cycle
@@ -232,11 +233,34 @@ bank each cycle.
 | Three                                    | 4, 5 and 6                   |
 +------------------------------------------+------------------------------+
 
-The operand read latency therefore meets the limit of 6 cycles for every
-register allocation, with or without permutes running. A read can wait longer
-than the table gives only when it depends on a write-back that is itself
-delayed (section 4.4) or when a port's requests do not step through consecutive
-elements.
+The limit of 6 cycles holds for every read of a lane, with or without permutes
+running, as long as the lane's traffic meets both of the following rules.
+
+* No read is accepted while a write-back of its lane to the same element,
+  accepted at an earlier edge, is still waiting for its grant.
+* At most one of the three read ports names the same bank in two successive
+  requests.
+
+Streams of consecutive local elements of one register meet the second rule for
+every register allocation, because each request of such a stream names the
+next bank. Gaps in a stream, and ``ready`` held low by a permute, do not break
+the rule. The traffic that can exceed 6 cycles is given in the following
+table.
+
++----------------------------------------------+----------------------------------------------+
+| Traffic                                      | Longest latency                              |
++==============================================+==============================================+
+| Two read ports each name the same bank in    | 7                                            |
+| two successive requests (for example         |                                              |
+| elements j and j + 8 of one register)        |                                              |
++----------------------------------------------+----------------------------------------------+
+| All three read ports do so                   | 8                                            |
++----------------------------------------------+----------------------------------------------+
+| A read waits for a write-back of its element | No fixed bound, because the write-back can   |
+| (section 4.4)                                | wait for permute writes. Later reads of its  |
+|                                              | port, and younger reads of its bank, wait    |
+|                                              | behind it                                    |
++----------------------------------------------+----------------------------------------------+
 
 4.4 Order of Lane Accesses
 --------------------------
@@ -466,7 +490,10 @@ table. Bits not listed read as zero and ignore writes.
 |          |           |         |        |               | included, wraps at 2^32                    |
 +----------+-----------+---------+--------+---------------+--------------------------------------------+
 
-A write to a read-only register has no effect and completes without an error.
+A write to ID, STATUS, PASSES or ELEMENTS has no effect and completes without an
+error. A write to STATUS, PASSES or ELEMENTS still crosses to ``vclk``, so it
+completes with PSLVERR while the ``vclk`` domain is in reset, like any access to
+a ``vclk`` register (section 6.2).
 The ``vclk`` registers are sampled in one ``vclk`` cycle, so a read returns a
 consistent 32-bit value. If an error command sets ERROR bit 0 in the same
 ``vclk`` cycle in which a write clears it, the bit stays set.
@@ -490,11 +517,13 @@ in the following table.
 | with bits 1:0 not zero                       |                                              |
 +----------------------------------------------+----------------------------------------------+
 | Access to a ``vclk`` register while the      | PSLVERR, no effect                           |
-| ``vclk`` domain is in reset                  |                                              |
+| ``vclk`` domain is in reset, as seen from    |                                              |
+| ``pclk`` (section 7.1)                       |                                              |
 +----------------------------------------------+----------------------------------------------+
 | Access to a ``vclk`` register waiting for    | PSLVERR, no effect                           |
-| its handshake when the ``vclk`` reset        |                                              |
-| arrives                                      |                                              |
+| its handshake when the ``vclk`` reset is     |                                              |
+| seen, even if its acknowledge arrives in the |                                              |
+| same cycle                                   |                                              |
 +----------------------------------------------+----------------------------------------------+
 
 7. Resets
@@ -521,15 +550,27 @@ effects.
 * A command accepted before the reset never completes. Each element that it was
   to write holds either its old value or the permuted value.
 * After the reset, STATUS, ERROR, PASSES and ELEMENTS read 0.
-* APB accesses to ``vclk`` registers complete with PSLVERR and no effect, as
-  given in section 6.2. ID reads normally.
+* The ``pclk`` side sees the reset at the fourth ``pclk`` edge after the eighth
+  ``vclk`` edge after ``vrst_n`` falls at the latest. An access to a ``vclk``
+  register that is still waiting at that edge has ``apb_pready`` and
+  ``apb_pslverr`` raised together at it, and one whose setup phase ends later,
+  while the reset is seen, has them raised at the end of its setup phase. Both
+  complete with no effect. ID reads normally.
 
-``ready`` rises at the sixth ``vclk`` edge after ``vrst_n`` rises at the
-earliest, so the first transfer can be accepted at the seventh. A request
+The ``ready`` of every lane port and ``cmd_ready`` rise at the sixth ``vclk``
+edge after ``vrst_n`` rises, or at the seventh when the first synchronizer flop
+resolves late, and never later. The first transfer is therefore accepted at
+the seventh edge at the earliest and at the eighth at the latest. A request
 presented in the first cycle in which ``ready`` is high is accepted at the next
-edge and served normally. The ``pclk`` side sees the end of
-the reset within 4 ``pclk`` cycles, after which ``vclk`` registers are
-accessible again.
+edge and served normally.
+
+The ``vclk`` registers become accessible again at the eighth ``vclk`` edge after
+``vrst_n`` rises at the latest, and the ``pclk`` side sees this two ``pclk`` edges
+later, or three when its synchronizer resolves late. An access to a ``vclk``
+register whose setup phase ends at the fourth ``pclk`` edge after the eighth
+``vclk`` edge after ``vrst_n`` rises, or later, is served normally. One that
+starts while the ``pclk`` side still sees the reset completes with PSLVERR and
+no effect.
 
 7.2 Reset of the pclk Domain
 ----------------------------
@@ -537,16 +578,20 @@ accessible again.
 ``prst_n`` clears the APB logic and the ``pclk`` side of the handshake. A reset
 of the ``pclk`` domain alone, with ``vclk`` running, has the following effects.
 
-* While the APB logic is in reset, ``apb_pready`` is low and no access
-  completes.
-* An access in progress when ``prst_n`` falls is abandoned. A write of 1 to
-  ERROR bit 0 that was in progress may or may not take effect.
+* The APB logic is cleared at the third ``pclk`` edge after ``prst_n`` falls,
+  or the fourth when the synchronizer resolves late. From then on
+  ``apb_pready`` is low and no access completes until the logic leaves reset.
+* An access cut off by the reset is abandoned. A write of 1 to ERROR bit 0 that
+  was cut off takes effect at most once, and whether it takes effect is not
+  defined.
 * The ``vclk`` domain is not affected. Lane traffic and permutes continue, and
   the ``vclk`` registers keep their values and go on counting.
 
-The APB logic leaves reset within 3 ``pclk`` edges after ``prst_n`` rises. An
-access that starts in the first cycle after ``prst_n`` rises waits with
-``apb_pready`` low until then and completes normally.
+The APB logic leaves reset at the third ``pclk`` edge after ``prst_n`` rises, or
+the fourth when the synchronizer resolves late, and takes a transfer from that
+edge on. An access whose setup phase fell in the reset, and whose access phase
+continues past that edge, is served. An access that starts in the first cycle
+after ``prst_n`` rises waits with ``apb_pready`` low and completes normally.
 
 7.3 Minimum Reset Lengths
 -------------------------
@@ -558,16 +603,15 @@ in any order.
 +------------+--------------------------+--------------------------------------------------------+
 | Reset      | Minimum length           | Reason                                                 |
 +============+==========================+========================================================+
-| ``vrst_n`` | 64 ``vclk`` cycles       | Two synchronizer stages and the reset pipeline take up |
-|            |                          | to 8 cycles. The ``pclk`` side then needs about 3      |
-|            |                          | ``pclk`` cycles to see the reset and 2 more to end a   |
-|            |                          | waiting access with PSLVERR, 50 ``vclk`` cycles at 100 |
-|            |                          | MHz                                                    |
+| ``vrst_n`` | 64 ``vclk`` cycles       | A register request that the ``pclk`` side raises on a  |
+|            |                          | stale status reaches ``vclk`` up to 41 ``vclk`` cycles |
+|            |                          | after ``vrst_n`` falls, and must find the ``vclk``     |
+|            |                          | logic still in reset. That logic takes a request again |
+|            |                          | from the seventh edge after ``vrst_n`` rises           |
 +------------+--------------------------+--------------------------------------------------------+
-| ``prst_n`` | 8 ``pclk`` cycles        | Two synchronizer stages and one cycle to clear the APB |
-|            |                          | logic, then one full handshake, in which the dropped   |
-|            |                          | request reaches ``vclk`` and the dropped acknowledge   |
-|            |                          | returns through two ``pclk`` stages                    |
+| ``prst_n`` | 8 ``pclk`` cycles        | The synchronizer and the clearing edge take at most 4  |
+|            |                          | ``pclk`` edges. The handshake needs no more, and the   |
+|            |                          | rest is margin                                         |
 +------------+--------------------------+--------------------------------------------------------+
 
 8. Test

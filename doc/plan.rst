@@ -72,6 +72,8 @@ The network ports that the top drives are listed in the following table.
 +------------------------------------------------+---------+--------------------------------------+
 | ``net_launch``, ``net_swap_in``                | 2       | Launch of the oldest unlaunched      |
 |                                                |         | pass, with its stage 1 setting       |
+|                                                |         | (``net_swap_in`` is 0 without a      |
+|                                                |         | launch)                              |
 +------------------------------------------------+---------+--------------------------------------+
 | ``net_in_valid``, ``net_swap_out``             | 2       | Delivery of the oldest undelivered   |
 |                                                |         | pass, with its stage 7 setting       |
@@ -167,10 +169,13 @@ competes.
 +------------+--------------------------------------+--------------------------------------------+
 
 Lane reads rank ahead of permute reads, so a permute never adds latency to an
-accepted lane read. Permute reads make progress because the slice holds the
-``ready`` of its three lane read ports low while any permute or index read has
-waited four cycles or more. The lane reads already accepted then drain, and the
-waiting permute read takes the bank. Write-back ports are not held.
+accepted lane read. Two permute reads of one bank go to input k = 0 first, and
+two index reads of one bank likewise. Permute reads make progress because the
+slice holds the ``ready`` of its three lane read ports low while any permute or
+index read has waited four cycles or more. A permute read counts only the
+cycles in which the fence of its tag is clear (section 5.2). The lane reads
+already accepted then drain, and the waiting permute read takes the bank.
+Write-back ports are not held.
 
 4.3 Ordering Interlocks
 -----------------------
@@ -225,8 +230,12 @@ Each slice's address generator (``vrf_addr_gen``) walks the local elements j of
 the destination with 8j + d < vl, for its slice d, and produces two candidates
 per cycle. A candidate carries the source slice, source bank and word, the
 destination bank and word, a zero flag and the internal tag. It holds two
-command contexts, current and next, so the set-up of the next command (such as
-the divisions of a segment permute) overlaps the current walk. For an indexed
+command contexts, current and next, so the set-up of the next command overlaps
+the current walk. The set-up takes 10 cycles for a segment permute (the
+divisions), 2 for a strided one and 1 for an indexed one. A slice with no local
+element below vl (vl <= d) ignores the broadcast. A three-entry queue holds the
+broadcasts that wait for a context, so that a broadcast always finds room,
+since only four tags are in flight. For an indexed
 permute it reads ``vi`` in its own slice with index reads, up to two per cycle
 in walk order.
 
@@ -234,7 +243,7 @@ The walk starts at a rotated local element j0 and runs j0, j0 + 1, and so on
 up to the last local element below vl, and then from 0 up to j0 - 1. The
 rotation spreads the sources of one pass over the slices. It is
 j0 = 4 x (d AND mask), with the mask given in the following table, and j0 = 0
-when that element is at or past vl.
+when j0 is not below the slice's count of local elements under vl.
 
 +----------------------------+----------------+----------------------------------------------+
 | Kind                       | mask           | Sources of destination slice d at vl = 256   |
@@ -258,8 +267,21 @@ nf = 8, both slots of a destination slice mostly name one source bank, so that
 case stays below full rate. The rotation is fixed by nf, so at vl below 256 the
 fields no longer line up with it and nf = 2 and nf = 4 run below full rate.
 
+The expected segment rates are given in the following table, for a burst of 16
+segment permutes with vl = 256, in elements per pass. They are estimates from a
+cycle model of the walk and the selector, not from the RTL. The workload run
+measures 15.75 elements per cycle for nf = 1, 2 and 4 and 10.54 for nf = 8.
+
++----------+------+------+------+------+------+------+------+------+
+| nf       | 1    | 2    | 3    | 4    | 5    | 6    | 7    | 8    |
++==========+======+======+======+======+======+======+======+======+
+| Rev. A   | 16.0 | 16.0 | 10.7 | 16.0 | 9.6  | 9.9  | 10.3 | 10.6 |
++----------+------+------+------+------+------+------+------+------+
+| Rev. B   | 16.0 | 16.0 | 11.1 | 16.0 | 10.3 | 10.7 | 13.8 | 10.6 |
++----------+------+------+------+------+------+------+------+------+
+
 When a command is broadcast, the slice marks every lane request in its skid
-buffers with the command's tag. Until no marked request remains, the slice
+buffers with the command's tag, including one accepted at the broadcast edge. Until no marked request remains, the slice
 emits no candidate of that command, issues no index read of it and performs
 no source read of it. A mark clears when its request is granted. This fence
 orders the permute after every lane access accepted before the command.
@@ -303,7 +325,9 @@ levels, given in the following table.
 |          | its source slice. A zero slot is admitted when it passes level 0                 |
 +----------+----------------------------------------------------------------------------------+
 
-Valid slots that are not admitted become retried. An admitted slot is refilled
+Level 0 is applied first, so a slot that it holds back claims no source bank and
+does not count against its source slice. Valid slots that are not admitted
+become retried. An admitted slot is refilled
 at the same edge. A pass is allocated only when at least one slot is admitted.
 Within source slice s, the first admitted read by rank takes network input
 2s and the second 2s + 1. Slot 2d + m takes output 2d + m. No slot is admitted
@@ -311,10 +335,11 @@ while the passes allocated but not launched fill the 16-entry pass buffer.
 
 The highest-ranked valid slot is admitted in every pass, because no slot ranks
 ahead of it at any level. In revision B this is the oldest retried slot, so a
-slot is admitted within 17 passes of entering the window, at most one pass as
-a new slot and 15 behind older retried slots. In revision A it is the oldest new
-slot, and a retried slot can wait as long as new slots keep naming its bank or
-its source slice.
+slot waits at most 16 passes, one as a new slot and 15 behind older retried
+slots, and is admitted in the 17th at the latest. In revision A it is the
+oldest new slot, and a retried slot can wait as long as new slots keep naming
+its bank or its source slice (82 passes on a hot bank in the selector's unit
+test).
 
 The pass selector is the design's only single-cycle loop. Everything after it,
 from request formatting to the switch settings, is pipelined.
@@ -326,16 +351,16 @@ The network is a Benes network of 16 inputs with seven stages of eight
 two-by-two switches. The switch-setting pipeline completes the admitted set to
 a full permutation, sending unused inputs to unused outputs, and computes the
 56 switch settings by the looping algorithm over several pipelined cycles. The
-settings are queued per pass in a 16-entry FIFO. The stages are placed as given
-in the following table.
+settings are queued per pass in a 16-entry FIFO. A switch set to cross gives
+out[m] = in[1 - m]. The stages are placed as given in the following table.
 
 +------------+--------------------------------+--------------------------------------------------+
 | Stage      | Place                          | Notes                                            |
 +============+================================+==================================================+
 | 1          | Source slice s (switch s)      | After the read crossbar, inputs 2s and 2s + 1    |
 +------------+--------------------------------+--------------------------------------------------+
-| 2 to 6     | Spine, above the slices they   | Registered where the wire needs it, at least     |
-|            | serve                          | every second stage                               |
+| 2 to 6     | Spine, above the slices they   | Registered after stages 3, 5 and 6               |
+|            | serve                          |                                                  |
 +------------+--------------------------------+--------------------------------------------------+
 | 7          | Destination slice d (switch d) | Ahead of the bank write registers, outputs 2d    |
 |            |                                | and 2d + 1                                       |
@@ -346,7 +371,9 @@ in the following table.
 
 Each slice holds a pass buffer of 16 entries. An entry holds P reads (valid,
 bank, word, tag, done flag and 64 bits of data) and P writes (valid, zero flag,
-bank, word). Entries are pushed in order on ``net_pass_valid``. For each input
+bank, word). The write halves have 32 entries, because a pass keeps its writes
+while it waits for launch (up to 16 passes) and while it crosses the network.
+Entries are pushed in order on ``net_pass_valid``. For each input
 k the reads issue in pass order, one per cycle, when the bank is not taken by
 a lane read and the fence of the read's tag is clear. The data lands in the
 entry through the permute outputs of the read crossbar.
@@ -362,6 +389,25 @@ destination slice applies stage 7, loads its bank write registers at u + 1 and
 writes the macro at u + 2. Zero entries write 0, and entries with write valid
 low write nothing.
 
+The timing of one pass is given in the following table, counted from the
+launch at edge t.
+
++--------------------------------------------+---------------------------+
+| Event                                      | Edge                      |
++============================================+===========================+
+| Selection of the pass                      | t - 12 at the latest      |
++--------------------------------------------+---------------------------+
+| Stage 1 output registered in the source    | t + 1                     |
+| slice (``net_out_data``)                   |                           |
++--------------------------------------------+---------------------------+
+| ``net_in_data`` registered (u)             | t + 4                     |
++--------------------------------------------+---------------------------+
+| Bank write registers loaded, ``tag_done``  | t + 5                     |
+| of a tag whose last write this is          |                           |
++--------------------------------------------+---------------------------+
+| Macro write                                | t + 6                     |
++--------------------------------------------+---------------------------+
+
 Because the source reads are performed ahead of the launch and held in the
 buffer, a lane read that takes a bank delays only the launch, never the pass
 selector.
@@ -372,7 +418,8 @@ selector.
 The top counts the elements of each internal tag per pass and counts them down
 as they are delivered. A command is done when all its vl writes are in the
 bank write registers. ``cmd_done`` then reports it, in order of acceptance,
-after every older command. A lane read accepted at or after the edge at which
+after every older command, and at the earliest 2 cycles after the last write
+reached the bank write registers. A lane read accepted at or after the edge at which
 ``cmd_done`` is sampled is granted in the cycle after that edge at the earliest
 and reads the macro two edges later, after the permute's last write.
 
@@ -492,26 +539,40 @@ and the acknowledge each pass a synchronizer, and the data is held stable while
 the request is up. The ``vclk`` side samples a register in one cycle and holds
 the value with its acknowledge. A synchronized copy of the ``vclk`` reset state
 tells the APB logic to end ``vclk`` register accesses with PSLVERR, including one
-that is waiting for its handshake.
+that is waiting for its handshake. After a reset the ``vclk`` side takes a
+request only once it has seen the request low, so a request left high across
+the reset is never performed.
 
 7.4 Minimum Reset Lengths
 -------------------------
 
-The minimum lengths follow from the stages above and are given in the
-following table, with the ``pclk`` period of 10 ns.
+The ``vclk`` side of the register handshake (``vrf_vclk_regs``) is reset from
+the command logic's stage, so it is cleared at the seventh ``vclk`` edge after
+``vrst_n`` falls, or the eighth with a late synchronizer. Its ready status then
+passes a two-flop synchronizer on ``pclk``. Until the APB logic sees it, the APB
+logic can still start an access and raise its request on the stale status. The
+lengths that follow from this are derived in the following table, with the
+``pclk`` period of 10 ns.
 
 +------------+----------------------------------------------------+----------------------------+
 | Reset      | Path to clear                                      | Length                     |
 +============+====================================================+============================+
-| ``vrst_n`` | 7 to 8 ``vclk`` edges to clear the logic, then     | 64 ``vclk`` cycles         |
-|            | about 3 ``pclk`` cycles for the ``pclk`` side to   |                            |
-|            | see the reset and 2 more to end a waiting access,  |                            |
-|            | about 58 ``vclk`` cycles                           |                            |
+| ``vrst_n`` | The handshake side is cleared within 8 ``vclk``    | 64 ``vclk`` cycles         |
+|            | edges. A request can still be raised at the third  |                            |
+|            | ``pclk`` edge after that (30 ns) and reaches the   |                            |
+|            | ``vclk`` side through 3 more edges, 41 ``vclk``    |                            |
+|            | cycles after ``vrst_n`` falls. The ``vclk`` side   |                            |
+|            | must still be in reset then, so that the request   |                            |
+|            | is never performed, and it can take a request from |                            |
+|            | the seventh edge after ``vrst_n`` rises at the     |                            |
+|            | earliest. That needs 35 cycles, and the rest is    |                            |
+|            | margin                                             |                            |
 +------------+----------------------------------------------------+----------------------------+
 | ``prst_n`` | 2 ``pclk`` cycles in the synchronizer, 1 to clear  | 8 ``pclk`` cycles          |
-|            | the APB logic, then one full handshake (request    |                            |
-|            | low seen in ``vclk``, acknowledge low seen in      |                            |
-|            | ``pclk`` after 2 flops), about 3 more              |                            |
+|            | the APB logic, 1 more for a late synchronizer.     |                            |
+|            | The handshake needs no more, because after reset   |                            |
+|            | the APB logic raises a new request only once the   |                            |
+|            | old acknowledge has fallen. The rest is margin     |                            |
 +------------+----------------------------------------------------+----------------------------+
 
 8. Test
@@ -524,7 +585,7 @@ at most 2,000 flops, stays in one clock domain, and never ends on a
 synchronizer's first flop.
 
 The chains are given in the following table, with the register counts of the
-first synthesis (runs/first_synthesis.rst).
+first synthesis (run record "First Synthesis and Network Width").
 
 +------------+------------+----------+--------------------+----------------------+
 | Level      | Clock      | Chains   | Flops              | Flops per chain      |
@@ -558,14 +619,14 @@ following table. They are a first estimate that the first placement corrects.
 +------------------------------+--------------------+------------------------------------------+
 | Item                         | Size               | Derivation                               |
 +==============================+====================+==========================================+
-| Slice                        | 70 x 150 um        | Section 9.2                              |
+| Slice                        | 77 x 168 um        | Section 9.2                              |
 +------------------------------+--------------------+------------------------------------------+
 | Channel between slices       | 10 um              | At most 12 um                            |
 +------------------------------+--------------------+------------------------------------------+
 | West and east ends           | 30 um each         | APB, resets and scan at the west,        |
 |                              |                    | command port at the east                 |
 +------------------------------+--------------------+------------------------------------------+
-| Width                        | 690 um             | 30 + 8 x 70 + 7 x 10 + 30                |
+| Width                        | 746 um             | 30 + 8 x 77 + 7 x 10 + 30                |
 +------------------------------+--------------------+------------------------------------------+
 | South margin                 | 5 um               | Port buffers under the slices            |
 +------------------------------+--------------------+------------------------------------------+
@@ -573,12 +634,12 @@ following table. They are a first estimate that the first placement corrects.
 +------------------------------+--------------------+------------------------------------------+
 | Spine band                   | 75 um, full width  | Section 9.4                              |
 +------------------------------+--------------------+------------------------------------------+
-| Height                       | 235 um             | 5 + 150 + 5 + 75                         |
+| Height                       | 253 um             | 5 + 168 + 5 + 75                         |
 +------------------------------+--------------------+------------------------------------------+
 | Aspect ratio                 | 2.9 to 1           |                                          |
 +------------------------------+--------------------+------------------------------------------+
 
-Slice s is placed at x = 30 + 80s um, y = 5 um, in R0. The inner switch
+Slice s is placed at x = 30 + 87s um, y = 5 um, in R0. The inner switch
 columns sit in the band above the slices they serve, with the pass selector
 and the switch-setting pipeline at its centre, the candidate FIFOs of slices 0
 to 3 west of the centre and those of slices 4 to 7 east of it. The command
@@ -587,15 +648,15 @@ queue sits at the band's east end and the APB registers at its west end.
 9.2 Slice
 ---------
 
-The slice core is about 70 x 150 um at 46% utilization, counting cells and
-macros. The eight macros take 8 x 8.36 x 33.6 = 2,247 um2, 21% of the core,
-which leaves about 2,580 um2 for 20,000 cells (0.13 um2 per cell on average,
-an estimate). The core size is computed from the synthesized cell area at the
-floorplan, so these figures move with the netlist. The macros stand in two
+The slice core is about 77 x 168 um at 46% utilization, counting cells and
+macros. Its width is set, and its height is computed from the synthesized cell
+area at the floorplan, so these figures move with the netlist. The eight
+macros take 8 x 8.36 x 33.6 = 2,247 um2, 17% of the core, which leaves about
+3,700 um2 for the cells. The macros stand in two
 columns of four, at the west and east edges of the core. The west column is
 mirrored (MY) and the east column is in R0, so the pins of both face the
-central strip. A column is 4 x 33.6 = 134.4 um of macros in the 150 um height.
-With a 1 um halo, the central strip is about 51 um wide. The read and write
+central strip. A column is 4 x 33.6 = 134.4 um of macros in the 168 um height.
+With a 1 um halo, the central strip is about 58 um wide. The read and write
 crossbars, the skid buffers and the pass buffer are placed in it.
 
 The lane ports enter the south edge in the top's pin order, and the network
@@ -631,7 +692,7 @@ The pins are placed as given in the following table.
 +--------------------------+--------------+------------------------------------------------------+
 
 M5 is the highest vertical layer of the slice and carries its edge pins.
-At 0.048 um it gives 1,458 tracks across 70 um, about 1,390 of them clear of
+At 0.048 um it gives 1,604 tracks across 77 um, about 1,530 of them clear of
 the M5 straps, against 383 lane pins and 417 network pins. On the south edge,
 lanes run 0 to 7 from west to east. Each lane's ports run ``rd0``, ``rd1``,
 ``rd2``, ``wb0``, ``wb1``, each port's signals in the order of the lane port table of the interface
@@ -800,12 +861,70 @@ estimates.
 +----------------------------------+----------------------------------------------------------+
 | Pass rate                        | 16 elements per pass, a register of 256 in 16 passes     |
 +----------------------------------+----------------------------------------------------------+
-| Lane pin tracks                  | 383 pins in about 1,390 clear M5 tracks                  |
+| Lane pin tracks                  | 383 pins in about 1,530 clear M5 tracks                  |
 +----------------------------------+----------------------------------------------------------+
 | Band tracks                      | 2,113 usable against 1,424 nets, 48% above the density   |
 +----------------------------------+----------------------------------------------------------+
 
-13. Status
+13. Model Checking
+==================
+
+The ordering rules of the permute path and of the lane ports are checked with
+two Murphi models, at the smallest sizes at which requests collide. ``make
+model`` builds them with rumur and runs each outside CI with a limit of five
+minutes. The models are given in the following table.
+
++--------------------+--------------------------------------+--------------------------------------+
+| Model              | Covers                               | Size                                 |
++====================+======================================+======================================+
+| ``permute.m``      | Command queue with the RAW, WAR and  | 2 slices of 2 banks, 4 elements, 3   |
+|                    | WAW holds, broadcast and fence       | registers, 2 tags, 1 command         |
+|                    | marks, the walk, the window and the  | context, 2 slots per slice, 1 source |
+|                    | three-level selector with class and  | read per slice per pass, 2 pass      |
+|                    | age order, pass buffer reads,        | entries, 1 pass in the network, 3    |
+|                    | elastic launch, delivery and         | write entries, 1 lane request per    |
+|                    | completion in order                  | slice                                |
++--------------------+--------------------------------------+--------------------------------------+
+| ``lane_pipeline.m``| One slice's lane ports cycle by      | 2 read and 2 write-back ports with   |
+|                    | cycle: skid buffers, bank            | 2-entry skid buffers, 2 banks of one |
+|                    | arbitration, interlocks, bank        | word each, one permute read and one  |
+|                    | registers and macro edge, fence      | index read in flight                 |
+|                    | marks, the ready hold, and the reset |                                      |
+|                    | with ready cleared one stage early   |                                      |
++--------------------+--------------------------------------+--------------------------------------+
+
+Both models check the data against an architectural copy that takes lane
+writes and permutes in acceptance order, and report a deadlock. ``permute.m``
+also checks that no element is written before the same element of an older
+command, that write entries and command contexts never overflow, and that a
+retried slot waits a bounded number of passes. ``lane_pipeline.m`` also checks
+that ready is low in every cycle of the reset and that no lane request,
+permute read or index read waits without bound. Each rule of the design is
+also switched off in one run, which must end with the rule's counterexample:
+the WAW and WAR holds, the fence, the interlocks, the marks, the ready hold,
+age order in the selector, and the write entry depth.
+
+The models leave out the following. The permute kinds are reduced to a gather
+(stride 0), a reverse and a segment permute with nf = 2, and indexed permutes,
+with a free choice of sources when data is not tracked. Error commands, vl = 0,
+the revision B segment mask, width 8 and the switch settings are left out, and
+a pass is routed by slot. ``permute.m`` interleaves its steps freely, so it
+covers every timing but checks no cycle count. APB and the clock crossing are
+not modelled.
+
+The following choices were made in writing them. The control unit touches no
+register of a queued or running command, so only lane requests accepted before
+a command race it. A broadcast waits for a free command context, which the
+slice's broadcast queue (section 5.2) provides. The write entries cover the
+passes waiting for launch and those in the network. Permute writes are assumed
+to take a bank at most every second cycle, because a write-back otherwise waits
+without bound. The fairness runs perform a pass in one step and are bounded in
+depth.
+
+The runs of the current models are pending, so their results are not yet
+recorded here.
+
+14. Status
 ==========
 
 The RTL is not frozen yet.
