@@ -793,6 +793,12 @@ module vrf_tb;
   // ==========================================================================
   // Bench tasks
   // ==========================================================================
+  // Parallel branches are forked with join_none and joined by waiting on their
+  // done flags. When Verilator splits a long initial block into functions, it
+  // can leave a fork...join's sync variable out of scope and the C++ fails.
+  bit [2:0]      branch_done;
+  bit [1:0]      reset_done;
+
   task automatic wait_cycles(input int count);
     repeat (count) @(tick);
   endtask
@@ -2044,6 +2050,7 @@ module vrf_tb;
     // a reset from each pclk cycle of a read, then of a write
     for (int write = 0; write < 2; write++) begin
       for (int k = 0; k <= pclk_cycles + 1; k++) begin
+        branch_done = '0;
         fork
           begin
             if (write == 1) begin
@@ -2051,13 +2058,16 @@ module vrf_tb;
             end else begin
               apb_read_check(ADDR_ERROR, model.error_value(), 1'b1, 1'b0, rdata);
             end
+            branch_done[0] = 1'b1;
           end
           begin
             @(apb_started);
             repeat (k) @(negedge pclk);
             pclk_reset(PRST_MIN_CYCLES);
+            branch_done[1] = 1'b1;
           end
-        join
+        join_none
+        wait (branch_done[1:0] == 2'b11);
         apb_first_access(ADDR_ERROR, model.error_value());
         apb_first_access(ADDR_ID, ID_VALUE);
       end
@@ -2065,14 +2075,20 @@ module vrf_tb;
 
     // a clearing write cut short may or may not take effect
     for (int k = 0; k <= pclk_cycles + 1; k++) begin
+      branch_done = '0;
       fork
-        apb_write_check(ADDR_ERROR, 32'd1, 1'b0, slverr);
+        begin
+          apb_write_check(ADDR_ERROR, 32'd1, 1'b0, slverr);
+          branch_done[0] = 1'b1;
+        end
         begin
           @(apb_started);
           repeat (k) @(negedge pclk);
           pclk_reset(PRST_MIN_CYCLES);
+          branch_done[1] = 1'b1;
         end
-      join
+      join_none
+      wait (branch_done[1:0] == 2'b11);
       settle_error_clear();
       push_command(make_command(OP_RESERVED, 1, 2, 0, 16, 0, 0, 1));
     end
@@ -2095,30 +2111,42 @@ module vrf_tb;
 
     // random start state, then each reset alone at its minimum in mid-traffic
     random_traffic(200, 1'b0, 70, 20, 1'b1);
+    branch_done = '0;
     fork
-      random_traffic(300, 1'b0, 70, 20, 1'b0);
+      begin
+        random_traffic(300, 1'b0, 70, 20, 1'b0);
+        branch_done[0] = 1'b1;
+      end
       begin
         wait_cycles(120);
         vclk_reset(VRST_MIN_CYCLES);
+        branch_done[1] = 1'b1;
       end
       begin
         #(200.0 * vclk_period_ns);
         @(negedge pclk);
         pclk_reset(PRST_MIN_CYCLES);
         apb_first_access(ADDR_ID, ID_VALUE);
+        branch_done[2] = 1'b1;
       end
-    join
+    join_none
+    wait (branch_done == 3'b111);
     wait_idle(8000);
     sweep_after_reset(128);
 
     // both together, at once, vclk first and pclk first
     for (int order = 0; order < 3; order++) begin
+      branch_done = '0;
       fork
-        random_traffic(200, 1'b0, 70, 20, 1'b0);
+        begin
+          random_traffic(200, 1'b0, 70, 20, 1'b0);
+          branch_done[0] = 1'b1;
+        end
         begin
           wait_cycles(100 + (order == 2 ? 30 : 0));
           hold_every_port(4, 0, 15);
           vclk_reset(VRST_MIN_CYCLES);
+          branch_done[1] = 1'b1;
         end
         begin
           #((100.0 + (order == 1 ? 30.0 : 0.0)) * vclk_period_ns);
@@ -2126,8 +2154,10 @@ module vrf_tb;
           pclk_reset(PRST_MIN_CYCLES);
           apb_first_access(ADDR_ID, ID_VALUE);
           apb_first_access(ADDR_ERROR, 32'd0);
+          branch_done[2] = 1'b1;
         end
-      join
+      join_none
+      wait (branch_done == 3'b111);
       wait_idle(8000);
       sweep_after_reset(128);
     end
@@ -2137,6 +2167,7 @@ module vrf_tb;
 
     // a vclk reset from each vclk cycle of an APB transfer to a vclk register
     for (int k = 0; k <= vclk_cycles + 2; k++) begin
+      branch_done = '0;
       fork
         begin
           if (k % 2 == 1) begin
@@ -2144,6 +2175,7 @@ module vrf_tb;
           end else begin
             apb_read_check(ADDR_ERROR, 32'd0, 1'b0, 1'b0, rdata);
           end
+          branch_done[0] = 1'b1;
         end
         begin
           @(apb_started);
@@ -2154,8 +2186,10 @@ module vrf_tb;
           vclk_reset_assert();
           wait_cycles(VRST_MIN_CYCLES - 1);
           vclk_reset_release();
+          branch_done[1] = 1'b1;
         end
-      join
+      join_none
+      wait (branch_done[1:0] == 2'b11);
       check_ready_rise(1'b1, 1'b1);
       if (k % 2 == 0) begin
         wait_apb_clear();
@@ -2171,19 +2205,33 @@ module vrf_tb;
     // a pclk reset, then both, from each pclk cycle of such a transfer
     for (int both = 0; both < 2; both++) begin
       for (int k = 0; k <= pclk_cycles + 1; k++) begin
+        branch_done = '0;
         fork
-          apb_read_check(ADDR_ERROR, model.error_value(), 1'b1, 1'b0, rdata);
+          begin
+            apb_read_check(ADDR_ERROR, model.error_value(), 1'b1, 1'b0, rdata);
+            branch_done[0] = 1'b1;
+          end
           begin
             @(apb_started);
             repeat (k) @(negedge pclk);
+            reset_done = '0;
             fork
-              pclk_reset(PRST_MIN_CYCLES);
-              if (both == 1) begin
-                vclk_reset(VRST_MIN_CYCLES);
+              begin
+                pclk_reset(PRST_MIN_CYCLES);
+                reset_done[0] = 1'b1;
               end
-            join
+              begin
+                if (both == 1) begin
+                  vclk_reset(VRST_MIN_CYCLES);
+                end
+                reset_done[1] = 1'b1;
+              end
+            join_none
+            wait (reset_done == 2'b11);
+            branch_done[1] = 1'b1;
           end
-        join
+        join_none
+        wait (branch_done[1:0] == 2'b11);
         apb_first_access(ADDR_ERROR, model.error_value());
         if (both == 1) begin
           wait_apb_clear();
@@ -2258,8 +2306,12 @@ module vrf_tb;
     // access during a long vclk reset
     push_command(make_command(OP_INDEXED, 3, 2, 3, 16, 0, 0, 1));
     wait_idle(400);
+    branch_done = '0;
     fork
-      vclk_reset(600);
+      begin
+        vclk_reset(600);
+        branch_done[0] = 1'b1;
+      end
       begin
         #(100.0 * vclk_period_ns);
         for (int n = 0; n < 4; n++) begin
@@ -2268,8 +2320,10 @@ module vrf_tb;
           apb_write_check(ADDR_ERROR, 32'd1, 1'b0, slverr);
           apb_read_check(ADDR_ELEMENTS, 32'd0, 1'b0, 1'b0, rdata);
         end
+        branch_done[1] = 1'b1;
       end
-    join
+    join_none
+    wait (branch_done[1:0] == 2'b11);
     repeat (APB_RESET_SEEN_PCLK + 2) @(negedge pclk);
     wait_cycles(READY_LATEST_EDGE);
     apb_check_quiet();
@@ -2383,17 +2437,21 @@ module vrf_tb;
     vrst_fall_edge = 1;
 
     // both resets from time zero, vclk's long enough to cover pclk's
+    branch_done = '0;
     fork
       begin
         repeat (PRST_MIN_CYCLES) @(negedge pclk);
         prst_n            = 1'b1;
         prst_release_time = $realtime;
+        branch_done[0]    = 1'b1;
       end
       begin
         wait_cycles(VRST_MIN_CYCLES - 1);
         vclk_reset_release();
+        branch_done[1] = 1'b1;
       end
-    join
+    join_none
+    wait (branch_done[1:0] == 2'b11);
     wait_cycles(READY_LATEST_EDGE);
     repeat (APB_RESET_SEEN_PCLK) @(negedge pclk);
     if (rd_ready !== '1 || wb_ready !== '1 || cmd_ready !== 1'b1) begin
