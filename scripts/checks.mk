@@ -1,0 +1,159 @@
+# ============================================================================
+# checks.mk : scan flush, four-state check and layout targets
+# ============================================================================
+# Needs flow/flow.mk and flow/top.mk first (SLICE_VIEWS, SLICE_RESULT,
+# TOP_RESULT, FLOW_HOME). None of these targets builds a layout: each judges
+# the files that stand, and fails on one that is missing.
+
+CHECKS_BUILD   ?= $(or $(BUILD),build)/checks
+CHECK_THREADS  ?= 4
+
+SLICE_NETLIST  ?= $(SLICE_VIEWS)/vrf_slice.v
+TOP_NETLIST    ?= $(TOP_RESULT)/6_final.v
+SLICE_PLACED   ?= $(SLICE_RESULT)/3_place.def
+SLICE_ROUTED   ?= $(SLICE_RESULT)/6_final.def
+TOP_ROUTED     ?= $(TOP_RESULT)/6_final.def
+
+ASAP7_LEF      := $(FLOW_HOME)/platforms/asap7/lef
+ASAP7_NLDM     := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SLICE_LEFS     := $(ASAP7_LEF)/asap7_tech_1x_201209.lef \
+                  $(foreach vt,L R SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                  $(ASAP7_LEF)/fakeregfile_128x64.lef
+TOP_LEFS       := $(SLICE_LEFS) $(SLICE_VIEWS)/vrf_slice.lef
+
+.PHONY: checks scan-flush-slice scan-flush-top xcheck-rtl xcheck-slices xcheck-netlist \
+        targets-slice targets-top utilization-slice-placed utilization-slice-routed \
+        slvt-slice slvt-top channels-top checks-fail-once
+
+checks: scan-flush-slice scan-flush-top xcheck-rtl xcheck-slices xcheck-netlist targets-slice targets-top
+
+# ============================================================================
+# Cell models
+# ============================================================================
+# Functional models of every cell of the three Vt flavours, read from the
+# slow corner's Liberty. That leaves out the clock gate, whose model stands
+# in sim/ with the macro's. Tap and fill cells get the kit's empty modules.
+
+CELL_LIBERTY   := $(filter-out %_FAKE.lib,$(wildcard $(foreach vt,LVT RVT SLVT, \
+                  $(ASAP7_NLDM)/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib*)))
+CELL_MODELS    := $(CHECKS_BUILD)/models/asap7_cells.v
+MODEL_LIST     := $(CHECKS_BUILD)/models/models.txt
+
+$(CELL_MODELS): $(CELL_LIBERTY)
+	@mkdir -p $(@D)
+	@test -n "$(CELL_LIBERTY)"
+	@echo "cell models from $(words $(CELL_LIBERTY)) Liberty files"
+	@TMPDIR=/tmp yosys -q -l $(@D)/models.log \
+	    -p '$(foreach lib,$(CELL_LIBERTY),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@'
+
+PHYSICAL_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v
+
+$(MODEL_LIST): $(CELL_MODELS) $(wildcard sim/*.sv) $(PHYSICAL_CELLS)
+	realpath $^ > $@
+
+# ============================================================================
+# Scan flush
+# ============================================================================
+
+scan-flush-slice: $(MODEL_LIST)
+	scripts/scan_flush.py vrf_slice $(CHECKS_BUILD)/scan_flush/vrf_slice $(MODEL_LIST) $(SLICE_NETLIST)
+
+scan-flush-top: $(MODEL_LIST)
+	scripts/scan_flush.py vrf_top $(CHECKS_BUILD)/scan_flush/vrf_top $(MODEL_LIST) \
+	    $(TOP_NETLIST) $(SLICE_NETLIST)
+
+# ============================================================================
+# Four-state check after reset
+# ============================================================================
+
+XCHECK_RTL     := rtl/vrf_pkg.sv $(sort $(wildcard rtl/common/*.sv)) \
+                  $(sort $(wildcard rtl/slice/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+XCHECK_TOP_RTL := rtl/vrf_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+
+xcheck-rtl:
+	scripts/xcheck.sh $(CHECKS_BUILD)/xcheck/rtl $(XCHECK_RTL) $(wildcard sim/*.sv)
+
+# The top's RTL around the routed slice
+xcheck-slices: $(CELL_MODELS)
+	scripts/xcheck.sh $(CHECKS_BUILD)/xcheck/slices $(XCHECK_TOP_RTL) $(wildcard sim/*.sv) \
+	    $(CELL_MODELS) $(SLICE_NETLIST)
+
+xcheck-netlist: $(CELL_MODELS)
+	scripts/xcheck.sh $(CHECKS_BUILD)/xcheck/netlist $(wildcard sim/*.sv) $(CELL_MODELS) \
+	    $(PHYSICAL_CELLS) $(TOP_NETLIST) $(SLICE_NETLIST)
+
+# ============================================================================
+# Utilization, SLVT share and channels
+# ============================================================================
+
+# One shell command: TARGET, label, DEF, LEF files, log name
+check_target = mkdir -p $(CHECKS_BUILD)/targets; \
+    TARGET=$(1) LABEL='$(2)' DEF=$(3) LEFS='$(4)' \
+    openroad -exit -no_init -threads $(CHECK_THREADS) scripts/check_targets.tcl \
+    > $(CHECKS_BUILD)/targets/$(5).log 2>&1; \
+    grep -E ' (PASS|FAIL): ' $(CHECKS_BUILD)/targets/$(5).log \
+    || echo "$(2) $(1) FAIL: no result, see $(CHECKS_BUILD)/targets/$(5).log"; \
+    grep -q ' PASS: ' $(CHECKS_BUILD)/targets/$(5).log
+
+# A DEF older than its database describes an earlier layout.
+define fresh_def
+	@if [ -f $(1) ] && [ -f $(basename $(1)).odb ] && [ $(basename $(1)).odb -nt $(1) ]; then \
+	    echo "FAIL: $(1) is older than its database"; exit 1; fi
+endef
+
+utilization-slice-placed:
+	$(call fresh_def,$(SLICE_PLACED))
+	@$(call check_target,utilization,vrf_slice placed,$(SLICE_PLACED),$(SLICE_LEFS),slice_placed_utilization)
+
+utilization-slice-routed:
+	$(call fresh_def,$(SLICE_ROUTED))
+	@$(call check_target,utilization,vrf_slice routed,$(SLICE_ROUTED),$(SLICE_LEFS),slice_routed_utilization)
+
+slvt-slice:
+	$(call fresh_def,$(SLICE_ROUTED))
+	@$(call check_target,slvt,vrf_slice routed,$(SLICE_ROUTED),$(SLICE_LEFS),slice_slvt)
+
+slvt-top:
+	$(call fresh_def,$(TOP_ROUTED))
+	@$(call check_target,slvt,vrf_top routed,$(TOP_ROUTED),$(TOP_LEFS),top_slvt)
+
+channels-top:
+	$(call fresh_def,$(TOP_ROUTED))
+	@$(call check_target,channels,vrf_top routed,$(TOP_ROUTED),$(TOP_LEFS),top_channels)
+
+targets-slice: utilization-slice-placed utilization-slice-routed slvt-slice
+targets-top: slvt-top channels-top
+
+# ============================================================================
+# Each check on a bad input
+# ============================================================================
+# Passes only when every check fails on its broken copy.
+
+FAULTS := $(CHECKS_BUILD)/faults
+
+define expect_fail
+	@echo "expect FAIL: $(1)"
+	@if $(2); then echo "checks-fail-once: $(1) passed a bad input"; exit 1; fi
+endef
+
+checks-fail-once: $(MODEL_LIST)
+	@mkdir -p $(FAULTS)
+	python3 tests/cases/scan_faults.py si $(SLICE_NETLIST) $(FAULTS)/vrf_slice_si.v
+	$(call expect_fail,scan flush with a reconnected scan input,scripts/scan_flush.py vrf_slice $(FAULTS)/flush_si $(MODEL_LIST) $(FAULTS)/vrf_slice_si.v)
+	python3 tests/cases/scan_faults.py se $(SLICE_NETLIST) $(FAULTS)/vrf_slice_se.v
+	$(call expect_fail,scan flush with a scan enable tied low,scripts/scan_flush.py vrf_slice $(FAULTS)/flush_se $(MODEL_LIST) $(FAULTS)/vrf_slice_se.v)
+
+	rm -rf $(FAULTS)/rtl && cp -r rtl $(FAULTS)/rtl
+	sed -i "/valid_q *<= 2'b00;/d" $(FAULTS)/rtl/slice/vrf_lane_skid.sv
+	! cmp -s rtl/slice/vrf_lane_skid.sv $(FAULTS)/rtl/slice/vrf_lane_skid.sv
+	$(call expect_fail,four-state check with a skid buffer left unreset,scripts/xcheck.sh $(FAULTS)/xcheck $(patsubst rtl/%,$(FAULTS)/rtl/%,$(XCHECK_RTL)) $(wildcard sim/*.sv))
+
+	sed -E 's/^(\s*- \S+ )INVx1_ASAP7_75t_R /\1INVx11_ASAP7_75t_R /' $(SLICE_ROUTED) > $(FAULTS)/slice_dense.def
+	$(call expect_fail,utilization with enlarged inverters,$(call check_target,utilization,fault,$(FAULTS)/slice_dense.def,$(SLICE_LEFS),fault_utilization))
+	sed -E 's/^(\s*- \S+ \w+)_ASAP7_75t_R /\1_ASAP7_75t_SL /' $(SLICE_ROUTED) > $(FAULTS)/slice_slvt.def
+	$(call expect_fail,SLVT share with every RVT cell made SLVT,$(call check_target,slvt,fault,$(FAULTS)/slice_slvt.def,$(SLICE_LEFS),fault_slvt))
+	$(call expect_fail,SLVT share of a missing DEF,$(call check_target,slvt,fault,$(FAULTS)/missing.def,$(SLICE_LEFS),fault_missing))
+	awk '$$1 == "-" && $$2 == "u_slice7" && $$6 == "(" { $$7 += 5000 } { print }' $(TOP_ROUTED) \
+	    > $(FAULTS)/top_wide.def
+	$(call expect_fail,channel width with the east slice moved 5 um,$(call check_target,channels,fault,$(FAULTS)/top_wide.def,$(TOP_LEFS),fault_channels))
+	@echo "checks-fail-once: every check failed on its bad input"
