@@ -132,12 +132,12 @@ top_spread $command_pins M5 [expr {$::top(row_x1) + 3.0}] [expr {$die_width - 3.
 # APB and the resets face the band's west end, where their registers and
 # synchronizers sit. Scan runs below them, down the slice row.
 
-set apb_pins [top_bits_of {
+set west_pins [top_bits_of {
     pclk prst_n apb_psel apb_penable apb_pwrite apb_paddr apb_pwdata
     apb_prdata apb_pready apb_pslverr vrst_n test_mode scan_en
 }]
 set scan_pins [top_bits_of {scan_in scan_out}]
-top_spread [lreverse $apb_pins] M6 $::top(band_y0) [expr {$::top(band_y1) - 2.0}] 0 west
+top_spread [lreverse $west_pins] M6 $::top(band_y0) [expr {$::top(band_y1) - 2.0}] 0 west
 top_spread [lreverse $scan_pins] M6 [expr {$::top(slice_y) + 10.0}] [expr {$::top(slice_y1) - 10.0}] 0 west
 
 # ============================================================================
@@ -151,7 +151,7 @@ place_pin -pin_name vclk -layer M7 -location [list $centre_track $die_height] -f
 # Every port placed
 # ============================================================================
 
-set placed [expr {[llength $lane_order] + [llength $command_pins] + [llength $apb_pins] \
+set placed [expr {[llength $lane_order] + [llength $command_pins] + [llength $west_pins] \
     + [llength $scan_pins] + 1}]
 set ports 0
 foreach bterm [$block getBTerms] {
@@ -164,4 +164,4 @@ if {$placed != $ports} {
 }
 puts "top pins: south [expr {[llength $lane_order] + [llength $command_pins]}]\
  ([llength $lane_order] lane, [llength $command_pins] command),\
- west [expr {[llength $apb_pins] + [llength $scan_pins]}], north 1"
+ west [expr {[llength $west_pins] + [llength $scan_pins]}], north 1"

@@ -1,0 +1,133 @@
+# ============================================================================
+# top.mk : top synthesis, layout by stage, and its checks
+# ============================================================================
+# Needs tools/tools.mk and flow/flow.mk first (OPENROAD_EXE, FLOW_BUILD,
+# FLOW_HOME, the content stamps and the slice's views).
+
+TOP_CONFIG   := flow/vrf_top/config.mk
+TOP_SYNTH    ?= $(FLOW_BUILD)/synth/vrf_top
+TOP_RTL      ?= rtl/vrf_pkg.sv rtl/common/vrf_clock_gate.sv rtl/common/vrf_sync.sv \
+                rtl/slice/vrf_slice.sv $(sort $(wildcard rtl/top/*.sv))
+TOP_WORK     := $(abspath $(FLOW_BUILD)/vrf_top)
+TOP_RESULT   := $(TOP_WORK)/results/asap7/vrf_top/base
+TOP_STAMPS   := $(TOP_WORK)/stamps
+
+# The slice as the top sees it: its abstract and two corners' timing views
+TOP_SLICE_LEF  ?= $(SLICE_VIEWS)/vrf_slice.lef
+TOP_SLICE_SLOW ?= $(SLICE_VIEWS)/vrf_slice_slow.lib
+TOP_SLICE_FAST ?= $(SLICE_VIEWS)/vrf_slice_fast.lib
+TOP_SLICE_GDS  ?= $(SLICE_VIEWS)/vrf_slice.gds
+
+TOP_ORFS     := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) \
+                WORK_HOME=$(TOP_WORK) \
+                SYNTH_NETLIST_FILES=$(abspath $(TOP_SYNTH)/vrf_top.v) \
+                SLICE_LEF=$(abspath $(TOP_SLICE_LEF)) \
+                SLICE_LIB_SLOW=$(abspath $(TOP_SLICE_SLOW)) \
+                SLICE_LIB_FAST=$(abspath $(TOP_SLICE_FAST)) \
+                SLICE_GDS=$(abspath $(TOP_SLICE_GDS))
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+$(TOP_STAMPS)/synth.sha: $(TOP_RTL) constraints/vrf_top.sdc tools/synth.tcl FORCE
+	$(content_stamp)
+
+include tools/top_synth.mk
+
+# Lines of one titled section of the top's settings
+top_settings = awk -v title='$(1)' '\
+    last ~ /^\# =+$$/ && /^\# / { section = substr($$0, 3) } \
+    { last = $$0 } \
+    section == title' $(TOP_CONFIG)
+
+define top_stage
+	@echo "top: $(2)"
+	@$(TOP_ORFS) $(1) > $(TOP_WORK)/$(2).log 2>&1 \
+	    || { tail -30 $(TOP_WORK)/$(2).log; exit 1; }
+endef
+
+# ============================================================================
+# Layout stages
+# ============================================================================
+
+TOP_FLOORPLAN_SCRIPTS := $(addprefix flow/scripts/,top_geometry.tcl top_size.tcl top_pins.tcl \
+                         scan_swap.tcl top_slices.tcl top_taps.tcl top_pdn.tcl top_bumps.tcl top_rc.tcl)
+
+$(TOP_STAMPS)/floorplan.sha: private STAMP_SETTINGS = $(call top_settings,Design); \
+    $(call top_settings,Corners); $(call top_settings,Floorplan)
+$(TOP_STAMPS)/floorplan.sha: $(TOP_SYNTH)/vrf_top.v constraints/vrf_top.sdc \
+        $(TOP_SLICE_LEF) $(TOP_SLICE_SLOW) $(TOP_SLICE_FAST) $(TOP_FLOORPLAN_SCRIPTS) FORCE
+	$(content_stamp)
+
+$(TOP_RESULT)/2_floorplan.odb: $(TOP_STAMPS)/floorplan.sha
+	$(call top_stage,do-yosys do-1_synth do-floorplan,floorplan)
+
+$(TOP_STAMPS)/place.sha: private STAMP_SETTINGS = $(call top_settings,Placement)
+$(TOP_STAMPS)/place.sha: $(TOP_RESULT)/2_floorplan.odb flow/scripts/top_geometry.tcl \
+        flow/scripts/top_spine.tcl flow/scripts/top_post_place.tcl flow/scripts/top_trunk.tcl \
+        flow/scripts/top_scan.tcl flow/scripts/top_spares.tcl FORCE
+	$(content_stamp)
+
+$(TOP_RESULT)/3_place.odb: $(TOP_STAMPS)/place.sha
+	$(call top_stage,do-place,place)
+
+$(TOP_STAMPS)/cts.sha: private STAMP_SETTINGS = $(call top_settings,Clock tree)
+$(TOP_STAMPS)/cts.sha: $(TOP_RESULT)/3_place.odb flow/scripts/top_clock_nets.tcl \
+        flow/scripts/top_post_cts.tcl FORCE
+	$(content_stamp)
+
+$(TOP_RESULT)/4_cts.odb: $(TOP_STAMPS)/cts.sha
+	$(call top_stage,do-cts,cts)
+
+$(TOP_STAMPS)/route.sha: private STAMP_SETTINGS = $(call top_settings,Routing and finishing)
+$(TOP_STAMPS)/route.sha: $(TOP_RESULT)/4_cts.odb FORCE
+	$(content_stamp)
+
+$(TOP_RESULT)/5_route.odb: $(TOP_STAMPS)/route.sha
+	$(call top_stage,do-route,route)
+
+# Fill, extraction, the final database, DEF, netlist and SPEF
+$(TOP_STAMPS)/final.sha: $(TOP_RESULT)/5_route.odb FORCE
+	$(content_stamp)
+
+$(TOP_RESULT)/6_final.def: $(TOP_STAMPS)/final.sha
+	$(call top_stage,do-finish,final)
+
+# The slices' layout is merged into the top's GDS.
+$(TOP_STAMPS)/gds.sha: $(TOP_RESULT)/6_final.def $(TOP_SLICE_GDS) FORCE
+	$(content_stamp)
+
+$(TOP_RESULT)/6_final.gds: $(TOP_STAMPS)/gds.sha
+	$(call top_stage,do-gds,gds)
+
+# Sign-off and the open timer read the placed top as DEF.
+$(TOP_RESULT)/3_place.def: $(TOP_RESULT)/3_place.odb
+	cd $(TOP_RESULT) && $(OPENROAD_EXE) -exit -no_init $(abspath flow/scripts/write_def.tcl) \
+	    > $(TOP_WORK)/write_def.log 2>&1
+
+.PHONY: top-floorplan top-place top-cts top-route top-final top-gds top-placed-def
+top-floorplan:  $(TOP_RESULT)/2_floorplan.odb
+top-place:      $(TOP_RESULT)/3_place.odb
+top-cts:        $(TOP_RESULT)/4_cts.odb
+top-route:      $(TOP_RESULT)/5_route.odb
+top-final:      $(TOP_RESULT)/6_final.def
+top-gds:        $(TOP_RESULT)/6_final.gds
+top-placed-def: $(TOP_RESULT)/3_place.def
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+.PHONY: top-density top-bumps
+top-density: $(TOP_RESULT)/3_place.odb
+	@DENSITY_DB=$< $(OPENROAD_EXE) -exit -no_init scripts/channel_density.tcl \
+	    > $(TOP_WORK)/channel_density.log 2>&1; status=$$?; \
+	grep -E '^channel density' $(TOP_WORK)/channel_density.log \
+	    || { tail -20 $(TOP_WORK)/channel_density.log; exit 1; }; \
+	exit $$status
+
+# Power sources for sign-off, one line per rail, from the grid's bump list
+top-bumps: $(TOP_RESULT)/2_floorplan.odb
+	@cat $(TOP_RESULT)/vrf_top.power_sources.toml
