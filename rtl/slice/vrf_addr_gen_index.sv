@@ -121,13 +121,15 @@ module vrf_addr_gen_index
   // --------------------------------------------------------------------------
   // Read data returns a fixed three cycles after the grant, so the entry of
   // each granted request moves down a short shift register beside it.
-  logic [ENTRY_BITS-1:0] flight_q [2][RSP_LATENCY];
+  // Entry k * RSP_LATENCY + stage holds request k at that stage. The array is
+  // kept one-dimensional so that its registers have one name in every tool.
+  logic [ENTRY_BITS-1:0] flight_q [2*RSP_LATENCY];
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 2; k++) begin
-      flight_q[k][0] <= req_entry_q[k];
+      flight_q[k*RSP_LATENCY] <= req_entry_q[k];
       for (int stage = 1; stage < RSP_LATENCY; stage++) begin
-        flight_q[k][stage] <= flight_q[k][stage-1];
+        flight_q[k*RSP_LATENCY+stage] <= flight_q[k*RSP_LATENCY+stage-1];
       end
     end
   end
@@ -157,7 +159,7 @@ module vrf_addr_gen_index
     logic                     zero_q;
     logic [ELEM_IDX_BITS-1:0] index_q;
 
-    assign written[entry] = idx_rsp_valid[K] & (flight_q[K][RSP_LATENCY-1] == ENTRY_BITS'(entry));
+    assign written[entry] = idx_rsp_valid[K] & (flight_q[K*RSP_LATENCY+RSP_LATENCY-1] == ENTRY_BITS'(entry));
 
     vrf_clock_gate u_entry_gate (
       .clk         (clk),
