@@ -73,6 +73,7 @@ load_ff = 3.0
 # ============================================================================
 
 [[inserted]]
+hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "chains are stitched after global placement; the RTL ties scan_out low"

@@ -106,6 +106,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set old_net  [$scan_out getNet]
     $scan_out disconnect
     if {$old_net ne "NULL"} {
+        # The constant may still feed other loads; a net that keeps the port's
+        # name would read as a second driver of the port in a netlist.
+        $old_net rename "scan_out_constant_$chain"
         remove_unread $old_net
     }
     set out_net [odb::dbNet_create $block "scan_out_port_$chain"]
