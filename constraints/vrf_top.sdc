@@ -121,7 +121,7 @@ set_input_delay  {*}$apb_side -min 0    $apb_inputs
 set_output_delay {*}$apb_side -max 5000 $apb_outputs
 set_output_delay {*}$apb_side -min 0    $apb_outputs
 
-# Test ports: scan bit 37 is the pclk chain, the others are vclk chains
+# Test ports: scan bit 39 is the pclk chain, the others are vclk chains
 if {$mode eq "shift"} {
     set scan_budget 4000
 } else {
@@ -129,7 +129,7 @@ if {$mode eq "shift"} {
 }
 set vclk_scan_in  {}
 set vclk_scan_out {}
-for {set bit 0} {$bit < 37} {incr bit} {
+for {set bit 0} {$bit < 39} {incr bit} {
     lappend vclk_scan_in  "scan_in\[$bit\]"
     lappend vclk_scan_out "scan_out\[$bit\]"
 }
@@ -139,9 +139,21 @@ set_input_delay  {*}$outside  -max $scan_budget $vclk_scan_in
 set_input_delay  {*}$outside  -min 0            $vclk_scan_in
 set_output_delay {*}$outside  -max $scan_budget $vclk_scan_out
 set_output_delay {*}$outside  -min 0            $vclk_scan_out
-set_input_delay  {*}$apb_side -max 4000 [get_ports {scan_in[37]}]
-set_input_delay  {*}$apb_side -min 0    [get_ports {scan_in[37]}]
-set_output_delay {*}$apb_side -max 4000 [get_ports {scan_out[37]}]
-set_output_delay {*}$apb_side -min 0    [get_ports {scan_out[37]}]
+set_input_delay  {*}$apb_side -max 4000 [get_ports {scan_in[39]}]
+set_input_delay  {*}$apb_side -min 0    [get_ports {scan_in[39]}]
+set_output_delay {*}$apb_side -max 4000 [get_ports {scan_out[39]}]
+set_output_delay {*}$apb_side -min 0    [get_ports {scan_out[39]}]
+
+# Scan data outside mode shift. The scan outputs carry no data in mode func
+# (the specification leaves them undefined) although the last flop of each
+# chain still drives its port, and the layout mode would time the shift paths
+# at the functional period. Their setup checks are cut there and kept at the
+# shift period in mode shift; their hold checks stay in every mode.
+if {$mode ne "shift"} {
+    set_false_path -setup -to [get_ports scan_out*]
+}
+if {$mode eq "layout"} {
+    set_false_path -setup -from [get_ports scan_in*]
+}
 set_input_delay  {*}$outside  -max 500 [get_ports {scan_en test_mode}]
 set_input_delay  {*}$outside  -min 0   [get_ports {scan_en test_mode}]
