@@ -6,9 +6,13 @@ SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 BUILD       ?= build
 
+# A fresh checkout has no build folder, and every rule writes below it.
+$(shell mkdir -p $(BUILD))
+
 include tools/tools.mk
 include flow/flow.mk
-include flow/top.mk
+-include flow/top.mk
+include tools/equiv.mk
 
 # ============================================================================
 # Sources
@@ -43,9 +47,29 @@ model:
 # ============================================================================
 # Continuous integration
 # ============================================================================
+# Each step is timed and logged in $(BUILD)/ci, and the first failure stops
+# the run. Coverage joins the top's checks at RTL freeze (,coverage).
+
+CI_TOP_CHECKS   ?= lock,design,bench,mutants
+CI_SLICE_CHECKS ?= lock,design
+CI_JOBS         ?= 8
+CI_LOGS         := $(BUILD)/ci
+CI_STEP         := scripts/ci_step.sh $(CI_LOGS)
+CI_SIGNOFF      := signoff run -j $(CI_JOBS)
 
 .PHONY: ci
-ci: lint
-	signoff run signoff/vrf_top.toml --only lock,design,bench
-	signoff run signoff/vrf_slice.toml --only lock,design
-	$(MAKE) slice-ci
+ci:
+	@rm -f $(CI_LOGS)/times.txt
+	$(CI_STEP) lint $(MAKE) --no-print-directory lint
+	$(CI_STEP) top-function $(CI_SIGNOFF) signoff/vrf_top.toml --only $(CI_TOP_CHECKS) \
+	    --out $(BUILD)/signoff/ci_top
+	$(CI_STEP) slice-design $(CI_SIGNOFF) signoff/vrf_slice.toml --only $(CI_SLICE_CHECKS) \
+	    --out $(BUILD)/signoff/ci_slice
+	$(CI_STEP) slice-placed $(MAKE) --no-print-directory slice-check-placed slice-check-floorplan \
+	    slice-placed-def
+	$(CI_STEP) slice-equiv $(MAKE) --no-print-directory slice-equiv
+	$(CI_STEP) slice-early $(CI_SIGNOFF) signoff/vrf_slice.toml --early $(SLICE_RESULT)/3_place.def \
+	    --out $(BUILD)/signoff/ci_slice_early
+	$(CI_STEP) top-synth $(MAKE) --no-print-directory top-synth
+	$(CI_STEP) top-early $(CI_SIGNOFF) signoff/vrf_top.toml --early $(TOP_SYNTH)/vrf_top.v \
+	    --out $(BUILD)/signoff/ci_top_early
