@@ -1,0 +1,32 @@
+# ============================================================================
+# equiv.mk : eqcheck of the placed slice against its RTL
+# ============================================================================
+# Needs tools/tools.mk and flow/flow.mk first (the synthesis rule, FLOW_HOME
+# and the placed database).
+
+EQCHECK         ?= eqcheck
+SLICE_EQUIV     := $(FLOW_BUILD)/equiv/vrf_slice
+SLICE_EQUIV_DB  ?= $(SLICE_RESULT)/3_place.odb
+
+# The slow corner's libraries of synthesis, the macro last
+EQUIV_LIB_DIR   := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+EQUIV_LIBS      := $(foreach vt,LVT RVT SLVT, \
+                       $(EQUIV_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                       $(EQUIV_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                       $(EQUIV_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+                       $(EQUIV_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                       $(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+                   $(EQUIV_LIB_DIR)/fakeregfile_128x64.lib
+
+# ============================================================================
+# Placed slice
+# ============================================================================
+# The netlist after placement holds stitched chains, so scan_en is held low
+# and the scan outputs leave both designs.
+
+.PHONY: slice-equiv
+slice-equiv: $(SLICE_EQUIV_DB) $(SLICE_SYNTH)/vrf_slice.v
+	GATESYN=$(GATESYN) LAYPNR=$(OPENROAD_EXE) EQCHECK=$(EQCHECK) \
+	EQUIV_LIBS='$(strip $(EQUIV_LIBS))' EQUIV_REMOVE_PORTS=scan_out \
+	    tools/eqcheck_run.sh $(SLICE_EQUIV) vrf_slice tools/eqcheck_slice.yaml \
+	    $(SLICE_EQUIV_DB) $(SLICE_SYNTH)/stages $(SLICE_RTL)
