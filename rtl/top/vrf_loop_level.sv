@@ -2,10 +2,11 @@
 // vrf_loop_level.sv : outer switch settings of one Benes recursion level
 // ============================================================================
 module vrf_loop_level #(
-  parameter int SIZE    = 16,
-  parameter int COUNT   = 1,
-  parameter int STEPS   = 2,
-  parameter int PAYLOAD = 8
+  parameter int SIZE     = 16,
+  parameter int COUNT    = 1,
+  parameter int STEPS    = 2,
+  parameter bit LAST_REG = 1'b1,
+  parameter int PAYLOAD  = 8
 ) (
   input  logic                                 clk,
   input  logic                                 rst_n,
@@ -121,7 +122,8 @@ module vrf_loop_level #(
   // Walk, STEPS switches per cycle
   // ==========================================================================
   // The first step of every subnetwork starts a loop, so the walk is under
-  // way from the second step on.
+  // way from the second step on. The last cycle registers only what the split
+  // reads, and with LAST_REG clear it is not registered at all.
   for (genvar c = 0; c < CYCLES; c++) begin : g_cycle
     localparam int FIRST       = c * STEPS;
     localparam int CYCLE_STEPS = (SWITCHES - FIRST < STEPS) ? SWITCHES - FIRST : STEPS;
@@ -169,61 +171,89 @@ module vrf_loop_level #(
       assign current_color_end[u]                = current_color_chain[CYCLE_STEPS];
     end
 
-    logic                      cycle_clk;
-    logic                      valid_q;
-    logic [PERM-1:0]           forward_q;
-    logic [PERM-1:0]           inverse_q;
-    logic [COUNT*SIZE-1:0]     in_used_q;
-    logic [COUNT*SIZE-1:0]     out_used_q;
-    logic [PERM-1:0]           successor_q;
-    logic [COUNT*SIZE-1:0]     dead_q;
-    logic [PAYLOAD-1:0]        payload_q;
-    logic [COUNT*SWITCHES-1:0] decided_q;
-    logic [COUNT*SWITCHES-1:0] color_q;
-    logic [COUNT*BITS-1:0]     current_q;
-    logic [COUNT-1:0]          current_color_q;
+    if (LAST_REG || c < CYCLES - 1) begin : g_register
+      logic                      cycle_clk;
+      logic                      valid_q;
+      logic [PERM-1:0]           forward_q;
+      logic [PERM-1:0]           inverse_q;
+      logic [COUNT*SIZE-1:0]     in_used_q;
+      logic [COUNT*SIZE-1:0]     out_used_q;
+      logic [PAYLOAD-1:0]        payload_q;
+      logic [COUNT*SWITCHES-1:0] color_q;
 
-    vrf_clock_gate u_cycle_gate (
-      .clk         (clk),
-      .enable      (valid_stage[c]),
-      .test_enable (scan_en),
-      .gated_clk   (cycle_clk)
-    );
+      vrf_clock_gate u_cycle_gate (
+        .clk         (clk),
+        .enable      (valid_stage[c]),
+        .test_enable (scan_en),
+        .gated_clk   (cycle_clk)
+      );
 
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        valid_q <= 1'b0;
-      end else begin
-        valid_q <= valid_stage[c];
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          valid_q <= 1'b0;
+        end else begin
+          valid_q <= valid_stage[c];
+        end
       end
-    end
 
-    always_ff @(posedge cycle_clk) begin
-      forward_q       <= forward_stage[c];
-      inverse_q       <= inverse_stage[c];
-      in_used_q       <= in_used_stage[c];
-      out_used_q      <= out_used_stage[c];
-      successor_q     <= successor_stage[c];
-      dead_q          <= dead_stage[c];
-      payload_q       <= payload_stage[c];
-      decided_q       <= decided_end;
-      color_q         <= color_end;
-      current_q       <= current_end;
-      current_color_q <= current_color_end;
-    end
+      always_ff @(posedge cycle_clk) begin
+        forward_q  <= forward_stage[c];
+        inverse_q  <= inverse_stage[c];
+        in_used_q  <= in_used_stage[c];
+        out_used_q <= out_used_stage[c];
+        payload_q  <= payload_stage[c];
+        color_q    <= color_end;
+      end
 
-    assign valid_stage[c+1]         = valid_q;
-    assign forward_stage[c+1]       = forward_q;
-    assign inverse_stage[c+1]       = inverse_q;
-    assign in_used_stage[c+1]       = in_used_q;
-    assign out_used_stage[c+1]      = out_used_q;
-    assign successor_stage[c+1]     = successor_q;
-    assign dead_stage[c+1]          = dead_q;
-    assign payload_stage[c+1]       = payload_q;
-    assign decided_stage[c+1]       = decided_q;
-    assign color_stage[c+1]         = color_q;
-    assign current_stage[c+1]       = current_q;
-    assign current_color_stage[c+1] = current_color_q;
+      assign valid_stage[c+1]    = valid_q;
+      assign forward_stage[c+1]  = forward_q;
+      assign inverse_stage[c+1]  = inverse_q;
+      assign in_used_stage[c+1]  = in_used_q;
+      assign out_used_stage[c+1] = out_used_q;
+      assign payload_stage[c+1]  = payload_q;
+      assign color_stage[c+1]    = color_q;
+
+      if (c < CYCLES - 1) begin : g_walk
+        logic [PERM-1:0]           successor_q;
+        logic [COUNT*SIZE-1:0]     dead_q;
+        logic [COUNT*SWITCHES-1:0] decided_q;
+        logic [COUNT*BITS-1:0]     current_q;
+        logic [COUNT-1:0]          current_color_q;
+
+        always_ff @(posedge cycle_clk) begin
+          successor_q     <= successor_stage[c];
+          dead_q          <= dead_stage[c];
+          decided_q       <= decided_end;
+          current_q       <= current_end;
+          current_color_q <= current_color_end;
+        end
+
+        assign successor_stage[c+1]     = successor_q;
+        assign dead_stage[c+1]          = dead_q;
+        assign decided_stage[c+1]       = decided_q;
+        assign current_stage[c+1]       = current_q;
+        assign current_color_stage[c+1] = current_color_q;
+      end else begin : g_walk_done
+        assign successor_stage[c+1]     = successor_stage[c];
+        assign dead_stage[c+1]          = dead_stage[c];
+        assign decided_stage[c+1]       = decided_end;
+        assign current_stage[c+1]       = current_end;
+        assign current_color_stage[c+1] = current_color_end;
+      end
+    end else begin : g_through
+      assign valid_stage[c+1]         = valid_stage[c];
+      assign forward_stage[c+1]       = forward_stage[c];
+      assign inverse_stage[c+1]       = inverse_stage[c];
+      assign in_used_stage[c+1]       = in_used_stage[c];
+      assign out_used_stage[c+1]      = out_used_stage[c];
+      assign payload_stage[c+1]       = payload_stage[c];
+      assign color_stage[c+1]         = color_end;
+      assign successor_stage[c+1]     = successor_stage[c];
+      assign dead_stage[c+1]          = dead_stage[c];
+      assign decided_stage[c+1]       = decided_end;
+      assign current_stage[c+1]       = current_end;
+      assign current_color_stage[c+1] = current_color_end;
+    end
   end
 
   // ==========================================================================

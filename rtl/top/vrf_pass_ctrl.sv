@@ -62,7 +62,9 @@ module vrf_pass_ctrl
     assign entry_value[e] = entry_q;
   end
 
-  assign head = entry_value[read_ptr_q];
+  // An empty queue passes the new settings straight to the launch, so a pass
+  // whose slices are ready launches in the cycle its settings arrive.
+  assign head = (count_q == '0) ? {set_payload, set_settings} : entry_value[read_ptr_q];
 
   // ==========================================================================
   // Launch
@@ -78,7 +80,7 @@ module vrf_pass_ctrl
     assign ready_second[s] = net_pass_ready[2*s+1];
   end
 
-  assign launch_next = count_q != '0 && (launch_q ? &ready_second : &ready_first);
+  assign launch_next = (count_q != '0 || set_valid) && (launch_q ? &ready_second : &ready_first);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

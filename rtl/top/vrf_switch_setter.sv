@@ -29,9 +29,15 @@ module vrf_switch_setter
   localparam int SETTINGS = STAGES * SWITCHES;
   localparam int CARRY    = PAYLOAD + SETTINGS;
 
-  // Steps of the looping walk per cycle, by subnetwork size.
+  // Walk steps per cycle by subnetwork size. One step at 16 inputs and two
+  // at 8 leave room for the wires of the spine. At 4 inputs the walk is
+  // short enough to run unregistered into the settings queue.
   function automatic int steps_of(input int size);
-    return (size >= 16) ? 2 : size / 2;
+    return (size >= 16) ? 1 : 2;
+  endfunction
+
+  function automatic bit last_reg_of(input int size);
+    return size > 4;
   endfunction
 
   // ==========================================================================
@@ -70,10 +76,11 @@ module vrf_switch_setter
     logic [CARRY-1:0]              carry_out;
 
     vrf_loop_level #(
-      .SIZE    (SIZE),
-      .COUNT   (COUNT),
-      .STEPS   (steps_of(SIZE)),
-      .PAYLOAD (CARRY)
+      .SIZE     (SIZE),
+      .COUNT    (COUNT),
+      .STEPS    (steps_of(SIZE)),
+      .LAST_REG (last_reg_of(SIZE)),
+      .PAYLOAD  (CARRY)
     ) u_level (
       .clk            (clk),
       .rst_n          (rst_n),

@@ -366,16 +366,16 @@ module vrf_top
     .count       (queue_count)
   );
 
-  logic                    net_cmd_valid;
-  logic [TAG_BITS-1:0]     net_cmd_tag;
-  logic [1:0]              net_cmd_op;
-  logic [REG_BITS-1:0]     net_cmd_vd;
-  logic [REG_BITS-1:0]     net_cmd_vs;
-  logic [REG_BITS-1:0]     net_cmd_vi;
-  logic [VL_BITS-1:0]      net_cmd_vl;
-  logic [STRIDE_BITS-1:0]  net_cmd_stride;
-  logic [STRIDE_BITS-1:0]  net_cmd_offset;
-  logic [NF_BITS-1:0]      net_cmd_nf;
+  logic                    bcast_valid;
+  logic [TAG_BITS-1:0]     bcast_tag;
+  logic [1:0]              bcast_op;
+  logic [REG_BITS-1:0]     bcast_vd;
+  logic [REG_BITS-1:0]     bcast_vs;
+  logic [REG_BITS-1:0]     bcast_vi;
+  logic [VL_BITS-1:0]      bcast_vl;
+  logic [STRIDE_BITS-1:0]  bcast_stride;
+  logic [STRIDE_BITS-1:0]  bcast_offset;
+  logic [NF_BITS-1:0]      bcast_nf;
   logic [NUM_TAGS-1:0]     tag_done;
   logic                    error_valid;
   logic [CMD_TAG_BITS-1:0] error_tag;
@@ -396,16 +396,16 @@ module vrf_top
     .head_nf        (head_nf),
     .head_tag       (head_tag),
     .pop            (head_pop),
-    .net_cmd_valid  (net_cmd_valid),
-    .net_cmd_tag    (net_cmd_tag),
-    .net_cmd_op     (net_cmd_op),
-    .net_cmd_vd     (net_cmd_vd),
-    .net_cmd_vs     (net_cmd_vs),
-    .net_cmd_vi     (net_cmd_vi),
-    .net_cmd_vl     (net_cmd_vl),
-    .net_cmd_stride (net_cmd_stride),
-    .net_cmd_offset (net_cmd_offset),
-    .net_cmd_nf     (net_cmd_nf),
+    .net_cmd_valid  (bcast_valid),
+    .net_cmd_tag    (bcast_tag),
+    .net_cmd_op     (bcast_op),
+    .net_cmd_vd     (bcast_vd),
+    .net_cmd_vs     (bcast_vs),
+    .net_cmd_vi     (bcast_vi),
+    .net_cmd_vl     (bcast_vl),
+    .net_cmd_stride (bcast_stride),
+    .net_cmd_offset (bcast_offset),
+    .net_cmd_nf     (bcast_nf),
     .tag_done       (tag_done),
     .cmd_done       (cmd_done),
     .cmd_done_tag   (cmd_done_tag),
@@ -413,6 +413,92 @@ module vrf_top
     .error_tag      (error_tag),
     .inflight_count (inflight_count)
   );
+
+  // ==========================================================================
+  // Broadcast copies
+  // ==========================================================================
+  // The issue registers stand at the east end, about 700 um from slice 0,
+  // and the slice's input budget leaves only half a cycle for that wire. Each
+  // slice therefore takes the broadcast from a copy one cycle later, placed
+  // beside it. The spine's copy keeps its element counts aligned with what
+  // the slices see.
+  localparam int CMD_BITS = TAG_BITS + 2 + 3 * REG_BITS + VL_BITS + 2 * STRIDE_BITS + NF_BITS;
+
+  logic [CMD_BITS-1:0]               bcast_fields;
+  logic [NUM_SLICES-1:0]             slice_cmd_valid;
+  logic [NUM_SLICES*TAG_BITS-1:0]    slice_cmd_tag;
+  logic [NUM_SLICES*2-1:0]           slice_cmd_op;
+  logic [NUM_SLICES*REG_BITS-1:0]    slice_cmd_vd;
+  logic [NUM_SLICES*REG_BITS-1:0]    slice_cmd_vs;
+  logic [NUM_SLICES*REG_BITS-1:0]    slice_cmd_vi;
+  logic [NUM_SLICES*VL_BITS-1:0]     slice_cmd_vl;
+  logic [NUM_SLICES*STRIDE_BITS-1:0] slice_cmd_stride;
+  logic [NUM_SLICES*STRIDE_BITS-1:0] slice_cmd_offset;
+  logic [NUM_SLICES*NF_BITS-1:0]     slice_cmd_nf;
+
+  assign bcast_fields = {bcast_tag, bcast_op, bcast_vd, bcast_vs, bcast_vi, bcast_vl,
+                         bcast_stride, bcast_offset, bcast_nf};
+
+  for (genvar s = 0; s < NUM_SLICES; s++) begin : g_bcast
+    logic                cmd_clk;
+    logic                valid_q;
+    logic [CMD_BITS-1:0] cmd_q;
+
+    vrf_clock_gate u_cmd_gate (
+      .clk         (vclk),
+      .enable      (bcast_valid),
+      .test_enable (scan_en),
+      .gated_clk   (cmd_clk)
+    );
+
+    always_ff @(posedge vclk) begin
+      if (!ctl_rst_n) begin
+        valid_q <= 1'b0;
+      end else begin
+        valid_q <= bcast_valid;
+      end
+    end
+
+    always_ff @(posedge cmd_clk) begin
+      cmd_q <= bcast_fields;
+    end
+
+    assign slice_cmd_valid[s] = valid_q;
+    assign {slice_cmd_tag[s*TAG_BITS +: TAG_BITS],
+            slice_cmd_op[s*2 +: 2],
+            slice_cmd_vd[s*REG_BITS +: REG_BITS],
+            slice_cmd_vs[s*REG_BITS +: REG_BITS],
+            slice_cmd_vi[s*REG_BITS +: REG_BITS],
+            slice_cmd_vl[s*VL_BITS +: VL_BITS],
+            slice_cmd_stride[s*STRIDE_BITS +: STRIDE_BITS],
+            slice_cmd_offset[s*STRIDE_BITS +: STRIDE_BITS],
+            slice_cmd_nf[s*NF_BITS +: NF_BITS]} = cmd_q;
+  end
+
+  logic                spine_bcast_valid;
+  logic [TAG_BITS-1:0] spine_bcast_tag;
+  logic [VL_BITS-1:0]  spine_bcast_count;
+  logic                spine_bcast_clk;
+
+  vrf_clock_gate u_spine_bcast_gate (
+    .clk         (vclk),
+    .enable      (bcast_valid),
+    .test_enable (scan_en),
+    .gated_clk   (spine_bcast_clk)
+  );
+
+  always_ff @(posedge vclk) begin
+    if (!ctl_rst_n) begin
+      spine_bcast_valid <= 1'b0;
+    end else begin
+      spine_bcast_valid <= bcast_valid;
+    end
+  end
+
+  always_ff @(posedge spine_bcast_clk) begin
+    spine_bcast_tag   <= bcast_tag;
+    spine_bcast_count <= bcast_vl;
+  end
 
   // ==========================================================================
   // Spine
@@ -452,9 +538,9 @@ module vrf_top
     .clk                  (vclk),
     .rst_n                (top_rst_n),
     .scan_en              (scan_en),
-    .bcast_valid          (net_cmd_valid),
-    .bcast_tag            (net_cmd_tag),
-    .bcast_count          (net_cmd_vl),
+    .bcast_valid          (spine_bcast_valid),
+    .bcast_tag            (spine_bcast_tag),
+    .bcast_count          (spine_bcast_count),
     .tag_done             (tag_done),
     .pass_launched        (pass_launched),
     .elements_written     (elements_written),
@@ -578,16 +664,16 @@ module vrf_top
     .lane_wb1_elem        (lane0_wb1_elem),
     .lane_wb1_data        (lane0_wb1_data),
     .lane_wb1_ready       (lane0_wb1_ready),
-    .net_cmd_valid        (net_cmd_valid),
-    .net_cmd_tag          (net_cmd_tag),
-    .net_cmd_op           (net_cmd_op),
-    .net_cmd_vd           (net_cmd_vd),
-    .net_cmd_vs           (net_cmd_vs),
-    .net_cmd_vi           (net_cmd_vi),
-    .net_cmd_vl           (net_cmd_vl),
-    .net_cmd_stride       (net_cmd_stride),
-    .net_cmd_offset       (net_cmd_offset),
-    .net_cmd_nf           (net_cmd_nf),
+    .net_cmd_valid        (slice_cmd_valid[0]),
+    .net_cmd_tag          (slice_cmd_tag[0*TAG_BITS +: TAG_BITS]),
+    .net_cmd_op           (slice_cmd_op[0*2 +: 2]),
+    .net_cmd_vd           (slice_cmd_vd[0*REG_BITS +: REG_BITS]),
+    .net_cmd_vs           (slice_cmd_vs[0*REG_BITS +: REG_BITS]),
+    .net_cmd_vi           (slice_cmd_vi[0*REG_BITS +: REG_BITS]),
+    .net_cmd_vl           (slice_cmd_vl[0*VL_BITS +: VL_BITS]),
+    .net_cmd_stride       (slice_cmd_stride[0*STRIDE_BITS +: STRIDE_BITS]),
+    .net_cmd_offset       (slice_cmd_offset[0*STRIDE_BITS +: STRIDE_BITS]),
+    .net_cmd_nf           (slice_cmd_nf[0*NF_BITS +: NF_BITS]),
     .net_cand_ready       (net_cand_ready[0]),
     .net_pass_valid       (net_pass_valid[0]),
     .net_rd_valid         (net_rd_valid[0*P +: P]),
@@ -650,16 +736,16 @@ module vrf_top
     .lane_wb1_elem        (lane1_wb1_elem),
     .lane_wb1_data        (lane1_wb1_data),
     .lane_wb1_ready       (lane1_wb1_ready),
-    .net_cmd_valid        (net_cmd_valid),
-    .net_cmd_tag          (net_cmd_tag),
-    .net_cmd_op           (net_cmd_op),
-    .net_cmd_vd           (net_cmd_vd),
-    .net_cmd_vs           (net_cmd_vs),
-    .net_cmd_vi           (net_cmd_vi),
-    .net_cmd_vl           (net_cmd_vl),
-    .net_cmd_stride       (net_cmd_stride),
-    .net_cmd_offset       (net_cmd_offset),
-    .net_cmd_nf           (net_cmd_nf),
+    .net_cmd_valid        (slice_cmd_valid[1]),
+    .net_cmd_tag          (slice_cmd_tag[1*TAG_BITS +: TAG_BITS]),
+    .net_cmd_op           (slice_cmd_op[1*2 +: 2]),
+    .net_cmd_vd           (slice_cmd_vd[1*REG_BITS +: REG_BITS]),
+    .net_cmd_vs           (slice_cmd_vs[1*REG_BITS +: REG_BITS]),
+    .net_cmd_vi           (slice_cmd_vi[1*REG_BITS +: REG_BITS]),
+    .net_cmd_vl           (slice_cmd_vl[1*VL_BITS +: VL_BITS]),
+    .net_cmd_stride       (slice_cmd_stride[1*STRIDE_BITS +: STRIDE_BITS]),
+    .net_cmd_offset       (slice_cmd_offset[1*STRIDE_BITS +: STRIDE_BITS]),
+    .net_cmd_nf           (slice_cmd_nf[1*NF_BITS +: NF_BITS]),
     .net_cand_ready       (net_cand_ready[1]),
     .net_pass_valid       (net_pass_valid[1]),
     .net_rd_valid         (net_rd_valid[1*P +: P]),
@@ -722,16 +808,16 @@ module vrf_top
     .lane_wb1_elem        (lane2_wb1_elem),
     .lane_wb1_data        (lane2_wb1_data),
     .lane_wb1_ready       (lane2_wb1_ready),
-    .net_cmd_valid        (net_cmd_valid),
-    .net_cmd_tag          (net_cmd_tag),
-    .net_cmd_op           (net_cmd_op),
-    .net_cmd_vd           (net_cmd_vd),
-    .net_cmd_vs           (net_cmd_vs),
-    .net_cmd_vi           (net_cmd_vi),
-    .net_cmd_vl           (net_cmd_vl),
-    .net_cmd_stride       (net_cmd_stride),
-    .net_cmd_offset       (net_cmd_offset),
-    .net_cmd_nf           (net_cmd_nf),
+    .net_cmd_valid        (slice_cmd_valid[2]),
+    .net_cmd_tag          (slice_cmd_tag[2*TAG_BITS +: TAG_BITS]),
+    .net_cmd_op           (slice_cmd_op[2*2 +: 2]),
+    .net_cmd_vd           (slice_cmd_vd[2*REG_BITS +: REG_BITS]),
+    .net_cmd_vs           (slice_cmd_vs[2*REG_BITS +: REG_BITS]),
+    .net_cmd_vi           (slice_cmd_vi[2*REG_BITS +: REG_BITS]),
+    .net_cmd_vl           (slice_cmd_vl[2*VL_BITS +: VL_BITS]),
+    .net_cmd_stride       (slice_cmd_stride[2*STRIDE_BITS +: STRIDE_BITS]),
+    .net_cmd_offset       (slice_cmd_offset[2*STRIDE_BITS +: STRIDE_BITS]),
+    .net_cmd_nf           (slice_cmd_nf[2*NF_BITS +: NF_BITS]),
     .net_cand_ready       (net_cand_ready[2]),
     .net_pass_valid       (net_pass_valid[2]),
     .net_rd_valid         (net_rd_valid[2*P +: P]),
@@ -794,16 +880,16 @@ module vrf_top
     .lane_wb1_elem        (lane3_wb1_elem),
     .lane_wb1_data        (lane3_wb1_data),
     .lane_wb1_ready       (lane3_wb1_ready),
-    .net_cmd_valid        (net_cmd_valid),
-    .net_cmd_tag          (net_cmd_tag),
-    .net_cmd_op           (net_cmd_op),
-    .net_cmd_vd           (net_cmd_vd),
-    .net_cmd_vs           (net_cmd_vs),
-    .net_cmd_vi           (net_cmd_vi),
-    .net_cmd_vl           (net_cmd_vl),
-    .net_cmd_stride       (net_cmd_stride),
-    .net_cmd_offset       (net_cmd_offset),
-    .net_cmd_nf           (net_cmd_nf),
+    .net_cmd_valid        (slice_cmd_valid[3]),
+    .net_cmd_tag          (slice_cmd_tag[3*TAG_BITS +: TAG_BITS]),
+    .net_cmd_op           (slice_cmd_op[3*2 +: 2]),
+    .net_cmd_vd           (slice_cmd_vd[3*REG_BITS +: REG_BITS]),
+    .net_cmd_vs           (slice_cmd_vs[3*REG_BITS +: REG_BITS]),
+    .net_cmd_vi           (slice_cmd_vi[3*REG_BITS +: REG_BITS]),
+    .net_cmd_vl           (slice_cmd_vl[3*VL_BITS +: VL_BITS]),
+    .net_cmd_stride       (slice_cmd_stride[3*STRIDE_BITS +: STRIDE_BITS]),
+    .net_cmd_offset       (slice_cmd_offset[3*STRIDE_BITS +: STRIDE_BITS]),
+    .net_cmd_nf           (slice_cmd_nf[3*NF_BITS +: NF_BITS]),
     .net_cand_ready       (net_cand_ready[3]),
     .net_pass_valid       (net_pass_valid[3]),
     .net_rd_valid         (net_rd_valid[3*P +: P]),
@@ -866,16 +952,16 @@ module vrf_top
     .lane_wb1_elem        (lane4_wb1_elem),
     .lane_wb1_data        (lane4_wb1_data),
     .lane_wb1_ready       (lane4_wb1_ready),
-    .net_cmd_valid        (net_cmd_valid),
-    .net_cmd_tag          (net_cmd_tag),
-    .net_cmd_op           (net_cmd_op),
-    .net_cmd_vd           (net_cmd_vd),
-    .net_cmd_vs           (net_cmd_vs),
-    .net_cmd_vi           (net_cmd_vi),
-    .net_cmd_vl           (net_cmd_vl),
-    .net_cmd_stride       (net_cmd_stride),
-    .net_cmd_offset       (net_cmd_offset),
-    .net_cmd_nf           (net_cmd_nf),
+    .net_cmd_valid        (slice_cmd_valid[4]),
+    .net_cmd_tag          (slice_cmd_tag[4*TAG_BITS +: TAG_BITS]),
+    .net_cmd_op           (slice_cmd_op[4*2 +: 2]),
+    .net_cmd_vd           (slice_cmd_vd[4*REG_BITS +: REG_BITS]),
+    .net_cmd_vs           (slice_cmd_vs[4*REG_BITS +: REG_BITS]),
+    .net_cmd_vi           (slice_cmd_vi[4*REG_BITS +: REG_BITS]),
+    .net_cmd_vl           (slice_cmd_vl[4*VL_BITS +: VL_BITS]),
+    .net_cmd_stride       (slice_cmd_stride[4*STRIDE_BITS +: STRIDE_BITS]),
+    .net_cmd_offset       (slice_cmd_offset[4*STRIDE_BITS +: STRIDE_BITS]),
+    .net_cmd_nf           (slice_cmd_nf[4*NF_BITS +: NF_BITS]),
     .net_cand_ready       (net_cand_ready[4]),
     .net_pass_valid       (net_pass_valid[4]),
     .net_rd_valid         (net_rd_valid[4*P +: P]),
@@ -938,16 +1024,16 @@ module vrf_top
     .lane_wb1_elem        (lane5_wb1_elem),
     .lane_wb1_data        (lane5_wb1_data),
     .lane_wb1_ready       (lane5_wb1_ready),
-    .net_cmd_valid        (net_cmd_valid),
-    .net_cmd_tag          (net_cmd_tag),
-    .net_cmd_op           (net_cmd_op),
-    .net_cmd_vd           (net_cmd_vd),
-    .net_cmd_vs           (net_cmd_vs),
-    .net_cmd_vi           (net_cmd_vi),
-    .net_cmd_vl           (net_cmd_vl),
-    .net_cmd_stride       (net_cmd_stride),
-    .net_cmd_offset       (net_cmd_offset),
-    .net_cmd_nf           (net_cmd_nf),
+    .net_cmd_valid        (slice_cmd_valid[5]),
+    .net_cmd_tag          (slice_cmd_tag[5*TAG_BITS +: TAG_BITS]),
+    .net_cmd_op           (slice_cmd_op[5*2 +: 2]),
+    .net_cmd_vd           (slice_cmd_vd[5*REG_BITS +: REG_BITS]),
+    .net_cmd_vs           (slice_cmd_vs[5*REG_BITS +: REG_BITS]),
+    .net_cmd_vi           (slice_cmd_vi[5*REG_BITS +: REG_BITS]),
+    .net_cmd_vl           (slice_cmd_vl[5*VL_BITS +: VL_BITS]),
+    .net_cmd_stride       (slice_cmd_stride[5*STRIDE_BITS +: STRIDE_BITS]),
+    .net_cmd_offset       (slice_cmd_offset[5*STRIDE_BITS +: STRIDE_BITS]),
+    .net_cmd_nf           (slice_cmd_nf[5*NF_BITS +: NF_BITS]),
     .net_cand_ready       (net_cand_ready[5]),
     .net_pass_valid       (net_pass_valid[5]),
     .net_rd_valid         (net_rd_valid[5*P +: P]),
@@ -1010,16 +1096,16 @@ module vrf_top
     .lane_wb1_elem        (lane6_wb1_elem),
     .lane_wb1_data        (lane6_wb1_data),
     .lane_wb1_ready       (lane6_wb1_ready),
-    .net_cmd_valid        (net_cmd_valid),
-    .net_cmd_tag          (net_cmd_tag),
-    .net_cmd_op           (net_cmd_op),
-    .net_cmd_vd           (net_cmd_vd),
-    .net_cmd_vs           (net_cmd_vs),
-    .net_cmd_vi           (net_cmd_vi),
-    .net_cmd_vl           (net_cmd_vl),
-    .net_cmd_stride       (net_cmd_stride),
-    .net_cmd_offset       (net_cmd_offset),
-    .net_cmd_nf           (net_cmd_nf),
+    .net_cmd_valid        (slice_cmd_valid[6]),
+    .net_cmd_tag          (slice_cmd_tag[6*TAG_BITS +: TAG_BITS]),
+    .net_cmd_op           (slice_cmd_op[6*2 +: 2]),
+    .net_cmd_vd           (slice_cmd_vd[6*REG_BITS +: REG_BITS]),
+    .net_cmd_vs           (slice_cmd_vs[6*REG_BITS +: REG_BITS]),
+    .net_cmd_vi           (slice_cmd_vi[6*REG_BITS +: REG_BITS]),
+    .net_cmd_vl           (slice_cmd_vl[6*VL_BITS +: VL_BITS]),
+    .net_cmd_stride       (slice_cmd_stride[6*STRIDE_BITS +: STRIDE_BITS]),
+    .net_cmd_offset       (slice_cmd_offset[6*STRIDE_BITS +: STRIDE_BITS]),
+    .net_cmd_nf           (slice_cmd_nf[6*NF_BITS +: NF_BITS]),
     .net_cand_ready       (net_cand_ready[6]),
     .net_pass_valid       (net_pass_valid[6]),
     .net_rd_valid         (net_rd_valid[6*P +: P]),
@@ -1082,16 +1168,16 @@ module vrf_top
     .lane_wb1_elem        (lane7_wb1_elem),
     .lane_wb1_data        (lane7_wb1_data),
     .lane_wb1_ready       (lane7_wb1_ready),
-    .net_cmd_valid        (net_cmd_valid),
-    .net_cmd_tag          (net_cmd_tag),
-    .net_cmd_op           (net_cmd_op),
-    .net_cmd_vd           (net_cmd_vd),
-    .net_cmd_vs           (net_cmd_vs),
-    .net_cmd_vi           (net_cmd_vi),
-    .net_cmd_vl           (net_cmd_vl),
-    .net_cmd_stride       (net_cmd_stride),
-    .net_cmd_offset       (net_cmd_offset),
-    .net_cmd_nf           (net_cmd_nf),
+    .net_cmd_valid        (slice_cmd_valid[7]),
+    .net_cmd_tag          (slice_cmd_tag[7*TAG_BITS +: TAG_BITS]),
+    .net_cmd_op           (slice_cmd_op[7*2 +: 2]),
+    .net_cmd_vd           (slice_cmd_vd[7*REG_BITS +: REG_BITS]),
+    .net_cmd_vs           (slice_cmd_vs[7*REG_BITS +: REG_BITS]),
+    .net_cmd_vi           (slice_cmd_vi[7*REG_BITS +: REG_BITS]),
+    .net_cmd_vl           (slice_cmd_vl[7*VL_BITS +: VL_BITS]),
+    .net_cmd_stride       (slice_cmd_stride[7*STRIDE_BITS +: STRIDE_BITS]),
+    .net_cmd_offset       (slice_cmd_offset[7*STRIDE_BITS +: STRIDE_BITS]),
+    .net_cmd_nf           (slice_cmd_nf[7*NF_BITS +: NF_BITS]),
     .net_cand_ready       (net_cand_ready[7]),
     .net_pass_valid       (net_pass_valid[7]),
     .net_rd_valid         (net_rd_valid[7*P +: P]),

@@ -8,6 +8,8 @@ module vrf_spine_unit_tb;
   localparam int S        = NUM_SLICES;
   localparam int W        = ELEM_BITS;
   localparam int COMMANDS = 240;
+  // pass timing table of the specification
+  localparam int SELECT_TO_LAUNCH = 15;
 
   logic clk = 1'b0;
   logic rst_n;
@@ -388,11 +390,30 @@ module vrf_spine_unit_tb;
   // ==========================================================================
   int launched_pulses;
   int written_sum;
+  int pass_edge [$];
+  int edge_count;
+  int fastest_launch;
 
   always @(posedge clk) begin
+    edge_count++;
     if (rst_n) begin
       launched_pulses += int'(pass_launched);
       written_sum     += int'(elements_written);
+    end
+  end
+
+  // Selection to launch, in edges. The pass register that drives
+  // net_pass_valid is set one edge after the selection.
+  always @(posedge clk) begin
+    if (rst_n && net_pass_valid[0]) begin
+      pass_edge.push_back(edge_count - 1);
+    end
+    if (rst_n && net_launch[0] && pass_edge.size() != 0) begin
+      int selected;
+      selected = pass_edge.pop_front();
+      if (fastest_launch < 0 || edge_count - selected < fastest_launch) begin
+        fastest_launch = edge_count - selected;
+      end
     end
   end
 
@@ -436,6 +457,8 @@ module vrf_spine_unit_tb;
     elements_seen  = 0;
     commands_total = 0;
     launched_pulses = 0;
+    edge_count     = 0;
+    fastest_launch = -1;
     written_sum    = 0;
     net_out_data   = '0;
     bcast_tag      = '0;
@@ -468,9 +491,13 @@ module vrf_spine_unit_tb;
     if (launched_pulses != passes || launches != passes) begin
       fail($sformatf("%0d passes, %0d launches, %0d pass_launched pulses", passes, launches, launched_pulses));
     end
+    if (fastest_launch != SELECT_TO_LAUNCH) begin
+      fail($sformatf("earliest launch %0d cycles after selection, wants %0d", fastest_launch, SELECT_TO_LAUNCH));
+    end
     if (written_sum != elements_total || elements_seen != elements_total) begin
       fail($sformatf("%0d elements, %0d delivered, elements_written sums to %0d", elements_total, elements_seen, written_sum));
     end
+    $display("spine: earliest launch %0d cycles after selection", fastest_launch);
     $display("spine: %0d commands, %0d elements, %0d passes, %0d errors", commands_total, elements_total, passes, errors);
     if (errors == 0) begin
       $display("TEST PASS");

@@ -11,6 +11,8 @@ module vrf_switch_setter_tb;
   localparam int SWITCHES = N / 2;
   localparam int PAYLOAD  = 20;
   localparam int PASSES   = 20000;
+  // edges from the one that takes a pass to the one that takes its settings
+  localparam int LATENCY  = (N == 16) ? 13 : 4;
 
   logic                          clk = 1'b0;
   logic                          rst_n;
@@ -96,11 +98,29 @@ module vrf_switch_setter_tb;
   logic [N*BITS-1:0]  sent_forward [$];
   logic [N-1:0]       sent_used    [$];
   logic [PAYLOAD-1:0] sent_payload [$];
+  int                 sent_edge    [$];
   int                 checked;
   int                 errors;
   int                 full_count;
+  int                 edge_count;
 
   always @(posedge clk) begin
+    edge_count++;
+    if (rst_n && in_valid) begin
+      sent_edge.push_back(edge_count);
+    end
+    if (rst_n && out_valid) begin
+      if (sent_edge.size() != 0) begin
+        int taken;
+        taken = sent_edge.pop_front();
+        if (edge_count - taken != LATENCY) begin
+          if (errors < 10) begin
+            $error("pass %0d: settings after %0d cycles, wants %0d", checked, edge_count - taken, LATENCY);
+          end
+          errors++;
+        end
+      end
+    end
     if (rst_n && out_valid) begin
       logic [N*BITS-1:0]  forward;
       logic [N-1:0]       used;
@@ -173,6 +193,7 @@ module vrf_switch_setter_tb;
     checked    = 0;
     errors     = 0;
     full_count = 0;
+    edge_count = 0;
     repeat (3) @(posedge clk);
     #1 rst_n = 1'b1;
     for (int p = 0; p < PASSES; p++) begin
