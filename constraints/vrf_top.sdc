@@ -2,8 +2,8 @@
 # vrf_top.sdc : top constraints for every mode
 # ============================================================================
 # Times in ps, loads in fF. SIGNOFF_MODE selects func, shift or layout. The
-# layout flow reads mode layout, which is func with scan_en and test_mode left
-# free, so that the shift paths get hold repair.
+# layout flow reads mode layout, which is func with scan_en left free, so that
+# the shift paths get hold repair.
 
 if {[info exists ::SIGNOFF_MODE]} {
     set mode $::SIGNOFF_MODE
@@ -51,6 +51,12 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 # synchronizer in use.
 if {$mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
+}
+# Layout mode: test_mode is held as in func. Only scan_en must stay free for
+# the hold repair of the shift paths; the bypass paths that test_mode opens
+# are timed in mode shift.
+if {$mode eq "layout"} {
     set_case_analysis 0 [get_ports test_mode]
 }
 # Shift mode: every scan mux selects the chain, every clock gate is open, and
@@ -144,16 +150,22 @@ set_input_delay  {*}$apb_side -min 0    [get_ports {scan_in[39]}]
 set_output_delay {*}$apb_side -max 4000 [get_ports {scan_out[39]}]
 set_output_delay {*}$apb_side -min 0    [get_ports {scan_out[39]}]
 
-# Scan data outside mode shift. The scan outputs carry no data in mode func
-# (the specification leaves them undefined) although the last flop of each
-# chain still drives its port, and the layout mode would time the shift paths
-# at the functional period. Their setup checks are cut there and kept at the
-# shift period in mode shift; their hold checks stay in every mode.
+# Scan data outside mode shift. The scan ports carry no data in mode func
+# (scan_en is low and the specification leaves scan_out undefined), but the
+# slices' timing views still hold their scan pins to vclk, and the last flop of
+# each chain still drives its port. The setup checks of these paths are cut
+# outside mode shift, where they are held to 4 ns; their hold checks stay in
+# every mode.
 if {$mode ne "shift"} {
     set_false_path -setup -to [get_ports scan_out*]
-}
-if {$mode eq "layout"} {
     set_false_path -setup -from [get_ports scan_in*]
+}
+
+# scan_en is free in the layout mode only so that the shift paths get hold
+# repair. Its setup to every scan mux and clock gate across the die is timed
+# in mode shift, at the shift period, and not at the functional one here.
+if {$mode eq "layout"} {
+    set_false_path -setup -from [get_ports scan_en]
 }
 set_input_delay  {*}$outside  -max 500 [get_ports {scan_en test_mode}]
 set_input_delay  {*}$outside  -min 0   [get_ports {scan_en test_mode}]

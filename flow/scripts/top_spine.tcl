@@ -167,6 +167,8 @@ foreach inst [$block getInsts] {
         lappend column_cells($slice) $inst
     } elseif {[regexp {^u_reset\.slice_q\[(\d)\]} $name -> slice]} {
         lappend column_cells($slice) $inst
+    } elseif {[regexp {^g_bcast\[(\d)\]\.} $name -> slice]} {
+        lappend column_cells($slice) $inst
     }
 }
 if {!$registers} {

@@ -55,7 +55,11 @@ export TOP_END_WIDTH       = 30
 export TOP_CHANNEL_WIDTH   = 10
 export TOP_SOUTH_MARGIN    = 5
 export TOP_BAND_GAP        = 5
-export TOP_BAND_HEIGHT     = 75
+
+# The spine band's height is set by the channel-density check at the densest
+# cut (runs/top_density.rst): about 1,100 control wires join the 1,024 data
+# wires there, so the band is taller than the 75 um first estimate.
+export TOP_BAND_HEIGHT     = 116
 
 export PRE_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/top_size.tcl
 export FOOTPRINT_TCL       = $(FLOW_SCRIPTS)/top_pins.tcl
@@ -83,8 +87,9 @@ export NUM_CORES           = 8
 export PLACE_DENSITY       = 0.55
 export GPL_TIMING_DRIVEN   = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-# Spine stages 3 to 5 in their own columns, 1 for the two middle ones
-export TOP_INNER_AT_CENTRE = 0
+# Spine stages 3 to 5 in the two middle columns, which halves the longest
+# network link; 0 keeps every stage above its own slice.
+export TOP_INNER_AT_CENTRE = 1
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_spine.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_post_place.tcl
 
@@ -115,3 +120,6 @@ export ADDITIONAL_GDS      = $(SLICE_GDS)
 export GDS_ALLOW_EMPTY     = fakeregfile.*
 
 export SKIP_REPORT_METRICS = 1
+
+# The final report's grid analysis needs a resistance on the mesh layers.
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_final_rc.tcl
