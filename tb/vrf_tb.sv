@@ -949,6 +949,77 @@ module vrf_tb;
     wait_idle(limit);
   endtask
 
+  // Reads elements 0 to count - 1 of a register
+  task automatic read_elements(input int vreg, input int count);
+    for (int i = 0; i < count; i++) begin
+      push_read(i % LANES, (i / LANES) % READ_PORTS, vreg, i / LANES);
+    end
+  endtask
+
+  // ==========================================================================
+  // Pass counts
+  // ==========================================================================
+  // A pass takes at most one read from each source bank and moves at most 16
+  // elements, so the reads of the busiest bank bound the passes from below.
+  // Indices come from the model, so vi must not change before the count.
+  function automatic int passes_needed(input command_t commands [$]);
+    int          reads [LANES * BANKS];
+    int          src;
+    int          peak;
+    int          elements;
+    bit          zero;
+    element_t    index_state;
+    logic [63:0] index;
+    command_t    c;
+    for (int n = 0; n < LANES * BANKS; n++) begin
+      reads[n] = 0;
+    end
+    elements = 0;
+    foreach (commands[m]) begin
+      c = commands[m];
+      if (command_error(c)) begin
+        continue;
+      end
+      elements += int'(c.vl);
+      for (int i = 0; i < int'(c.vl); i++) begin
+        src = source_of(c, i, revision_b, zero);
+        if (c.op == OP_INDEXED) begin
+          index_state = model.element_state(int'(c.vi), i);
+          index       = index_state.values[0];
+          zero        = index >= 64'(c.vl);
+          src         = int'(index[7:0]);
+        end
+        if (!zero) begin
+          reads[(src % LANES) * BANKS + bank_of(int'(c.vs), src / LANES)]++;
+        end
+      end
+    end
+    peak = (elements + 15) / 16;
+    for (int n = 0; n < LANES * BANKS; n++) begin
+      if (reads[n] > peak) begin
+        peak = reads[n];
+      end
+    end
+    return peak;
+  endfunction
+
+  task automatic read_passes(output logic [31:0] passes);
+    apb_read_check(ADDR_PASSES, 32'd0, 1'b0, 1'b0, passes);
+  endtask
+
+  // Passes launched for a group of commands run alone, against their bounds
+  task automatic check_passes(input string label, input logic [31:0] passes_start, input int least,
+                              input int elements);
+    logic [31:0] after;
+    int          passes;
+    read_passes(after);
+    passes = int'(after - passes_start);
+    $display("%s: %0d passes for %0d elements, at least %0d", label, passes, elements, least);
+    if (passes < least || passes > elements) begin
+      fail($sformatf("%s: %0d passes, outside %0d to %0d", label, passes, least, elements));
+    end
+  endtask
+
   // ==========================================================================
   // Resets
   // ==========================================================================
@@ -1653,6 +1724,8 @@ module vrf_tb;
   // ==========================================================================
   task automatic test_random();
     fill_file(INDEX_REGISTERS);
+    broadcasts_back_to_back();
+    passes_behind_held_launch();
     port_gap_percent = 10;
     random_traffic(1500, 1'b1, 70, 20, 1'b1);
     random_traffic(1500, 1'b0, 60, 25, 1'b1);
@@ -1661,6 +1734,66 @@ module vrf_tb;
     wait_idle(8000);
     check_file();
     apb_check_quiet();
+  endtask
+
+  // Four commands accepted on four edges in a row, while the address
+  // generators still walk the command before them: segment set-ups take
+  // longest, and short vl leaves some slices out. Each group of four writes
+  // registers that no other command of the group touches.
+  task automatic broadcasts_back_to_back();
+    int vl_options [4] = '{256, 3, 200, 17};
+    int lengths [$];
+    for (int group = 0; group < 6; group++) begin
+      lengths.delete();
+      for (int n = 0; n < 4; n++) begin
+        lengths.push_back(vl_options[(group + n) % 4]);
+        case ((group + n) % 3)
+          0: push_command(make_command(OP_SEGMENT, 2 * n + 1, 2 * n + 8 * (group % 2), 0,
+                                       vl_options[(group + n) % 4], 0, 0, 3 + group % 5));
+          1: push_command(make_command(OP_INDEXED, 2 * n + 1, 2 * n + 8 * (group % 2), 28 + n,
+                                       vl_options[(group + n) % 4], 0, 0, 1));
+          default: push_command(make_command(OP_STRIDED, 2 * n + 1, 2 * n + 8 * (group % 2), 0,
+                                             vl_options[(group + n) % 4],
+                                             2 * $urandom_range(127) + 1, $urandom_range(255), 1));
+        endcase
+      end
+      wait_idle(4000);
+      foreach (lengths[n]) begin
+        read_elements(2 * n + 1, lengths[n]);
+      end
+      wait_idle(2000);
+    end
+  endtask
+
+  // Full-rate permutes while every lane reads in bursts. A lane read delays
+  // the permute read of its bank, so launches stall and the pass buffers
+  // fill while earlier passes are still in the network. When the lanes
+  // pause, the stalled passes leave back to back.
+  task automatic passes_behind_held_launch();
+    command_t commands [$];
+    int       busy;
+    for (int round = 0; round < 2; round++) begin
+      spread_burst(12, commands);
+      foreach (commands[n]) begin
+        push_command(commands[n]);
+      end
+      busy = 0;
+      while (!commands_idle()) begin
+        if (busy % 48 < 20) begin
+          for (int l = 0; l < lane_count; l++) begin
+            for (int k = 0; k < read_port_count; k++) begin
+              if (read_queue[l][k].size() < 2) begin
+                push_read(l, k, 24 + k, $urandom_range(31));
+              end
+            end
+          end
+        end
+        busy++;
+        @(tick);
+      end
+      wait_idle(4000);
+      check_registers(32'h00AA_AAAA);
+    end
   endtask
 
   // ==========================================================================
@@ -1787,7 +1920,68 @@ module vrf_tb;
       end
       wait_idle(2000);
     end
+
+    source_reads_held();
+    write_behind_permute_writes();
     check_file();
+  endtask
+
+  // Lane 4 keeps reading bank 2 of its slice while a stride-64 permute takes
+  // all its sources from that bank, a different element of it for each
+  // destination slice mod 4. Permute reads wait for the lane reads, so the
+  // pass buffers fill and each pass is launched as soon as its data lands.
+  // Data launched before it lands is then that of an earlier pass. Reads are
+  // granted in pairs between the lane bursts, so the second permute moves
+  // one pass further to put every buffer entry first in a pair.
+  task automatic source_reads_held();
+    int          serial;
+    int          length;
+    logic [31:0] passes_start;
+    command_t    commands [$];
+    for (int round = 0; round < 2; round++) begin
+      length = 127 + round;
+      read_passes(passes_start);
+      commands.delete();
+      commands.push_back(make_command(OP_STRIDED, 22, 21, 0, length, 64, 44, 1));
+      serial = model.next_serial;
+      push_command(commands[0]);
+      while (!done_edge_of.exists(serial)) begin
+        for (int k = 0; k < read_port_count; k++) begin
+          if (read_queue[4][k].size() < 4) begin
+            push_read(4, k, 16 + k, (2 - k) + 8 * $urandom_range(3));
+          end
+        end
+        @(tick);
+      end
+      wait_idle(4000);
+      check_passes("stride-64 permute under lane reads", passes_start, passes_needed(commands),
+                   length);
+      read_elements(22, length);
+      wait_idle(400);
+    end
+  endtask
+
+  // Each lane writes an element of v1 back and reads it at the next edge,
+  // while permutes write v9, v17 and v25, whose elements share the banks of
+  // v1. Permute writes take the bank first, so such a read can take longer
+  // than 6 cycles. Its value is checked, not its latency.
+  task automatic write_behind_permute_writes();
+    for (int n = 0; n < 6; n++) begin
+      push_command(make_command(OP_STRIDED, 9 + 8 * (n % 3), 4 + n % 3, 0, 256, 2 * (n % 3) + 1,
+                                7 * n, 1));
+    end
+    wait_cycles(16);
+    for (int n = 0; n < 48; n++) begin
+      for (int l = 0; l < lane_count; l++) begin
+        push_write(l, n % 2, 1, (n + l) % 8, random_data(1'b0));
+      end
+      wait_cycles(1);
+      for (int l = 0; l < lane_count; l++) begin
+        push_read(l, n % 3, 1, (n + l) % 8);
+      end
+    end
+    wait_idle(4000);
+    check_registers(32'h0202_0202);
   endtask
 
   // ==========================================================================
@@ -1916,7 +2110,85 @@ module vrf_tb;
         previous = done_edge_of[s];
       end
     end
+
+    one_element_gathers();
+    hot_bank_pairs();
     check_file();
+  endtask
+
+  // Two gathers of one element, back to back. Sources in one bank move one
+  // element per cycle, so each command is done within the time of a lone
+  // pass and one cycle per further element of the pair after it is
+  // accepted, plus one cycle because cmd_done reports one command a cycle.
+  // Each pass reads the bank once, so the pair takes exactly 512 passes.
+  task automatic one_element_gathers();
+    int          lone;
+    int          first;
+    int          bound;
+    int          waited;
+    int          longest;
+    logic [31:0] passes_start;
+    command_t    commands [$];
+    lone_permute(lone);
+    wait_idle(400);
+    read_passes(passes_start);
+    commands.delete();
+    commands.push_back(make_command(OP_STRIDED, 16, 14, 0, 256, 0, 77, 1));
+    commands.push_back(make_command(OP_STRIDED, 17, 14, 0, 256, 0, 77, 1));
+    first = model.next_serial;
+    foreach (commands[n]) begin
+      push_command(commands[n]);
+    end
+    wait_idle(4000);
+    bound   = lone + 2 * 256;
+    longest = 0;
+    for (int s = first; s < first + 2; s++) begin
+      waited = done_edge_of[s] - accept_edge_of[s];
+      $display("gather %0d of one element: accepted at %0d, done at %0d, %0d cycles", s - first,
+               accept_edge_of[s], done_edge_of[s], waited);
+      if (waited > longest) begin
+        longest = waited;
+      end
+      if (waited > bound) begin
+        fail($sformatf("gather %0d of one element done %0d cycles after it was accepted, over %0d",
+                       s - first, waited, bound));
+      end
+    end
+    $display("longest wait of an element of the two gathers: %0d cycles, bound %0d", longest, bound);
+    check_passes("two gathers of one element", passes_start, passes_needed(commands), 512);
+    check_registers(32'h0003_0000);
+  endtask
+
+  // Every destination slice alternates two reads of one hot bank (slice 3,
+  // bank 6 of v14) with two reads elsewhere, and ends with four hot reads.
+  // Both slots of a slice then often wait on the hot bank while the next
+  // candidates in its FIFO read other banks. Only one hot read is admitted
+  // per pass, which the pass count shows.
+  task automatic hot_bank_pairs();
+    int          rows [4] = '{0, 8, 16, 24};
+    int          local_elem;
+    int          element;
+    logic [31:0] passes_start;
+    command_t    commands [$];
+    for (int i = 0; i < element_count; i++) begin
+      local_elem = i / LANES;
+      if (local_elem % 4 < 2 || local_elem >= 28) begin
+        element = 8 * rows[$urandom_range(3)] + 3;
+      end else begin
+        do begin
+          element = $urandom_range(255);
+        end while (element % 8 == 3);
+      end
+      write_element(13, i, 64'(element));
+    end
+    wait_idle(2000);
+    read_passes(passes_start);
+    commands.delete();
+    commands.push_back(make_command(OP_INDEXED, 15, 14, 13, 256, 0, 0, 1));
+    push_command(commands[0]);
+    wait_idle(4000);
+    check_passes("pairs of reads of one hot bank", passes_start, passes_needed(commands), 256);
+    check_registers(32'h0000_8000);
   endtask
 
   // ==========================================================================
@@ -2382,6 +2654,18 @@ module vrf_tb;
     push_command(make_command(OP_STRIDED, 27, 26, 27, 256, 1, 0, 1));
     push_command(make_command(OP_SEGMENT, 26, 25, 26, 256, 0, 0, 3));
     wait_idle(2000);
+    apb_check_quiet();
+
+    // commands accepted while one to three others wait behind a hazard
+    for (int n = 0; n < 3; n++) begin
+      push_command(make_command(OP_STRIDED, 2, 3, 0, 256, 0, n, 1));
+      push_command(make_command(OP_STRIDED, 4, 2, 0, 64, 1, n, 1));
+      push_command(make_command(OP_SEGMENT, 6, 7, 0, 100 + n, 0, 0, 2 + n));
+      push_command(make_command(OP_INDEXED, 8, 9, 29, 64, 0, 0, 1));
+      push_command(make_command(OP_STRIDED, 10, 11, 0, 32 + n, 3, n, 1));
+    end
+    wait_idle(8000);
+    check_registers(32'h0000_0554);
     apb_check_quiet();
 
     // a full command queue
