@@ -5,8 +5,11 @@ Ovalle-VRF Design Review
 The architecture was reviewed against the requirements before implementation,
 and each fault was shown with a failing case. Rows 1 to 13 are the findings of
 that review, and rows 14 to 19 the cases of a second pass over the same
-architecture. The following table gives each case, its severity, the fix as the
-design now stands and the bench run or flow run that covers it.
+architecture. Rows 20 to 23 are the faults that the model checking of the
+permute path and the lane pipeline found ("Ovalle-VRF Specification", section
+13), and row 24 a fault that the channel-density check found in the placed top.
+The following table gives each case, its severity, the fix as the design now
+stands and the bench run, model run or flow run that covers it.
 
 +-----+----------------------------------+----------+------------------------------------+----------------------------------+
 | No. | Failing case                     | Severity | Fix                                | Covered by                       |
@@ -77,10 +80,10 @@ design now stands and the bench run or flow run that covers it.
 |     |                                  |          | rule, which also cut the rate, is  |                                  |
 |     |                                  |          | gone (row 18).                     |                                  |
 +-----+----------------------------------+----------+------------------------------------+----------------------------------+
-| 10  | M6 is horizontal in the ASAP7    | Medium   | Slice edge pins are on M5, about   | Floorplan run of the slice, CI   |
-|     | technology LEF and M7 lies above |          | 1,530 clear tracks across 77 um,   | floorplan check of pin sides and |
-|     | the slice, so neither can carry  |          | with the top's lane pins on M5     | layers                           |
-|     | the slice's north and south edge |          | under them.                        |                                  |
+| 10  | M6 is horizontal in the ASAP7    | Medium   | Slice edge pins are on M5, with    | Floorplan run of the slice, CI   |
+|     | technology LEF and M7 lies above |          | 826 free tracks between the straps | floorplan check of pin sides and |
+|     | the slice, so neither can carry  |          | for 383 lane pins, and the top's   | layers                           |
+|     | the slice's north and south edge |          | lane pins are on M5 under them.    |                                  |
 |     | pins.                            |          |                                    |                                  |
 +-----+----------------------------------+----------+------------------------------------+----------------------------------+
 | 11  | A slice lane budget of 400 ps    | Low      | The slice lane budgets are 460 ps  | Flat timing of the top with the  |
@@ -141,4 +144,45 @@ design now stands and the bench run or flow run that covers it.
 |     | index before the write lands.    |          | the marked lane requests are       |                                  |
 |     | The permute moves the wrong      |          | performed.                         |                                  |
 |     | element.                         |          |                                    |                                  |
++-----+----------------------------------+----------+------------------------------------+----------------------------------+
+| 20  | A slice sets up a segment        | High     | Each slice queues up to three      | ``+test=ordering``, model run    |
+|     | permute in its next context (10  |          | broadcasts that wait for a         | ``permute_contexts``             |
+|     | cycles) while its current walk   |          | context, enough for the four tags  |                                  |
+|     | runs, and the top, with four     |          | in flight.                         |                                  |
+|     | tags to use, broadcasts a third  |          |                                    |                                  |
+|     | command. The broadcast finds     |          |                                    |                                  |
+|     | both contexts busy and is lost.  |          |                                    |                                  |
++-----+----------------------------------+----------+------------------------------------+----------------------------------+
+| 21  | A pass holds its write entry     | High     | The pass buffer has 32 write       | ``+test=random``, model run      |
+|     | while it waits for launch and    |          | entries.                           | ``permute_write_entries``        |
+|     | while it crosses the network.    |          |                                    |                                  |
+|     | With 16 passes waiting and more  |          |                                    |                                  |
+|     | in the network, a pass entry is  |          |                                    |                                  |
+|     | pushed into a slice whose 16     |          |                                    |                                  |
+|     | write entries are all held.      |          |                                    |                                  |
++-----+----------------------------------+----------+------------------------------------+----------------------------------+
+| 22  | A lane read of v1[0] is accepted | Medium   | Open. It is listed as a known      | Model run ``lane_read_latency``, |
+|     | after a write-back to v1[0] that |          | weakness of the design, with no    | ``+test=ordering`` (checks the   |
+|     | waits while permute writes hold  |          | fix in this revision. The read     | value)                           |
+|     | its bank cycle after cycle. The  |          | still returns the written value,   |                                  |
+|     | read waits with it, without      |          | and the latency limit holds only   |                                  |
+|     | bound, and later reads of its    |          | for traffic that meets the rules   |                                  |
+|     | port and of its bank wait behind |          | of the interface specification     |                                  |
+|     | it.                              |          | (section 4.3).                     |                                  |
++-----+----------------------------------+----------+------------------------------------+----------------------------------+
+| 23  | Revision B with ties between     | High     | Age order within a class, as in    | Model run ``permute_slot_ties``, |
+|     | retried slots broken by slot     |          | row 15.                            | ``+test=starvation``             |
+|     | number. The model finds a        |          |                                    |                                  |
+|     | retried slot that waits without  |          |                                    |                                  |
+|     | bound, the case of row 15.       |          |                                    |                                  |
++-----+----------------------------------+----------+------------------------------------+----------------------------------+
+| 24  | A spine band of 75 um, the first | High     | The band is made 116 um tall,      | ``make top-density`` on the      |
+|     | estimate, fails the              |          | which offers 3,104 usable tracks,  | placed top                       |
+|     | channel-density check on the     |          | over a third above the density.    |                                  |
+|     | placed top. Its densest cut      |          | The die is 765.504 x 298.350 um    |                                  |
+|     | carries about 2,100 to 2,200     |          | (2.57 to 1).                       |                                  |
+|     | signals, with about 1,100        |          |                                    |                                  |
+|     | control wires against the 400    |          |                                    |                                  |
+|     | estimated, and the band offers   |          |                                    |                                  |
+|     | 2,007 usable tracks.             |          |                                    |                                  |
 +-----+----------------------------------+----------+------------------------------------+----------------------------------+

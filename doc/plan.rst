@@ -194,6 +194,14 @@ The following rules hold.
 Age among the ten entries of a lane is kept exactly, with an age matrix or
 acceptance stamps.
 
+A read that follows a write-back to its element waits until that write-back is
+performed, and permute writes take the bank's write port ahead of it for as
+long as passes keep writing that bank. The read then waits without bound, and
+later reads of its port and younger reads of its bank wait behind it. This is a
+known weakness of the design, and this revision does not fix it. The read
+still returns the written value. The latency limit holds only for lane traffic
+that meets the rules of the interface specification (section 4.3).
+
 4.4 Reset of the Lane Ports
 ---------------------------
 
@@ -218,10 +226,18 @@ specification (section 5).
 The top holds a four-entry command queue behind ``cmd_valid`` and
 ``cmd_ready``. Up to four commands are in flight, each with an internal tag
 (0 to 3), and ``cmd_tag`` is kept beside the internal tag. The queue head is
-broadcast to all slices (``net_cmd_valid``) when a tag is free and the head has
-no RAW, WAR or WAW hazard with a command in flight. A hazard holds it until
-that command is done. Error commands and commands with vl = 0 are never
-broadcast. They complete in order without an internal tag.
+issued when a tag is free and the head has no RAW, WAR or WAW hazard with a
+command in flight. A hazard holds it until that command is done. Error
+commands and commands with vl = 0 are never issued. They complete in order
+without an internal tag.
+
+The issue registers stand at the east end of the band, about 700 um from
+slice 0, which is more wire than half a cycle allows. They therefore feed one
+copy of the broadcast registers per slice (``g_bcast[s]``), placed in the band
+above slice s, which loads one cycle after issue and drives that slice's
+``net_cmd_*`` ports. The spine takes its own copy at the same edge, so its
+element counts stay aligned with what the slices see, and every slice sees
+the broadcast in the same cycle.
 
 5.2 Address Generator
 ---------------------
@@ -233,9 +249,11 @@ destination bank and word, a zero flag and the internal tag. It holds two
 command contexts, current and next, so the set-up of the next command overlaps
 the current walk. The set-up takes 10 cycles for a segment permute (the
 divisions), 2 for a strided one and 1 for an indexed one. A slice with no local
-element below vl (vl <= d) ignores the broadcast. A three-entry queue holds the
-broadcasts that wait for a context, so that a broadcast always finds room,
-since only four tags are in flight. For an indexed
+element below vl (vl <= d) ignores the broadcast. Without more room, a
+broadcast could reach a slice whose two contexts are both busy, for example
+behind the set-up of a segment permute. A three-entry queue therefore holds
+the broadcasts that wait for a context, and since only four tags are in
+flight, a broadcast always finds room. For an indexed
 permute it reads ``vi`` in its own slice with index reads, up to two per cycle
 in walk order.
 
@@ -280,8 +298,10 @@ measures 15.75 elements per cycle for nf = 1, 2 and 4 and 10.54 for nf = 8.
 | Rev. B   | 16.0 | 16.0 | 11.1 | 16.0 | 10.3 | 10.7 | 13.8 | 10.6 |
 +----------+------+------+------+------+------+------+------+------+
 
-When a command is broadcast, the slice marks every lane request in its skid
-buffers with the command's tag, including one accepted at the broadcast edge. Until no marked request remains, the slice
+At the edge at which the slice takes a broadcast from its copy of the
+broadcast registers, it marks every lane request in its skid buffers with the
+command's tag, including one accepted at that edge. Until no marked request
+remains, the slice
 emits no candidate of that command, issues no index read of it and performs
 no source read of it. A mark clears when its request is granted. This fence
 orders the permute after every lane access accepted before the command.
@@ -294,7 +314,9 @@ window holds 16 slots, two per destination slice (slots 2d and 2d + 1),
 refilled in order from that slice's FIFO. A slot holds a candidate, a valid bit
 and a class, new or retried. The age order of the 16 slots is kept as
 registered pairwise order bits. A refilled slot becomes the youngest, and slots
-refilled at one edge are ordered by slot number.
+refilled at one edge are ordered by slot number. Age order is needed in
+revision B as well, because with ties between retried slots broken by slot
+number alone, a slot can lose every tie to a lower-numbered one and starve.
 
 Slot a ranks ahead of slot b by class first and then by age, as given in the
 following table. The class order is a local parameter of the selector
@@ -348,19 +370,43 @@ from request formatting to the switch settings, is pipelined.
 ------------------------------
 
 The network is a Benes network of 16 inputs with seven stages of eight
-two-by-two switches. The switch-setting pipeline completes the admitted set to
-a full permutation, sending unused inputs to unused outputs, and computes the
-56 switch settings by the looping algorithm over several pipelined cycles. The
-settings are queued per pass in a 16-entry FIFO. A switch set to cross gives
-out[m] = in[1 - m]. The stages are placed as given in the following table.
+two-by-two switches. A switch set to cross gives out[m] = in[1 - m]. The
+switch-setting pipeline completes the admitted set to a full permutation,
+sending unused inputs to unused outputs, and computes the 56 switch settings by
+the looping algorithm, one level of the recursion after the other. The levels
+are given in the following table. Each of them takes a new pass in every cycle.
+
++----------------------+----------------+--------------------+------------------------------------+
+| Level                | Stages set     | Walk steps per     | Cycles                             |
+|                      |                | cycle              |                                    |
++======================+================+====================+====================================+
+| One of 16 inputs     | 1 and 7        | 1                  | 8                                  |
++----------------------+----------------+--------------------+------------------------------------+
+| Two of 8 inputs      | 2 and 6        | 2                  | 2                                  |
++----------------------+----------------+--------------------+------------------------------------+
+| Four of 4 inputs,    | 3, 4 and 5     | 2                  | None, unregistered into the        |
+| then the middle      |                |                    | settings queue                     |
+| stage                |                |                    |                                    |
++----------------------+----------------+--------------------+------------------------------------+
+
+One walk step a cycle at 16 inputs and two at 8 keep each level's cycle short
+enough for the wires of the band. The settings are queued per pass in a
+16-entry FIFO. When the queue is empty, the settings of a new pass go straight
+to the launch.
+
+The stages are placed as given in the following table.
 
 +------------+--------------------------------+--------------------------------------------------+
 | Stage      | Place                          | Notes                                            |
 +============+================================+==================================================+
 | 1          | Source slice s (switch s)      | After the read crossbar, inputs 2s and 2s + 1    |
 +------------+--------------------------------+--------------------------------------------------+
-| 2 to 6     | Spine, above the slices they   | Registered after stages 3, 5 and 6               |
-|            | serve                          |                                                  |
+| 2 and 6    | Band, above the two slices     | Stage 6 registered                               |
+|            | that each switch serves        |                                                  |
++------------+--------------------------------+--------------------------------------------------+
+| 3 to 5     | Band, in the two middle        | Stages 3 and 5 registered. The longest network   |
+|            | columns                        | link is half as long as with every stage above   |
+|            |                                | its own slices                                   |
 +------------+--------------------------------+--------------------------------------------------+
 | 7          | Destination slice d (switch d) | Ahead of the bank write registers, outputs 2d    |
 |            |                                | and 2d + 1                                       |
@@ -372,7 +418,8 @@ out[m] = in[1 - m]. The stages are placed as given in the following table.
 Each slice holds a pass buffer of 16 entries. An entry holds P reads (valid,
 bank, word, tag, done flag and 64 bits of data) and P writes (valid, zero flag,
 bank, word). The write halves have 32 entries, because a pass keeps its writes
-while it waits for launch (up to 16 passes) and while it crosses the network.
+while it waits for launch (up to 16 passes) and while it crosses the network,
+so 16 write entries would overflow.
 Entries are pushed in order on ``net_pass_valid``. For each input
 k the reads issue in pass order, one per cycle, when the bank is not taken by
 a lane read and the fence of the read's tag is clear. The data lands in the
@@ -395,7 +442,7 @@ launch at edge t.
 +--------------------------------------------+---------------------------+
 | Event                                      | Edge                      |
 +============================================+===========================+
-| Selection of the pass                      | t - 12 at the latest      |
+| Selection of the pass                      | t - 15 at the latest      |
 +--------------------------------------------+---------------------------+
 | Stage 1 output registered in the source    | t + 1                     |
 | slice (``net_out_data``)                   |                           |
@@ -408,9 +455,12 @@ launch at edge t.
 | Macro write                                | t + 6                     |
 +--------------------------------------------+---------------------------+
 
-Because the source reads are performed ahead of the launch and held in the
-buffer, a lane read that takes a bank delays only the launch, never the pass
-selector.
+A pass holds its entry in the pass buffer from its selection to its launch.
+At full rate the 15 cycles between them keep 15 of the 16 entries busy, so the
+selector never pauses. One cycle more would fill the buffer and make the
+selector pause. Because the source reads are performed ahead of the launch and
+held in the buffer, a lane read that takes a bank delays only the launch,
+never the pass selector.
 
 5.6 Completion
 --------------
@@ -584,17 +634,19 @@ after a first global placement, and the RTL ties ``scan_out`` low. A chain holds
 at most 2,000 flops, stays in one clock domain, and never ends on a
 synchronizer's first flop.
 
-The chains are given in the following table, with the register counts of the
-first synthesis (run record "First Synthesis and Network Width").
+The chains are given in the following table, with the slice's register count
+from the first synthesis (run record "First Synthesis and Network Width") and
+the top's from the placed top.
 
 +------------+------------+----------+--------------------+----------------------+
 | Level      | Clock      | Chains   | Flops              | Flops per chain      |
 +============+============+==========+====================+======================+
 | Slice      | vclk       | 4        | 6,479              | about 1,620          |
 +------------+------------+----------+--------------------+----------------------+
-| Top        | vclk       | 7        | 10,900             | about 1,560          |
+| Top        | vclk       | 7        | 11,100             | 1,586 (1,584 in the  |
+|            |            |          |                    | last)                |
 +------------+------------+----------+--------------------+----------------------+
-| Top        | pclk       | 1        | about 150          | about 150            |
+| Top        | pclk       | 1        | 43                 | 43                   |
 +------------+------------+----------+--------------------+----------------------+
 
 The largest slice groups are the pass buffer (about 2,900 flops) and the bank
@@ -606,6 +658,12 @@ cell with its test enable driven by ``scan_en``. There is one gate per register
 group with an enable: pass buffer entries, skid entries, window slots, bank
 write data and the wide pipeline registers.
 
+Both levels are placed and routed in a timing mode of their own, mode layout,
+which is mode func with ``scan_en`` left free, so that the hold repair sees the
+shift paths. At the top ``test_mode`` is held at 0 as in mode func, and the
+paths that it opens, the bypass of the reset synchronizers, are timed in mode
+shift.
+
 9. Floorplan
 ============
 
@@ -613,51 +671,71 @@ write data and the wide pipeline registers.
 -------
 
 The top is one row of the eight slices along the south edge, lane 0 at the
-west, under a spine band along the north edge. The sizes are given in the
-following table. They are a first estimate that the first placement corrects.
+west, under a spine band along the north edge. The sizes of the routed top are
+given in the following table. They follow from the slice's outline and the
+floorplan settings, each rounded up to the grid named, so that sites, M5 tracks
+and rows line up across the slices.
 
 +------------------------------+--------------------+------------------------------------------+
 | Item                         | Size               | Derivation                               |
 +==============================+====================+==========================================+
-| Slice                        | 77 x 168 um        | Section 9.2                              |
+| Slice                        | 79.056 x 170.640   | Die of section 9.2                       |
+|                              | um                 |                                          |
 +------------------------------+--------------------+------------------------------------------+
-| Channel between slices       | 10 um              | At most 12 um                            |
+| West and east ends           | 30.240 um each     | 30 um rounded up to 0.432 um (8 sites, 9 |
+|                              |                    | M5 tracks). APB, resets and scan at the  |
+|                              |                    | west, command port at the east           |
 +------------------------------+--------------------+------------------------------------------+
-| West and east ends           | 30 um each         | APB, resets and scan at the west,        |
-|                              |                    | command port at the east                 |
+| Slice pitch                  | 89.424 um          | 79.056 + 10 um rounded up to 0.432 um    |
 +------------------------------+--------------------+------------------------------------------+
-| Width                        | 746 um             | 30 + 8 x 77 + 7 x 10 + 30                |
+| Channel between slices       | 10.368 um          | 89.424 - 79.056, at most 12 um           |
 +------------------------------+--------------------+------------------------------------------+
-| South margin                 | 5 um               | Port buffers under the slices            |
+| Width                        | 765.504 um         | 30.240 + 8 x 79.056 + 7 x 10.368 +       |
+|                              |                    | 30.240                                   |
 +------------------------------+--------------------+------------------------------------------+
-| Gap above the slices         | 5 um               | Keep-out between the slices and the band |
+| South margin                 | 5.400 um           | 5 um rounded up to four rows (1.080 um), |
+|                              |                    | for the port buffers under the slices    |
 +------------------------------+--------------------+------------------------------------------+
-| Spine band                   | 75 um, full width  | Section 9.4                              |
+| Gap above the slices         | 5.130 um           | 5 um keep-out, the band's foot rounded   |
+|                              |                    | up to a row (0.270 um)                   |
 +------------------------------+--------------------+------------------------------------------+
-| Height                       | 253 um             | 5 + 168 + 5 + 75                         |
+| Spine band                   | 116.100 um, full   | 116 um, its top rounded up to a row      |
+|                              | width              | (section 9.4)                            |
 +------------------------------+--------------------+------------------------------------------+
-| Aspect ratio                 | 2.9 to 1           |                                          |
+| North margin                 | 1.080 um           | Core margin                              |
++------------------------------+--------------------+------------------------------------------+
+| Height                       | 298.350 um         | 5.400 + 170.640 + 5.130 + 116.100 +      |
+|                              |                    | 1.080                                    |
++------------------------------+--------------------+------------------------------------------+
+| Aspect ratio                 | 2.57 to 1          | 765.504 / 298.350                        |
 +------------------------------+--------------------+------------------------------------------+
 
-Slice s is placed at x = 30 + 87s um, y = 5 um, in R0. The inner switch
-columns sit in the band above the slices they serve, with the pass selector
-and the switch-setting pipeline at its centre, the candidate FIFOs of slices 0
-to 3 west of the centre and those of slices 4 to 7 east of it. The command
-queue sits at the band's east end and the APB registers at its west end.
+The band is taller than the 75 um of the first estimate, because far more
+control wiring crosses its densest cut than that estimate allowed for
+(section 9.4). The top is therefore 2.57 times as wide as it is tall, instead
+of about three times.
+
+Slice s is placed at x = 30.240 + 89.424 s um, y = 5.400 um, in R0. The
+network stages sit in the band as given in section 5.4, with the pass selector
+and the switch-setting pipeline at its centre and each candidate FIFO above its
+own slice. The command queue sits at the band's east end and the APB registers
+at its west end.
 
 9.2 Slice
 ---------
 
-The slice core is about 77 x 168 um at 46% utilization, counting cells and
-macros. Its width is set, and its height is computed from the synthesized cell
-area at the floorplan, so these figures move with the netlist. The eight
-macros take 8 x 8.36 x 33.6 = 2,247 um2, 17% of the core, which leaves about
-3,700 um2 for the cells. The macros stand in two
-columns of four, at the west and east edges of the core. The west column is
-mirrored (MY) and the east column is in R0, so the pins of both face the
-central strip. A column is 4 x 33.6 = 134.4 um of macros in the 168 um height.
-With a 1 um halo, the central strip is about 58 um wide. The read and write
-crossbars, the skid buffers and the pass buffer are placed in it.
+The slice core is 76.896 x 168.480 um at 46% utilization, counting cells and
+macros, and the die adds a margin of 1.080 um on every side (79.056 x 170.640
+um). The core width is the setting of 77 um rounded to 0.432 um, and the height
+is computed from the synthesized cell area at the floorplan and rounded up to
+2.16 um, so the height moves with the netlist. The eight macros take 8 x 8.36 x
+33.6 = 2,247 um2, 17% of the core, which leaves about 3,700 um2 for the cells.
+The macros stand in two columns of four, at the west and east edges of the
+core. The west column is mirrored (MY) and the east column is in R0, so the
+pins of both face the central strip. A column is 4 x 33.6 = 134.4 um of macros
+in the 168.5 um height. With a 1 um halo, the central strip is about 58 um
+wide. The read and write crossbars, the skid buffers and the pass buffer are
+placed in it.
 
 The lane ports enter the south edge in the top's pin order, and the network
 ports leave the north edge straight into the band. The slice routes on M1 to
@@ -691,55 +769,65 @@ The pins are placed as given in the following table.
 | Top ``vclk``             | M7           | North edge centre                                    |
 +--------------------------+--------------+------------------------------------------------------+
 
-M5 is the highest vertical layer of the slice and carries its edge pins.
-At 0.048 um it gives 1,604 tracks across 77 um, about 1,530 of them clear of
-the M5 straps, against 383 lane pins and 417 network pins. On the south edge,
-lanes run 0 to 7 from west to east. Each lane's ports run ``rd0``, ``rd1``,
-``rd2``, ``wb0``, ``wb1``, each port's signals in the order of the lane port table of the interface
-specification (section 2.1),
-and each bus LSB first. The command port follows lane 7.
+M5 is the highest vertical layer of the slice and carries its edge pins. At
+0.048 um it gives 1,602 tracks across the core. The grid's M5 straps stand
+every 1.35 um (section 10), and a pin keeps 0.25 um clear of each strap, which
+leaves 826 free tracks over the span in which the pins are spread, 3 um in from
+each corner. They carry 383 lane pins on the south edge and 431 pins on the
+north edge (417 network pins, the clock, reset, ``slice_id`` and scan).
+
+On the south edge, lanes run 0 to 7 from west to east. Each lane's ports run
+``rd0``, ``rd1``, ``rd2``, ``wb0``, ``wb1``, each port's signals in the order of
+the lane port table of the interface specification (section 2.1), and each bus
+LSB first. The command port follows lane 7.
 
 9.4 Spine Band Height
 ---------------------
 
-The band is sized by its wires. About 1,024 data wires of the inner network
-(16 buses of 64 bits) cross its middle vertical cut. Up to about 400 control
-wires cross it as well: the command broadcast, the pass entries of one half of
-the slices and the selector's own wiring. Both counts are estimates from the
-stage placement. The density of this cut is therefore about 1,424 nets.
+The band is sized by the wires that run along it. "Nearly Optimal Algorithms
+and Bounds for Multilayer Channel Routing" (Section 1) defines the density of a
+channel as the largest number of nets that cross one vertical cut and shows it
+to be a lower bound on the number of tracks. Every signal that crosses a cut
+needs a horizontal track of its own on one of the band's horizontal layers (M2,
+M4 and M6). The usable tracks summed over these layers must exceed the density
+by at least a third, which leaves room for the detours of a real router and for
+the clock trunk and reset pipeline.
 
-"Nearly Optimal Algorithms and Bounds for Multilayer Channel Routing" (Section
-1) defines the density of a channel as the largest number of nets that cross
-one vertical cut and shows it to be a lower bound on the number of tracks.
-Every net that crosses the cut needs a horizontal track of its own on one of
-the band's horizontal layers (M2, M4 and M6). The usable tracks summed over
-these layers must exceed the density by at least a third, which leaves room for
-the detours of a real router and for the clock trunk and reset pipeline.
+The first estimate counted the wires of the middle cut from the stage
+placement: about 1,024 data wires of the inner network (16 buses of 64 bits)
+and up to about 400 control wires, 1,424 nets in all, which a band of 75 um
+covered. That estimate is replaced by the densest cut of the placed top, which
+the channel-density check (``make top-density``) measures. The check counts
+each signal once, with all its repeaters, and takes every vertical cut of the
+band. The densest cut lies near the centre and carries about 2,100 to 2,200
+signals. About 1,070 of them are network data, close to the estimate. About
+1,100 are control wiring between the candidate FIFOs, the window, the pass
+selector and the switch-setting pipeline around the centre, nearly three times
+the estimate. A band of 75 um offers 2,007 usable tracks, fewer than the
+density itself, so it fails the check. The band is therefore made 116 um tall.
 
-The track pitches are those of the kit's technology LEF. The usable share of
-each layer is an estimate, given in the following table with the tracks that
-a band of 75 um offers.
+The usable tracks of the band of 116.1 um are given in the following table, as
+the check counts them at the densest cut. A track is lost where a supply strap
+of its layer crosses the cut, and the usable share of the rest, an estimate,
+allows for the layer's other uses.
 
-+--------+-----------+------------+--------------------------------+------------+--------------+
-| Layer  | Pitch     | Tracks per | Taken by                       | Usable     | Usable in 75 |
-|        | (um)      | um         |                                | share      | um           |
-+========+===========+============+================================+============+==============+
-| M2     | 0.036     | 27.8       | Rails, cell pins and local     | 25%        | 521          |
-|        |           |            | nets                           |            |              |
-+--------+-----------+------------+--------------------------------+------------+--------------+
-| M4     | 0.048     | 20.8       | Vias to M3 and M5              | 60%        | 938          |
-+--------+-----------+------------+--------------------------------+------------+--------------+
-| M6     | 0.064     | 15.6       | Power straps (7%), vias        | 60% of the | 654          |
-|        |           |            |                                | rest       |              |
-+--------+-----------+------------+--------------------------------+------------+--------------+
-| All    |           |            |                                |            | 2,113        |
-+--------+-----------+------------+--------------------------------+------------+--------------+
++--------+---------------+------------+-------------+----------------------+---------+---------+
+| Layer  | Pitch         | Tracks     | Under       | Rest taken by        | Usable  | Usable  |
+|        |               |            | straps      |                      | share   |         |
++========+===============+============+=============+======================+=========+=========+
+| M2     | 7 tracks per  | 3,011      | 431         | Cell pins and local  | 25%     | 645     |
+|        | 0.27 um row   |            |             | nets                 |         |         |
++--------+---------------+------------+-------------+----------------------+---------+---------+
+| M4     | 0.048 um      | 2,418      | 0           | Vias to M3 and M5    | 60%     | 1,450   |
++--------+---------------+------------+-------------+----------------------+---------+---------+
+| M6     | 0.064 um      | 1,814      | 132         | Vias                 | 60%     | 1,009   |
++--------+---------------+------------+-------------+----------------------+---------+---------+
+| All    |               |            |             |                      |         | 3,104   |
++--------+---------------+------------+-------------+----------------------+---------+---------+
 
-The usable tracks come to 28.2 per um of band height. A third above 1,424 nets
-is 1,899 tracks, which needs at least 68 um. The band is made 75 um, which
-offers about 2,113 tracks, 48% above the density. If all the control wires of
-the western slices crossed the centre (about 500), the band would still hold a
-third in reserve (2,032 tracks needed).
+The usable tracks come to 26.7 per um of band height. A third above 2,200
+signals is 2,934 tracks, which needs at least 110 um. The band of 116 um offers
+3,104, 41% above that density, so it passes with a third in reserve.
 
 10. Power Grid
 ==============
@@ -752,22 +840,26 @@ first choices that the first power figure confirms.
 +==========+==========+==============+==============================================================+
 | Slice    | M1, M2   | Horizontal   | Rails on every row (0.27 um), M2 over M1                     |
 +----------+----------+--------------+--------------------------------------------------------------+
-| Slice    | M5       | Vertical     | Straps 0.144 um wide, VDD and VSS alternating every 5.4 um   |
-|          |          |              | (about 5% of M5 tracks)                                      |
+| Slice    | M5       | Vertical     | Straps 0.120 um wide, a VDD and VSS pair every 2.7 um, so a  |
+|          |          |              | strap every 1.35 um                                          |
 +----------+----------+--------------+--------------------------------------------------------------+
-| Slice    | M5       | Vertical     | Over each macro, straps 0.144 um wide every 2.16 um,         |
+| Slice    | M5       | Vertical     | Over each macro, straps 0.216 um wide, a pair every 2.16 um, |
 |          |          |              | crossing its M4 supply pins and meeting the M6 straps        |
 +----------+----------+--------------+--------------------------------------------------------------+
-| Slice    | M6       | Horizontal   | Straps 0.288 um wide, VDD and VSS alternating every 5.4 um   |
-|          |          |              | (about 7% of M6 tracks). The slice's supply pins             |
+| Slice    | M6       | Horizontal   | Straps 0.288 um wide, a VDD and VSS pair every 5.4 um. The   |
+|          |          |              | slice's supply pins                                          |
 +----------+----------+--------------+--------------------------------------------------------------+
-| Top      | M1, M2,  |              | As in the slice, in the band and the ends                    |
-|          | M5, M6   |              |                                                              |
+| Top      | M1, M2   | Horizontal   | Rails as in the slice, in the band and the ends              |
 +----------+----------+--------------+--------------------------------------------------------------+
-| Top      | M7       | Vertical     | Straps over the whole top, landing on the slices' M6 pins    |
+| Top      | M5, M6   | Vertical,    | Straps 0.120 um (M5) and 0.288 um (M6) wide, a pair every    |
+|          |          | horizontal   | 10.8 um, in the band and the ends. The M6 straps take about  |
+|          |          |              | 7% of the band's M6 tracks                                   |
 +----------+----------+--------------+--------------------------------------------------------------+
-| Top      | M8, M9   | Mesh         | Fed from bump positions on a regular pitch, chosen from the  |
-|          |          |              | first power figure                                           |
+| Top      | M7       | Vertical     | Straps 0.544 um wide, a pair every 21.6 um over the whole    |
+|          |          |              | top, landing on the slices' M6 pins                          |
++----------+----------+--------------+--------------------------------------------------------------+
+| Top      | M8, M9   | Mesh         | Straps 1.6 um wide, a pair every 10 um, fed from bumps on a  |
+|          |          |              | 50 um pitch per rail, the two rails staggered by half of it  |
 +----------+----------+--------------+--------------------------------------------------------------+
 
 Static IR drop is limited to 3% of the supply per rail and shared out between
@@ -861,9 +953,10 @@ estimates.
 +----------------------------------+----------------------------------------------------------+
 | Pass rate                        | 16 elements per pass, a register of 256 in 16 passes     |
 +----------------------------------+----------------------------------------------------------+
-| Lane pin tracks                  | 383 pins in about 1,530 clear M5 tracks                  |
+| Lane pin tracks                  | 383 pins on 826 free M5 tracks                           |
 +----------------------------------+----------------------------------------------------------+
-| Band tracks                      | 2,113 usable against 1,424 nets, 48% above the density   |
+| Band tracks                      | 3,104 usable against about 2,200 signals at the densest  |
+|                                  | cut, 41% above the density                               |
 +----------------------------------+----------------------------------------------------------+
 
 13. Model Checking
@@ -902,7 +995,12 @@ that ready is low in every cycle of the reset and that no lane request,
 permute read or index read waits without bound. Each rule of the design is
 also switched off in one run, which must end with the rule's counterexample:
 the WAW and WAR holds, the fence, the interlocks, the marks, the ready hold,
-age order in the selector, and the write entry depth.
+age order in the selector, the write entry depth, and the wait of a broadcast
+for a command context. Two more runs must end with a counterexample that shows
+a limit of the design. In ``lane_read_latency`` a read waits past its bound
+behind a write-back to its element (section 4.3), and in ``lane_back_to_back``
+a write-back waits without bound when permute writes take its bank in every
+cycle.
 
 The models leave out the following. The permute kinds are reduced to a gather
 (stride 0), a reverse and a segment permute with nf = 2, and indexed permutes,
@@ -921,8 +1019,14 @@ to take a bank at most every second cycle, because a write-back otherwise waits
 without bound. The fairness runs perform a pass in one step and are bounded in
 depth.
 
-The runs of the current models are pending, so their results are not yet
-recorded here.
+All 18 runs give their expected result. The longest, ``lane_write_backs``,
+explores 13.6 million states in 198 s, inside the limit. The models found four
+faults, each answered in the section named: a broadcast that reaches a slice
+with both contexts busy (section 5.2), write entries that overflow at 16
+(section 5.5), a lane read that waits without bound behind a write-back
+(section 4.3, not fixed in this revision), and a retried slot that starves in
+revision B when slots tie by slot number (section 5.3). Each counterexample is
+also a bench case, as listed in "Ovalle-VRF Design Review" (rows 20 to 23).
 
 14. Status
 ==========
