@@ -67,7 +67,7 @@ $(TOP_RESULT)/2_floorplan.odb: $(TOP_STAMPS)/floorplan.sha
 $(TOP_STAMPS)/place.sha: private STAMP_SETTINGS = $(call top_settings,Placement)
 $(TOP_STAMPS)/place.sha: $(TOP_RESULT)/2_floorplan.odb flow/scripts/top_geometry.tcl \
         flow/scripts/top_spine.tcl flow/scripts/top_post_place.tcl flow/scripts/top_trunk.tcl \
-        flow/scripts/top_scan.tcl flow/scripts/top_spares.tcl FORCE
+        flow/scripts/top_scan.tcl flow/scripts/top_spares.tcl flow/scripts/top_ports.tcl FORCE
 	$(content_stamp)
 
 $(TOP_RESULT)/3_place.odb: $(TOP_STAMPS)/place.sha

@@ -112,6 +112,10 @@ puts [format "top clock: slices at %.0f ps, top registers from %.0f to %.0f ps w
 # Repair
 # ============================================================================
 
+# A port buffer that placement's repair folded into the logic comes back here.
+source [file join [file dirname [info script]] top_ports.tcl]
+estimate_parasitics -placement
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -108,7 +108,10 @@ export TOP_SCAN_PCLK_CHAINS = 1
 export PRE_CTS_TCL         = $(FLOW_SCRIPTS)/top_clock_nets.tcl
 export POST_CTS_TCL        = $(FLOW_SCRIPTS)/top_post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN   = 15
+# Sign-off read the fast-corner hold at the slices' lane pins about 35 ps worse
+# than the flow's repair did (runs/top_layout_01.rst), so the top repairs hold
+# with more margin than the slice.
+export HOLD_SLACK_MARGIN   = 50
 
 # ============================================================================
 # Routing and finishing
