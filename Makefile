@@ -13,6 +13,7 @@ include tools/tools.mk
 include flow/flow.mk
 -include flow/top.mk
 include tools/equiv.mk
+include scripts/checks.mk
 
 # ============================================================================
 # Sources
@@ -22,13 +23,13 @@ RTL_COMMON  := rtl/vrf_pkg.sv $(sort $(wildcard rtl/common/*.sv))
 RTL_SLICE   := $(sort $(wildcard rtl/slice/*.sv))
 RTL_TOP     := $(sort $(wildcard rtl/top/*.sv))
 SIM_MODELS  := $(sort $(wildcard sim/*.sv))
-BENCH_FILES := tb/vrf_tb_pkg.sv tb/vrf_ref_model.sv tb/vrf_tb.sv
+BENCH_FILES := tb/vrf_tb_pkg.sv tb/vrf_tb_fifo.sv tb/vrf_ref_model.sv tb/vrf_tb.sv
 
 # ============================================================================
 # Function
 # ============================================================================
 
-.PHONY: lint bench unit model
+.PHONY: lint bench model
 
 lint:
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL \
@@ -38,19 +39,17 @@ lint:
 bench:
 	signoff run signoff/vrf_top.toml --only lock,design,bench
 
-unit:
-	scripts/run_unit.sh
-
+# The protocol models run outside CI (about 12 minutes on 4 threads).
 model:
-	$(MAKE) -C model
+	model/run.sh
 
 # ============================================================================
 # Continuous integration
 # ============================================================================
 # Each step is timed and logged in $(BUILD)/ci, and the first failure stops
-# the run. Coverage joins the top's checks at RTL freeze (,coverage).
+# the run. Coverage has joined the top's checks with the RTL freeze.
 
-CI_TOP_CHECKS   ?= lock,design,bench,mutants
+CI_TOP_CHECKS   ?= lock,design,bench,mutants,coverage
 CI_SLICE_CHECKS ?= lock,design
 CI_JOBS         ?= 8
 CI_LOGS         := $(BUILD)/ci
@@ -73,3 +72,19 @@ ci:
 	$(CI_STEP) top-synth $(MAKE) --no-print-directory top-synth
 	$(CI_STEP) top-early $(CI_SIGNOFF) signoff/vrf_top.toml --early $(TOP_SYNTH)/vrf_top.v \
 	    --out $(BUILD)/signoff/ci_top_early
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+# Every level from its sources to GDS, then a whole sign-off run of each level,
+# one after the other, and the project's own checks. It runs outside CI.
+
+SIGNOFF_JOBS ?= 6
+
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory slice-gds slice-views
+	$(MAKE) --no-print-directory top-gds
+	signoff run -j $(SIGNOFF_JOBS) signoff/vrf_slice.toml --out $(BUILD)/signoff/vrf_slice
+	signoff run -j $(SIGNOFF_JOBS) signoff/vrf_top.toml --out $(BUILD)/signoff/vrf_top
+	$(MAKE) --no-print-directory checks

@@ -1031,4 +1031,9 @@ also a bench case, as listed in "Ovalle-VRF Design Review" (rows 20 to 23).
 14. Status
 ==========
 
-The RTL is not frozen yet.
+The RTL is frozen at commit d28ba02, after the bench's line and branch
+coverage passed the sign-off bar of 90%. From then on an RTL change needs a
+reason from a report, a review or a failing test. The frozen design is laid
+out on a top die of 765.504 x 298.350 um (228,390 um2) with eight slices of
+79.056 x 170.640 um (13,490 um2 each), the slice core at 46% utilization when
+it is sized. Revision B is carried only as the two patches in eco/.
