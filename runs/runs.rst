@@ -57,3 +57,34 @@ The records are the following files:
 * Run 4: slice_layout_04_port_skew.rst
 * Run 5: slice_layout_05_scan_order.rst
 * Run 6: slice_layout_06_grid_edges.rst and slice_layout_07_signoff.rst
+
+2. Top
+------
+
+Each run of the top's layout that decided something is listed in the
+following table, oldest first, with the same columns as the slice's. Setup
+and hold are from sign-off where the last column says so; the slices are
+timed by their Liberty views. Area is the die.
+
++-----+--------------------+-----------+--------+----------+---------+----------+-------+------------+------------+
+| Run | Stage reached      | Die (um)  | WNS    | TNS      | Hold    | Overflow | DRC   | Area (um2) | Figures    |
+|     |                    |           | (ps)   | (ps)     | (ps)    |          |       |            | from       |
++=====+====================+===========+========+==========+=========+==========+=======+============+============+
+| 0   | Placement, band    | 765.5 x   | -348   | -48,100  | +33     | --       | --    | 196,970    | flow,      |
+|     | 75 um, stand-in    | 257.3     |        |          |         |          |       |            | estimated  |
+|     | slice views        |           |        |          |         |          |       |            | wires      |
++-----+--------------------+-----------+--------+----------+---------+----------+-------+------------+------------+
+| 0a  | Detailed route,    | 765.5 x   | -1,006 | -3.48e6  | --      | 43,080   | 576,  | 196,970    | flow,      |
+|     | band 75 um,        | 257.3     |        |          |         |          | stop- |            | stopped    |
+|     | stopped            |           |        |          |         |          | ped   |            |            |
++-----+--------------------+-----------+--------+----------+---------+----------+-------+------------+------------+
+| 1   | Final, GDS, band   | 765.5 x   | +16.5  | 0        | -19.2   | 0 after  | 0     | 228,390    | sign-off   |
+|     | 116 um             | 298.4     |        |          | (FF)    | repair   |       |            | timing     |
++-----+--------------------+-----------+--------+----------+---------+----------+-------+------------+------------+
+| 2   | Final, GDS, hold   | 765.5 x   | not    | not      | not     | 0 after  | 0     | 228,390    | flow       |
+|     | margin 50 ps,      | 298.4     | yet    | yet      | yet     | repair   |       |            |            |
+|     | port buffers held  |           |        |          |         |          |       |            |            |
++-----+--------------------+-----------+--------+----------+---------+----------+-------+------------+------------+
+
+The records are runs/top_density.rst (runs 0 and 0a and the band height) and
+runs/top_layout_01.rst (runs 1 and 2).

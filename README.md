@@ -1,0 +1,77 @@
+# Ovalle-VRF
+
+Ovalle-VRF is the permuting vector register file of one core of a long-vector
+processor, in the ASAP7 kit at 1.0 GHz. It holds 32 registers of 256 elements
+of 64 bits in 64 banks of the kit's 128 x 64 register-file macro, serves each
+of eight lanes three operand reads and two write-backs a cycle, and permutes a
+register (strided, segment or indexed) through a 16-input Benes network at up
+to 16 elements a cycle. The design is eight hardened lane slices (`vrf_slice`,
+each with eight banks, its lane ports, crossbars, address generator and the
+outer network stages) in one row under the spine of the top (`vrf_top`), which
+holds the five inner network stages, the pass selector, the switch-setting
+pipeline, the command queue and the APB registers.
+
+![Routed top with its eight slices](runs/top_layout.png)
+
+The design is **not signed off**. The routed slice passes every check of the
+sign-off command but the mutant bar and the run record; the routed top has
+been held to the timing group only, where fast-corner hold at the slices'
+lane pins misses by 19 ps. signoff/pending lists every open item with its
+figure. The RTL is frozen at commit d28ba02. The figures below come from the
+layouts of the RTL at that commit and the flow at commit ab3ef32, in the runs
+that runs/ names.
+
+| Target | Specification | Measured | Status |
+|---|---|---|---|
+| vclk at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, setup uncertainty 30 ps | slice +39.3 ps, top +16.5 ps worst setup slack (sign-off, slice_layout_07, top_layout_01) | met |
+| Hold, SS/TT/FF, uncertainty 8 ps | no negative slack | slice +17.9 ps; top -19.2 ps at FF on 292 lane pins of the slices (top_layout_01) | open at the top |
+| pclk, scan shift | 100 MHz each | met at both levels in modes func and shift (same runs) | met |
+| Port budgets | lane 380 ps, command 500 ps, APB 5 ns | held by the constraints; the sign-off sdc check passes at the slice (460 ps lane, 500 ps network budgets inside) | met at the slice, top pending its whole run |
+| SLVT cells | at most 28% | slice 8.4% (routed), top 8.9% (placed) | met |
+| Slice utilization | 46% | 46% when sized, 47.6% placed, 49.7% routed | open (routed) |
+| Channels between slices | at most 12 um | 10.368 um | met |
+| Routing layers | slice M1 to M6, top M7 | slice M2 to M6 (sign-off routing check); top M2 to M7 | met at the slice |
+| Static IR drop | 3% per rail: 0.8% slice, 2.2% top, 2.0 mW per bank | slice 0.21% (ideal supplies at its M6 pins, estimate) | top not run |
+| Operand read latency | at most 6 cycles pin to pin | 6 in the workload (bench) | met |
+| Permute throughput | at least 15 elements per cycle | 16.00 (64 spread permutes), 15.75 for segment permutes | met |
+| Pass selection | one cycle, revision B included | +57 ps on the selector loop after the top's clock tree (revision A); revision B by synthesis estimate only | met for A |
+| Cells | about 177,000 | 187,217 at synthesis (network width 16) | noted |
+| ECO budgets | under 150 gates, 200 cells a slice, 250 at the top | revision B patches resynthesize to +132 (slice) and -27 (top) cells; no ECO has run | open |
+
+The specification is doc/plan.rst (function, pipelines, floorplan, power
+grid, clocks) and doc/interface.rst (ports, registers and ordering rules);
+doc/design_review.rst lists the review cases and the runs that cover them.
+runs/ holds the run records and runs/runs.rst their table.
+
+## Building and testing
+
+The test command, which CI runs through `.ci/run`, is:
+
+    make ci
+
+It runs lint, the sign-off command's lock, design, bench and mutant checks of
+the top, the slice's design check, the slice flow through placement with its
+floorplan and scan checks, the equivalence of the placed slice with its RTL,
+and the early sign-off runs of both levels (about 20 minutes).
+
+Other targets:
+
+| Target | What it does |
+|---|---|
+| `make slice-final`, `make slice-views` | slice from synthesis to GDS, and its LEF, Liberty (slow, typical, fast), netlist, SPEF and SDC |
+| `make top-final` | top from synthesis to GDS, on the slice's views |
+| `make slice-signoff-timing`, `make slice-signoff-layout` | the sign-off command's timing and layout groups on the routed slice |
+| `make checks` | the project's own checks: scan flush through every chain, four-state outputs after reset, utilization, SLVT share, channel widths |
+| `make model` | the Murphi models of the permute messages and the lane pipeline (outside CI, about 12 minutes) |
+| `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the own checks |
+
+The build folder `build/` may be a link to a scratch disk. Every stage is
+redone only when the content of its inputs changes.
+
+## Tools
+
+The project needs the sign-off command `signoff` (its verdict SIGNOFF PASS is
+the only sign-off), OpenROAD-flow-scripts, OpenROAD, Yosys, Verilator, KLayout
+and rumur (for `make model`), and four tools that tools/README.rst names with
+their versions and the steps they run. Everything that names those four
+stands in tools/.
