@@ -2,7 +2,7 @@
 # vrf_top.toml : top sign-off configuration, revision A
 # ============================================================================
 
-include = "signoff/vrf_top.limits.toml"
+include = ["signoff/vrf_top.limits.toml", "signoff/vrf_top_power.toml"]
 design  = "designs/vrf_top.json"
 
 [vars]
