@@ -18,14 +18,15 @@ TOP_SLICE_SLOW ?= $(SLICE_VIEWS)/vrf_slice_slow.lib
 TOP_SLICE_FAST ?= $(SLICE_VIEWS)/vrf_slice_fast.lib
 TOP_SLICE_GDS  ?= $(SLICE_VIEWS)/vrf_slice.gds
 
-TOP_ORFS     := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+TOP_ORFS      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                 DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) \
                 WORK_HOME=$(TOP_WORK) \
                 SYNTH_NETLIST_FILES=$(abspath $(TOP_SYNTH)/vrf_top.v) \
                 SLICE_LEF=$(abspath $(TOP_SLICE_LEF)) \
                 SLICE_LIB_SLOW=$(abspath $(TOP_SLICE_SLOW)) \
                 SLICE_LIB_FAST=$(abspath $(TOP_SLICE_FAST)) \
-                SLICE_GDS=$(abspath $(TOP_SLICE_GDS))
+                SLICE_GDS=$(abspath $(TOP_SLICE_GDS)) \
+                $(TOP_TOOL_VARS)
 
 # ============================================================================
 # Synthesis
@@ -82,7 +83,7 @@ $(TOP_RESULT)/4_cts.odb: $(TOP_STAMPS)/cts.sha
 	$(call top_stage,do-cts,cts)
 
 $(TOP_STAMPS)/route.sha: private STAMP_SETTINGS = $(call top_settings,Routing and finishing)
-$(TOP_STAMPS)/route.sha: $(TOP_RESULT)/4_cts.odb FORCE
+$(TOP_STAMPS)/route.sha: $(TOP_RESULT)/4_cts.odb $(TOP_ROUTE_HOOK) FORCE
 	$(content_stamp)
 
 $(TOP_RESULT)/5_route.odb: $(TOP_STAMPS)/route.sha

@@ -109,9 +109,12 @@ export PRE_CTS_TCL         = $(FLOW_SCRIPTS)/top_clock_nets.tcl
 export POST_CTS_TCL        = $(FLOW_SCRIPTS)/top_post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # Sign-off read the fast-corner hold at the slices' lane pins about 35 ps worse
-# than the flow's repair did (runs/top_layout_01.rst), so the top repairs hold
-# with more margin than the slice.
-export HOLD_SLACK_MARGIN   = 50
+# than the tree stage's repair on estimated wires (runs/top_layout_01.rst). A
+# larger margin there only added hold buffers everywhere, so hold is repaired
+# again on extracted wires after routing, with the top's own margins.
+export HOLD_SLACK_MARGIN   = 20
+export TOP_HOLD_MARGIN     = 20
+export TOP_SETUP_MARGIN    = 10
 
 # ============================================================================
 # Routing and finishing
