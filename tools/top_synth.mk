@@ -12,3 +12,10 @@ $(TOP_SYNTH)/vrf_top.v: $(TOP_STAMPS)/synth.sha
 
 .PHONY: top-synth
 top-synth: $(TOP_SYNTH)/vrf_top.v
+
+# ============================================================================
+# laypnr's own hook, passed to the ORFS stages of the top
+# ============================================================================
+
+TOP_ROUTE_HOOK := $(abspath tools/top_post_route.tcl)
+TOP_TOOL_VARS   = POST_DETAIL_ROUTE_TCL=$(TOP_ROUTE_HOOK)
