@@ -64,3 +64,13 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "chains are stitched after global placement; the RTL ties the top's scan_out low"
+
+# ============================================================================
+# Goals
+# ============================================================================
+
+# The segment burst (nf of 2 and 4, vl 256) runs at the same rate as the spread
+# burst once the walks are rotated.
+[[goal]]
+figure = "bench_segment_elements_per_cycle"
+min    = 15.0
