@@ -1717,6 +1717,192 @@ module vrf_tb;
     check_file();
     apb_check_quiet();
     $display("FIGURE read_latency_cycles %0d", read_latency_max);
+
+    // slice 0 under crowded lane ports and back-to-back commands
+    latency_enforced = 1'b0;
+    permute_behind_lane_reads(lone);
+    pass_buffer_read_mix();
+    same_edge_read_write();
+    contexts_back_to_back();
+    segment_short_fields();
+    check_file();
+  endtask
+
+  // Lane 0 reads bank 2 of slice 0 on all three ports in every cycle while a
+  // permute takes its sources from slice 0. With stride 64 every source is in
+  // bank 2. With stride 32 the sources alternate between banks 2 and 6, so
+  // each pass holds two reads of the slice and the one of bank 2 waits on
+  // either input, depending on the offset. A permute read waits four cycles,
+  // then ready is held low until the six reads in the skid buffers have
+  // drained, so each source read of bank 2 takes at most HOLD_READ_CYCLES
+  // with two cycles of margin.
+  localparam int HOLD_READ_CYCLES = 12;
+
+  task automatic permute_behind_lane_reads(input int lone);
+    int strides [3] = '{64, 32, 32};
+    int offsets [3] = '{40, 40, 72};
+    int serial;
+    int length;
+    int bound;
+    int start;
+    int held;
+    length = 48;
+    for (int round = 0; round < 3; round++) begin
+      serial = model.next_serial;
+      push_command(make_command(OP_STRIDED, 22, 21, 0, length, strides[round], offsets[round], 1));
+      bound = lone + HOLD_READ_CYCLES * length;
+      start = vcycle;
+      held  = 0;
+      while (!done_edge_of.exists(serial) && vcycle - start <= bound) begin
+        for (int k = 0; k < read_port_count; k++) begin
+          if (read_queue[0][k].size() < 4) begin
+            push_read(0, k, 16 + k, (2 - k) + 8 * $urandom_range(3));
+          end
+        end
+        if (rd_ready[0] === '0) begin
+          held++;
+        end
+        @(tick);
+      end
+      if (!done_edge_of.exists(serial)) begin
+        fail($sformatf("stride-%0d permute behind lane reads of its bank not done %0d cycles after its offer",
+                       strides[round], bound));
+      end
+      if (held == 0) begin
+        fail("lane 0 read ready never low while a permute waits for its bank");
+      end
+      wait_idle(4000);
+      $display("stride-%0d permute behind lane reads: %0d cycles from acceptance to cmd_done, bound %0d, %0d cycles held",
+               strides[round], done_edge_of[serial] - accept_edge_of[serial], bound, held);
+      read_elements(22, length);
+      wait_idle(400);
+    end
+  endtask
+
+  // Short permutes that gather from slice 0 or skip it, taken at random, so
+  // that each pass buffer entry is used with a read of slice 0 after one
+  // without and the other way round.
+  task automatic pass_buffer_read_mix();
+    int vd;
+    for (int n = 0; n < 96; n++) begin
+      vd = 1 + 2 * (n % 10);
+      if ($urandom_range(1) == 0) begin
+        push_command(make_command(OP_STRIDED, vd, vd - 1, 0, $urandom_range(1, 15), 8,
+                                  8 * $urandom_range(31), 1));
+      end else begin
+        push_command(make_command(OP_STRIDED, vd, vd - 1, 0, $urandom_range(1, 15),
+                                  2 * $urandom_range(1, 3), 2 * $urandom_range(127) + 1, 1));
+      end
+    end
+    wait_idle(8000);
+    check_registers(32'h000A_AAAA);
+  endtask
+
+  // In every lane rd1 and rd2 read one bank at one edge, rd0 at the next, and
+  // at the edge after that rd0 and wb0 take one element of that bank. The
+  // read waits behind the other three, and the write must wait for it. Extra
+  // accepts on rd0 and wb0 move their skid slots, so that every pairing of
+  // slots is met.
+  task automatic same_edge_read_write();
+    int bank;
+    int row;
+    for (int n = 0; n < 24; n++) begin
+      bank = n % BANKS;
+      row  = n / BANKS;
+      for (int l = 0; l < lane_count; l++) begin
+        if ($urandom_range(1) == 0) begin
+          push_read(l, 0, 6, 31);
+        end
+        if ($urandom_range(1) == 0) begin
+          push_write(l, 0, 7, 31, random_data(1'b0));
+        end
+      end
+      wait_idle(200);
+
+      for (int l = 0; l < lane_count; l++) begin
+        push_read(l, 1, 1, (bank + 7) % BANKS + 8 * row);
+        push_read(l, 2, 2, (bank + 6) % BANKS + 8 * row);
+      end
+      wait_cycles(1);
+      for (int l = 0; l < lane_count; l++) begin
+        push_read(l, 0, 3, (bank + 5) % BANKS + 8 * row);
+      end
+      wait_cycles(1);
+      for (int l = 0; l < lane_count; l++) begin
+        push_read(l, 0, 4, (bank + 4) % BANKS + 8 * row);
+        push_write(l, 0, 4, (bank + 4) % BANKS + 8 * row, random_data(1'b0));
+      end
+      wait_idle(200);
+    end
+    check_registers(32'h0000_0090);
+  endtask
+
+  // Groups of four commands accepted back to back, so that each context is
+  // set up while the one before it is still set up or walking, over lengths
+  // on both sides of 8 and 16 and every field count.
+  task automatic contexts_back_to_back();
+    int vl_options [8] = '{1, 8, 9, 17, 100, 255, 256, 5};
+    int lengths [$];
+    int vl;
+    for (int group = 0; group < 16; group++) begin
+      lengths.delete();
+      for (int n = 0; n < 4; n++) begin
+        vl = vl_options[(3 * group + n) % 8];
+        lengths.push_back(vl);
+        if ((group + n) % 2 == 0) begin
+          push_command(make_command(OP_SEGMENT, 2 * n + 1, 2 * n + 8 * (group % 2), 0, vl, 0, 0,
+                                    1 + (group + 3 * n) % 8));
+        end else begin
+          push_command(make_command(OP_STRIDED, 2 * n + 1, 2 * n + 8 * (group % 2), 0, vl,
+                                    $urandom_range(255), $urandom_range(255), 1));
+        end
+      end
+      wait_idle(4000);
+      foreach (lengths[n]) begin
+        read_elements(2 * n + 1, lengths[n]);
+      end
+      wait_idle(2000);
+    end
+  endtask
+
+  // Segment permutes of one to three elements per field, and some of any
+  // length, four at a time. Field starts then fall on every low element of
+  // every slice.
+  task automatic segment_short_fields();
+    int lengths [$];
+    int vl;
+    int nf;
+    int count;
+    count = 0;
+    for (int n = 0; n < 60; n++) begin
+      if (n < 42) begin
+        nf = 2 + n / 6;
+        case (n % 6)
+          0:       vl = nf;
+          1:       vl = 2 * nf - 1;
+          2:       vl = 2 * nf;
+          3:       vl = 3 * nf - 1;
+          4:       vl = 3 * nf;
+          default: vl = 3 * nf + 1;
+        endcase
+      end else begin
+        nf = $urandom_range(2, 8);
+        vl = $urandom_range(1, 256);
+      end
+      lengths.push_back(vl);
+      push_command(make_command(OP_SEGMENT, 2 * count + 1, 2 * count + 8 * (n % 2), 0, vl, 0, 0,
+                                nf));
+      count++;
+      if (count == 4) begin
+        wait_idle(4000);
+        foreach (lengths[m]) begin
+          read_elements(2 * m + 1, lengths[m]);
+        end
+        wait_idle(2000);
+        lengths.delete();
+        count = 0;
+      end
+    end
   endtask
 
   // ==========================================================================
