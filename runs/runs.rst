@@ -81,10 +81,15 @@ timed by their Liberty views. Area is the die.
 | 1   | Final, GDS, band   | 765.5 x   | +16.5  | 0        | -19.2   | 0 after  | 0     | 228,390    | sign-off   |
 |     | 116 um             | 298.4     |        |          | (FF)    | repair   |       |            | timing     |
 +-----+--------------------+-----------+--------+----------+---------+----------+-------+------------+------------+
-| 2   | Final, GDS, hold   | 765.5 x   | not    | not      | not     | 0 after  | 0     | 228,390    | flow       |
-|     | margin 50 ps,      | 298.4     | yet    | yet      | yet     | repair   |       |            |            |
+| 2   | Final, GDS, hold   | 765.5 x   | -6.8   | -7.3     | -29.5   | 0 after  | 0     | 228,390    | sign-off   |
+|     | margin 50 ps,      | 298.4     |        |          | (FF)    | repair   |       |            | timing     |
 |     | port buffers held  |           |        |          |         |          |       |            |            |
++-----+--------------------+-----------+--------+----------+---------+----------+-------+------------+------------+
+| 3   | Final, GDS, hold   | 765.5 x   | -7.4   | -55.6    | -19.7   | 0 after  | 0     | 228,390    | sign-off   |
+|     | margin 20 ps,      | 298.4     |        |          | (FF)    | repair   |       |            | timing     |
+|     | post-route repair  |           |        |          |         |          |       |            |            |
+|     | on extracted wires |           |        |          |         |          |       |            |            |
 +-----+--------------------+-----------+--------+----------+---------+----------+-------+------------+------------+
 
 The records are runs/top_density.rst (runs 0 and 0a and the band height) and
-runs/top_layout_01.rst (runs 1 and 2).
+runs/top_layout_01.rst (runs 1 to 3).

@@ -59,6 +59,29 @@ next layout repairs hold with a 50 ps margin. The repair had also folded the
 buffer of cmd_valid into an AND gate; every port buffer of the top is now held
 (flow/scripts/top_ports.tcl), and a lost one is put back.
 
-The second layout (hold margin 50 ps, port buffers held) routed with no
-violation and took 14,277 hold buffers against 2,879. Its sign-off figures
-are in runs/runs.rst once measured.
+4. Second and third layouts
+---------------------------
+
+Both routed with no violation and passed the electrical check with every port
+buffer in place. Neither closed hold at the slices' lane pins, as the
+following sign-off lines and table show::
+
+    fail hold/func/FF: -0.01969 ns (at least 0), lane4_wb0_reg[0] to
+    u_slice4/lane_wb0_reg[0]; 278 of 28936 endpoints miss
+    fail setup/func/SS: -0.007384 ns (at least 0), u_slice7/net_pass_ready[1]
+    to u_spine.u_pass_ctrl.count_q[4]; 12 of 28904 endpoints miss
+
+======  ==========================================  ============  ============  =============
+Run     Change                                      Setup SS      Hold FF       Hold buffers
+======  ==========================================  ============  ============  =============
+1       tree-stage hold margin 15 ps                +16.5 ps      -19.2 ps      2,879
+2       tree-stage hold margin 50 ps                -6.8 ps       -29.5 ps      14,277
+3       margin 20 ps, repair on extracted wires     -7.4 ps       -19.7 ps      10,195
+======  ==========================================  ============  ============  =============
+
+The flow's repair, on estimated or on extracted wires, does not see these
+paths as failing, so a larger margin only adds buffers elsewhere and costs
+setup. The cause is not found yet. The next attempts are to time the lane
+inputs at the top in a session with the fast corner alone, as sign-off does,
+and repair them there with buffers at the load pins, or to give the slice's
+lane inputs enough internal delay that its view asks for less hold.

@@ -13,18 +13,18 @@ pipeline, the command queue and the APB registers.
 
 ![Routed top with its eight slices](runs/top_layout.png)
 
-The design is **not signed off**. The routed slice passes every check of the
-sign-off command but the mutant bar and the run record; the routed top has
-been held to the timing group only, where fast-corner hold at the slices'
-lane pins misses by 19 ps. signoff/pending lists every open item with its
+The design is **not signed off**. The routed slice has passed every check of
+the sign-off command, but not yet in one whole run on its current layout; the
+routed top has been held to the timing group only, where fast-corner hold at
+the slices' lane pins misses by 19.7 ps and setup by 7.4 ps. signoff/pending lists every open item with its
 figure. The RTL is frozen at commit d28ba02. The figures below come from the
-layouts of the RTL at that commit and the flow at commit ab3ef32, in the runs
+layouts of the RTL at that commit and the flow at commit a06556b, in the runs
 that runs/ names.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| vclk at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, setup uncertainty 30 ps | slice +39.3 ps, top +16.5 ps worst setup slack (sign-off, slice_layout_07, top_layout_01) | met |
-| Hold, SS/TT/FF, uncertainty 8 ps | no negative slack | slice +17.9 ps; top -19.2 ps at FF on 292 lane pins of the slices (top_layout_01) | open at the top |
+| vclk at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, setup uncertainty 30 ps | slice +39.3 ps (slice_layout_07); top -7.4 ps on 12 endpoints in its third layout, +16.5 ps in its first (top_layout_01) | met at the slice, open at the top |
+| Hold, SS/TT/FF, uncertainty 8 ps | no negative slack | slice +17.9 ps; top -19.7 ps at FF on 278 lane pins of the slices (top_layout_01) | open at the top |
 | pclk, scan shift | 100 MHz each | met at both levels in modes func and shift (same runs) | met |
 | Port budgets | lane 380 ps, command 500 ps, APB 5 ns | held by the constraints; the sign-off sdc check passes at the slice (460 ps lane, 500 ps network budgets inside) | met at the slice, top pending its whole run |
 | SLVT cells | at most 28% | slice 8.4% (routed), top 8.9% (placed) | met |
