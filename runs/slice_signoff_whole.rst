@@ -1,0 +1,42 @@
+.. ============================================================================
+.. slice_signoff_whole.rst : whole sign-off run of the routed slice
+.. ============================================================================
+
+Slice: Whole Sign-off Run
+=========================
+
+1. Run
+------
+
+``signoff run signoff/vrf_slice.toml`` on the routed slice of the frozen RTL
+(commit d28ba02) and the flow of commit a06556b, with the bench of commit
+da5e460, in 23 minutes on 8 jobs.
+
+2. Result
+---------
+
+Every check but one passed::
+
+    PASS  placement, grid, macros, size, structure, design, equiv, parasitics,
+          electrical, corners, slack, lvs, crossings, rtl, coverage, bench,
+          gatesim, routing, power, drc, ir, mutants, exceptions, constrained,
+          clocks, sdc, lock
+    FAIL  record       10 of 11 items passed
+        fail listed: 6 figures are not in runs/signoff.csv (--record writes
+        them): bench_permute_elements_per_cycle, bench_read_latency_cycles,
+        bench_segment_elements_per_cycle, excepted_endpoints, ...
+    SIGNOFF FAIL vrf_slice (not signed off): 27 passed; failed: record
+
+The earlier whole run had also failed structure (a constant net left under
+the name of scan_out[0]), equiv and rtl (scan_en not held, and a
+two-dimensional array named differently by the two readers) and mutants
+(25 of 30 and 12 of 20); each was fixed before this run.
+
+3. Fix and what is not run
+--------------------------
+
+runs/signoff.csv lacks the bench and exception figures because it was first
+recorded from a run of the layout and timing checks alone. A run with
+``--only bench,exceptions --record`` to add them was started and stopped
+unfinished at the end of the session, so the record check still fails and
+the slice is not signed off yet.

@@ -13,13 +13,14 @@ pipeline, the command queue and the APB registers.
 
 ![Routed top with its eight slices](runs/top_layout.png)
 
-The design is **not signed off**. The routed slice has passed every check of
-the sign-off command, but not yet in one whole run on its current layout; the
-routed top has been held to the timing group only, where fast-corner hold at
-the slices' lane pins misses by 19.7 ps and setup by 7.4 ps. signoff/pending lists every open item with its
-figure. The RTL is frozen at commit d28ba02. The figures below come from the
-layouts of the RTL at that commit and the flow at commit a06556b, in the runs
-that runs/ names.
+The design is **not signed off**. The routed slice's whole sign-off run
+passed 27 checks and failed only the run record, which lacks the bench and
+exception figures (runs/slice_signoff_whole.rst). The routed top has been held to the timing
+group only, where fast-corner hold at the slices' lane pins misses by 19.7 ps
+and setup by 7.4 ps. signoff/pending lists every open item with its figure.
+The RTL is frozen at commit d28ba02. The figures below come from the layouts
+of the RTL at that commit and the flow at commit a06556b, in the runs that
+runs/ names. Revision B exists only as the two RTL patches in eco/.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
