@@ -1,7 +1,12 @@
 name,figure,value
+vrf_slice,bench_permute_elements_per_cycle,16
+vrf_slice,bench_read_latency_cycles,6
+vrf_slice,bench_segment_elements_per_cycle,15.75
 vrf_slice,cell_area_um2,4129.71
 vrf_slice,core_area_um2,12955.4
 vrf_slice,die_area_um2,13490.1
+vrf_slice,excepted_endpoints,0
+vrf_slice,exceptions,2
 vrf_slice,hold_slack_ns,0.017861
 vrf_slice,period_ns,1
 vrf_slice,power_mw,65.9274
