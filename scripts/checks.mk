@@ -23,9 +23,10 @@ TOP_LEFS       := $(SLICE_LEFS) $(SLICE_VIEWS)/vrf_slice.lef
 
 .PHONY: checks scan-flush-slice scan-flush-top xcheck-rtl xcheck-slices xcheck-netlist \
         targets-slice targets-top utilization-slice-placed utilization-slice-routed \
-        slvt-slice slvt-top channels-top checks-fail-once
+        slvt-slice slvt-top channels-top flat-timing checks-fail-once
 
-checks: scan-flush-slice scan-flush-top xcheck-rtl xcheck-slices xcheck-netlist targets-slice targets-top
+checks: scan-flush-slice scan-flush-top xcheck-rtl xcheck-slices xcheck-netlist targets-slice targets-top \
+        flat-timing
 
 # ============================================================================
 # Cell models
@@ -125,6 +126,52 @@ targets-slice: utilization-slice-placed utilization-slice-routed slvt-slice
 targets-top: slvt-top channels-top
 
 # ============================================================================
+# Flat timing
+# ============================================================================
+# The top's final netlist with the routed slice in each of its eight places,
+# timed in mode func, one corner per session.
+
+FLAT_BUILD     := $(CHECKS_BUILD)/flat_timing
+FLAT_CORNERS   := slow typical fast
+TOP_SPEF       ?= $(TOP_RESULT)/6_final.spef
+SLICE_SPEF     ?= $(SLICE_VIEWS)/vrf_slice.spef
+SLICE_SPEFS    := $(foreach slice,0 1 2 3 4 5 6 7,$(SLICE_SPEF))
+
+# Lines that every corner's log must hold besides its verdict
+FLAT_LINES     := 'annotation u_slice0:' 'annotation u_slice7:' 'setup: worst' \
+                  'setup inside slices: worst' 'hold: worst' 'hold inside slices: worst' \
+                  'hold path 1:' 'run time:'
+
+# One shell command: corner, slice SPEF files in instance order, log file
+flat_check = mkdir -p $(dir $(3)); \
+    FLAT_CORNER=$(1) FLAT_TOP_NETLIST=$(TOP_NETLIST) FLAT_TOP_SPEF=$(TOP_SPEF) \
+    FLAT_SLICE_NETLIST=$(SLICE_NETLIST) FLAT_SLICE_SPEFS='$(2)' FLAT_LEFS='$(SLICE_LEFS)' \
+    FLAT_LIB_DIR=$(ASAP7_NLDM) FLAT_MACRO_LIB=$(ASAP7_NLDM)/fakeregfile_128x64.lib \
+    FLAT_SDC=constraints/vrf_top.sdc \
+    $(OPENROAD_EXE) -exit -no_init -threads $(CHECK_THREADS) scripts/flat_timing.tcl > $(3) 2>&1; \
+    grep "^flat timing $(1) " $(3) || echo "flat timing $(1) FAIL: no result, see $(3)"; \
+    complete=1; \
+    for line in $(FLAT_LINES); do \
+        grep -qF "flat timing $(1) $$line" $(3) \
+        || { echo "flat timing $(1) FAIL: no line '$$line', see $(3)"; complete=0; }; \
+    done; \
+    [ $$complete = 1 ] && grep -q "^flat timing $(1) PASS: " $(3)
+
+# Every corner runs, and the target fails after the last if any failed.
+flat-timing:
+	$(call fresh_def,$(TOP_NETLIST))
+	$(call fresh_def,$(TOP_SPEF))
+	@test -n "$(OPENROAD_EXE)" || { echo "flat timing FAIL: no timer"; exit 1; }
+	@failed=; \
+	for corner in $(FLAT_CORNERS); do \
+	    start=$$(date +%s); \
+	    ( $(call flat_check,$$corner,$(SLICE_SPEFS),$(FLAT_BUILD)/$$corner.log) ) || failed="$$failed $$corner"; \
+	    echo "flat timing $$corner: session of $$(( $$(date +%s) - start )) s"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "flat-timing: FAIL at$$failed"; exit 1; fi; \
+	echo "flat-timing: PASS at every corner"
+
+# ============================================================================
 # Each check on a bad input
 # ============================================================================
 # Passes only when every check fails on its broken copy.
@@ -156,4 +203,7 @@ checks-fail-once: $(MODEL_LIST)
 	awk '$$1 == "-" && $$2 == "u_slice7" && $$6 == "(" { $$7 += 5000 } { print }' $(TOP_ROUTED) \
 	    > $(FAULTS)/top_wide.def
 	$(call expect_fail,channel width with the east slice moved 5 um,$(call check_target,channels,fault,$(FAULTS)/top_wide.def,$(TOP_LEFS),fault_channels))
+	awk '/^\*D_NET/ && nets++ { exit } { print }' $(SLICE_SPEF) > $(FAULTS)/vrf_slice_one_net.spef
+	$(call expect_fail,flat timing with one net of u_slice3 annotated,$(call flat_check,slow,$(wordlist 1,3,$(SLICE_SPEFS)) $(FAULTS)/vrf_slice_one_net.spef $(wordlist 5,8,$(SLICE_SPEFS)),$(FAULTS)/flat_one_net.log))
+	grep -q 'FAIL: unannotated nets in u_slice3;' $(FAULTS)/flat_one_net.log
 	@echo "checks-fail-once: every check failed on its bad input"
