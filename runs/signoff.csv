@@ -9,7 +9,8 @@ vrf_slice,excepted_endpoints,0
 vrf_slice,exceptions,2
 vrf_slice,hold_slack_ns,0.017861
 vrf_slice,period_ns,1
-vrf_slice,power_mw,65.9274
+vrf_slice,power_mw,65.5395
 vrf_slice,setup_slack_ns,0.039346
 vrf_slice,synth_cells,18427
+vrf_slice,timed_endpoints,28190
 vrf_slice,wire_length_um,280911
