@@ -86,8 +86,35 @@ $(TOP_STAMPS)/route.sha: private STAMP_SETTINGS = $(call top_settings,Routing an
 $(TOP_STAMPS)/route.sha: $(TOP_RESULT)/4_cts.odb $(TOP_ROUTE_HOOK) FORCE
 	$(content_stamp)
 
-$(TOP_RESULT)/5_route.odb: $(TOP_STAMPS)/route.sha
+# The routed database is kept as the ECO stage's input, which writes
+# 5_route.odb in its place.
+$(TOP_RESULT)/5_3_routed.odb: $(TOP_STAMPS)/route.sha
 	$(call top_stage,do-route,route)
+	mv $(TOP_RESULT)/5_route.odb $@
+	rm -f $(TOP_STAMPS)/eco.sha
+
+# Last hold misses at the fast corner alone, mended on the routed database
+$(TOP_STAMPS)/eco.sha: private STAMP_SETTINGS = $(call top_settings,ECO)
+$(TOP_STAMPS)/eco.sha: $(TOP_RESULT)/5_3_routed.odb flow/scripts/top_eco_hold.tcl \
+        constraints/vrf_top.sdc $(TOP_SLICE_FAST) FORCE
+	$(content_stamp)
+
+TOP_ECO_RUN = run RUN_SCRIPT=$(abspath flow/scripts/top_eco_hold.tcl) \
+              TOP_ECO_INPUT=$(TOP_RESULT)/5_3_routed.odb TOP_ECO_OUTPUT=$(TOP_RESULT)/5_route.odb
+
+$(TOP_RESULT)/5_route.odb: $(TOP_STAMPS)/eco.sha
+	@rm -f $@ $(TOP_RESULT)/5_4_eco_misses.txt $(TOP_RESULT)/5_4_eco_slacks.txt
+	$(call top_stage,$(TOP_ECO_RUN) TOP_ECO_STEP=list RUN_LOG_NAME_STEM=5_4_eco_list,eco_list)
+	@test -f $(TOP_RESULT)/5_4_eco_misses.txt || { tail -30 $(TOP_WORK)/eco_list.log; exit 1; }
+	$(call top_stage,$(TOP_ECO_RUN) TOP_ECO_STEP=check RUN_LOG_NAME_STEM=5_4_eco_check,eco_check)
+	@test -f $(TOP_RESULT)/5_4_eco_slacks.txt || { tail -30 $(TOP_WORK)/eco_check.log; exit 1; }
+	$(call top_stage,$(TOP_ECO_RUN) TOP_ECO_STEP=mend RUN_LOG_NAME_STEM=5_4_eco_mend,eco_mend)
+	@test -f $@ || { tail -30 $(TOP_WORK)/eco_mend.log; exit 1; }
+	$(call top_stage,$(TOP_ECO_RUN) TOP_ECO_STEP=verify RUN_LOG_NAME_STEM=5_4_eco_verify,eco_verify)
+	@grep -q 'endpoints under the hold margin after routing' $(TOP_WORK)/eco_verify.log \
+	    || { tail -30 $(TOP_WORK)/eco_verify.log; exit 1; }
+	@grep -hE '^top eco: [0-9]' $(TOP_WORK)/eco_list.log $(TOP_WORK)/eco_check.log \
+	    $(TOP_WORK)/eco_mend.log $(TOP_WORK)/eco_verify.log
 
 # Fill, extraction, the final database, DEF, netlist and SPEF
 $(TOP_STAMPS)/final.sha: $(TOP_RESULT)/5_route.odb FORCE
@@ -108,11 +135,12 @@ $(TOP_RESULT)/3_place.def: $(TOP_RESULT)/3_place.odb
 	cd $(TOP_RESULT) && $(OPENROAD_EXE) -exit -no_init $(abspath flow/scripts/write_def.tcl) \
 	    > $(TOP_WORK)/write_def.log 2>&1
 
-.PHONY: top-floorplan top-place top-cts top-route top-final top-gds top-placed-def
+.PHONY: top-floorplan top-place top-cts top-route top-eco top-final top-gds top-placed-def
 top-floorplan:  $(TOP_RESULT)/2_floorplan.odb
 top-place:      $(TOP_RESULT)/3_place.odb
 top-cts:        $(TOP_RESULT)/4_cts.odb
-top-route:      $(TOP_RESULT)/5_route.odb
+top-route:      $(TOP_RESULT)/5_3_routed.odb
+top-eco:        $(TOP_RESULT)/5_route.odb
 top-final:      $(TOP_RESULT)/6_final.def
 top-gds:        $(TOP_RESULT)/6_final.gds
 top-placed-def: $(TOP_RESULT)/3_place.def

@@ -108,13 +108,14 @@ export TOP_SCAN_PCLK_CHAINS = 1
 export PRE_CTS_TCL         = $(FLOW_SCRIPTS)/top_clock_nets.tcl
 export POST_CTS_TCL        = $(FLOW_SCRIPTS)/top_post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# Sign-off read the fast-corner hold at the slices' lane pins about 35 ps worse
-# than the tree stage's repair on estimated wires (runs/top_layout_01.rst). A
-# larger margin there only added hold buffers everywhere, so hold is repaired
-# again on extracted wires after routing, with the top's own margins.
-export HOLD_SLACK_MARGIN   = 20
-export TOP_HOLD_MARGIN     = 20
-export TOP_SETUP_MARGIN    = 10
+# Hold is repaired at the tree and at global route with a small margin, and
+# again on extracted wires after routing, where the constraints are read
+# afresh so that the port budgets count from the register nearest the mean
+# on the routed top (runs/top_layout_02.rst). A 20 ps margin at the tree
+# stage added 10,192 hold buffers, mostly on the scan paths, and cost setup.
+export HOLD_SLACK_MARGIN   = 10
+export TOP_HOLD_MARGIN     = 10
+export TOP_SETUP_MARGIN    = 12
 
 # ============================================================================
 # Routing and finishing
@@ -129,3 +130,12 @@ export SKIP_REPORT_METRICS = 1
 
 # The final report's grid analysis needs a resistance on the mesh layers.
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_final_rc.tcl
+
+# ============================================================================
+# ECO
+# ============================================================================
+
+# Hold at the fast corner alone, as sign-off times it (top_eco_hold.tcl).
+# Sign-off read the lane inputs' hold 3.5 ps worse than this extraction.
+export TOP_ECO_HOLD_MARGIN = 5
+export TOP_ECO_SETUP_KEEP  = 3
