@@ -66,6 +66,52 @@ stage  = "layout"
 reason = "chains are stitched after global placement; the RTL ties the top's scan_out low"
 
 # ============================================================================
+# Crossings
+# ============================================================================
+
+# The APB side and the vclk side exchange a four-phase handshake.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_regs.request_q", "u_vclk_regs.ack_q", "u_vclk_regs.armed_q"]
+reason = "request, acknowledge and ready levels of the register handshake, two stages each"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_regs.write_q", "u_apb_regs.clear_q", "u_apb_regs.select_q"]
+to     = ["u_vclk_regs.error_flag_q", "u_vclk_regs.data_q"]
+reason = "held by the APB side while the request is high, read once the synchronized request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_vclk_regs.data_q"]
+to     = ["u_apb_regs.rdata_q"]
+reason = "held by the vclk side while the acknowledge is high, read once the synchronized acknowledge arrives"
+
+# Resets assert asynchronously at the pins and leave through the synchronizers.
+[[crossing]]
+scheme = "reset"
+from   = ["prst_n"]
+to     = ["u_reset.u_prst_sync.stage1_q"]
+modes  = ["func"]
+reason = "APB reset pin, synchronized to pclk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["vrst_n"]
+to     = ["u_reset.u_vrst_sync.stage1_q", "u_reset.stage_a_q"]
+modes  = ["func"]
+reason = "vector reset pin, synchronized to vclk ahead of the reset pipeline"
+
+# Scan data reaches the slices' chains, which capture it only while scan_en
+# shifts. Mode func holds scan_en low.
+[[crossing]]
+scheme = "other"
+from   = ["scan_in"]
+to     = ["u_slice*.scan_in"]
+modes  = ["func"]
+reason = "scan data, not captured in mode func, where scan_en is held low"
+
+# ============================================================================
 # Goals
 # ============================================================================
 
