@@ -90,6 +90,14 @@ timed by their Liberty views. Area is the die.
 |     | post-route repair  |           |        |          |         |          |       |            |            |
 |     | on extracted wires |           |        |          |         |          |       |            |            |
 +-----+--------------------+-----------+--------+----------+---------+----------+-------+------------+------------+
+| 5   | Final, GDS,        | 765.5 x   | +6.8   | 0        | -3.7    | 0 after  | 0     | 228,390    | sign-off   |
+|     | constraints read   | 298.4     |        |          | (FF)    | repair   |       |            | timing     |
+|     | after routing      |           |        |          |         |          |       |            |            |
++-----+--------------------+-----------+--------+----------+---------+----------+-------+------------+------------+
+| 8   | Final, GDS, hold   | 765.5 x   | +2.9   | 0        | +0.5    | 0 after  | 0     | 228,390    | sign-off   |
+|     | ECO with delay     | 298.4     |        |          | (FF)    | repair   |       |            | timing     |
+|     | cell swaps         |           |        |          |         |          |       |            |            |
++-----+--------------------+-----------+--------+----------+---------+----------+-------+------------+------------+
 
 The records are runs/top_density.rst (runs 0 and 0a and the band height) and
-runs/top_layout_01.rst (runs 1 to 3).
+runs/top_layout_01.rst (runs 1 to 3) and runs/top_layout_02.rst (runs 4 to 8).

@@ -13,19 +13,24 @@ pipeline, the command queue and the APB registers.
 
 ![Routed top with its eight slices](runs/top_layout.png)
 
-The design is **not signed off**. The routed slice's whole sign-off run
-passed 27 checks and failed only the run record, which lacks the bench and
-exception figures (runs/slice_signoff_whole.rst). The routed top has been held to the timing
-group only, where fast-corner hold at the slices' lane pins misses by 19.7 ps
-and setup by 7.4 ps. signoff/pending lists every open item with its figure.
-The RTL is frozen at commit d28ba02. The figures below come from the layouts
-of the RTL at that commit and the flow at commit a06556b, in the runs that
-runs/ names. Revision B exists only as the two RTL patches in eco/.
+The design is **not signed off** as a whole. The lane slice is signed off:
+its whole sign-off run ended SIGNOFF PASS (runs/slice_signoff_whole.rst).
+The routed top meets timing in sign-off's timing group at every corner and
+in both modes after a scripted hold ECO on its routed database, and its
+crossings, electrical and clock checks pass (runs/top_layout_02.rst); its
+whole sign-off run (power, IR drop, DRC, LVS, gate-level simulation,
+equivalence, record) has not been made. The project's flat timing check fails
+at the slow corner, and `make signoff` has not been run end to end.
+signoff/pending lists every open item with its figure. The RTL is frozen at
+commit d28ba02. The figures below come from the layouts of the RTL at that
+commit; the slice's from the flow at commit a06556b and the top's from the
+flow at commit 745694a, in the runs that runs/ names. Revision B exists only
+as the two RTL patches in eco/.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| vclk at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, setup uncertainty 30 ps | slice +39.3 ps (slice_layout_07); top -7.4 ps on 12 endpoints in its third layout, +16.5 ps in its first (top_layout_01) | met at the slice, open at the top |
-| Hold, SS/TT/FF, uncertainty 8 ps | no negative slack | slice +17.9 ps; top -19.7 ps at FF on 278 lane pins of the slices (top_layout_01) | open at the top |
+| vclk at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, setup uncertainty 30 ps | slice +39.3 ps (slice_layout_07); top +2.9 ps (top_layout_02, run 8); flat timing -82.9 ps on lane inputs before the ECO | met (hierarchical); flat check open |
+| Hold, SS/TT/FF, uncertainty 8 ps | no negative slack | slice +17.9 ps; top +0.5 ps at FF, +18.2 at TT, +25.8 at SS (top_layout_02, run 8) | met |
 | pclk, scan shift | 100 MHz each | met at both levels in modes func and shift (same runs) | met |
 | Port budgets | lane 380 ps, command 500 ps, APB 5 ns | held by the constraints; the sign-off sdc check passes at the slice (460 ps lane, 500 ps network budgets inside) | met at the slice, top pending its whole run |
 | SLVT cells | at most 28% | slice 8.4% (routed), top 8.9% (placed) | met |
@@ -60,9 +65,9 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make slice-final`, `make slice-views` | slice from synthesis to GDS, and its LEF, Liberty (slow, typical, fast), netlist, SPEF and SDC |
-| `make top-final` | top from synthesis to GDS, on the slice's views |
+| `make top-final` | top from synthesis to GDS, on the slice's views, with the hold ECO stage on the routed database (`make top-eco`) |
 | `make slice-signoff-timing`, `make slice-signoff-layout` | the sign-off command's timing and layout groups on the routed slice |
-| `make checks` | the project's own checks: scan flush through every chain, four-state outputs after reset, utilization, SLVT share, channel widths |
+| `make checks` | the project's own checks: scan flush through every chain (the top's 40 chains, 64,428 flops, pass), four-state outputs after reset, utilization, SLVT share, channel widths, flat timing across the hierarchy (fails at the slow corner) |
 | `make model` | the Murphi models of the permute messages and the lane pipeline (outside CI, about 12 minutes) |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the own checks |
 
