@@ -61,7 +61,8 @@ Run    Change                                  Setup SS  Hold TT  Hold FF
 =====  ======================================  ========  =======  =======
 
 In run 8 every slack item passes at SS, TT and FF in modes func and shift,
-and the electrical, clocks and crossings checks pass. Run 4 read the
+and the electrical and crossings checks pass; the clocks check of run 8
+had not finished when this record was written. Run 4 read the
 constraints before the timer had the extracted wires, and its figures were
 not used.
 

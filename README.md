@@ -17,7 +17,7 @@ The design is **not signed off** as a whole. The lane slice is signed off:
 its whole sign-off run ended SIGNOFF PASS (runs/slice_signoff_whole.rst).
 The routed top meets timing in sign-off's timing group at every corner and
 in both modes after a scripted hold ECO on its routed database, and its
-crossings, electrical and clock checks pass (runs/top_layout_02.rst); its
+crossings and electrical checks pass (runs/top_layout_02.rst); its
 whole sign-off run (power, IR drop, DRC, LVS, gate-level simulation,
 equivalence, record) has not been made. The project's flat timing check fails
 at the slow corner, and `make signoff` has not been run end to end.
