@@ -157,6 +157,9 @@ foreach {domain count} [list vclk $vclk_chains pclk $pclk_chains] {
         set old_net [$scan_out getNet]
         $scan_out disconnect
         if {$old_net ne "NULL"} {
+            # The constant may still feed other loads; a net that keeps the
+            # port's name would read as a second driver of the port in a netlist.
+            $old_net rename "scan_out_constant_$bit"
             remove_unread $old_net
         }
         set out_net [odb::dbNet_create $block scan_out_port_$bit]
