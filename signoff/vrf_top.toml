@@ -66,6 +66,25 @@ stage  = "layout"
 reason = "chains are stitched after global placement; the RTL ties the top's scan_out low"
 
 # ============================================================================
+# Structure
+# ============================================================================
+
+# Only ERROR takes write data, one bit of it.
+[[allow]]
+what   = "unread_input"
+names  = [
+    "apb_pwdata[1]", "apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[4]",
+    "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]",
+    "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]",
+    "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]",
+    "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]",
+    "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]",
+    "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]",
+    "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"
+]
+reason = "only ERROR is writable, and only its bit 0 (write 1 to clear); the other write data bits are ignored"
+
+# ============================================================================
 # Crossings
 # ============================================================================
 
