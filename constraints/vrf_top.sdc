@@ -100,8 +100,16 @@ set_false_path -hold -from [get_ports {vrst_n prst_n}]
 # ============================================================================
 
 source /opt/signoff/sdc.tcl
-set outside  [at_mean_arrival vclk]
-set apb_side [at_mean_arrival pclk]
+
+# Flat timing across the slices names the reference registers that the top's
+# own timing chose, since the slices' registers would join the mean there.
+if {[info exists ::port_reference]} {
+    set outside  [list -clock vclk -reference_pin [get_pins [dict get $::port_reference vclk]]]
+    set apb_side [list -clock pclk -reference_pin [get_pins [dict get $::port_reference pclk]]]
+} else {
+    set outside  [at_mean_arrival vclk]
+    set apb_side [at_mean_arrival pclk]
+}
 
 # Lane ports
 set lane_inputs  [get_ports {lane*_valid lane*_reg* lane*_elem* lane*_data*}]

@@ -138,16 +138,24 @@ SLICE_SPEF     ?= $(SLICE_VIEWS)/vrf_slice.spef
 SLICE_SPEFS    := $(foreach slice,0 1 2 3 4 5 6 7,$(SLICE_SPEF))
 
 # Lines that every corner's log must hold besides its verdict
-FLAT_LINES     := 'annotation u_slice0:' 'annotation u_slice7:' 'setup: worst' \
-                  'setup inside slices: worst' 'hold: worst' 'hold inside slices: worst' \
+FLAT_LINES     := 'reference vclk:' 'reference pclk:' 'annotation u_slice0:' 'annotation u_slice7:' \
+                  'setup: worst' 'setup inside slices: worst' 'hold: worst' 'hold inside slices: worst' \
                   'hold path 1:' 'run time:'
 
-# One shell command: corner, slice SPEF files in instance order, log file
-flat_check = mkdir -p $(dir $(3)); \
-    FLAT_CORNER=$(1) FLAT_TOP_NETLIST=$(TOP_NETLIST) FLAT_TOP_SPEF=$(TOP_SPEF) \
+# One shell command: corner, slice SPEF files in instance order, log file.
+# The first session times the top with the slices' views for the reference
+# registers of the port budgets, the second times it flat.
+flat_env = FLAT_CORNER=$(1) FLAT_TOP_NETLIST=$(TOP_NETLIST) FLAT_TOP_SPEF=$(TOP_SPEF) \
     FLAT_SLICE_NETLIST=$(SLICE_NETLIST) FLAT_SLICE_SPEFS='$(2)' FLAT_LEFS='$(SLICE_LEFS)' \
     FLAT_LIB_DIR=$(ASAP7_NLDM) FLAT_MACRO_LIB=$(ASAP7_NLDM)/fakeregfile_128x64.lib \
-    FLAT_SDC=constraints/vrf_top.sdc \
+    FLAT_SDC=constraints/vrf_top.sdc FLAT_SLICE_LEF=$(SLICE_VIEWS)/vrf_slice.lef \
+    FLAT_SLICE_LIB=$(SLICE_VIEWS)/vrf_slice_$(1).lib FLAT_REFERENCE=$(basename $(3)).reference.tcl
+flat_check = mkdir -p $(dir $(3)); rm -f $(basename $(3)).reference.tcl; \
+    $(flat_env) FLAT_STEP=reference \
+    $(OPENROAD_EXE) -exit -no_init -threads $(CHECK_THREADS) scripts/flat_timing.tcl \
+        > $(basename $(3)).reference.log 2>&1 \
+    || echo "flat timing $(1) FAIL: no reference registers, see $(basename $(3)).reference.log"; \
+    $(flat_env) FLAT_STEP=flat \
     $(OPENROAD_EXE) -exit -no_init -threads $(CHECK_THREADS) scripts/flat_timing.tcl > $(3) 2>&1; \
     grep "^flat timing $(1) " $(3) || echo "flat timing $(1) FAIL: no result, see $(3)"; \
     complete=1; \

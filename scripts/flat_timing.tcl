@@ -10,14 +10,19 @@ proc finish {verdict text} {
 }
 
 set label "flat timing"
-foreach name {FLAT_CORNER FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_SLICE_NETLIST FLAT_SLICE_SPEFS \
-              FLAT_LEFS FLAT_LIB_DIR FLAT_MACRO_LIB FLAT_SDC} {
+foreach name {FLAT_STEP FLAT_CORNER FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_SLICE_NETLIST FLAT_SLICE_SPEFS \
+              FLAT_LEFS FLAT_LIB_DIR FLAT_MACRO_LIB FLAT_SDC FLAT_SLICE_LEF FLAT_SLICE_LIB \
+              FLAT_REFERENCE} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         finish FAIL "$name is not set"
     }
 }
+set step   $::env(FLAT_STEP)
 set corner $::env(FLAT_CORNER)
 set label  "flat timing $corner"
+if {$step ni {reference flat}} {
+    finish FAIL "unknown step $step"
+}
 
 # Liberty corner of each flow corner
 set corner_codes {slow SS typical TT fast FF}
@@ -26,8 +31,14 @@ if {![dict exists $corner_codes $corner]} {
 }
 set code [dict get $corner_codes $corner]
 
-foreach file [concat $::env(FLAT_LEFS) $::env(FLAT_SLICE_SPEFS) [list $::env(FLAT_TOP_NETLIST) \
-        $::env(FLAT_TOP_SPEF) $::env(FLAT_SLICE_NETLIST) $::env(FLAT_MACRO_LIB) $::env(FLAT_SDC)]] {
+set inputs [concat $::env(FLAT_LEFS) [list $::env(FLAT_TOP_NETLIST) $::env(FLAT_TOP_SPEF) \
+    $::env(FLAT_MACRO_LIB) $::env(FLAT_SDC)]]
+if {$step eq "reference"} {
+    lappend inputs $::env(FLAT_SLICE_LEF) $::env(FLAT_SLICE_LIB)
+} else {
+    lappend inputs {*}$::env(FLAT_SLICE_SPEFS) $::env(FLAT_SLICE_NETLIST) $::env(FLAT_REFERENCE)
+}
+foreach file $inputs {
     if {![file isfile $file]} {
         finish FAIL "no file $file"
     }
@@ -57,6 +68,42 @@ foreach vt {LVT RVT SLVT} {
     }
 }
 read_liberty $::env(FLAT_MACRO_LIB)
+
+# ============================================================================
+# Port budget reference
+# ============================================================================
+# The top is signed off with its slices as timing views, and its port budgets
+# count from the register nearest the mean latency of the top's own
+# registers. Flat, the slices' registers would join that mean and move the
+# reference later. So the top is first timed with the slices' views, as at
+# sign-off, in a session of its own, and the flat session counts from the
+# registers chosen there.
+
+if {$step eq "reference"} {
+    read_lef $::env(FLAT_SLICE_LEF)
+    read_liberty $::env(FLAT_SLICE_LIB)
+    read_verilog $::env(FLAT_TOP_NETLIST)
+    link_design vrf_top
+    read_spef $::env(FLAT_TOP_SPEF)
+    set ::SIGNOFF_MODE func
+    set ::clock_tree_built 1
+    read_sdc $::env(FLAT_SDC)
+    set reference [dict create]
+    foreach clock {vclk pclk} {
+        set words [at_mean_arrival $clock]
+        set at [lsearch -exact $words -reference_pin]
+        if {$at < 0} {
+            finish FAIL "no reference register for $clock"
+        }
+        set pin [get_full_name [lindex $words $at+1]]
+        dict set reference $clock $pin
+        puts "$label reference $clock: $pin"
+    }
+    set file [open $::env(FLAT_REFERENCE) w]
+    puts $file [list set ::port_reference $reference]
+    close $file
+    finish PASS "reference registers written to $::env(FLAT_REFERENCE)"
+}
 
 # The slices stay hierarchical, since read_spef -path needs their ports.
 # Linking names each instance's copy of the module after the instance
@@ -142,6 +189,14 @@ puts [format "%s annotation top: %d drivers with loads unannotated%s, %d without
 # ============================================================================
 # Constraints
 # ============================================================================
+
+source $::env(FLAT_REFERENCE)
+dict for {clock pin} $::port_reference {
+    if {[get_pins -quiet $pin] eq ""} {
+        finish FAIL "reference register $pin of $clock is not in the flat netlist"
+    }
+    puts "$label reference $clock: $pin"
+}
 
 # A constraint whose object is missing in the flat netlist is warned about
 # and dropped, so the warnings are caught and count as a failure.
