@@ -5,6 +5,10 @@
 include = ["signoff/vrf_top.limits.toml", "signoff/vrf_top_power.toml"]
 design  = "designs/vrf_top.json"
 
+# The constraint audit of the routed top times each of its 3,251 ports twice
+# and did not finish within the default hour.
+patience = 3
+
 [vars]
 slice_views = "build/flow/vrf_slice/views"
 
