@@ -77,7 +77,8 @@ ci:
 # Sign-off
 # ============================================================================
 # Every level from its sources to GDS, then a whole sign-off run of each level,
-# one after the other, and the project's own checks. It runs outside CI.
+# one after the other, and the project's own checks. Each runs even when an
+# earlier one fails, and the target fails at the end. It runs outside CI.
 
 SIGNOFF_JOBS ?= 6
 
@@ -85,6 +86,11 @@ SIGNOFF_JOBS ?= 6
 signoff:
 	$(MAKE) --no-print-directory slice-gds slice-views
 	$(MAKE) --no-print-directory top-gds
-	signoff run -j $(SIGNOFF_JOBS) signoff/vrf_slice.toml --out $(BUILD)/signoff/vrf_slice
-	signoff run -j $(SIGNOFF_JOBS) signoff/vrf_top.toml --out $(BUILD)/signoff/vrf_top
-	$(MAKE) --no-print-directory checks
+	@failed=; \
+	signoff run -j $(SIGNOFF_JOBS) signoff/vrf_slice.toml --out $(BUILD)/signoff/vrf_slice \
+	    || failed="$$failed vrf_slice"; \
+	signoff run -j $(SIGNOFF_JOBS) signoff/vrf_top.toml --out $(BUILD)/signoff/vrf_top \
+	    || failed="$$failed vrf_top"; \
+	$(MAKE) --no-print-directory -k checks || failed="$$failed checks"; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL at$$failed"; exit 1; fi; \
+	echo "signoff: every level and every check passed"
