@@ -98,6 +98,25 @@ timed by their Liberty views. Area is the die.
 |     | ECO with delay     | 298.4     |        |          | (FF)    | repair   |       |            | timing     |
 |     | cell swaps         |           |        |          |         |          |       |            |            |
 +-----+--------------------+-----------+--------+----------+---------+----------+-------+------------+------------+
+| 9   | Whole sign-off run | 765.5 x   | +2.9   | 0        | +0.5    | 0 after  | 2,780 | 228,390    | sign-off,  |
+|     | of run 8           | 298.4     |        |          | (FF)    | repair   | M4.W.3| (die),     | whole run  |
+|     |                    |           |        |          |         |          | on    | 11,313     |            |
+|     |                    |           |        |          |         |          | bank  | cells      |            |
+|     |                    |           |        |          |         |          | pins  |            |            |
++-----+--------------------+-----------+--------+----------+---------+----------+-------+------------+------------+
+| 10  | Final, clock nets  | 765.5 x   | -81.4  | --       | +2.6    | 90,867   | 0     | 228,390    | flow,      |
+|     | above the flops on | 298.4     |        |          |         | first    | (rou- |            | dropped    |
+|     | M5 to M7, slices'  |           |        |          |         | pass     | ter)  |            |            |
+|     | mean latency as    |           |        |          |         |          |       |            |            |
+|     | target             |           |        |          |         |          |       |            |            |
++-----+--------------------+-----------+--------+----------+---------+----------+-------+------------+------------+
+| 11  | Final, hold ECO    | 765.5 x   | --     | --       | 7 end-  | 0 after  | 0     | 228,390    | flow,      |
+|     | keeps 8 ps of      | 298.4     |        |          | points  | repair   | (rou- |            | dropped    |
+|     | setup              |           |        |          | short   |          | ter)  |            |            |
++-----+--------------------+-----------+--------+----------+---------+----------+-------+------------+------------+
 
-The records are runs/top_density.rst (runs 0 and 0a and the band height) and
-runs/top_layout_01.rst (runs 1 to 3) and runs/top_layout_02.rst (runs 4 to 8).
+The records are runs/top_density.rst (runs 0 and 0a and the band height),
+runs/top_layout_01.rst (runs 1 to 3), runs/top_layout_02.rst (runs 4 to 8),
+runs/top_signoff_whole.rst (run 9) and runs/top_flat_timing.rst (runs 10 and
+11, two attempts at the lane input windows). Cell area in run 9 is the top's
+own standard cells, without the slices.
