@@ -15,29 +15,35 @@ pipeline, the command queue and the APB registers.
 
 The design is **not signed off** as a whole. The lane slice is signed off:
 its whole sign-off run ended SIGNOFF PASS (runs/slice_signoff_whole.rst).
-The routed top meets timing in sign-off's timing group at every corner and
-in both modes after a scripted hold ECO on its routed database, and its
-crossings and electrical checks pass (runs/top_layout_02.rst); its
-whole sign-off run (power, IR drop, DRC, LVS, gate-level simulation,
-equivalence, record) has not been made. The project's flat timing check fails
-at the slow corner, and `make signoff` has not been run end to end.
-signoff/pending lists every open item with its figure. The RTL is frozen at
-commit d28ba02. The figures below come from the layouts of the RTL at that
-commit; the slice's from the flow at commit a06556b and the top's from the
-flow at commit 745694a, in the runs that runs/ names. Revision B exists only
-as the two RTL patches in eco/.
+The top has had one whole sign-off run, on its layout from the flow at
+commit 745694a (runs/top_signoff_whole.rst). Sixteen checks passed, timing
+among them at every corner in both modes. Its scan output fault (structure,
+equivalence) is fixed in the flow since, and its constraint audit, which ran
+out of time, now gets three times as long; neither has run again. Static IR
+drop at the top is open at 7.0%, and its one DRC rule beyond a stock
+block's is a fault of the command on the banks inside the slices, where an
+own check stands in (section Tools). The project's flat timing check fails by
+4.5 ps of setup at the slow corner and 0.4 ps of hold at the fast one, on
+lane inputs (runs/top_flat_timing.rst). `make signoff` was started on a
+clean clone of commit 777b703 and has not finished. signoff/pending lists
+every open item with its figure. The RTL is frozen at commit d28ba02. The
+figures below come from the layouts of the RTL at that commit: the slice's
+from the flow at commit a06556b, the top's from the flow at commit 745694a,
+which the flow at commit 777b703 rebuilds with only the scan output net
+renamed, in the runs that runs/ names. Revision B exists only as the two RTL
+patches in eco/.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| vclk at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, setup uncertainty 30 ps | slice +39.3 ps (slice_layout_07); top +2.9 ps (top_layout_02, run 8); flat timing -82.9 ps on lane inputs before the ECO | met (hierarchical); flat check open |
-| Hold, SS/TT/FF, uncertainty 8 ps | no negative slack | slice +17.9 ps; top +0.5 ps at FF, +18.2 at TT, +25.8 at SS (top_layout_02, run 8) | met |
+| vclk at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, setup uncertainty 30 ps | slice +39.3 ps (slice_layout_07); top +2.9 ps (top_signoff_whole); flat timing -4.5 ps on a lane input (top_flat_timing) | met (hierarchical); flat check open |
+| Hold, SS/TT/FF, uncertainty 8 ps | no negative slack | slice +17.9 ps; top +0.5 ps at FF, +18.2 at TT, +25.8 at SS (top_layout_02, run 8); flat timing -0.4 ps at FF on a lane input | met (hierarchical); flat check open |
 | pclk, scan shift | 100 MHz each | met at both levels in modes func and shift (same runs) | met |
-| Port budgets | lane 380 ps, command 500 ps, APB 5 ns | held by the constraints; the sign-off sdc check passes at the slice (460 ps lane, 500 ps network budgets inside) | met at the slice, top pending its whole run |
+| Port budgets | lane 380 ps, command 500 ps, APB 5 ns | held by the constraints; the sign-off sdc check passes at the slice (460 ps lane, 500 ps network budgets inside); at the top it ran out of time | met at the slice, open at the top |
 | SLVT cells | at most 28% | slice 8.4% (routed), top 8.9% (placed) | met |
 | Slice utilization | 46% | 46% when sized, 47.6% placed, 49.7% routed | open (routed) |
 | Channels between slices | at most 12 um | 10.368 um | met |
 | Routing layers | slice M1 to M6, top M7 | slice M2 to M6 (sign-off routing check); top M2 to M7 | met at the slice |
-| Static IR drop | 3% per rail: 0.8% slice, 2.2% top, 2.0 mW per bank | slice 0.21% (ideal supplies at its M6 pins, estimate) | top not run |
+| Static IR drop | 3% per rail: 0.8% slice, 2.2% top, 2.0 mW per bank | slice 0.21% (ideal supplies at its M6 pins, estimate); top 7.0% VDD, 4.6% VSS in the south margin (top_signoff_whole) | met at the slice, open at the top |
 | Operand read latency | at most 6 cycles pin to pin | 6 in the workload (bench) | met |
 | Permute throughput | at least 15 elements per cycle | 16.00 (64 spread permutes), 15.75 for segment permutes | met |
 | Pass selection | one cycle, revision B included | +57 ps on the selector loop after the top's clock tree (revision A); revision B by synthesis estimate only | met for A |
@@ -67,9 +73,9 @@ Other targets:
 | `make slice-final`, `make slice-views` | slice from synthesis to GDS, and its LEF, Liberty (slow, typical, fast), netlist, SPEF and SDC |
 | `make top-final` | top from synthesis to GDS, on the slice's views, with the hold ECO stage on the routed database (`make top-eco`) |
 | `make slice-signoff-timing`, `make slice-signoff-layout` | the sign-off command's timing and layout groups on the routed slice |
-| `make checks` | the project's own checks: scan flush through every chain (the top's 40 chains, 64,428 flops, pass), four-state outputs after reset, utilization, SLVT share, channel widths, flat timing across the hierarchy (fails at the slow corner) |
+| `make checks` | the project's own checks: scan flush through every chain (the top's 40 chains, 64,428 flops, pass), four-state outputs after reset, utilization, SLVT share, channel widths, flat timing across the hierarchy (fails at the slow and fast corners), and the top's M4.W.3 markers on the banks' supply pins (passes) |
 | `make model` | the Murphi models of the permute messages and the lane pipeline (outside CI, about 12 minutes) |
-| `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the own checks |
+| `make signoff` | every level from a clean checkout to GDS, then the sign-off command on each level and the own checks, each to its end (the top's whole run took 3 hours 8 minutes on 6 jobs, most of it in DRC) |
 
 The build folder `build/` may be a link to a scratch disk. Every stage is
 redone only when the content of its inputs changes.
@@ -81,3 +87,11 @@ the only sign-off), OpenROAD-flow-scripts, OpenROAD, Yosys, Verilator, KLayout
 and rumur (for `make model`), and four tools that tools/README.rst names with
 their versions and the steps they run. Everything that names those four
 stands in tools/.
+
+One item of the sign-off command cannot serve the design. The banks inside the
+slices have no layout, and the command draws a black box's pins only where it
+is placed at the level that it checks. At the top the slices' via pads on the
+banks' M4 supply pins therefore read as rule M4.W.3. That item stays open in
+signoff/pending as a fault of the command, and scripts/drc_bank_pins.py
+(`make drc-bank-pins`) stands in for it by holding every such marker to a
+bank's supply pin.
