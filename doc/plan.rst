@@ -832,8 +832,11 @@ signals is 2,934 tracks, which needs at least 110 um. The band of 116 um offers
 10. Power Grid
 ==============
 
-The grid layers are given in the following table. Strap widths and pitches are
-first choices that the first power figure confirms.
+The grid layers are given in the following table. The first whole sign-off
+run of the top found 7.0% of drop in the south margin, whose rails had no M5
+strap under the slices, and the slices draw 96% of the top's power (65.5 mW
+each), so the margin straps were added and the upper layers made denser
+(runs/top_signoff_whole.rst).
 
 +----------+----------+--------------+--------------------------------------------------------------+
 | Level    | Layer    | Direction    | Use                                                          |
@@ -855,10 +858,17 @@ first choices that the first power figure confirms.
 |          |          | horizontal   | 10.8 um, in the band and the ends. The M6 straps take about  |
 |          |          |              | 7% of the band's M6 tracks                                   |
 +----------+----------+--------------+--------------------------------------------------------------+
-| Top      | M7       | Vertical     | Straps 0.544 um wide, a pair every 21.6 um over the whole    |
+| Top      | M5, M6   | Vertical,    | In the south margin under each slice, M5 straps 0.120 um     |
+|          |          | horizontal   | wide in every second gap that the slice leaves between its   |
+|          |          |              | lane pins (every 2.7 um), VDD and VSS in turn, and one VSS   |
+|          |          |              | M6 strap along the margin                                    |
++----------+----------+--------------+--------------------------------------------------------------+
+| Top      | M7       | Vertical     | Straps 0.544 um wide, a pair every 10.8 um over the whole    |
 |          |          |              | top, landing on the slices' M6 pins                          |
 +----------+----------+--------------+--------------------------------------------------------------+
-| Top      | M8, M9   | Mesh         | Straps 1.6 um wide, a pair every 10 um, fed from bumps on a  |
+| Top      | M8       | Horizontal   | Straps 2.0 um wide, a pair every 6 um                        |
++----------+----------+--------------+--------------------------------------------------------------+
+| Top      | M9       | Vertical     | Straps 2.0 um wide, a pair every 10 um, fed from bumps on a  |
 |          |          |              | 50 um pitch per rail, the two rails staggered by half of it  |
 +----------+----------+--------------+--------------------------------------------------------------+
 

@@ -136,6 +136,7 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_final_rc.tcl
 # ============================================================================
 
 # Hold at the fast corner alone, as sign-off times it (top_eco_hold.tcl).
-# Sign-off read the lane inputs' hold 3.5 ps worse than this extraction.
-export TOP_ECO_HOLD_MARGIN = 5
+# Sign-off read the lane inputs' hold 3.5 ps worse than this extraction, and
+# with the denser supply grid a 5 ps margin left 2.3 ps of hold misses.
+export TOP_ECO_HOLD_MARGIN = 10
 export TOP_ECO_SETUP_KEEP  = 3
