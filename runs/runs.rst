@@ -114,9 +114,15 @@ timed by their Liberty views. Area is the die.
 |     | keeps 8 ps of      | 298.4     |        |          | points  | repair   | (rou- |            | dropped    |
 |     | setup              |           |        |          | short   |          | ter)  |            |            |
 +-----+--------------------+-----------+--------+----------+---------+----------+-------+------------+------------+
+| 12  | Final, GDS, margin | 765.5 x   | +1.4   | 0        | +0.7    | 0 after  | 0     | 228,390    | sign-off   |
+|     | straps, denser M7  | 298.4     |        |          | (FF)    | repair   | (rou- |            | slack, ir  |
+|     | to M9, ECO hold    |           |        |          |         |          | ter)  |            | (--only)   |
+|     | margin 10 ps       |           |        |          |         |          |       |            |            |
++-----+--------------------+-----------+--------+----------+---------+----------+-------+------------+------------+
 
 The records are runs/top_density.rst (runs 0 and 0a and the band height),
 runs/top_layout_01.rst (runs 1 to 3), runs/top_layout_02.rst (runs 4 to 8),
-runs/top_signoff_whole.rst (run 9) and runs/top_flat_timing.rst (runs 10 and
-11, two attempts at the lane input windows). Cell area in run 9 is the top's
+runs/top_signoff_whole.rst (run 9), runs/top_flat_timing.rst (runs 10 and
+11, two attempts at the lane input windows) and runs/top_layout_03.rst (run
+12, the supply grid). Cell area in run 9 is the top's
 own standard cells, without the slices.

@@ -20,30 +20,33 @@ commit 745694a (runs/top_signoff_whole.rst). Sixteen checks passed, timing
 among them at every corner in both modes. Its scan output fault (structure,
 equivalence) is fixed in the flow since, and its constraint audit, which ran
 out of time, now gets three times as long; neither has run again. Static IR
-drop at the top is open at 7.0%, and its one DRC rule beyond a stock
-block's is a fault of the command on the banks inside the slices, where an
-own check stands in (section Tools). The project's flat timing check fails by
+drop at the top failed at 7.0% and meets the limit with a denser supply grid
+since (1.46%, runs/top_layout_03.rst, checked with `--only`). Its one DRC
+rule beyond a stock block's is a fault of the command on the banks inside
+the slices, where an own check stands in (section Tools). The project's flat timing check fails by
 4.5 ps of setup at the slow corner and 0.4 ps of hold at the fast one, on
 lane inputs (runs/top_flat_timing.rst). `make signoff` was started on a
-clean clone of commit 777b703 and has not finished. signoff/pending lists
+clean clone of commit 777b703, before the grid change: its slice run ended
+SIGNOFF PASS with the record compared, and its top run had not finished. signoff/pending lists
 every open item with its figure. The RTL is frozen at commit d28ba02. The
 figures below come from the layouts of the RTL at that commit: the slice's
 from the flow at commit a06556b, the top's from the flow at commit 745694a,
 which the flow at commit 777b703 rebuilds with only the scan output net
-renamed, in the runs that runs/ names. Revision B exists only as the two RTL
+renamed, and for IR drop and the top's present slack from the flow at commit
+571af53, in the runs that runs/ names. Revision B exists only as the two RTL
 patches in eco/.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| vclk at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, setup uncertainty 30 ps | slice +39.3 ps (slice_layout_07); top +2.9 ps (top_signoff_whole); flat timing -4.5 ps on a lane input (top_flat_timing) | met (hierarchical); flat check open |
-| Hold, SS/TT/FF, uncertainty 8 ps | no negative slack | slice +17.9 ps; top +0.5 ps at FF, +18.2 at TT, +25.8 at SS (top_layout_02, run 8); flat timing -0.4 ps at FF on a lane input | met (hierarchical); flat check open |
+| vclk at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, setup uncertainty 30 ps | slice +39.3 ps (slice_layout_07); top +2.9 ps (top_signoff_whole), +1.4 ps with the new grid (top_layout_03); flat timing -4.5 ps on a lane input (top_flat_timing) | met (hierarchical); flat check open |
+| Hold, SS/TT/FF, uncertainty 8 ps | no negative slack | slice +17.9 ps; top +0.5 ps at FF, +18.2 at TT, +25.8 at SS (top_layout_02, run 8), +0.7 ps at FF with the new grid (top_layout_03); flat timing -0.4 ps at FF on a lane input | met (hierarchical); flat check open |
 | pclk, scan shift | 100 MHz each | met at both levels in modes func and shift (same runs) | met |
 | Port budgets | lane 380 ps, command 500 ps, APB 5 ns | held by the constraints; the sign-off sdc check passes at the slice (460 ps lane, 500 ps network budgets inside); at the top it ran out of time | met at the slice, open at the top |
 | SLVT cells | at most 28% | slice 8.4% (routed), top 8.9% (placed) | met |
 | Slice utilization | 46% | 46% when sized, 47.6% placed, 49.7% routed | open (routed) |
 | Channels between slices | at most 12 um | 10.368 um | met |
 | Routing layers | slice M1 to M6, top M7 | slice M2 to M6 (sign-off routing check); top M2 to M7 | met at the slice |
-| Static IR drop | 3% per rail: 0.8% slice, 2.2% top, 2.0 mW per bank | slice 0.21% (ideal supplies at its M6 pins, estimate); top 7.0% VDD, 4.6% VSS in the south margin (top_signoff_whole) | met at the slice, open at the top |
+| Static IR drop | 3% per rail: 0.8% slice, 2.2% top, 2.0 mW per bank | slice 0.21% (ideal supplies at its M6 pins, estimate); top 7.0% VDD, 4.6% VSS in the south margin (top_signoff_whole), 1.34% VDD and 1.46% VSS with the new grid (top_layout_03) | met |
 | Operand read latency | at most 6 cycles pin to pin | 6 in the workload (bench) | met |
 | Permute throughput | at least 15 elements per cycle | 16.00 (64 spread permutes), 15.75 for segment permutes | met |
 | Pass selection | one cycle, revision B included | +57 ps on the selector loop after the top's clock tree (revision A); revision B by synthesis estimate only | met for A |
