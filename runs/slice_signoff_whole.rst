@@ -60,3 +60,19 @@ the same layout and commit b008ded, in 28 minutes on 6 jobs::
 The slice is signed off. Its record check was not compared in this run,
 because the run itself wrote the figures; a run without ``--record`` has not
 been made since.
+
+5. Run under make signoff
+-------------------------
+
+``make signoff SIGNOFF_JOBS=10`` on a fresh clone of commit 777b703, with an
+empty build folder, rebuilt the slice from synthesis to its views (the same
+netlist, LEF, Liberty and DEF as before) and ran the whole sign-off of the
+slice without ``--record``, in 24 minutes::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS vrf_slice: 27 passed; not applicable: lock, frozen, antenna,
+          rebuilt, levels, goals, faults
+
+The record check now passes against runs/signoff.csv. The lock check was not
+applicable there, because the clone has no locked limits beside it; the
+limits that it would compare are the same files.
