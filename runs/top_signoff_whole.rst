@@ -87,8 +87,33 @@ scripts/drc_bank_pins.py stands in for it (make drc-bank-pins)::
 
 The other 244,787 markers lie in 15 rules that stock blocks break as well.
 
-4. Not run
+4. Second whole run, under make signoff
+---------------------------------------
+
+``make signoff SIGNOFF_JOBS=10`` on a fresh clone of commit 777b703 rebuilt
+the top (the layout above with the scan output net renamed, before the grid
+change of runs/top_layout_03.rst) and ran its whole sign-off in 2 hours
+14 minutes::
+
+    FAIL  sdc          23 of 24 items passed, 7335 s
+            fail pending/*: nothing fails under the pending row vrf_top:sdc: remove the row
+    OPEN  drc          3 of 4 items passed, 8047 s
+            fail rule/M4.W.3: 2780 of 'M4 vertical width may not be ...' [open: tool: ...]
+    FAIL  record       13 of 14 items passed, 0 s
+            fail listed: 4 figures are not in runs/signoff.csv (--record writes them):
+            excepted_endpoints, exceptions, max_delays_ns, timed_endpoints
+    SIGNOFF FAIL vrf_top (not signed off): 22 passed; failed: clocks, sdc,
+            constrained, exceptions, record; open: ir, drc
+
+Structure, equivalence and rtl now pass, so the scan output fix holds. The
+constraint audit finished within its longer time-out, and sdc, exceptions,
+clocks and constrained failed only on their pending rows, which are removed.
+IR drop failed as before, on the grid that commit 571af53 replaces. The DRC
+item is the same 2,780 markers on the banks' supply pins. The record lacks
+the four figures of the audit, because the recorded run's audit timed out.
+
+5. Not run
 ----------
 
-The checks of section 3 have not run again on the rebuilt top, and the flat
-timing, IR drop and constraint audit items stay in signoff/pending.
+No whole run has been made on the grid of commit 571af53, and none with
+``--record`` since the first. Flat timing stays open in signoff/pending.
