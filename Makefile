@@ -84,7 +84,7 @@ SIGNOFF_JOBS ?= 6
 
 .PHONY: signoff
 signoff:
-	$(MAKE) --no-print-directory slice-gds slice-views
+	$(MAKE) --no-print-directory slice-gds slice-views slice-placed-def
 	$(MAKE) --no-print-directory top-gds
 	@failed=; \
 	signoff run -j $(SIGNOFF_JOBS) signoff/vrf_slice.toml --out $(BUILD)/signoff/vrf_slice \
