@@ -112,6 +112,23 @@ IR drop failed as before, on the grid that commit 571af53 replaces. The DRC
 item is the same 2,780 markers on the banks' supply pins. The record lacks
 the four figures of the audit, because the recorded run's audit timed out.
 
+The project's checks then ran to their end in the same make signoff. The
+following table gives their results.
+
+===========================  =======  ===============================================
+Check                        Result   Figure
+===========================  =======  ===============================================
+scan flush, slice and top    pass     4 and 40 chains, 6,465 and 64,428 flops
+four-state after reset       pass     72 control outputs known for 400 cycles
+SLVT share                   pass     slice 8.4%, top 11.6% (routed)
+channel widths               pass     10.368 um against 12 um
+M4.W.3 on the banks' pins    pass     all 2,780 markers
+flat timing                  fail     -4.5 ps setup at slow, -0.4 ps hold at fast
+slice routed utilization     fail     49.7% against 46%, in signoff/pending
+slice placed utilization     fail     no placed DEF: make signoff did not write
+                                      it, and does since commit 5509ac2
+===========================  =======  ===============================================
+
 5. Not run
 ----------
 
