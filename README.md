@@ -30,7 +30,10 @@ lane inputs (runs/top_flat_timing.rst). `make signoff` was started on a
 clean clone of commit 777b703, before the grid change: its slice run ended
 SIGNOFF PASS with the record compared, and its top run failed IR drop (old
 grid), the DRC item of the command and four figures of the record that a
-run with `--record` must add (runs/top_signoff_whole.rst, section 4). signoff/pending lists
+run with `--record` must add, and among the project's checks flat timing,
+routed slice utilization and, for want of a DEF that make signoff now
+builds, placed slice utilization failed (runs/top_signoff_whole.rst,
+section 4). signoff/pending lists
 every open item with its figure. The RTL is frozen at commit d28ba02. The
 figures below come from the layouts of the RTL at that commit: the slice's
 from the flow at commit a06556b, the top's from the flow at commit 745694a,
