@@ -66,7 +66,10 @@ $(TOP_RESULT)/2_floorplan.odb: $(TOP_STAMPS)/floorplan.sha
 	$(call top_stage,do-yosys do-1_synth do-floorplan,floorplan)
 
 $(TOP_STAMPS)/place.sha: private STAMP_SETTINGS = $(call top_settings,Placement)
-$(TOP_STAMPS)/place.sha: $(TOP_RESULT)/2_floorplan.odb flow/scripts/top_geometry.tcl \
+# The floorplan's database holds no timing views, so each stage that times the
+# slices names their views again.
+$(TOP_STAMPS)/place.sha: $(TOP_RESULT)/2_floorplan.odb $(TOP_SLICE_SLOW) $(TOP_SLICE_FAST) \
+        flow/scripts/top_geometry.tcl \
         flow/scripts/top_spine.tcl flow/scripts/top_post_place.tcl flow/scripts/top_trunk.tcl \
         flow/scripts/top_scan.tcl flow/scripts/top_spares.tcl flow/scripts/top_ports.tcl FORCE
 	$(content_stamp)
@@ -75,7 +78,8 @@ $(TOP_RESULT)/3_place.odb: $(TOP_STAMPS)/place.sha
 	$(call top_stage,do-place,place)
 
 $(TOP_STAMPS)/cts.sha: private STAMP_SETTINGS = $(call top_settings,Clock tree)
-$(TOP_STAMPS)/cts.sha: $(TOP_RESULT)/3_place.odb flow/scripts/top_clock_nets.tcl \
+$(TOP_STAMPS)/cts.sha: $(TOP_RESULT)/3_place.odb $(TOP_SLICE_SLOW) $(TOP_SLICE_FAST) \
+        flow/scripts/top_clock_nets.tcl \
         flow/scripts/top_post_cts.tcl FORCE
 	$(content_stamp)
 
@@ -83,7 +87,8 @@ $(TOP_RESULT)/4_cts.odb: $(TOP_STAMPS)/cts.sha
 	$(call top_stage,do-cts,cts)
 
 $(TOP_STAMPS)/route.sha: private STAMP_SETTINGS = $(call top_settings,Routing and finishing)
-$(TOP_STAMPS)/route.sha: $(TOP_RESULT)/4_cts.odb $(TOP_ROUTE_HOOK) FORCE
+$(TOP_STAMPS)/route.sha: $(TOP_RESULT)/4_cts.odb $(TOP_SLICE_SLOW) $(TOP_SLICE_FAST) \
+        $(TOP_ROUTE_HOOK) FORCE
 	$(content_stamp)
 
 # The routed database is kept as the ECO stage's input, which writes
