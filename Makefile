@@ -81,15 +81,18 @@ ci:
 # earlier one fails, and the target fails at the end. It runs outside CI.
 
 SIGNOFF_JOBS ?= 6
+# --record renews runs/signoff.csv from these runs (commit it after a change
+# that moves the figures).
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory slice-gds slice-views slice-placed-def
 	$(MAKE) --no-print-directory top-gds
 	@failed=; \
-	signoff run -j $(SIGNOFF_JOBS) signoff/vrf_slice.toml --out $(BUILD)/signoff/vrf_slice \
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/vrf_slice.toml --out $(BUILD)/signoff/vrf_slice \
 	    || failed="$$failed vrf_slice"; \
-	signoff run -j $(SIGNOFF_JOBS) signoff/vrf_top.toml --out $(BUILD)/signoff/vrf_top \
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/vrf_top.toml --out $(BUILD)/signoff/vrf_top \
 	    || failed="$$failed vrf_top"; \
 	$(MAKE) --no-print-directory -k checks || failed="$$failed checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL at$$failed"; exit 1; fi; \
