@@ -85,9 +85,19 @@ set_max_fanout 32 [current_design]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival vclk]
 
-# Lane ports
+# Lane ports. Once the clock tree is built, a lane input may change up to
+# 30 ps before the registers' mean clock arrival. The top drives these pins
+# from its own ports, whose registers run ahead of the slice's, and only the
+# slice can delay the short paths from a lane pin to its input registers
+# without slowing the long ones. Before the tree, with ideal clocks, the
+# budget is 0, so that the early repair buffers no hold paths.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set lane_hold_budget -30
+} else {
+    set lane_hold_budget 0
+}
 set_input_delay  {*}$outside -max 460 $lane_inputs
-set_input_delay  {*}$outside -min 0   $lane_inputs
+set_input_delay  {*}$outside -min $lane_hold_budget $lane_inputs
 set_output_delay {*}$outside -max 460 $lane_outputs
 set_output_delay {*}$outside -min 0   $lane_outputs
 
@@ -96,6 +106,10 @@ set_input_delay  {*}$outside -max 500 $net_inputs
 set_input_delay  {*}$outside -min 0   $net_inputs
 set_output_delay {*}$outside -max 500 $net_outputs
 set_output_delay {*}$outside -min 0   $net_outputs
+# The pass handshake and the pass data cross half the die to the spine, where
+# the routed top needs about 500 ps of wire and logic before the spine's
+# registers and its launch gate: these outputs leave 270 ps inside the slice.
+set_output_delay {*}$outside -max 700 [get_ports {net_pass_ready* net_out_data*}]
 
 # Reset and test ports
 if {$mode eq "shift"} {
