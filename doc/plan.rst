@@ -924,6 +924,12 @@ The port budgets are given in the following table.
 | Slice network ports            | 500 ps       | 500 ps       | Half the cycle to the spine      |
 |                                |              |              | register                         |
 +--------------------------------+--------------+--------------+----------------------------------+
+| Slice pass outputs             | --           | 700 ps       | The routed top's wire and logic  |
+| (net_pass_ready, net_out_data) |              |              | to the spine (commit 19af370)    |
++--------------------------------+--------------+--------------+----------------------------------+
+| Slice lane inputs, hold        | -30 ps       | --           | The top's registers run ahead of |
+| (once the tree is built)       |              |              | the slice's (commit 19af370)     |
++--------------------------------+--------------+--------------+----------------------------------+
 
 Setup uncertainty is 30 ps and hold uncertainty 8 ps, with 5% OCV on cells and
 nets and 10% on the macros, whose only view is typical. A macro's clock to

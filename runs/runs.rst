@@ -48,6 +48,12 @@ without fillers.
 | 6   | Final, GDS, views  | 76.90 x   | +39.3  | 0        | +17.9   | 34       | 0     | 49.7%  | sign-off   |
 |     |                    | 168.48    |        |          |         |          |       |        |            |
 +-----+--------------------+-----------+--------+----------+---------+----------+-------+--------+------------+
+| 7   | Final, GDS, views; | 76.90 x   | +40.8  | 0        | +18.9   | 20       | 0     | 50.2%  | sign-off   |
+|     | lane hold budget   | 168.48    |        |          |         |          |       |        | slack      |
+|     | -30 ps after the   |           |        |          |         |          |       |        | (--only)   |
+|     | tree, pass outputs |           |        |          |         |          |       |        |            |
+|     | 700 ps             |           |        |          |         |          |       |        |            |
++-----+--------------------+-----------+--------+----------+---------+----------+-------+--------+------------+
 
 The records are the following files:
 
@@ -57,6 +63,7 @@ The records are the following files:
 * Run 4: slice_layout_04_port_skew.rst
 * Run 5: slice_layout_05_scan_order.rst
 * Run 6: slice_layout_06_grid_edges.rst and slice_layout_07_signoff.rst
+* Run 7: top_flat_timing.rst, section 6 (commit 19af370)
 
 2. Top
 ------
@@ -119,10 +126,27 @@ timed by their Liberty views. Area is the die.
 |     | to M9, ECO hold    |           |        |          |         |          | ter)  |            | (--only)   |
 |     | margin 10 ps       |           |        |          |         |          |       |            |            |
 +-----+--------------------+-----------+--------+----------+---------+----------+-------+------------+------------+
+| 13  | Final, slice's     | 765.5 x   | -75.4  | -3,185   | +10.0   | --       | 0     | 228,390    | flow,      |
+|     | lane hold budget   | 298.4     |        |          |         |          | (rou- |            | dropped    |
+|     | -30 ps in every    |           |        |          |         |          | ter)  |            |            |
+|     | stage              |           |        |          |         |          |       |            |            |
++-----+--------------------+-----------+--------+----------+---------+----------+-------+------------+------------+
+| 14  | Final, -30 ps once | 765.5 x   | -42.3  | -1,327   | +10.5   | --       | 0     | 228,390    | flow,      |
+|     | the slice's tree   | 298.4     |        |          |         |          | (rou- |            | dropped    |
+|     | is built           |           |        |          |         |          | ter)  |            |            |
++-----+--------------------+-----------+--------+----------+---------+----------+-------+------------+------------+
+| 15  | Final, GDS, as 14  | 765.5 x   | +10.7  | 0        | +2.0    | 1,767    | 0     | 228,390    | sign-off   |
+|     | with the slice's   | 298.4     |        |          | (FF)    | over the | (rou- |            | slack      |
+|     | pass outputs at    |           |        |          |         | adjusted | ter)  |            | (--only);  |
+|     | 700 ps             |           |        |          |         | capacity,|       |            | flat       |
+|     |                    |           |        |          |         | tracks   |       |            | timing     |
+|     |                    |           |        |          |         | free     |       |            | passes     |
++-----+--------------------+-----------+--------+----------+---------+----------+-------+------------+------------+
 
 The records are runs/top_density.rst (runs 0 and 0a and the band height),
 runs/top_layout_01.rst (runs 1 to 3), runs/top_layout_02.rst (runs 4 to 8),
 runs/top_signoff_whole.rst (run 9), runs/top_flat_timing.rst (runs 10 and
-11, two attempts at the lane input windows) and runs/top_layout_03.rst (run
+11, two attempts at the lane input windows, and runs 13 to 15 at commit
+19af370, the slice's hold budget) and runs/top_layout_03.rst (run
 12, the supply grid). Cell area in run 9 is the top's
 own standard cells, without the slices.

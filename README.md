@@ -15,41 +15,35 @@ pipeline, the command queue and the APB registers.
 
 The design is **not signed off** as a whole. The lane slice is signed off:
 its whole sign-off run ended SIGNOFF PASS (runs/slice_signoff_whole.rst).
-The top has had one whole sign-off run, on its layout from the flow at
-commit 745694a (runs/top_signoff_whole.rst). Sixteen checks passed, timing
-among them at every corner in both modes. Its scan output fault (structure,
-equivalence) is fixed in the flow since, and its constraint audit, which ran
-out of time, now gets three times as long; a second whole run confirmed
-both (22 checks passed). Static IR
-drop at the top failed at 7.0% and meets the limit with a denser supply grid
-since (1.46%, runs/top_layout_03.rst, checked with `--only`). Its one DRC
-rule beyond a stock block's is a fault of the command on the banks inside
-the slices, where an own check stands in (section Tools). The project's flat timing check fails by
-4.5 ps of setup at the slow corner and 0.4 ps of hold at the fast one, on
-lane inputs (runs/top_flat_timing.rst). `make signoff` was started on a
-clean clone of commit 777b703, before the grid change: its slice run ended
-SIGNOFF PASS with the record compared, and its top run failed IR drop (old
-grid), the DRC item of the command and four figures of the record that a
-run with `--record` must add, and among the project's checks flat timing,
-routed slice utilization and, for want of a DEF that make signoff now
-builds, placed slice utilization failed (runs/top_signoff_whole.rst,
-section 4). signoff/pending lists
-every open item with its figure. The RTL is frozen at commit d28ba02. The
-figures below come from the layouts of the RTL at that commit: the slice's
-from the flow at commit a06556b, the top's from the flow at commit 745694a,
-which the flow at commit 777b703 rebuilds with only the scan output net
-renamed, and for IR drop and the top's present slack from the flow at commit
-571af53, in the runs that runs/ names. Revision B exists only as the two RTL
-patches in eco/.
+The top has had two whole sign-off runs, on its layouts from the flow at
+commits 745694a and 777b703 (runs/top_signoff_whole.rst): timing passed at
+every corner in both modes, and the faults they found (scan output net,
+constraint audit time, IR drop in the south margin) are fixed since. Its one
+DRC rule beyond a stock block's is a fault of the command on the banks inside
+the slices, where an own check stands in (section Tools). At commit 19af370
+the slice gives its lane inputs a hold budget and its pass outputs more time,
+so that the project's flat timing check across the hierarchy now passes at
+every corner (+0.1 ps setup at the slow corner, +7.3 ps hold at the fast one,
+runs/top_flat_timing.rst, section 6), and sign-off's slack check passes at
+both levels on that layout (slice +40.8 ps, top +10.7 ps setup). A clean
+`make signoff` of commit 19af370, with `--record`, was started to rebuild
+every level and run both whole sign-offs and the project's checks; until its
+result is recorded here, the top's whole-run figures below are those of the
+earlier layouts. signoff/pending lists every open item with its figure. The
+RTL is frozen at commit d28ba02. The figures below come from the layouts of
+the RTL at that commit, in the runs that runs/ names: the slice's from the
+flow at commits a06556b and 19af370, the top's from the flow at commits
+745694a, 571af53 (IR drop) and 19af370 (present slack and flat timing).
+Revision B exists only as the two RTL patches in eco/.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| vclk at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, setup uncertainty 30 ps | slice +39.3 ps (slice_layout_07); top +2.9 ps (top_signoff_whole), +1.4 ps with the new grid (top_layout_03); flat timing -4.5 ps on a lane input (top_flat_timing) | met (hierarchical); flat check open |
-| Hold, SS/TT/FF, uncertainty 8 ps | no negative slack | slice +17.9 ps; top +0.5 ps at FF, +18.2 at TT, +25.8 at SS (top_layout_02, run 8), +0.7 ps at FF with the new grid (top_layout_03); flat timing -0.4 ps at FF on a lane input | met (hierarchical); flat check open |
+| vclk at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, setup uncertainty 30 ps | slice +40.8 ps, top +10.7 ps (commit 19af370, `--only slack`, top_flat_timing section 6); earlier top +2.9 ps (top_signoff_whole), +1.4 ps (top_layout_03); flat timing +0.1 ps (top_flat_timing section 6) | met |
+| Hold, SS/TT/FF, uncertainty 8 ps | no negative slack | slice +18.9 ps, top +2.0 ps at FF (commit 19af370, `--only slack`); flat timing +7.3 ps at FF (top_flat_timing section 6) | met |
 | pclk, scan shift | 100 MHz each | met at both levels in modes func and shift (same runs) | met |
 | Port budgets | lane 380 ps, command 500 ps, APB 5 ns | held by the constraints; the sign-off sdc check passes at the slice (460 ps lane, 500 ps network budgets inside); at the top it ran out of time | met at the slice, open at the top |
 | SLVT cells | at most 28% | slice 8.4% (routed), top 8.9% (placed) | met |
-| Slice utilization | 46% | 46% when sized, 47.6% placed, 49.7% routed | open (routed) |
+| Slice utilization | 46% | 46% when sized, 47.6% placed, 50.2% routed (commit 19af370) | open (routed) |
 | Channels between slices | at most 12 um | 10.368 um | met |
 | Routing layers | slice M1 to M6, top M7 | slice M2 to M6 (sign-off routing check); top M2 to M7 | met at the slice |
 | Static IR drop | 3% per rail: 0.8% slice, 2.2% top, 2.0 mW per bank | slice 0.21% (ideal supplies at its M6 pins, estimate); top 7.0% VDD, 4.6% VSS in the south margin (top_signoff_whole), 1.34% VDD and 1.46% VSS with the new grid (top_layout_03) | met |
@@ -82,7 +76,7 @@ Other targets:
 | `make slice-final`, `make slice-views` | slice from synthesis to GDS, and its LEF, Liberty (slow, typical, fast), netlist, SPEF and SDC |
 | `make top-final` | top from synthesis to GDS, on the slice's views, with the hold ECO stage on the routed database (`make top-eco`) |
 | `make slice-signoff-timing`, `make slice-signoff-layout` | the sign-off command's timing and layout groups on the routed slice |
-| `make checks` | the project's own checks: scan flush through every chain (the top's 40 chains, 64,428 flops, pass), four-state outputs after reset, utilization, SLVT share, channel widths, flat timing across the hierarchy (fails at the slow and fast corners), and the top's M4.W.3 markers on the banks' supply pins (passes) |
+| `make checks` | the project's own checks: scan flush through every chain (the top's 40 chains, 64,428 flops, pass), four-state outputs after reset, utilization, SLVT share, channel widths, flat timing across the hierarchy (passes at every corner at commit 19af370), and the top's M4.W.3 markers on the banks' supply pins (passes) |
 | `make model` | the Murphi models of the permute messages and the lane pipeline (outside CI, about 12 minutes) |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command on each level and the own checks, each to its end (the top's whole run took 3 hours 8 minutes on 6 jobs, most of it in DRC) |
 
