@@ -13,6 +13,7 @@ include tools/tools.mk
 include flow/flow.mk
 -include flow/top.mk
 include tools/equiv.mk
+include eco/slice_revb.mk
 include scripts/checks.mk
 
 # ============================================================================

@@ -54,6 +54,11 @@ without fillers.
 |     | tree, pass outputs |           |        |          |         |          |       |        |            |
 |     | 700 ps             |           |        |          |         |          |       |        |            |
 +-----+--------------------+-----------+--------+----------+---------+----------+-------+--------+------------+
+| 8   | Revision B ECO on  | 76.90 x   | +11.9  | 0        | +15.8   | --       | 0     | 50.4%  | sign-off   |
+|     | run 7's routed     | 168.48    |        |          |         |          |       |        | slack      |
+|     | database, GDS,     |           |        |          |         |          |       |        | (--only)   |
+|     | views              |           |        |          |         |          |       |        |            |
++-----+--------------------+-----------+--------+----------+---------+----------+-------+--------+------------+
 
 The records are the following files:
 
@@ -64,6 +69,7 @@ The records are the following files:
 * Run 5: slice_layout_05_scan_order.rst
 * Run 6: slice_layout_06_grid_edges.rst and slice_layout_07_signoff.rst
 * Run 7: top_flat_timing.rst, section 6 (commit 19af370)
+* Run 8: eco_slice_revb.rst
 
 2. Top
 ------

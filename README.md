@@ -34,7 +34,9 @@ RTL is frozen at commit d28ba02. The figures below come from the layouts of
 the RTL at that commit, in the runs that runs/ names: the slice's from the
 flow at commits a06556b and 19af370, the top's from the flow at commits
 745694a, 571af53 (IR drop) and 19af370 (present slack and flat timing).
-Revision B exists only as the two RTL patches in eco/.
+Revision B of the slice is built as an ECO on its routed database (`make
+slice-revb-gds`, runs/eco_slice_revb.rst), and only sign-off subsets of it
+have run. The top's revision B exists only as its RTL patch in eco/.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
@@ -51,7 +53,7 @@ Revision B exists only as the two RTL patches in eco/.
 | Permute throughput | at least 15 elements per cycle | 16.00 (64 spread permutes), 15.75 for segment permutes | met |
 | Pass selection | one cycle, revision B included | +57 ps on the selector loop after the top's clock tree (revision A); revision B by synthesis estimate only | met for A |
 | Cells | about 177,000 | 187,217 at synthesis (network width 16) | noted |
-| ECO budgets | under 150 gates, 200 cells a slice, 250 at the top | revision B patches resynthesize to +132 (slice) and -27 (top) cells; no ECO has run | open |
+| ECO budgets | under 150 gates, 200 cells a slice, 250 at the top | slice ECO: 145 cells added (131 gates, 14 flops restored), none moved (eco_slice_revb); top patch resynthesizes to -27 cells, no ECO has run | met at the slice, open at the top |
 
 The specification is doc/plan.rst (function, pipelines, floorplan, power
 grid, clocks) and doc/interface.rst (ports, registers and ordering rules);
@@ -74,6 +76,7 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make slice-final`, `make slice-views` | slice from synthesis to GDS, and its LEF, Liberty (slow, typical, fast), netlist, SPEF and SDC |
+| `make slice-revb-gds`, `make slice-revb-views`, `make slice-revb-equiv` | revision B of the slice as an ECO on the routed revision A database (eco/slice_revb.mk), its hand-off views, and its equivalence with the patched RTL |
 | `make top-final` | top from synthesis to GDS, on the slice's views, with the hold ECO stage on the routed database (`make top-eco`) |
 | `make slice-signoff-timing`, `make slice-signoff-layout` | the sign-off command's timing and layout groups on the routed slice |
 | `make checks` | the project's own checks: scan flush through every chain (the top's 40 chains, 64,428 flops, pass), four-state outputs after reset, utilization, SLVT share, channel widths, flat timing across the hierarchy (passes at every corner at commit 19af370), and the top's M4.W.3 markers on the banks' supply pins (passes) |
