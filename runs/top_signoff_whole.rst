@@ -129,8 +129,57 @@ slice placed utilization     fail     no placed DEF: make signoff did not write
                                       it, and does since commit 5509ac2
 ===========================  =======  ===============================================
 
-5. Not run
+5. Third whole run, with --record
+---------------------------------
+
+``make signoff SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--record`` on a fresh clone of
+commit 19af370 (the supply grid of 571af53, the slice's lane hold budget and
+pass output budgets) rebuilt both levels and ran both whole sign-offs in 1
+hour 20 minutes, the top's in 56 minutes. The slice ended SIGNOFF PASS (26
+checks). The top's verdict::
+
+    OPEN  drc          3 of 4 items passed, 3338 s
+            fail rule/M4.W.3: 2780 of 'M4 vertical width may not be ...' [open: tool: ...]
+            note: 451818 markers lie in 15 rules that stock blocks break too, and are not judged
+    FAIL  record       0 of 1 items passed, 0 s
+            fail pending/*: nothing fails under the pending row vrf_top:record: remove the row
+            note: 16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL vrf_top (not signed off): 27 passed; failed: record; open: drc
+
+Every other check passed, IR drop at 1.46% (10.2 mV) against 2.2%, and the
+constraint audit, which now gives all 16 figures of the record. The record
+failed only on its pending row, which is removed, so the top's one open item
+is the DRC row of the command. The sign-off command, version 1.6d, was
+retried on that row and gave the same 2,780 markers. The main figures are
+given in the following table.
+
+==========================  ===============  ==================
+Figure                      Slice            Top
+==========================  ===============  ==================
+Setup slack, SS             +40.8 ps         +10.7 ps
+Hold slack                  +18.9 ps         +2.0 ps
+Static IR drop              0.21% (1.5 mV)   1.46% (10.2 mV)
+Power                       65.6 mW          547.5 mW
+Wire length                 280,789 um       1,189,162 um
+Top's own cell area         --               10,931 um2
+==========================  ===============  ==================
+
+The mutant check passed, 95% of the control draw caught. Its one survivor
+(number 103, the reset of ``req_addr_q`` in the index requester of
+rtl/slice/vrf_addr_gen_index.sv, stuck off) changes no output: the bank
+arbiter reads ``index_addr`` only where ``index_valid`` is set, and the
+request register is loaded in the cycle its valid bit rises. The command's
+proof did not decide it within its time. No test can catch it, so it is
+listed here and neither the design nor the draw was changed.
+
+The project's checks then ran. Scan flush (both levels), four-state after
+reset, SLVT share (slice 10.6%, top 10.7%), channel widths (10.368 um),
+placed slice utilization (47.6%), flat timing (setup +0.1 ps at slow, hold
++7.3 ps at fast) and the M4.W.3 markers on the banks' pins (all 2,780)
+passed. Routed slice utilization failed at 50.2%, which signoff/pending
+lists.
+
+6. Not run
 ----------
 
-No whole run has been made on the grid of commit 571af53, and none with
-``--record`` since the first. Flat timing stays open in signoff/pending.
+The record of the top has not yet been compared by a later run.

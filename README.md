@@ -13,42 +13,38 @@ pipeline, the command queue and the APB registers.
 
 ![Routed top with its eight slices](runs/top_layout.png)
 
-The design is **not signed off** as a whole. The lane slice is signed off:
-its whole sign-off run ended SIGNOFF PASS (runs/slice_signoff_whole.rst).
-The top has had two whole sign-off runs, on its layouts from the flow at
-commits 745694a and 777b703 (runs/top_signoff_whole.rst): timing passed at
-every corner in both modes, and the faults they found (scan output net,
-constraint audit time, IR drop in the south margin) are fixed since. Its one
-DRC rule beyond a stock block's is a fault of the command on the banks inside
-the slices, where an own check stands in (section Tools). At commit 19af370
-the slice gives its lane inputs a hold budget and its pass outputs more time,
-so that the project's flat timing check across the hierarchy now passes at
-every corner (+0.1 ps setup at the slow corner, +7.3 ps hold at the fast one,
-runs/top_flat_timing.rst, section 6), and sign-off's slack check passes at
-both levels on that layout (slice +40.8 ps, top +10.7 ps setup). A clean
-`make signoff` of commit 19af370, with `--record`, was started to rebuild
-every level and run both whole sign-offs and the project's checks; until its
-result is recorded here, the top's whole-run figures below are those of the
-earlier layouts. signoff/pending lists every open item with its figure. The
-RTL is frozen at commit d28ba02. The figures below come from the layouts of
-the RTL at that commit, in the runs that runs/ names: the slice's from the
-flow at commits a06556b and 19af370, the top's from the flow at commits
-745694a, 571af53 (IR drop) and 19af370 (present slack and flat timing).
+The design is **not signed off** as a whole. `make signoff` on a clean clone
+of commit 19af370 rebuilt both levels to GDS and ran both whole sign-offs
+and the project's checks (runs/top_signoff_whole.rst, section 5). The lane
+slice ended SIGNOFF PASS. At the top 27 checks passed, timing at every corner
+in both modes, IR drop, LVS and the constraint audit among them. Its one
+open item is DRC rule M4.W.3, 2,780 markers on the banks' supply pins inside
+the slices, a fault of the command (section Tools), where an own check
+stands in and passes. The run also wrote the record, whose pending row was
+then removed, so that its verdict now reads as failing only on that row
+until a later run compares it. Among the project's checks, flat timing
+across the hierarchy passes at every corner (+0.1 ps setup at the slow
+corner, +7.3 ps hold at the fast one), and routed slice utilization (50.2%
+against 46%) is the one that fails. signoff/pending lists every open item
+with its figure. The RTL is frozen at commit d28ba02. The figures below come
+from the layouts of that RTL built by the flow at commit 19af370, in the run
+above, unless a row names another run.
+
 Revision B of the slice is built as an ECO on its routed database (`make
 slice-revb-gds`, runs/eco_slice_revb.rst), and only sign-off subsets of it
 have run. The top's revision B exists only as its RTL patch in eco/.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
-| vclk at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, setup uncertainty 30 ps | slice +40.8 ps, top +10.7 ps (commit 19af370, `--only slack`, top_flat_timing section 6); earlier top +2.9 ps (top_signoff_whole), +1.4 ps (top_layout_03); flat timing +0.1 ps (top_flat_timing section 6) | met |
-| Hold, SS/TT/FF, uncertainty 8 ps | no negative slack | slice +18.9 ps, top +2.0 ps at FF (commit 19af370, `--only slack`); flat timing +7.3 ps at FF (top_flat_timing section 6) | met |
+| vclk at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, setup uncertainty 30 ps | slice +40.8 ps, top +10.7 ps (whole runs); flat timing +0.1 ps (make checks, top_flat_timing section 6) | met |
+| Hold, SS/TT/FF, uncertainty 8 ps | no negative slack | slice +18.9 ps, top +2.0 ps at FF (whole runs); flat timing +7.3 ps at FF | met |
 | pclk, scan shift | 100 MHz each | met at both levels in modes func and shift (same runs) | met |
-| Port budgets | lane 380 ps, command 500 ps, APB 5 ns | held by the constraints; the sign-off sdc check passes at the slice (460 ps lane, 500 ps network budgets inside); at the top it ran out of time | met at the slice, open at the top |
-| SLVT cells | at most 28% | slice 8.4% (routed), top 8.9% (placed) | met |
+| Port budgets | lane 380 ps, command 500 ps, APB 5 ns | held by the constraints; the sign-off sdc check passes at both levels (the slice's 460 ps lane and 500 ps network budgets, 700 ps on its pass outputs) | met |
+| SLVT cells | at most 28% | slice 10.6%, top 10.7% (routed, make checks) | met |
 | Slice utilization | 46% | 46% when sized, 47.6% placed, 50.2% routed (commit 19af370) | open (routed) |
 | Channels between slices | at most 12 um | 10.368 um | met |
-| Routing layers | slice M1 to M6, top M7 | slice M2 to M6 (sign-off routing check); top M2 to M7 | met at the slice |
-| Static IR drop | 3% per rail: 0.8% slice, 2.2% top, 2.0 mW per bank | slice 0.21% (ideal supplies at its M6 pins, estimate); top 7.0% VDD, 4.6% VSS in the south margin (top_signoff_whole), 1.34% VDD and 1.46% VSS with the new grid (top_layout_03) | met |
+| Routing layers | slice M1 to M6, top M7 | slice M2 to M6, top M2 to M7 (sign-off routing checks) | met |
+| Static IR drop | 3% per rail: 0.8% slice, 2.2% top, 2.0 mW per bank | slice 0.21% (ideal supplies at its M6 pins, estimate); top 1.46% (10.2 mV) at the bumps (whole run); 7.0% before the grid change of top_layout_03 | met |
 | Operand read latency | at most 6 cycles pin to pin | 6 in the workload (bench) | met |
 | Permute throughput | at least 15 elements per cycle | 16.00 (64 spread permutes), 15.75 for segment permutes | met |
 | Pass selection | one cycle, revision B included | +57 ps on the selector loop after the top's clock tree (revision A); revision B by synthesis estimate only | met for A |
@@ -100,4 +96,5 @@ is placed at the level that it checks. At the top the slices' via pads on the
 banks' M4 supply pins therefore read as rule M4.W.3. That item stays open in
 signoff/pending as a fault of the command, and scripts/drc_bank_pins.py
 (`make drc-bank-pins`) stands in for it by holding every such marker to a
-bank's supply pin.
+bank's supply pin. Version 1.6d of the command, retried at commit 19af370,
+gave the same 2,780 markers.
