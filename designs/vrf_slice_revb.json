@@ -60,7 +60,8 @@
   "seconds": 40,
   "instance": "dut.u_slice0",
   "plusargs": [
-   "+test=workload"
+   "+test=workload +revision_b",
+   "+test=segment +revision_b"
   ],
   "timescale": "1ns/1ps"
  },
