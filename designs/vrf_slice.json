@@ -60,7 +60,18 @@
   "seconds": 40,
   "instance": "dut.u_slice0",
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=random +seed=1",
+   "+test=random +seed=2",
+   "+test=ordering",
+   "+test=latency",
+   "+test=segment",
+   "+test=starvation",
+   "+test=reset_vclk",
+   "+test=reset_pclk",
+   "+test=reset_both",
+   "+test=apb",
+   "+test=errors"
   ],
   "timescale": "1ns/1ps"
  },

@@ -61,7 +61,17 @@
   "instance": "dut.u_slice0",
   "plusargs": [
    "+test=workload +revision_b",
-   "+test=segment +revision_b"
+   "+test=random +seed=1 +revision_b",
+   "+test=random +seed=2 +revision_b",
+   "+test=ordering +revision_b",
+   "+test=latency +revision_b",
+   "+test=segment +revision_b",
+   "+test=starvation +revision_b",
+   "+test=reset_vclk +revision_b",
+   "+test=reset_pclk +revision_b",
+   "+test=reset_both +revision_b",
+   "+test=apb +revision_b",
+   "+test=errors +revision_b"
   ],
   "timescale": "1ns/1ps"
  },
