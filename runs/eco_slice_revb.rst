@@ -140,12 +140,39 @@ slice-revb-equiv`` after removing every revision B result) took 70 s and
 gave the same patch and a DEF equal byte for byte, and revision A had
 nothing to rebuild.
 
-6. Not run
+6. Whole sign-off run
+---------------------
+
+On a fresh clone, revision B was rebuilt from revision A's routed database of
+the clean make signoff (commit 19af370, runs/top_signoff_whole.rst, section
+5) and gave the same DEF as above. Its first whole run failed bench, gate
+simulation, coverage, mutants, power and IR drop: the bench ran the workload
+against revision A's reference, which expects the tail element where
+revision B writes zero::
+
+    ERROR 8091000 vclk 8091: lane 5 rd0: v5[5] accepted at 8088 read
+    0000000000000000, expected 1b63d015450066f3 (1 values allowed)
+
+With +revision_b on the bench (commit 2abc54e), ``signoff run -j 10
+signoff/vrf_slice_revb.toml --record`` ended as follows::
+
+    PASS  frozen       7 of 7 items passed, 86 s
+    PASS  slack        36 of 36 items passed, 93 s
+    PASS  bench        5 of 5 items passed, 253 s
+    PASS  drc          3 of 3 items passed, 521 s
+    PASS  mutants      2 of 2 items passed
+    SIGNOFF PASS vrf_slice_revb: 27 passed; not applicable: lock, antenna,
+            rebuilt, levels, goals, faults, record
+
+The run wrote revision B's 15 figures to runs/signoff.csv. The mutant check
+passed with eight survivors, the seven of revision A's slice and one in the
+new zero flag (``cur_op[1]`` stuck at 0 in the segment compare). Running the
+top's whole test list in the slice's bench (commit 427d3b2) left the same
+survivors.
+
+7. Not run
 ----------
 
-No whole sign-off run of revision B was made. The function group (bench,
-gate simulation, coverage, mutants), crossings, the clock, sdc, corner,
-parasitics, constrained and exception checks, placement, macros, grid,
-antenna, power, drop, DRC and LVS were not run, nor the four-state check
-and flat timing at the top on the revision B views. ``make signoff`` does
-not build revision B yet.
+The four-state check and flat timing at the top on the revision B views were
+not run, and the top's revision B is not built. ``make signoff`` does not
+build revision B yet.

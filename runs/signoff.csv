@@ -14,6 +14,21 @@ vrf_slice,setup_slack_ns,0.040834
 vrf_slice,synth_cells,18415
 vrf_slice,timed_endpoints,28190
 vrf_slice,wire_length_um,280789
+vrf_slice_revb,bench_permute_elements_per_cycle,16
+vrf_slice_revb,bench_read_latency_cycles,6
+vrf_slice_revb,bench_segment_elements_per_cycle,15.75
+vrf_slice_revb,cell_area_um2,4220.59
+vrf_slice_revb,core_area_um2,12955.4
+vrf_slice_revb,die_area_um2,13490.1
+vrf_slice_revb,excepted_endpoints,0
+vrf_slice_revb,exceptions,2
+vrf_slice_revb,hold_slack_ns,0.01581
+vrf_slice_revb,period_ns,1
+vrf_slice_revb,power_mw,65.6633
+vrf_slice_revb,setup_slack_ns,0.011949
+vrf_slice_revb,synth_cells,18505
+vrf_slice_revb,timed_endpoints,28246
+vrf_slice_revb,wire_length_um,281781
 vrf_top,bench_permute_elements_per_cycle,16
 vrf_top,bench_read_latency_cycles,6
 vrf_top,bench_segment_elements_per_cycle,15.75

@@ -31,8 +31,8 @@ from the layouts of that RTL built by the flow at commit 19af370, in the run
 above, unless a row names another run.
 
 Revision B of the slice is built as an ECO on its routed database (`make
-slice-revb-gds`, runs/eco_slice_revb.rst), and only sign-off subsets of it
-have run. The top's revision B exists only as its RTL patch in eco/.
+slice-revb-gds`, runs/eco_slice_revb.rst), and its whole sign-off run ended
+SIGNOFF PASS (commit 2abc54e). The top's revision B is not built yet.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
