@@ -77,24 +77,27 @@ ci:
 # ============================================================================
 # Sign-off
 # ============================================================================
-# Every level from its sources to GDS, then a whole sign-off run of each level,
-# one after the other, and the project's own checks. Each runs even when an
-# earlier one fails, and the target fails at the end. It runs outside CI.
+# Every level from its sources to GDS, revision B's ECOs on the routed
+# databases, then a whole sign-off run of each configuration, one after the
+# other, and the project's own checks. Each runs even when an earlier one
+# fails, and the target fails at the end. It runs outside CI.
 
 SIGNOFF_JOBS ?= 6
 # --record renews runs/signoff.csv from these runs (commit it after a change
 # that moves the figures).
 SIGNOFF_FLAGS ?=
+SIGNOFF_CONFIGS := vrf_slice vrf_top vrf_slice_revb
 
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory slice-gds slice-views slice-placed-def
 	$(MAKE) --no-print-directory top-gds
+	$(MAKE) --no-print-directory slice-revb-gds slice-revb-views slice-revb-equiv
 	@failed=; \
-	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/vrf_slice.toml --out $(BUILD)/signoff/vrf_slice \
-	    || failed="$$failed vrf_slice"; \
-	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/vrf_top.toml --out $(BUILD)/signoff/vrf_top \
-	    || failed="$$failed vrf_top"; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	    signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/$$config.toml --out $(BUILD)/signoff/$$config \
+	        || failed="$$failed $$config"; \
+	done; \
 	$(MAKE) --no-print-directory -k checks || failed="$$failed checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL at$$failed"; exit 1; fi; \
 	echo "signoff: every level and every check passed"
