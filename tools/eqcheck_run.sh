@@ -3,8 +3,9 @@
 # eqcheck_run.sh : eqcheck of a placed netlist against the RTL
 # ============================================================================
 # eqcheck_run.sh WORK TOP JOB PLACED_DB STAGES SOURCE..
-# Needs EQUIV_LIBS and EQUIV_REMOVE_PORTS; GATESYN, LAYPNR and EQCHECK may
-# name the tools. Only exit 0 with an EQUIVALENT verdict passes.
+# Needs EQUIV_LIBS and EQUIV_REMOVE_PORTS; EQUIV_BLACKBOX may name hardened
+# blocks, and GATESYN, LAYPNR and EQCHECK the tools. Only exit 0 with an
+# EQUIVALENT verdict passes.
 set -euo pipefail
 
 work=$1
@@ -20,6 +21,7 @@ laypnr=${LAYPNR:-laypnr}
 eqcheck=${EQCHECK:-eqcheck}
 read -r -a libs <<< "$EQUIV_LIBS"
 read -r -a remove_ports <<< "$EQUIV_REMOVE_PORTS"
+read -r -a blackboxes <<< "${EQUIV_BLACKBOX:-}"
 start=$SECONDS
 
 # ============================================================================
@@ -43,6 +45,9 @@ for lib in "${libs[@]}"; do
 done
 for port in "${remove_ports[@]}"; do
     ref_args+=(--remove-port "$port")
+done
+for block in "${blackboxes[@]}"; do
+    ref_args+=(--blackbox "$block")
 done
 
 if ! "$gatesyn" ref --top "$top" "${ref_args[@]}" --threads 4 \
