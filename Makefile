@@ -14,6 +14,7 @@ include flow/flow.mk
 -include flow/top.mk
 include tools/equiv.mk
 include eco/slice_revb.mk
+include eco/top_revb.mk
 include scripts/checks.mk
 
 # ============================================================================
