@@ -87,13 +87,14 @@ SIGNOFF_JOBS ?= 6
 # --record renews runs/signoff.csv from these runs (commit it after a change
 # that moves the figures).
 SIGNOFF_FLAGS ?=
-SIGNOFF_CONFIGS := vrf_slice vrf_top vrf_slice_revb
+SIGNOFF_CONFIGS := vrf_slice vrf_top vrf_slice_revb vrf_top_revb
 
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory slice-gds slice-views slice-placed-def
 	$(MAKE) --no-print-directory top-gds
 	$(MAKE) --no-print-directory slice-revb-gds slice-revb-views slice-revb-equiv
+	$(MAKE) --no-print-directory top-revb-gds top-revb-equiv
 	@failed=; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	    signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/$$config.toml --out $(BUILD)/signoff/$$config \

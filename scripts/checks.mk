@@ -23,10 +23,10 @@ TOP_LEFS       := $(SLICE_LEFS) $(SLICE_VIEWS)/vrf_slice.lef
 
 .PHONY: checks scan-flush-slice scan-flush-top xcheck-rtl xcheck-slices xcheck-netlist \
         targets-slice targets-top utilization-slice-placed utilization-slice-routed \
-        slvt-slice slvt-top channels-top flat-timing drc-bank-pins checks-fail-once
+        slvt-slice slvt-top channels-top flat-timing drc-bank-pins eco-counts checks-fail-once
 
 checks: scan-flush-slice scan-flush-top xcheck-rtl xcheck-slices xcheck-netlist targets-slice targets-top \
-        flat-timing drc-bank-pins
+        flat-timing drc-bank-pins eco-counts
 
 # ============================================================================
 # Cell models
@@ -234,3 +234,10 @@ checks-fail-once: $(MODEL_LIST)
 	! cmp -s $(TOP_DRC_VIOLATIONS) $(FAULTS)/violations_moved.txt
 	$(call expect_fail,bank pin markers with one marker moved 5 um,$(call drc_bank_pins,$(FAULTS)/violations_moved.txt))
 	@echo "checks-fail-once: every check failed on its bad input"
+
+# ============================================================================
+# ECO cell counts
+# ============================================================================
+# Revision B's cells added and moved at each level, against its budget
+
+eco-counts: slice-revb-count top-revb-count
