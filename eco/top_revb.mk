@@ -95,7 +95,7 @@ $(TOP_REVB_STAMPS)/eco.sha: $(TOP_RESULT)/6_final.def $(TOP_REVB_WORK)/revb.patc
         $(TOP_REVB_SLICE)/vrf_slice_fast.lib FORCE
 	$(content_stamp)
 
-$(TOP_REVB_RESULT)/5_route.odb: $(TOP_REVB_STAMPS)/eco.sha
+$(TOP_REVB_RESULT)/5_3_revb.odb: $(TOP_REVB_STAMPS)/eco.sha
 	@mkdir -p $(TOP_REVB_RESULT)
 	@rm -f $@
 	cp $(TOP_RESULT)/5_route.sdc $(TOP_REVB_RESULT)/5_route.sdc
@@ -105,6 +105,32 @@ $(TOP_REVB_RESULT)/5_route.odb: $(TOP_REVB_STAMPS)/eco.sha
 	    TOP_REVB_SETUP_MARGIN=$(TOP_REVB_SETUP_MARGIN),eco)
 	@test -f $@ || { tail -30 $(TOP_REVB_WORK)/eco.log; exit 1; }
 	@grep -E '^top revb: [0-9]' $(TOP_REVB_WORK)/eco.log
+	rm -f $(TOP_REVB_STAMPS)/hold.sha
+
+# The slices' revision B views move the hold requirement of their pins by a
+# few picoseconds, so the hold ECO of revision A runs again, on the new
+# database with those views.
+$(TOP_REVB_STAMPS)/hold.sha: private STAMP_SETTINGS = $(call top_settings,ECO)
+$(TOP_REVB_STAMPS)/hold.sha: $(TOP_REVB_RESULT)/5_3_revb.odb flow/scripts/top_eco_hold.tcl \
+        constraints/vrf_top.sdc $(TOP_REVB_SLICE)/vrf_slice_fast.lib FORCE
+	$(content_stamp)
+
+TOP_REVB_HOLD = run RUN_SCRIPT=$(abspath flow/scripts/top_eco_hold.tcl) \
+                TOP_ECO_INPUT=$(TOP_REVB_RESULT)/5_3_revb.odb TOP_ECO_OUTPUT=$(TOP_REVB_RESULT)/5_route.odb
+
+$(TOP_REVB_RESULT)/5_route.odb: $(TOP_REVB_STAMPS)/hold.sha
+	@rm -f $@ $(TOP_REVB_RESULT)/5_4_eco_misses.txt $(TOP_REVB_RESULT)/5_4_eco_slacks.txt
+	$(call top_revb_stage,$(TOP_REVB_HOLD) TOP_ECO_STEP=list RUN_LOG_NAME_STEM=5_4_eco_list,hold_list)
+	@test -f $(TOP_REVB_RESULT)/5_4_eco_misses.txt || { tail -30 $(TOP_REVB_WORK)/hold_list.log; exit 1; }
+	$(call top_revb_stage,$(TOP_REVB_HOLD) TOP_ECO_STEP=check RUN_LOG_NAME_STEM=5_4_eco_check,hold_check)
+	@test -f $(TOP_REVB_RESULT)/5_4_eco_slacks.txt || { tail -30 $(TOP_REVB_WORK)/hold_check.log; exit 1; }
+	$(call top_revb_stage,$(TOP_REVB_HOLD) TOP_ECO_STEP=mend RUN_LOG_NAME_STEM=5_4_eco_mend,hold_mend)
+	@test -f $@ || { tail -30 $(TOP_REVB_WORK)/hold_mend.log; exit 1; }
+	$(call top_revb_stage,$(TOP_REVB_HOLD) TOP_ECO_STEP=verify RUN_LOG_NAME_STEM=5_4_eco_verify,hold_verify)
+	@grep -q 'endpoints under the hold margin after routing' $(TOP_REVB_WORK)/hold_verify.log \
+	    || { tail -30 $(TOP_REVB_WORK)/hold_verify.log; exit 1; }
+	@grep -hE '^top eco: [0-9]' $(TOP_REVB_WORK)/hold_list.log $(TOP_REVB_WORK)/hold_check.log \
+	    $(TOP_REVB_WORK)/hold_mend.log $(TOP_REVB_WORK)/hold_verify.log
 
 $(TOP_REVB_STAMPS)/final.sha: $(TOP_REVB_RESULT)/5_route.odb FORCE
 	$(content_stamp)

@@ -209,11 +209,55 @@ foreach line [read_lines $slacks_file] {
         incr swaps
     }
     if {$need > 0} {
-        lappend left $name
+        lappend left [list $name $need $room]
         puts [format "top eco: %s left %.1f ps short, setup room %.1f ps" $name $need $room]
     }
 }
 puts [format "top eco: %d swaps, %d endpoints left short" $swaps [llength $left]]
+
+# ============================================================================
+# Delay cells inserted
+# ============================================================================
+# An endpoint that no swap mends, such as a slice pin driven straight from a
+# register, gets one delay cell ahead of it: the cheapest at the slow corner
+# that covers the rest of the margin at the fast one.
+
+set block    [ord::get_db_block]
+set inserted 0
+set short    {}
+foreach entry $left {
+    lassign $entry name need room
+    set pin [get_pins $name]
+    set old_net [[sta::sta_to_db_pin $pin] getNet]
+    lassign [arrivals $pin] fast_start slow_start
+    set created [insert_buffer -load_pins $name -buffer_cell [lindex $::delay_cells 0] \
+        -buffer_name eco_hold_buffer -net_name eco_hold_net]
+    set buffer [$created getName]
+    set inst [get_cells $buffer]
+    set best ""
+    foreach master $::delay_cells {
+        replace_cell $inst $master
+        lassign [arrivals $pin] fast slow
+        set gain [expr {$fast - $fast_start}]
+        set cost [expr {$slow - $slow_start}]
+        if {$gain >= $need && $cost <= $room && ($best eq "" || $cost < $best_cost)} {
+            set best $master
+            set best_cost $cost
+        }
+    }
+    if {$best eq ""} {
+        set best [lindex $::delay_cells end]
+        lappend short $name
+    }
+    replace_cell $inst $best
+    set wire [$old_net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr inserted
+    puts [format "top eco: %s %s inserted for %s" $buffer $best $name]
+}
+puts [format "top eco: %d delay cells inserted, %d endpoints still short" $inserted [llength $short]]
 
 # ============================================================================
 # Routing and fill
