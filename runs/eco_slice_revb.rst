@@ -169,6 +169,9 @@ passed with eight survivors, the seven of revision A's slice and one in the
 new zero flag (``cur_op[1]`` stuck at 0 in the segment compare). Running the
 top's whole test list in the slice's bench (commit 427d3b2) left the same
 survivors.
+runs/slice_mutants.rst traces each survivor to the slice's outputs: none
+changes what the interface specification lets the top's ports show, so no
+test was added.
 
 7. Not run
 ----------

@@ -1,0 +1,192 @@
+.. ============================================================================
+.. slice_mutants.rst : surviving mutants of the lane slice
+.. ============================================================================
+
+Slice Mutant Survivors
+======================
+
+1. Runs
+-------
+
+The mutant check of the lane slice runs the top's testbench with the mutated
+slice in place of all eight ``vrf_slice`` instances (slice ids 0 to 7) and the
+twelve runs of the slice's design file. It was run on commit 427d3b2 with
+version 1.6d of the sign-off command, for revision A and, after ``make
+slice-revb-rtl``, for revision B::
+
+    signoff run signoff/vrf_slice.toml      --only bench,coverage,mutants -j 4 --out build/signoff/slice_mut
+    signoff run signoff/vrf_slice_revb.toml --only bench,coverage,mutants -j 4 --out build/signoff/revb_mut
+    signoff run signoff/vrf_top.toml        --only lock,design,bench      -j 4 --out build/signoff/top_bench
+
+At the top, design and bench passed (16 of 16 runs), and lock was not
+applicable in this checkout. The previous run in the following table is the
+last finished run of the same checks in the clean build. The testbench is
+unchanged, so the counts before and after are the same (section 4). The
+counts are given in the following table.
+
+==========  ========  ==================  ==================  =========
+Revision    Draw      Previous run        This run            Bar
+==========  ========  ==================  ==================  =========
+A           all       28 of 30            28 of 30            26 of 30
+A           control   15 of 20            15 of 20            14 of 20
+B           all       27 of 30            27 of 30            26 of 30
+B           control   15 of 20            15 of 20            14 of 20
+==========  ========  ==================  ==================  =========
+
+In both draws mutant 109 was proved equivalent and mutant 93 was set aside by
+the command's rule, and both were redrawn.
+
+2. Survivors
+------------
+
+Each survivor was traced from the RTL to the slice's outputs. The outcome is
+given in the following table. None of them changes what the interface
+specification lets the top's ports show, so no test was added.
+
+=======  ==============================================  ===================================
+Mutant   Change                                          Outcome
+=======  ==============================================  ===================================
+0        pass buffer entry 0, input 0: data register     Differs only in stale data of an
+         clocked on the falling edge                     input that carries no element
+12       bank 5 write enable stuck at 1                  Differs only where the
+                                                         specification allows both values
+92       fence mark of read port 2, slot 1, not          Fence clears at most one cycle
+         refreshed while the request waits               earlier, timing only
+103      first walk position loaded in every cycle       Equivalent
+         but set-up step 0
+105      store entry 0 of issue queue 0 loaded           Equivalent while at most 16
+         whenever the write pointer is 0                 passes are held, as the top keeps
+107      second walk position, as 103                    Equivalent
+111      index slot 0 entry number also loaded at the    Equivalent
+         start of a walk
+27 (B)   ``cur_op`` bit 1 stuck at 0 in the segment      Equivalent at the top
+         test of the zero flag
+=======  ==============================================  ===================================
+
+Mutant 0 moves the capture of ``data_q`` of entry 0, input 0, from the rising
+edge that ends a landing cycle to the falling edge inside it. The crossbar
+output and the landing flag come from registers, so the same word is taken.
+The register is read only through the launch, and a pass cannot launch in the
+cycle in which one of its reads lands, because ``net_pass_ready`` is
+registered and the top acts on it one edge later still. The register's
+contents can therefore differ only between power-up and its first landing,
+and they do after a random start. That stale word leaves on ``net_out_data``
+with a pass that has no read on input 0, and no slice writes it, so no port
+of the top can show it.
+
+Mutant 12 writes bank 5 in every cycle with its write address and data
+registers, which are loaded only with the enable. While idle it rewrites the
+last word with the value already held, and bank 5 has no other writer. A
+difference arises at power-up, before the first write, where the bank holds no
+defined value, and at a ``vclk`` reset that clears the enable register in the
+cycle in which a write-back or permute write loads the address and data. The
+unmutated slice then drops that write and the mutant performs it whole. The
+interface specification, section 7.1, allows both outcomes for a write-back
+and for every element of a command cut off by the reset, and the testbench
+accepts both. A test cannot catch the mutant without requiring one of them.
+
+Mutant 92 stops entry 5 (read port 2, slot 1) from taking the mark of a
+broadcast while it waits. Every request that can hold that read back (an
+older read of its bank or an older write-back of its element) was accepted
+earlier, so it is marked. The read is therefore granted at most one cycle
+after the last marked request, and the fence clears at most one cycle earlier
+than in the unmutated slice, after the read has already been granted. The
+permute still writes ``vd`` many cycles later, so every read returns the value
+that the specification requires. Only the cycle in which the permute proceeds
+can move, and the specification fixes no permute latency.
+
+Mutants 103 and 107 load the first and second walk positions in every cycle
+except set-up step 0. The command registers hold still from the start of a
+set-up until the next start, so the positions are wrong only in the cycle
+after step 0. Strided and segment set-ups finish at step 1 or later and load
+them again before the walk can take them. An indexed set-up finishes at
+step 0 and can be taken in that cycle, but an indexed walk takes its local
+elements from the index reorder buffer and never reads the walk positions.
+The next take loads them again.
+
+Mutant 105 clocks store entry 0 of the issue queue of input 0 whenever the
+write pointer names it, not only on a store. The entry under the write
+pointer holds data only when all 16 entries are full. Each pass in the pass
+buffer holds at most one read of input 0, and a pass leaves only at launch,
+after its reads have landed, so at most 16 reads of input 0 wait at once. One
+of them is in the head register, so at most 15 are in the store, and the
+entry under the write pointer is always free.
+
+Mutant 111 also loads ``req_entry_q`` of index slot 0 with the stale position
+when an indexed walk starts. A walk finishes only when all its elements have
+been offered, which needs every index read answered, so no index read is in
+flight at a start. Slot 0 is granted only after a load, which loads the entry
+number again, so the stale value never reaches the reorder buffer.
+
+Mutant 27 (revision B) makes the zero flag test treat ``cur_op`` 3 as a
+segment. Operation 3 is an error command, which the top completes without a
+broadcast, so no slice receives it. The context registers have no reset, so
+``cur_op`` can still power up as 3. The flag then differs on a candidate
+emitted before reset acts, and afterwards only on ``net_cand_zero`` while
+``net_cand_valid`` is low, which the top ignores, until the first candidate
+loads the register again. No port of the top can show the mutant.
+
+3. Simulation Cross-Check
+-------------------------
+
+The reasoning was checked with a scratch build of the mutated slice that was
+not added to the project. A bound monitor folded every output of every slice
+into a running hash in every cycle, and each mutant was compared with the
+unmutated design in the twelve runs and in random runs with seeds 3 to 8,
+each from all-zero, all-one and random start states (54 runs a mutant). Where
+a hash differed, a dump of every output in every cycle located the
+difference. Revision B's mutant 27 ran in the revision B build, where
+mutants 92 and 105 again showed no difference. The results are given in the
+following table.
+
+=======  ===============  ====================================================
+Mutant   Runs differing   Difference
+=======  ===============  ====================================================
+0        3 of 54          ``net_out_data`` input 0 only, after a random start
+                          (latency, starvation and errors)
+12       6 of 54          ``rdata`` of valid reads after a ``vclk`` reset
+                          (reset_vclk and reset_both), of a word whose write
+                          the reset cut off
+92       0 of 54          None
+103      0 of 54          None
+105      0 of 54          None
+107      0 of 54          None
+111      0 of 54          None
+27 (B)   18 of 54         ``net_cand_zero`` only, after an all-one start
+                          (``cur_op`` powers up as 3): in the cycle before
+                          reset acts, then while ``net_cand_valid`` is low
+                          until the first candidate
+=======  ===============  ====================================================
+
+Every survivor of revision A also passed 114 further random runs of the
+testbench (seeds 3 to 40, three start states each). Mutant 27 had no such
+sweep.
+
+For mutant 92, counters bound to the lane order logic of slice 0 in the
+unmutated RTL counted the broadcasts that found entry 5 waiting, which is the
+case that the mutant changes, and the cycles in which entry 5 held a mark
+that no other entry held. The counts are given in the following table. The
+probe is a scratch test that queues two reads of one bank on each read port
+of lane 0 and sends a permute to the register of port 2 at offsets of 0 to
+15 cycles. In each of those cycles entry 5 was granted, as section 2
+predicts, and the mutant changed no slice output in any of these runs.
+
+==================  ========================  ==========================
+Run                 Broadcasts, entry 5       Cycles, entry 5 the only
+                    waiting                   marked entry (granted)
+==================  ========================  ==========================
+random, seed 1      6                         3 (3)
+workload            5                         2 (2)
+probe               4                         4 (4)
+==================  ========================  ==========================
+
+4. Remaining
+------------
+
+All seven survivors of revision A and all eight of revision B remain, for the
+reasons in section 2, and both draws meet their bars. No test was added,
+because none of them changes what the specification lets the top's ports
+show. The design file of the slice already holds the twelve runs that a
+bench may have, so a new test would also have had to join an existing run.
+The scratch builds, the probe test and their results stay outside the
+project.
