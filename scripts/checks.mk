@@ -23,10 +23,10 @@ TOP_LEFS       := $(SLICE_LEFS) $(SLICE_VIEWS)/vrf_slice.lef
 
 .PHONY: checks scan-flush-slice scan-flush-top xcheck-rtl xcheck-slices xcheck-netlist \
         targets-slice targets-top utilization-slice-placed utilization-slice-routed \
-        slvt-slice slvt-top channels-top flat-timing drc-bank-pins eco-counts checks-fail-once
+        slvt-slice slvt-top channels-top flat-timing drc-bank-pins eco-counts checks-revb checks-fail-once
 
 checks: scan-flush-slice scan-flush-top xcheck-rtl xcheck-slices xcheck-netlist targets-slice targets-top \
-        flat-timing drc-bank-pins eco-counts
+        flat-timing drc-bank-pins eco-counts checks-revb
 
 # ============================================================================
 # Cell models
@@ -241,3 +241,15 @@ checks-fail-once: $(MODEL_LIST)
 # Revision B's cells added and moved at each level, against its budget
 
 eco-counts: slice-revb-count top-revb-count
+
+# ============================================================================
+# Revision B
+# ============================================================================
+# The scan flush and flat timing again, on revision B's netlists and views
+
+REVB_CHECK_FILES = CHECKS_BUILD=$(CHECKS_BUILD)/revb TOP_RESULT=$(TOP_REVB_RESULT) \
+    TOP_NETLIST=$(TOP_REVB_RESULT)/6_final.v TOP_SPEF=$(TOP_REVB_RESULT)/6_final.spef \
+    SLICE_VIEWS=$(REVB_VIEWS) SLICE_NETLIST=$(REVB_VIEWS)/vrf_slice.v SLICE_SPEF=$(REVB_VIEWS)/vrf_slice.spef
+
+checks-revb:
+	$(MAKE) --no-print-directory -k scan-flush-slice scan-flush-top flat-timing $(REVB_CHECK_FILES)
