@@ -96,7 +96,7 @@ out) is::
 4. Timing
 ---------
 
-The selector loop slack is read on the laypnr extraction at the slow
+The selector loop slack is read on the layout tool's extraction at the slow
 corner, register to register inside the selector. The figures before and
 after the ECO are given in the following table.
 
@@ -190,15 +190,64 @@ the floor of 608 gates stays. The budget stays open in signoff/pending.
 Revision B of the top cannot sign off until the architecture takes the
 retry priority in a form that the budget allows.
 
-7. Not Done
+The cause lies in revision A's RTL. The class order is a constant
+(``RETRY_FIRST``) of the pass selector, and synthesis folded it into the
+precomputed block bits of every slot pair and into the slot-level next
+states, so no signal of revision A carries it. Had revision A held the class
+order in a register that synthesis keeps, driven by a tie cell, revision B
+would have been one tie cell swapped. That form needs a change of revision
+A's RTL and a new sign-off of revision A, and it was not made.
+
+7. Rebuild on the slices' revision B
+------------------------------------
+
+At commit 5aed7ed the stage applies both revision B patches to the RTL copy,
+takes the slices' revision B views and GDS (runs/eco_slice_revb.rst), and
+runs the top's hold ECO again on its own database. On a fresh clone, after
+the clean make signoff of commit 19af370, it gave the same patch (608
+endpoints, 1,116 cells added, 32 spares used, 492 cells swept, 103 cells of
+timing repair). Its first whole run failed hold by 1.3 ps at the fast corner
+on ``u_slice3/rst_n``, which its reset register drives with no cell between
+that a swap could slow::
+
+    fail hold/func/FF: -0.001277 ns (at least 0), u_reset.slice_q[3]$_DFF_P_/QN to u_slice3/rst_n
+
+The hold ECO now inserts one delay cell ahead of an endpoint that swaps
+leave short (one BUFx2 here), and revision A's ECO, which inserts none, gave
+the same DEF as before. That run was stopped, and the next whole run of
+``signoff/vrf_top_revb.toml`` with ``--record`` ended as follows::
+
+    PASS  slack        36 of 36 items passed, 359 s
+    PASS  frozen       5 of 5 items passed, 367 s
+    PASS  ir           2 of 2 items passed, 1279 s
+    FAIL  drc          3 of 4 items passed, 3334 s
+            fail rule/M4.W.3: 2780 of 'M4 vertical width may not be ...'; stock blocks have none
+    SIGNOFF FAIL vrf_top_revb (not signed off): 28 passed; failed: drc
+
+The DRC item is the command's fault on the banks' supply pins, the same
+2,780 markers as revision A's, and ``make drc-bank-pins`` on this run's
+markers and revision B's layout places every one on a bank's M4 supply pin.
+It is now listed in signoff/pending as for revision A. The main figures are
+given in the following table.
+
+==========================  ===============  ===============
+Figure                      Revision A       Revision B
+==========================  ===============  ===============
+Setup slack, SS             +10.7 ps         +10.3 ps
+Hold slack                  +2.0 ps          +1.9 ps
+Static IR drop              1.46%            1.46%
+Power                       547.5 mW         548.4 mW
+Top's own cell area         10,931 um2       10,997 um2
+Wire length                 1,189,162 um     1,205,250 um
+==========================  ===============  ===============
+
+On the same build, ``make checks-revb`` flushed the slice's 4 chains of 6,479
+flops and the top's 40 chains of 64,540 flops, and flat timing passed at
+every corner (+0.6 ps setup at the slow corner, +7.5 ps hold at the fast
+one). ``make top-revb-count`` fails: 1,220 cells added against 250.
+
+8. Not Done
 -----------
 
-No whole sign-off run was made on revision B, and the checks lock,
-mutants, coverage, gatesim, power, ir, drc, lvs, corners, parasitics,
-clocks, sdc, constrained, exceptions, rebuilt, levels, goals, faults and
-record have not run on it. The slices are revision A's, since their own
-ECO does not exist yet. The timing figures of section 4 come from the
-layout tool's extraction, and those of section 5 from sign-off.
-scripts/top_eco_count.py was seen to fail on a DEF cut short (``declares 453109
-components and lists 21046``), and scripts/top_eco_cones.py on a file without a
-module.
+The budget stays open, as section 6 says. The record of revision B was
+written by the run above and has not yet been compared by a later run.

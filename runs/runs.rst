@@ -154,11 +154,18 @@ timed by their Liberty views. Area is the die.
 |     | --record           |           |        |          |         |          | bank  | cells      |            |
 |     |                    |           |        |          |         |          | pins  |            |            |
 +-----+--------------------+-----------+--------+----------+---------+----------+-------+------------+------------+
+| 17  | Revision B ECO on  | 765.5 x   | +10.3  | 0        | +1.9    | as 15    | 2,780 | 228,390    | sign-off,  |
+|     | run 16's routed    | 298.4     |        |          | (FF)    |          | M4.W.3| (die),     | whole run  |
+|     | database, slices'  |           |        |          |         |          | on    | 10,997     |            |
+|     | revision B, whole  |           |        |          |         |          | bank  | cells      |            |
+|     | run                |           |        |          |         |          | pins  |            |            |
++-----+--------------------+-----------+--------+----------+---------+----------+-------+------------+------------+
 
 The records are runs/top_density.rst (runs 0 and 0a and the band height),
 runs/top_layout_01.rst (runs 1 to 3), runs/top_layout_02.rst (runs 4 to 8),
 runs/top_signoff_whole.rst (run 9), runs/top_flat_timing.rst (runs 10 and
 11, two attempts at the lane input windows, and runs 13 to 15 at commit
 19af370, the slice's hold budget), runs/top_layout_03.rst (run
-12, the supply grid) and runs/top_signoff_whole.rst, section 5 (run 16). Cell area in runs 9 and 16 is the top's
+12, the supply grid) runs/top_signoff_whole.rst, section 5 (run 16) and runs/eco_top_revb.rst,
+section 7 (run 17). Cell area in runs 9, 16 and 17 is the top's
 own standard cells, without the slices.

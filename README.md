@@ -20,9 +20,9 @@ slice ended SIGNOFF PASS. At the top 27 checks passed, timing at every corner
 in both modes, IR drop, LVS and the constraint audit among them. Its one
 open item is DRC rule M4.W.3, 2,780 markers on the banks' supply pins inside
 the slices, a fault of the command (section Tools), where an own check
-stands in and passes. The run also wrote the record, whose pending row was
-then removed, so that its verdict now reads as failing only on that row
-until a later run compares it. Among the project's checks, flat timing
+stands in and passes. Its record check failed only on the record's own pending row,
+since the run wrote the missing figures, and that row is removed, so the
+DRC row alone stays open. Among the project's checks, flat timing
 across the hierarchy passes at every corner (+0.1 ps setup at the slow
 corner, +7.3 ps hold at the fast one), and routed slice utilization (50.2%
 against 46%) is the one that fails. signoff/pending lists every open item
@@ -30,9 +30,17 @@ with its figure. The RTL is frozen at commit d28ba02. The figures below come
 from the layouts of that RTL built by the flow at commit 19af370, in the run
 above, unless a row names another run.
 
-Revision B of the slice is built as an ECO on its routed database (`make
-slice-revb-gds`, runs/eco_slice_revb.rst), and its whole sign-off run ended
-SIGNOFF PASS (commit 2abc54e). The top's revision B is not built yet.
+Revision B is built by make as ECOs on the routed databases of revision A
+(eco/slice_revb.mk, eco/top_revb.mk). The slice's revision B ended SIGNOFF
+PASS (commit 2abc54e, runs/eco_slice_revb.rst). The top's revision B, on the
+slices' revision B, passed 28 checks and failed only the same DRC row of the
+command (commit 5aed7ed, runs/eco_top_revb.rst), and revision B's scan flush
+and flat timing pass. Its retry priority change is far over the ECO budget,
+1,220 cells against 250, because revision A's RTL folds the class order into
+608 selector registers as a constant. That target is open. The whole runs
+of revision B were made one by one on the clean clone's build; make signoff,
+which now runs all four configurations and every own check in one piece,
+has not yet been run so at commit 5aed7ed or later.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
@@ -47,9 +55,9 @@ SIGNOFF PASS (commit 2abc54e). The top's revision B is not built yet.
 | Static IR drop | 3% per rail: 0.8% slice, 2.2% top, 2.0 mW per bank | slice 0.21% (ideal supplies at its M6 pins, estimate); top 1.46% (10.2 mV) at the bumps (whole run); 7.0% before the grid change of top_layout_03 | met |
 | Operand read latency | at most 6 cycles pin to pin | 6 in the workload (bench) | met |
 | Permute throughput | at least 15 elements per cycle | 16.00 (64 spread permutes), 15.75 for segment permutes | met |
-| Pass selection | one cycle, revision B included | +57 ps on the selector loop after the top's clock tree (revision A); revision B by synthesis estimate only | met for A |
+| Pass selection | one cycle, revision B included | top setup +10.7 ps (A) and +10.3 ps (B) in the whole runs, the selector loop +41.8 ps in B on the layout tool's extraction (eco_top_revb) | met |
 | Cells | about 177,000 | 187,217 at synthesis (network width 16) | noted |
-| ECO budgets | under 150 gates, 200 cells a slice, 250 at the top | slice ECO: 145 cells added (131 gates, 14 flops restored), none moved (eco_slice_revb); top patch resynthesizes to -27 cells, no ECO has run | met at the slice, open at the top |
+| ECO budgets | under 150 gates, 200 cells a slice, 250 at the top | slice 145 cells added (131 gates, 14 flops restored), none moved (eco_slice_revb); top 1,220 cells added, at least 608 gates (eco_top_revb) | met at the slice, open at the top |
 
 The specification is doc/plan.rst (function, pipelines, floorplan, power
 grid, clocks) and doc/interface.rst (ports, registers and ordering rules);
@@ -73,11 +81,12 @@ Other targets:
 |---|---|
 | `make slice-final`, `make slice-views` | slice from synthesis to GDS, and its LEF, Liberty (slow, typical, fast), netlist, SPEF and SDC |
 | `make slice-revb-gds`, `make slice-revb-views`, `make slice-revb-equiv` | revision B of the slice as an ECO on the routed revision A database (eco/slice_revb.mk), its hand-off views, and its equivalence with the patched RTL |
+| `make top-revb-gds`, `make top-revb-equiv`, `make top-revb-count` | revision B of the top as an ECO on the routed revision A top, with the slices' revision B (eco/top_revb.mk), its equivalence with the patched RTL, and its cell count against the budget |
 | `make top-final` | top from synthesis to GDS, on the slice's views, with the hold ECO stage on the routed database (`make top-eco`) |
 | `make slice-signoff-timing`, `make slice-signoff-layout` | the sign-off command's timing and layout groups on the routed slice |
-| `make checks` | the project's own checks: scan flush through every chain (the top's 40 chains, 64,428 flops, pass), four-state outputs after reset, utilization, SLVT share, channel widths, flat timing across the hierarchy (passes at every corner at commit 19af370), and the top's M4.W.3 markers on the banks' supply pins (passes) |
+| `make checks` | the project's own checks: scan flush through every chain (the top's 40 chains, 64,428 flops), four-state outputs after reset, utilization, SLVT share, channel widths, flat timing across the hierarchy, the top's M4.W.3 markers on the banks' supply pins, the ECO cell counts, and the scan flush and flat timing again on revision B; all pass at commit 19af370 and 5aed7ed but routed slice utilization and the top's ECO count |
 | `make model` | the Murphi models of the permute messages and the lane pipeline (outside CI, about 12 minutes) |
-| `make signoff` | every level from a clean checkout to GDS, then the sign-off command on each level and the own checks, each to its end (the top's whole run took 3 hours 8 minutes on 6 jobs, most of it in DRC) |
+| `make signoff` | every level from a clean checkout to GDS, revision B's ECOs, then the whole sign-off run of vrf_slice, vrf_top, vrf_slice_revb and vrf_top_revb and the own checks, each to its end (about 1 hour 20 minutes for revision A's two levels on 10 jobs, 11 minutes for the slice's revision B and 56 for the top's) |
 
 The build folder `build/` may be a link to a scratch disk. Every stage is
 redone only when the content of its inputs changes.
