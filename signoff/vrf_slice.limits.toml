@@ -24,3 +24,9 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: cells, taps and the eight banks at 46% of the core,
+# with the core margin
+[[goal]]
+figure = "die_area_um2"
+max = 15400

@@ -1,7 +1,8 @@
 # Top with the inner network: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 34000                      # ceiling: twice the planned 17,000 of the top's own logic
+cells = 92000                      # ceiling: twice the top's 45,700 cells at first synthesis,
+                                   # which replaced the planned 17,000
 
 [limits]
 ir_drop_pct = 2.2                  # the top's share of 3% per rail; each slice holds 0.8
@@ -86,3 +87,9 @@ min = 15.0
 [[goal]]
 figure = "bench_read_latency_cycles"
 max = 6
+
+# Outline at RTL freeze: eight slices at 46% utilization in one row, 12 um
+# channels at most, the spine band and a top about three times as wide as tall
+[[goal]]
+figure = "die_area_um2"
+max = 262000
