@@ -16,6 +16,7 @@ include tools/equiv.mk
 include eco/slice_revb.mk
 include eco/top_revb.mk
 include scripts/checks.mk
+include tools/mutant_proofs.mk
 
 # ============================================================================
 # Sources
