@@ -180,13 +180,85 @@ workload            5                         2 (2)
 probe               4                         4 (4)
 ==================  ========================  ==========================
 
-4. Remaining
+4. Equivalence Proofs
+---------------------
+
+Each survivor was written as an edit of the RTL in
+``tests/cases/slice_survivors.tsv``, taken from the change column of the
+mutant check. The check mutates the elaborated netlist, so each edit is
+limited to the instance that it names by a condition on the generate index
+(for mutant 105, a parameter of the queue that only issue queue 0 sets).
+The proofs were run with ``make slice-mutant-proofs`` on commit 92b823d with
+these files added. For each mutant the target synthesizes the mutated RTL
+with the slice's synthesis script and runs two equivalence jobs on that
+netlist. The first proves it against the unmutated RTL of the slice, which is
+the claim. The second proves it against the mutant's own RTL, so that the
+claim holds for the mutated RTL and not only for its synthesis. Both jobs
+leave the registers free and require every power-up of the candidate to act
+as some power-up of the RTL, with ``scan_en`` held low. A job that ends
+undecided counts as a failure. The slice's inputs are free, so nothing that
+the top guarantees is assumed.
+
+The results are given in the following table. Every synthesis step was proved
+(exit 0, a certificate accepted by the tool's checker), and every claim was
+refuted with a witness.
+
+=======  ========  ===================================  =====================
+Mutant   Revision  First difference (frame)             Result
+=======  ========  ===================================  =====================
+0        A         net_out_data[72] (27)                not equivalent
+0        B         net_out_data[72] (27)                not equivalent
+12       A         bank 5 write enable (4)              not equivalent
+12       B         bank 5 write enable (4)              not equivalent
+27       B         net_cand_zero[1] (18)                not equivalent
+92       A         bank 5 read enable (18)              not equivalent
+92       B         bank 5 read enable (18)              not equivalent
+103      A         net_cand_dst_bank[2] (34)            not equivalent
+103      B         net_cand_dst_bank[2] (34)            not equivalent
+105      A         bank 2 read enable (106)             not equivalent
+105      B         bank 0 read enable (90)              not equivalent
+107      A         net_cand_dst_bank[5] (34)            not equivalent
+107      B         net_cand_dst_bank[5] (34)            not equivalent
+111      A         net_cand_src_addr[7] (2,138)         not equivalent
+111      B         net_cand_src_addr[8] (2,288)         not equivalent
+=======  ========  ===================================  =====================
+
+The target took 10 minutes 21 seconds for both revisions (33 to 50 seconds a
+mutant, at four threads for each job) and failed, as it must while any
+survivor is neither proved nor caught.
+
+``make slice-mutant-proofs-fail-once`` was run on the same commit and passed
+in 33 seconds. A mutant that holds every lane read port while no source read
+waits was refuted (``lane_rd0_ready`` differs in frame 6), and survivor 27
+listed against revision A's RTL, where its text is absent, was stopped before
+synthesis.
+
+The witnesses were not traced back to the top. Every argument of section 2
+rests on what the top drives into the slice: that a pass cannot launch in the
+cycle in which one of its reads lands (mutant 0), that a write is cut off at a
+reset only where both outcomes are allowed (mutant 12), the order in which the
+top sends broadcasts and commands (mutants 27, 92, 103, 107 and 111), and that
+at most 16 passes are held (mutant 105). With the slice's inputs free these do
+not hold, so the refutations neither confirm nor contradict section 2. Mutant
+12 cannot be proved at the slice at all, because the banks are compared at
+their pins and the mutant drives a write enable that the unmutated slice
+leaves low.
+
+One proof at the top was tried outside the target, for mutant 105 of
+revision A: the top with all eight slices, synthesized flat from the mutated
+RTL, against the unmutated RTL of the top, with both clocks and the same
+claim. The tool ended undecided after 549 seconds of a 600-second budget, with
+no relation found between the registers, and it advised naming the reset.
+That run is not a proof, and a run of it with the reset named was not made.
+
+5. Remaining
 ------------
 
-All seven survivors of revision A and all eight of revision B remain, for the
-reasons in section 2, and both draws meet their bars. No test was added,
-because none of them changes what the specification lets the top's ports
-show. The design file of the slice already holds the twelve runs that a
-bench may have, so a new test would also have had to join an existing run.
-The scratch builds, the probe test and their results stay outside the
-project.
+All seven survivors of revision A and all eight of revision B remain open,
+and both draws still meet their bars. None is proved equivalent, and no test
+was added, because none of them changes what the interface specification lets
+the top's ports show (section 2). The differences that the tool found need
+inputs of the slice that only a slice-level bench could drive, and the
+interface specification defines the top's ports only. The open item stands in
+the pending list as ``slice_mutant_proofs``. The scratch builds, the probe
+test and their results of section 3 stay outside the project.
