@@ -161,14 +161,14 @@ stands and the bench run, model run or flow run that covers it.
 |     | pushed into a slice whose 16     |          |                                    |                                  |
 |     | write entries are all held.      |          |                                    |                                  |
 +-----+----------------------------------+----------+------------------------------------+----------------------------------+
-| 22  | A lane read of v1[0] is accepted | Medium   | Open. It is listed as a known      | Model run ``lane_read_latency``, |
-|     | after a write-back to v1[0] that |          | weakness of the design, with no    | ``+test=ordering`` (checks the   |
-|     | waits while permute writes hold  |          | fix in this revision. The read     | value)                           |
-|     | its bank cycle after cycle. The  |          | still returns the written value,   |                                  |
-|     | read waits with it, without      |          | and the latency limit holds only   |                                  |
-|     | bound, and later reads of its    |          | for traffic that meets the rules   |                                  |
-|     | port and of its bank wait behind |          | of the interface specification     |                                  |
-|     | it.                              |          | (section 4.3).                     |                                  |
+| 22  | A lane read of v1[0] is accepted | Medium   | The read takes the value of the    | Model runs                       |
+|     | after a write-back to v1[0] that |          | youngest older write-back still    | ``lane_read_latency`` and        |
+|     | waits while permute writes hold  |          | waiting (forwarding) and is        | ``lane_no_forward``, the slice   |
+|     | its bank cycle after cycle. The  |          | granted as its port's head, with   | unit test "chained reads beside  |
+|     | read waits with it, without      |          | no bank, so its latency is 4. The  | permute writes", the chained     |
+|     | bound, and later reads of its    |          | write-back is performed later      | reads of ``+test=workload``,     |
+|     | port and of its bank wait behind |          | (specification, section 4.3).      | ``+test=ordering``               |
+|     | it.                              |          |                                    |                                  |
 +-----+----------------------------------+----------+------------------------------------+----------------------------------+
 | 23  | Revision B with ties between     | High     | Age order within a class, as in    | Model run ``permute_slot_ties``, |
 |     | retried slots broken by slot     |          | row 15.                            | ``+test=starvation``             |

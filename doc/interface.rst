@@ -204,14 +204,15 @@ The minimum latency is 4.
 --------------------------------
 
 Each bank serves one read and one write per cycle. In each cycle, a read port
-offers only its head, the oldest of its requests not yet granted. A lane read
-head is granted in the first cycle in which all of the following hold:
+offers only its head, the oldest of its requests not yet granted.
 
-* Every write-back of its lane to the same element that was accepted at an
-  earlier edge was granted in an earlier cycle.
-* No other lane read head of its lane that names the same bank, and that meets
-  the first condition, was accepted at an earlier edge, or at the same edge on a
-  lower port number.
+A lane read head that follows a write-back of its lane to the same element,
+accepted at an earlier edge and not yet granted, is forwarded. It returns the
+value of the youngest such write-back, needs no bank and is granted in the
+first cycle in which it is its port's head. Any other lane read head is granted
+in the first cycle in which no other lane read head of its lane that names the
+same bank, and that is not forwarded, was accepted at an earlier edge, or at
+the same edge on a lower port number.
 
 Permute reads and index reads of the slice take a bank only in a cycle in which
 no lane read is granted on it, so they never delay a lane read. Counting cycle
@@ -234,18 +235,16 @@ bank each cycle.
 +------------------------------------------+------------------------------+
 
 The limit of 6 cycles holds for every read of a lane, with or without permutes
-running, as long as the lane's traffic meets both of the following rules.
+running and whether or not write-backs of its element are waiting, as long as
+at most one of the three read ports names the same bank in two successive
+requests. A read of an element that the lane wrote back one cycle earlier
+(a chained operand) is forwarded whenever that write-back still waits, so
+chaining needs no rule of its own.
 
-* No read is accepted while a write-back of its lane to the same element,
-  accepted at an earlier edge, is still waiting for its grant.
-* At most one of the three read ports names the same bank in two successive
-  requests.
-
-Streams of consecutive local elements of one register meet the second rule for
-every register allocation, because each request of such a stream names the
-next bank. Gaps in a stream, and ``ready`` held low by a permute, do not break
-the rule. The traffic that can exceed 6 cycles is given in the following
-table.
+Streams of consecutive local elements of one register meet the rule for every
+register allocation, because each request of such a stream names the next
+bank. Gaps in a stream, and ``ready`` held low by a permute, do not break the
+rule. The traffic that can exceed 6 cycles is given in the following table.
 
 +----------------------------------------------+----------------------------------------------+
 | Traffic                                      | Longest latency                              |
@@ -255,11 +254,6 @@ table.
 | elements j and j + 8 of one register)        |                                              |
 +----------------------------------------------+----------------------------------------------+
 | All three read ports do so                   | 8                                            |
-+----------------------------------------------+----------------------------------------------+
-| A read waits for a write-back of its element | No fixed bound, because the write-back can   |
-| (section 4.4)                                | wait for permute writes. Later reads of its  |
-|                                              | port, and younger reads of its bank, wait    |
-|                                              | behind it                                    |
 +----------------------------------------------+----------------------------------------------+
 
 4.4 Order of Lane Accesses

@@ -126,15 +126,18 @@ the request.
 +--------+------------------------------------+--------------------------------------------------+
 | Edge   | Register                           | Work in the following cycle                      |
 +========+====================================+==================================================+
-| E0     | Request with bank and word         | Bank arbitration and ordering interlocks         |
-|        | address, in the skid buffer at the |                                                  |
+| E0     | Request with bank and word         | Bank arbitration, ordering interlocks and the    |
+|        | address, in the skid buffer at the | choice of a forwarding source                    |
 |        | south edge                         |                                                  |
 +--------+------------------------------------+--------------------------------------------------+
-| E1     | Bank read address and enable,      | Macro access                                     |
-|        | beside each macro                  |                                                  |
+| E1     | Bank read address and enable,      | Macro access. A forwarded word is taken from its |
+|        | beside each macro, and the         | skid slot                                        |
+|        | forwarding select of each read     |                                                  |
+|        | port                               |                                                  |
 +--------+------------------------------------+--------------------------------------------------+
-| E2     | Macro read edge                    | Read data after about 220 ps, read crossbar      |
-|        |                                    | (one-hot AND-OR)                                 |
+| E2     | Macro read edge, and the forwarded | Read data after about 220 ps, read crossbar      |
+|        | word of each read port             | (one-hot AND-OR, with the forwarded word as one  |
+|        |                                    | more term on the lane outputs)                   |
 +--------+------------------------------------+--------------------------------------------------+
 | E3     | Output register at the crossbar,   | About 80 um of wire to the south pin, 380 ps     |
 |        | driving ``rvalid`` and ``rdata``   | outside the top                                  |
@@ -143,12 +146,15 @@ the request.
 +--------+------------------------------------+--------------------------------------------------+
 
 A read that wins its bank at once therefore has a latency of 4 cycles. The two
-cycles up to the limit of 6 are kept for bank waits. A write-back granted in
+cycles up to the limit of 6 are kept for bank waits. A read that takes its
+word from a waiting write-back (section 4.3) passes the same stages without a
+bank, so it also returns 4 cycles after its grant. A write-back granted in
 cycle t loads the bank write registers at t + 1 and writes the macro at t + 2,
-the same edge at which a read granted in cycle t reads it. The interlocks in
-section 4.3 keep a dependent read or write at least one cycle after the access
-it depends on, so the design never relies on the macro's behaviour when one
-address is read and written at the same edge.
+the same edge at which a read granted in cycle t reads it. A read that follows
+a write-back of its element and is granted no later than that write-back is
+forwarded, and the interlocks in section 4.3 keep a dependent write-back at
+least one cycle after the access it depends on, so the design never relies on
+the macro's behaviour when one address is read and written at the same edge.
 
 4.2 Bank Priorities
 -------------------
@@ -169,7 +175,8 @@ competes.
 +------------+--------------------------------------+--------------------------------------------+
 
 Lane reads rank ahead of permute reads, so a permute never adds latency to an
-accepted lane read. Two permute reads of one bank go to input k = 0 first, and
+accepted lane read. A forwarded lane read takes no read port and is left out
+of this order. Two permute reads of one bank go to input k = 0 first, and
 two index reads of one bank likewise. Permute reads make progress because the
 slice holds the ``ready`` of its three lane read ports low while any permute or
 index read has waited four cycles or more. A permute read counts only the
@@ -184,8 +191,6 @@ Each lane entry stores its register and element, and the interlocks compare
 every entry of both skid buffer slots of every port, not only the heads.
 The following rules hold.
 
-* A read head is not granted while a write-back to the same element accepted at
-  an earlier edge has not been granted.
 * A write-back head is not granted while a read of the same element accepted at
   the same or an earlier edge has not been granted.
 * A write-back head is not granted while another write-back to the same
@@ -194,13 +199,29 @@ The following rules hold.
 Age among the ten entries of a lane is kept exactly, with an age matrix or
 acceptance stamps.
 
-A read that follows a write-back to its element waits until that write-back is
-performed, and permute writes take the bank's write port ahead of it for as
-long as passes keep writing that bank. The read then waits without bound, and
-later reads of its port and younger reads of its bank wait behind it. This is a
-known weakness of the design, and this revision does not fix it. The read
-still returns the written value. The latency limit holds only for lane traffic
-that meets the rules of the interface specification (section 4.3).
+A read is never held back by a write-back. When write-backs to its element
+accepted at an earlier edge are still waiting, the read takes the data of the
+youngest of them (forwarding). It is granted as soon as it heads its port, takes
+no bank read port, and passes E1 to E3 like a bank read, so responses of a port
+stay in order and the read returns 4 cycles after its grant. The write-back is
+performed later in its own turn, and permute writes can still delay it without
+bound (interface specification, section 4.4), but no read waits for it.
+
+The youngest write-back is picked in the E0-E1 cycle from registers. Between
+ports the write-back interlock's matrix gives the order, and within a port the
+head is the older slot. The pick is registered at E1 as a one-hot select of the
+four write-back slots. In the E1-E2 cycle the word is taken from its slot into a
+register of the read port. It enters the output register's AND-OR at E3 as a
+ninth term, which is at most one more gate level after the macro. A write-back
+slot is loaded again one edge after its pop at the earliest, because its port
+is not ready while both slots are full, so the word is still in the slot when
+the write-back was granted in the same cycle as the read.
+
+Both remaining interlocks are still needed. A write-back performed ahead of an
+older read of its element would change the value that the read returns, and
+two write-backs of one element performed out of order would leave the older
+value in the bank. The wait of a write-back behind a read is bounded by the
+read's latency.
 
 4.4 Reset of the Lane Ports
 ---------------------------
@@ -996,8 +1017,8 @@ minutes. The models are given in the following table.
 +--------------------+--------------------------------------+--------------------------------------+
 | ``lane_pipeline.m``| One slice's lane ports cycle by      | 2 read and 2 write-back ports with   |
 |                    | cycle: skid buffers, bank            | 2-entry skid buffers, 2 banks of one |
-|                    | arbitration, interlocks, bank        | word each, one permute read and one  |
-|                    | registers and macro edge, fence      | index read in flight                 |
+|                    | arbitration, interlocks, forwarding, | word each, one permute read and one  |
+|                    | bank registers and macro edge, fence | index read in flight                 |
 |                    | marks, the ready hold, and the reset |                                      |
 |                    | with ready cleared one stage early   |                                      |
 +--------------------+--------------------------------------+--------------------------------------+
@@ -1007,16 +1028,21 @@ writes and permutes in acceptance order, and report a deadlock. ``permute.m``
 also checks that no element is written before the same element of an older
 command, that write entries and command contexts never overflow, and that a
 retried slot waits a bounded number of passes. ``lane_pipeline.m`` also checks
-that ready is low in every cycle of the reset and that no lane request,
-permute read or index read waits without bound. Each rule of the design is
-also switched off in one run, which must end with the rule's counterexample:
-the WAW and WAR holds, the fence, the interlocks, the marks, the ready hold,
-age order in the selector, the write entry depth, and the wait of a broadcast
-for a command context. Two more runs must end with a counterexample that shows
-a limit of the design. In ``lane_read_latency`` a read waits past its bound
-behind a write-back to its element (section 4.3), and in ``lane_back_to_back``
-a write-back waits without bound when permute writes take its bank in every
-cycle.
+that ready is low in every cycle of the reset, that no lane request, permute
+read or index read waits without bound, and, as an invariant, that no waiting
+lane read is older than its run's bound on the wait before its grant. In
+``lane_read_latency`` and ``lane_permute`` that bound is 2 cycles, a latency of
+6. ``lane_read_latency`` lets permute writes take a bank in every cycle and
+lets write-backs wait for ever, so that reads meet older waiting write-backs
+of their element and are forwarded. Each rule of the design is also switched
+off in one run, which must end with the rule's counterexample: the WAW and WAR
+holds, the fence, the interlocks, forwarding (``lane_no_forward``, in which
+the read waits for the write-back as in the first revision and passes its
+bound), the marks, the ready hold, age order in the selector, the write entry
+depth, and the wait of a broadcast for a command context. One more run,
+``lane_back_to_back``, must end with a counterexample that shows a limit of the
+design: a write-back waits without bound when permute writes take its bank in
+every cycle.
 
 The models leave out the following. The permute kinds are reduced to a gather
 (stride 0), a reverse and a segment permute with nf = 2, and indexed permutes,
@@ -1032,15 +1058,18 @@ a command race it. A broadcast waits for a free command context, which the
 slice's broadcast queue (section 5.2) provides. The write entries cover the
 passes waiting for launch and those in the network. Permute writes are assumed
 to take a bank at most every second cycle, because a write-back otherwise waits
-without bound. The fairness runs perform a pass in one step and are bounded in
-depth.
+without bound, except in the two forwarding runs, which leave out permute
+reads and commands and keep a write-back's age at its maximum once reached.
+The fairness runs perform a pass in one step and are bounded in depth.
 
-All 18 runs give their expected result. The longest, ``lane_write_backs``,
-explores 13.6 million states in 198 s, inside the limit. The models found four
+All 19 runs give their expected result in ``make model`` on 4 threads (8.5
+minutes). The longest, ``permute_rev_a``, explores 8.9 million states in
+170 s, inside the limit. ``lane_write_backs`` explores 0.34 million states,
+because reads no longer wait behind write-backs. The models found four
 faults, each answered in the section named: a broadcast that reaches a slice
 with both contexts busy (section 5.2), write entries that overflow at 16
 (section 5.5), a lane read that waits without bound behind a write-back
-(section 4.3, not fixed in this revision), and a retried slot that starves in
+(section 4.3, answered by forwarding), and a retried slot that starves in
 revision B when slots tie by slot number (section 5.3). Each counterexample is
 also a bench case, as listed in "Ovalle-VRF Design Review" (rows 20 to 23).
 

@@ -21,11 +21,13 @@ const
   READ_WAIT     : 3;
   PERMUTE_WAIT  : 7;
   WRITE_GAP     : true;
+  WRITE_BOUND   : true;
   RESETS        : false;
   PERMUTES      : true;
 
   READ_FIRST    : true;
   INTERLOCKS    : true;
+  FORWARD       : true;
   MARKS         : true;
   READY_HOLD    : true;
 
@@ -251,7 +253,9 @@ end;
 -- ============================================================================
 
 -- Permute writes come from the network on fixed timing. With WRITE_GAP a bank
--- takes none in two cycles in a row.
+-- takes none in two cycles in a row. Without WRITE_BOUND a write-back may wait
+-- for ever, and its age stops at AGE_MAX, which keeps it older than any read
+-- in runs with one write-back port.
 ruleset p0 : boolean; p1 : boolean; event : event_t; rst_n : boolean do
 rule "edge"
   phase = EDGE
@@ -263,6 +267,9 @@ rule "edge"
 ==>
 var lane_grant  : array [rport_t] of boolean;
     eligible    : array [rport_t] of boolean;
+    forwarded   : array [rport_t] of boolean;
+    source      : 0..WRITE_PORTS;
+    source_age  : age_t;
     write_grant : array [wport_t] of boolean;
     perm_grant  : boolean;
     index_grant : boolean;
@@ -284,32 +291,51 @@ begin
     wbank_taken[x] := pwrite[x];
   endfor;
 
-  -- lane read heads, oldest eligible head first
+  -- lane read heads: a head behind a waiting write-back to its cell takes the
+  -- youngest such write-back's value and no bank, the others go oldest first
   for p : rport_t do
     eligible[p] := rport[p].used > 0;
-    if eligible[p] & INTERLOCKS then
+    forwarded[p] := false;
+    if eligible[p] then
       c := rport[p].entry[0].cell;
+      source := WRITE_PORTS;
+      source_age := AGE_MAX;
       for q : wport_t do
         for y : entry_t do
           if y < wport[q].used & wport[q].entry[y].cell = c
              & wport[q].entry[y].age > rport[p].entry[0].age then
-            eligible[p] := false;
+            if wport[q].entry[y].age <= source_age then
+              source := q;
+              source_age := wport[q].entry[y].age;
+              r := wport[q].entry[y];
+            endif;
           endif;
         endfor;
       endfor;
+      if source != WRITE_PORTS then
+        if FORWARD then
+          forwarded[p] := true;
+          if r.value != rport[p].entry[0].value then
+            error "lane read returns a value other than the ordering rule gives";
+          endif;
+        elsif INTERLOCKS then
+          eligible[p] := false;
+        endif;
+      endif;
     endif;
   endfor;
   for p : rport_t do
     lane_grant[p] := eligible[p];
-    if eligible[p] then
+    if eligible[p] & !forwarded[p] then
       for q : rport_t do
-        if q != p & eligible[q] & bank_of(rport[q].entry[0].cell) = bank_of(rport[p].entry[0].cell)
+        if q != p & eligible[q] & !forwarded[q]
+           & bank_of(rport[q].entry[0].cell) = bank_of(rport[p].entry[0].cell)
            & read_before_read(q, 0, p, 0) then
           lane_grant[p] := false;
         endif;
       endfor;
     endif;
-    if lane_grant[p] then
+    if lane_grant[p] & !forwarded[p] then
       bank_taken[bank_of(rport[p].entry[0].cell)] := true;
     endif;
   endfor;
@@ -416,10 +442,12 @@ begin
       if rport[p].entry[0].age > READ_WAIT then
         error "lane read waits longer than the latency bound";
       endif;
-      b := bank_of(r.cell);
-      bank_read[b].kind := LANE;
-      bank_read[b].cell := r.cell;
-      bank_read[b].value := r.value;
+      if !forwarded[p] then
+        b := bank_of(r.cell);
+        bank_read[b].kind := LANE;
+        bank_read[b].cell := r.cell;
+        bank_read[b].value := r.value;
+      endif;
       pop_read(p);
     endif;
   endfor;
@@ -460,10 +488,11 @@ begin
   for p : wport_t do
     for y : entry_t do
       if y < wport[p].used then
-        if wport[p].entry[y].age = AGE_MAX then
+        if wport[p].entry[y].age < AGE_MAX then
+          wport[p].entry[y].age := wport[p].entry[y].age + 1;
+        elsif WRITE_BOUND then
           error "lane write-back waits without bound";
         endif;
-        wport[p].entry[y].age := wport[p].entry[y].age + 1;
       endif;
     endfor;
   endfor;
@@ -612,6 +641,13 @@ endruleset;
 -- ============================================================================
 -- Properties
 -- ============================================================================
+
+-- Latency is 4 + age at the grant, so a waiting read older than READ_WAIT
+-- cannot return in time.
+invariant "lane read waits longer than the latency bound"
+  forall p : rport_t do forall y : entry_t do
+    y >= rport[p].used | rport[p].entry[y].age <= READ_WAIT
+  endforall endforall;
 
 invariant "ready is low while the logic is in reset"
   phase != EDGE | rst_q | ((forall p : rport_t do !rport[p].ready endforall) & (forall p : wport_t do !wport[p].ready endforall));

@@ -42,12 +42,13 @@ runs=(
   "permute_write_entries|permute|$control VL_STEP=2 WRITE_DEPTH=1|0|pass entry pushed into a slice whose write entries are all held"
   "lane_reads|lane_pipeline|$lanes WRITE_PORTS=1|0|pass"
   "lane_write_backs|lane_pipeline|$lanes READ_PORTS=1|0|pass"
-  "lane_permute|lane_pipeline|$single|0|pass"
+  "lane_permute|lane_pipeline|$single READ_WAIT=2|0|pass"
   "lane_reset|lane_pipeline|$single RESETS=true|0|pass"
   "lane_no_interlock|lane_pipeline|$lanes WRITE_PORTS=1 INTERLOCKS=false|0|lane read returns a value other than the ordering rule gives"
   "lane_no_marks|lane_pipeline|$single MARKS=false|0|permute read misses a lane write accepted before the command"
   "lane_no_hold|lane_pipeline|$single READY_HOLD=false|0|permute read waits without bound"
-  "lane_read_latency|lane_pipeline|$single READ_WAIT=3|0|lane read waits longer than the latency bound"
+  "lane_read_latency|lane_pipeline|$single READ_WAIT=2 WRITE_GAP=false WRITE_BOUND=false PERMUTES=false|0|pass"
+  "lane_no_forward|lane_pipeline|$single READ_WAIT=2 WRITE_GAP=false WRITE_BOUND=false PERMUTES=false FORWARD=false|0|lane read waits longer than the latency bound"
   "lane_back_to_back|lane_pipeline|$single WRITE_GAP=false|0|lane write-back waits without bound"
 )
 

@@ -408,6 +408,8 @@ module vrf_tb;
   int            commands_done;
   int            read_latency_max;
   int            read_latency_histogram [16];
+  int            chained_reads;
+  int            write_edge [LANES][REGS * LOCAL_ELEMS];
   bit            latency_enforced;
   int            last_progress_edge;
   int            apb_transfers;
@@ -435,6 +437,7 @@ module vrf_tb;
     commands_accepted  = 0;
     commands_done      = 0;
     read_latency_max   = 0;
+    chained_reads      = 0;
     latency_enforced   = 1'b0;
     last_progress_edge = 0;
     apb_transfers      = 0;
@@ -467,6 +470,9 @@ module vrf_tb;
         reads_answered[l][k] = 0;
       end
       result_writes[l] = new();
+      for (int e = 0; e < REGS * LOCAL_ELEMS; e++) begin
+        write_edge[l][e] = -2;
+      end
       for (int k = 0; k < WB_PORTS; k++) begin
         write_shown[l][k] = 1'b0;
         write_queue[l][k] = new();
@@ -542,6 +548,9 @@ module vrf_tb;
             element = 8 * int'(head.local_elem) + l;
             entry   = model.capture_read(int'(head.vreg), element, coming);
             read_expect[l][k].push(entry);
+            if (write_edge[l][LOCAL_ELEMS * int'(head.vreg) + int'(head.local_elem)] == coming - 1) begin
+              chained_reads++;
+            end
             void'(read_queue[l][k].pop());
             read_shown[l][k] = 1'b0;
             note_accept(coming, l, k);
@@ -574,6 +583,7 @@ module vrf_tb;
           end else begin
             element = 8 * int'(head.local_elem) + l;
             model.lane_write(int'(head.vreg), element, head.data, coming);
+            write_edge[l][LOCAL_ELEMS * int'(head.vreg) + int'(head.local_elem)] = coming;
             void'(write_queue[l][k].pop());
             write_shown[l][k] = 1'b0;
             writes_accepted++;
@@ -1566,6 +1576,74 @@ module vrf_tb;
     end
   endtask
 
+  // Each instruction takes the result of the one before it as operand 0, one
+  // cycle after its write-back, as a pipe does when it chains. The operands
+  // on ports 1 and 2 are never the destination, so no write-back can pass a
+  // read of its own element.
+  task automatic chained_stream(input int cycles, input int low, input int high, input int depth,
+                                input int permute_low, input int permute_high);
+    int sources [3];
+    int previous [3];
+    int dest;
+    int second;
+    int element;
+    int last_reg;
+    int last_elem;
+    bit room;
+    bit repeat_bank;
+    last_reg  = -1;
+    last_elem = 0;
+    element   = 0;
+    dest      = low;
+    previous  = '{-1, -1, -1};
+    for (int t = 0; t < cycles; t++) begin
+      // The pipe stalls while its last write-back has not been accepted.
+      room = 1'b1;
+      for (int l = 0; l < lane_count; l++) begin
+        if (queued_reads(l) > depth || write_queue[l][0].size() > 0) begin
+          room = 1'b0;
+        end
+      end
+      if (room) begin
+        // The three operands of a cycle name three banks, and no port names
+        // one bank in two successive requests, so the ports stream at one
+        // request a cycle and each chained read follows its write-back by one.
+        if (element == 0) begin
+          do begin
+            pick_instruction(low, high, sources, dest, second);
+            repeat_bank = (dest + BANKS - 1) % BANKS == sources[1] % BANKS
+                          || (dest + BANKS - 1) % BANKS == sources[2] % BANKS
+                          || sources[1] % BANKS == sources[2] % BANKS;
+            if (last_reg >= 0 && (dest + LOCAL_ELEMS + 1 - last_reg) % BANKS == 0) begin
+              repeat_bank = 1'b1;
+            end
+            for (int k = 1; k < read_port_count; k++) begin
+              if (previous[k] >= 0 && (sources[k] + LOCAL_ELEMS + 1 - previous[k]) % BANKS == 0) begin
+                repeat_bank = 1'b1;
+              end
+            end
+          end while (dest == sources[1] || dest == sources[2] || repeat_bank);
+          previous = sources;
+        end
+        for (int l = 0; l < lane_count; l++) begin
+          if (last_reg >= 0) begin
+            push_read(l, 0, last_reg, last_elem);
+          end
+          push_read(l, 1, sources[1], element);
+          push_read(l, 2, sources[2], element);
+          push_write(l, 0, dest, element, random_data(INDEX_REGISTERS[dest]));
+        end
+        last_reg  = dest;
+        last_elem = element;
+        element   = (element + 1) % LOCAL_ELEMS;
+      end
+      if (command_queue.size() == 0 && done_expect.size() < 3 && $urandom_range(3) == 0) begin
+        push_permute_between(permute_low, permute_high);
+      end
+      @(tick);
+    end
+  endtask
+
   // A result is written back only once the reads of its operands have
   // returned, as in a vector pipe. Offered together with them, a write-back
   // could be accepted ahead of a stalled read of its own element.
@@ -1713,6 +1791,8 @@ module vrf_tb;
 
     // lanes on v0 to v19 and permutes on v20 to v31, the activity for power
     lane_stream(3000, 0, 19, 6, 1'b1, 20, 27);
+    wait_idle(4000);
+    chained_stream(1000, 0, 19, 6, 20, 27);
     wait_idle(4000);
     check_file();
     apb_check_quiet();
@@ -2969,6 +3049,7 @@ module vrf_tb;
     $display("read latency: longest %0d, by cycles 4:%0d 5:%0d 6:%0d 7:%0d 8+:%0d", read_latency_max,
              read_latency_histogram[4], read_latency_histogram[5], read_latency_histogram[6],
              read_latency_histogram[7], reads_over(8));
+    $display("chained reads %0d (accepted one edge after a write-back of their element)", chained_reads);
     $display("vclk cycles %0d", vcycle);
     if (error_count == 0) begin
       $display("BENCH PASS");

@@ -6,6 +6,8 @@ module vrf_bank_arbiter #(
   parameter int READ_PORTS = vrf_pkg::READ_PORTS,
   parameter int WB_PORTS   = vrf_pkg::WB_PORTS,
   parameter int ENTRIES    = 2 * (READ_PORTS + WB_PORTS),
+  parameter int READS      = 2 * READ_PORTS,
+  parameter int WRITES     = 2 * WB_PORTS,
   parameter int OUTPUTS    = READ_PORTS + P + 2
 ) (
   input  logic                             clk,
@@ -16,6 +18,8 @@ module vrf_bank_arbiter #(
   input  logic [ENTRIES-1:0]               lane_valid,
   input  logic [ENTRIES-1:0]               lane_head,
   input  logic [ENTRIES-1:0]               lane_blocked,
+  input  logic [READS-1:0]                 lane_forward,
+  input  logic [READS-1:0][WRITES-1:0]     lane_forward_source,
   input  logic [ENTRIES-1:0][7:0]          lane_bank,
   input  logic [ENTRIES-1:0][6:0]          lane_addr,
   input  logic [ENTRIES-1:0][ENTRIES-1:0]  lane_bank_older,
@@ -44,6 +48,7 @@ module vrf_bank_arbiter #(
 
   // crossbar selects: lane read ports, permute outputs, index outputs
   output logic [OUTPUTS-1:0][7:0]          read_select,
+  output logic [READ_PORTS-1:0][WRITES-1:0] forward_select,
 
   // bank request registers
   output logic [7:0]                       bank_read_enable,
@@ -75,6 +80,13 @@ module vrf_bank_arbiter #(
   logic [1:0][7:0]     index_take;
   logic [7:0]          index_busy;
   logic [7:0]          index_free;
+  logic [READS-1:0]    bank_reads;
+  logic [READS-1:0]    forward_pick;
+
+  // A read behind a waiting write-back to its element takes no bank, so it
+  // is granted as soon as it is its port's head.
+  assign bank_reads   = eligible[READS-1:0] & ~lane_forward;
+  assign forward_pick = eligible[READS-1:0] & lane_forward;
 
   // oldest eligible lane read of each bank
   always_comb begin
@@ -83,10 +95,10 @@ module vrf_bank_arbiter #(
     lane_busy  = '0;
     for (int y = 0; y < FIRST_WB; y++) begin
       for (int x = 0; x < FIRST_WB; x++) begin
-        read_older[y] = read_older[y] | (eligible[x] & lane_bank_older[x][y]);
+        read_older[y] = read_older[y] | (bank_reads[x] & lane_bank_older[x][y]);
       end
-      read_pick[y] = eligible[y] & ~read_older[y];
-      lane_busy    = lane_busy | (eligible[y] ? lane_bank[y] : 8'h00);
+      read_pick[y] = bank_reads[y] & ~read_older[y];
+      lane_busy    = lane_busy | (bank_reads[y] ? lane_bank[y] : 8'h00);
     end
   end
 
@@ -147,6 +159,14 @@ module vrf_bank_arbiter #(
     end
   end
 
+  // forwarding selects, one write-back entry per lane read port
+  always_comb begin
+    for (int p = 0; p < READ_PORTS; p++) begin
+      forward_select[p] = ((forward_pick[2 * p] ? lane_forward_source[2 * p] : '0)
+                         | (forward_pick[2 * p + 1] ? lane_forward_source[2 * p + 1] : '0));
+    end
+  end
+
   // ==========================================================================
   // Write port
   // ==========================================================================
@@ -181,7 +201,7 @@ module vrf_bank_arbiter #(
     write_grant = write_pick & ~({ENTRIES{write_strobe}} & write_conflict);
   end
 
-  assign lane_grant = read_pick | write_grant;
+  assign lane_grant = read_pick | write_grant | ENTRIES'(forward_pick);
 
   // write select
   logic [7:0]       write_enable_next;

@@ -5,7 +5,9 @@ module vrf_lane_order #(
   parameter int READ_PORTS = vrf_pkg::READ_PORTS,
   parameter int WB_PORTS   = vrf_pkg::WB_PORTS,
   parameter int PORTS      = READ_PORTS + WB_PORTS,
-  parameter int ENTRIES    = 2 * PORTS
+  parameter int ENTRIES    = 2 * PORTS,
+  parameter int READS      = 2 * READ_PORTS,
+  parameter int WRITES     = 2 * WB_PORTS
 ) (
   input  logic                             clk,
   input  logic                             rst_q_n,
@@ -14,6 +16,7 @@ module vrf_lane_order #(
   input  logic [PORTS-1:0][9:0]            load_key,
   input  logic [PORTS-1:0][7:0]            load_bank,
   input  logic [ENTRIES-1:0]               valid,
+  input  logic [ENTRIES-1:0]               head,
   input  logic [ENTRIES-1:0][9:0]          key,
   input  logic [ENTRIES-1:0][7:0]          bank,
   input  logic [ENTRIES-1:0]               pop,
@@ -22,6 +25,8 @@ module vrf_lane_order #(
   input  logic [vrf_pkg::TAG_BITS-1:0]     cmd_tag,
 
   output logic [ENTRIES-1:0]               blocked,
+  output logic [READS-1:0]                 forward,
+  output logic [READS-1:0][WRITES-1:0]     forward_source,
   output logic [ENTRIES-1:0][ENTRIES-1:0]  bank_older,
   output logic [vrf_pkg::NUM_TAGS-1:0]     fence_clear
 );
@@ -29,7 +34,7 @@ module vrf_lane_order #(
   localparam int FIRST_WB = 2 * READ_PORTS;
 
   // hazard[x][y]: entry x was accepted first, names the same element as y,
-  // and one of the two writes it, so y must wait for x
+  // and one of the two writes it
   logic [ENTRIES-1:0][ENTRIES-1:0] hazard;
 
   // ==========================================================================
@@ -91,6 +96,11 @@ module vrf_lane_order #(
     end
   end
 
+  // ==========================================================================
+  // Interlocks and forwarding
+  // ==========================================================================
+  // A read is never held back. Behind an older waiting write-back to its
+  // element it takes the data of that write-back instead of the bank.
   for (genvar y = 0; y < ENTRIES; y++) begin : g_blocked
     logic [ENTRIES-1:0] column;
 
@@ -98,7 +108,42 @@ module vrf_lane_order #(
       assign column[x] = hazard[x][y];
     end
 
-    assign blocked[y] = |column;
+    if (y < FIRST_WB) begin : g_read
+      assign blocked[y] = 1'b0;
+      assign forward[y] = |column;
+    end else begin : g_write
+      assign blocked[y] = |column;
+    end
+  end
+
+  // younger[x][z]: write-back z waits and was accepted after x. Across ports
+  // it is the write-back interlock, which holds only where both name one
+  // element, and that is all the pick below needs.
+  logic [WRITES-1:0][WRITES-1:0] younger;
+
+  for (genvar x = 0; x < WRITES; x++) begin : g_younger_first
+    for (genvar z = 0; z < WRITES; z++) begin : g_younger_second
+      if (x == z) begin : g_self
+        assign younger[x][z] = 1'b0;
+      end else if ((x / 2) == (z / 2)) begin : g_same_port
+        assign younger[x][z] = head[FIRST_WB + x] & valid[FIRST_WB + z];
+      end else begin : g_other_port
+        assign younger[x][z] = hazard[FIRST_WB + x][FIRST_WB + z];
+      end
+    end
+  end
+
+  // youngest older write-back of each read entry
+  for (genvar y = 0; y < FIRST_WB; y++) begin : g_source
+    for (genvar x = 0; x < WRITES; x++) begin : g_candidate
+      logic [WRITES-1:0] overtaken;
+
+      for (genvar z = 0; z < WRITES; z++) begin : g_later
+        assign overtaken[z] = younger[x][z] & hazard[FIRST_WB + z][y];
+      end
+
+      assign forward_source[y][x] = hazard[FIRST_WB + x][y] & ~|overtaken;
+    end
   end
 
   // ==========================================================================

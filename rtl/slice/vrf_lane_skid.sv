@@ -29,6 +29,7 @@ module vrf_lane_skid #(
   output logic [1:0][7:0]  bank,
   output logic [1:0][6:0]  addr,
   output logic [63:0]      head_data,
+  output logic [1:0][63:0] slot_data,
   input  logic [1:0]       pop
 );
 
@@ -78,6 +79,7 @@ module vrf_lane_skid #(
 
   // The head word is chosen here from a register, ahead of the bank write select.
   assign head_data = read_slot_q ? data[1] : data[0];
+  assign slot_data = data;
 
   // entry registers
   for (genvar s = 0; s < 2; s++) begin : g_slot

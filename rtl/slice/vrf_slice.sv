@@ -95,6 +95,8 @@ module vrf_slice (
   localparam int WB_PORTS   = vrf_pkg::WB_PORTS;
   localparam int PORTS      = READ_PORTS + WB_PORTS;
   localparam int ENTRIES    = 2 * PORTS;
+  localparam int READS      = 2 * READ_PORTS;
+  localparam int WRITES     = 2 * WB_PORTS;
   localparam int OUTPUTS    = READ_PORTS + P + 2;
 
   assign scan_out = '0;
@@ -129,8 +131,11 @@ module vrf_slice (
   // verilator lint_off UNUSEDSIGNAL
   // Read ports hold no data.
   logic [PORTS-1:0][63:0]       head_data;
+  logic [PORTS-1:0][1:0][63:0]  slot_data;
   // verilator lint_on UNUSEDSIGNAL
   logic [ENTRIES-1:0]           entry_blocked;
+  logic [READS-1:0]             entry_forward;
+  logic [READS-1:0][WRITES-1:0] entry_forward_source;
   logic [ENTRIES-1:0]           entry_grant;
   logic [ENTRIES-1:0][ENTRIES-1:0] entry_bank_older;
 
@@ -180,25 +185,29 @@ module vrf_slice (
       .bank      (entry_bank[2*p +: 2]),
       .addr      (entry_addr[2*p +: 2]),
       .head_data (head_data[p]),
+      .slot_data (slot_data[p]),
       .pop       (entry_grant[2*p +: 2])
     );
   end
 
   vrf_lane_order u_order (
-    .clk         (vclk),
-    .rst_q_n     (rst_q_n),
-    .load        (entry_load),
-    .load_key    (load_key),
-    .load_bank   (load_bank),
-    .valid       (entry_valid),
-    .key         (entry_key),
-    .bank        (entry_bank),
-    .pop         (entry_grant),
-    .cmd_valid   (net_cmd_valid),
-    .cmd_tag     (net_cmd_tag),
-    .blocked     (entry_blocked),
-    .bank_older  (entry_bank_older),
-    .fence_clear (fence_clear)
+    .clk            (vclk),
+    .rst_q_n        (rst_q_n),
+    .load           (entry_load),
+    .load_key       (load_key),
+    .load_bank      (load_bank),
+    .valid          (entry_valid),
+    .head           (entry_head),
+    .key            (entry_key),
+    .bank           (entry_bank),
+    .pop            (entry_grant),
+    .cmd_valid      (net_cmd_valid),
+    .cmd_tag        (net_cmd_tag),
+    .blocked        (entry_blocked),
+    .forward        (entry_forward),
+    .forward_source (entry_forward_source),
+    .bank_older     (entry_bank_older),
+    .fence_clear    (fence_clear)
   );
 
   // ==========================================================================
@@ -301,6 +310,7 @@ module vrf_slice (
   // Bank arbitration
   // ==========================================================================
   logic [OUTPUTS-1:0][7:0]  read_select;
+  logic [READ_PORTS-1:0][WRITES-1:0] forward_select;
   logic [7:0]               bank_read_enable;
   logic [7:0][6:0]          bank_read_addr;
   logic [7:0][63:0]         bank_read_data;
@@ -311,37 +321,40 @@ module vrf_slice (
   vrf_bank_arbiter #(
     .P (P)
   ) u_arbiter (
-    .clk               (vclk),
-    .rst_q_n           (rst_q_n),
-    .scan_en           (scan_en),
-    .lane_valid        (entry_valid),
-    .lane_head         (entry_head),
-    .lane_blocked      (entry_blocked),
-    .lane_bank         (entry_bank),
-    .lane_addr         (entry_addr),
-    .lane_bank_older   (entry_bank_older),
-    .lane_data         (head_data[PORTS-1:READ_PORTS]),
-    .lane_grant        (entry_grant),
-    .perm_valid        (perm_valid),
-    .perm_bank         (perm_bank),
-    .perm_addr         (perm_addr),
-    .perm_grant        (perm_grant),
-    .index_valid       (idx_req_valid),
-    .index_bank        (idx_req_bank),
-    .index_addr        (idx_req_addr),
-    .index_grant       (idx_req_grant),
-    .write_strobe      (net_in_valid),
-    .write_valid       (write_valid),
-    .write_zero        (write_zero),
-    .write_bank        (write_bank),
-    .write_addr        (write_addr),
-    .write_data        (write_data),
-    .read_select       (read_select),
-    .bank_read_enable  (bank_read_enable),
-    .bank_read_addr    (bank_read_addr),
-    .bank_write_enable (bank_write_enable),
-    .bank_write_addr   (bank_write_addr),
-    .bank_write_data   (bank_write_data)
+    .clk                 (vclk),
+    .rst_q_n             (rst_q_n),
+    .scan_en             (scan_en),
+    .lane_valid          (entry_valid),
+    .lane_head           (entry_head),
+    .lane_blocked        (entry_blocked),
+    .lane_forward        (entry_forward),
+    .lane_forward_source (entry_forward_source),
+    .lane_bank           (entry_bank),
+    .lane_addr           (entry_addr),
+    .lane_bank_older     (entry_bank_older),
+    .lane_data           (head_data[PORTS-1:READ_PORTS]),
+    .lane_grant          (entry_grant),
+    .perm_valid          (perm_valid),
+    .perm_bank           (perm_bank),
+    .perm_addr           (perm_addr),
+    .perm_grant          (perm_grant),
+    .index_valid         (idx_req_valid),
+    .index_bank          (idx_req_bank),
+    .index_addr          (idx_req_addr),
+    .index_grant         (idx_req_grant),
+    .write_strobe        (net_in_valid),
+    .write_valid         (write_valid),
+    .write_zero          (write_zero),
+    .write_bank          (write_bank),
+    .write_addr          (write_addr),
+    .write_data          (write_data),
+    .read_select         (read_select),
+    .forward_select      (forward_select),
+    .bank_read_enable    (bank_read_enable),
+    .bank_read_addr      (bank_read_addr),
+    .bank_write_enable   (bank_write_enable),
+    .bank_write_addr     (bank_write_addr),
+    .bank_write_data     (bank_write_data)
   );
 
   // ==========================================================================
@@ -436,13 +449,15 @@ module vrf_slice (
   vrf_read_xbar #(
     .OUTPUTS (OUTPUTS)
   ) u_xbar (
-    .clk       (vclk),
-    .rst_q_n   (rst_q_n),
-    .scan_en   (scan_en),
-    .select    (read_select),
-    .bank_data (bank_read_data),
-    .out_valid (out_valid),
-    .out_data  (out_data)
+    .clk            (vclk),
+    .rst_q_n        (rst_q_n),
+    .scan_en        (scan_en),
+    .select         (read_select),
+    .bank_data      (bank_read_data),
+    .forward_select (forward_select),
+    .forward_data   (slot_data[PORTS-1:READ_PORTS]),
+    .out_valid      (out_valid),
+    .out_data       (out_data)
   );
 
   assign lane_rd0_rvalid = out_valid[0];

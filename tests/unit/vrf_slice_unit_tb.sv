@@ -446,6 +446,7 @@ module vrf_slice_unit_tb;
     logic [63:0] want [2];
     logic [63:0] items [2];
     int guard;
+    int forwarded;
     bit saw_hold;
 
     errors        = 0;
@@ -814,6 +815,66 @@ module vrf_slice_unit_tb;
     launch_pass(1'b0, want, check);
     items = '{64'd0, 64'd0};
     deliver(1'b0, items);
+    drain();
+
+    // ------------------------------------------------------------------------
+    $display("TEST chained reads beside permute writes");
+    // Permute writes take bank 3 in every cycle, so the write-backs of v3[0]
+    // wait. Each read of v3[0] is accepted one edge after a write-back and
+    // must return the youngest older value at the pipeline's latency.
+    for (int n = 0; n < 12; n++) begin
+      src_r = '{-1, -1};           src_j = '{0, 0};
+      dst_r = '{28 + n / 4, -1};   dst_j = '{(8 * (n % 4) + 3 - (28 + n / 4)) & 31, 0};
+      zero  = '{0, 0};
+      push_pass(src_r, src_j, 0, dst_r, dst_j, zero);
+    end
+    for (int n = 0; n < 12; n++) begin
+      wait_pass_ready(10);
+      want  = '{64'd0, 64'd0};
+      check = '{0, 0};
+      launch_pass(1'b0, want, check);
+    end
+    max_latency = 0;
+    forwarded   = 0;
+    write(0, 3, 0, word(3, 0, 20));
+    step(1);
+    for (int n = 0; n < 12; n++) begin
+      in_valid   = 1'b1;
+      in_data    = '0;
+      in_data[0] = word(28 + n / 4, n, 14);
+      ref_mem[28 + n / 4][(8 * (n % 4) + 3 - (28 + n / 4)) & 31] = in_data[0];
+      case (n)
+        0: begin
+          read(0, 3, 0, 4);
+          write(1, 3, 0, word(3, 0, 21));
+        end
+        1: begin
+          read(1, 3, 0, 4);
+          write(0, 3, 0, word(3, 0, 22));
+        end
+        2: read(2, 3, 0, 4);
+        6: read(0, 3, 0, 4);
+        default: ;
+      endcase
+      step(1);
+      if (dut.u_arbiter.forward_pick !== '0) begin
+        forwarded++;
+      end
+      if (n < 11 && dut.entry_valid[9:6] == '0) begin
+        fail($sformatf("write-backs of v3[0] performed %0d cycles into the permute writes", n));
+      end
+    end
+    in_valid = 1'b0;
+    in_data  = '0;
+    drain();
+    if (forwarded != 4) fail($sformatf("%0d forwarded reads, expected 4", forwarded));
+    if (max_latency > 6) fail($sformatf("chained read latency %0d", max_latency));
+    if (ref_mem[3][0] !== word(3, 0, 22)) fail("chained write-back model");
+    // the write-backs are performed once the permute writes stop
+    read(0, 3, 0, 4);
+    for (int n = 0; n < 12; n++) begin
+      read(1 + n % 2, 28 + n / 4, (8 * (n % 4) + 3 - (28 + n / 4)) & 31, 0);
+    end
     drain();
 
     // ------------------------------------------------------------------------
