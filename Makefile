@@ -17,6 +17,7 @@ include eco/slice_revb.mk
 include eco/top_revb.mk
 include scripts/checks.mk
 include tools/mutant_proofs.mk
+include tools/unit.mk
 
 # ============================================================================
 # Sources
@@ -63,6 +64,7 @@ CI_SIGNOFF      := signoff run -j $(CI_JOBS)
 ci:
 	@rm -f $(CI_LOGS)/times.txt
 	$(CI_STEP) lint $(MAKE) --no-print-directory lint
+	$(CI_STEP) unit $(MAKE) --no-print-directory unit unit-fail-once
 	$(CI_STEP) top-function $(CI_SIGNOFF) signoff/vrf_top.toml --only $(CI_TOP_CHECKS) \
 	    --out $(BUILD)/signoff/ci_top
 	$(CI_STEP) slice-design $(CI_SIGNOFF) signoff/vrf_slice.toml --only $(CI_SLICE_CHECKS) \
