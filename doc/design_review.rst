@@ -8,6 +8,11 @@ that review, and rows 14 to 19 the cases of a second pass over the same
 architecture. Rows 20 to 23 are the faults that the model checking of the
 permute path and the lane pipeline found ("Ovalle-VRF Specification", section
 13), and row 24 a fault that the channel-density check found in the placed top.
+Rows 25 and 26 come from the review of the read forwarding of the lane
+pipeline (section 4 of the specification). That review worked 55 cases in
+the forwarding testbench and the top bench's ordering, latency, workload and
+reset runs, and showed no fault. The two rows are behaviours that the review
+found outside the specification's wording.
 The following table gives each case, its severity, the fix as the design now
 stands and the bench run, model run or flow run that covers it.
 
@@ -185,4 +190,18 @@ stands and the bench run, model run or flow run that covers it.
 |     | control wires against the 400    |          |                                    |                                  |
 |     | estimated, and the band offers   |          |                                    |                                  |
 |     | 2,007 usable tracks.             |          |                                    |                                  |
++-----+----------------------------------+----------+------------------------------------+----------------------------------+
+| 25  | A reset of the vclk domain 3 to  | Low      | Allowed. The interface             | Forwarding testbench cases       |
+|     | 7 cycles after a read that is    |          | specification (section 7.1) now    | ``reset_at_offset0`` to ``9``    |
+|     | answered from a waiting          |          | says that such an element is       | (``make unit``); with            |
+|     | write-back. The read returns the |          | undefined after the reset, as for  | ``+reset_strict`` cases 3 to 7   |
+|     | write-back's word, and the reset |          | any discarded write-back.          | fail by design of that option    |
+|     | then discards the write-back, so |          |                                    |                                  |
+|     | the bank keeps the old word.     |          |                                    |                                  |
++-----+----------------------------------+----------+------------------------------------+----------------------------------+
+| 26  | ``scan_en`` pulsed high for one  | Low      | None. ``scan_en`` must be low in   | Forwarding testbench, scan case  |
+|     | cycle while a write-back waits   |          | functional operation (interface    | (logged, not counted)            |
+|     | reloads its skid slot, and a     |          | specification, section 8), and     |                                  |
+|     | later read returns the old bank  |          | the design before forwarding did   |                                  |
+|     | word.                            |          | the same.                          |                                  |
 +-----+----------------------------------+----------+------------------------------------+----------------------------------+

@@ -539,6 +539,10 @@ effects.
   performed whole or discarded.
 * A read accepted before the reset returns its response only if the response
   appears before the read pipeline is cleared, and then with the correct value.
+  A read answered from a waiting write-back can therefore return that
+  write-back's word although the reset then discards the write-back, so the
+  bank keeps the old word. An element with a write-back in flight at the
+  reset is therefore undefined after it, as for any discarded write-back.
   From the eighth ``vclk`` edge after ``vrst_n`` falls, ``rvalid`` and
   ``cmd_done`` stay low until new requests are accepted.
 * A command accepted before the reset never completes. Each element that it was
