@@ -1,5 +1,5 @@
 # ============================================================================
-# equiv.mk : eqcheck of the placed slice against its RTL
+# equiv.mk : eqcheck of the placed slice and the routed top against RTL
 # ============================================================================
 # Needs tools/tools.mk and flow/flow.mk first (the synthesis rule, FLOW_HOME
 # and the placed database).
@@ -30,3 +30,19 @@ slice-equiv: $(SLICE_EQUIV_DB) $(SLICE_SYNTH)/vrf_slice.v
 	EQUIV_LIBS='$(strip $(EQUIV_LIBS))' EQUIV_REMOVE_PORTS=scan_out \
 	    tools/eqcheck_run.sh $(SLICE_EQUIV) vrf_slice tools/eqcheck_slice.yaml \
 	    $(SLICE_EQUIV_DB) $(SLICE_SYNTH)/stages $(SLICE_RTL)
+
+# ============================================================================
+# Routed top
+# ============================================================================
+# The final netlist against the RTL, with the slices as black boxes, scan_en
+# held low and the scan outputs left out. The class order's tie cell stands
+# in both.
+
+TOP_EQUIV := $(FLOW_BUILD)/equiv/vrf_top
+
+.PHONY: top-equiv
+top-equiv: $(TOP_RESULT)/6_final.def $(TOP_SYNTH)/vrf_top.v
+	GATESYN=$(GATESYN) LAYPNR=$(OPENROAD_EXE) EQCHECK=$(EQCHECK) \
+	EQUIV_LIBS='$(strip $(EQUIV_LIBS))' EQUIV_REMOVE_PORTS=scan_out EQUIV_BLACKBOX=vrf_slice \
+	    tools/eqcheck_run.sh $(TOP_EQUIV) vrf_top tools/eqcheck_top.yaml \
+	    $(TOP_RESULT)/6_final.odb $(TOP_SYNTH)/stages $(TOP_RTL)

@@ -22,5 +22,5 @@ TOP_REVB_EQUIV := $(FLOW_BUILD)/equiv/vrf_top_revb
 top-revb-equiv: $(TOP_REVB_RESULT)/6_final.def $(TOP_REVB_SYNTH)/vrf_top.v
 	GATESYN=$(GATESYN) LAYPNR=$(OPENROAD_EXE) EQCHECK=$(EQCHECK) \
 	EQUIV_LIBS='$(strip $(EQUIV_LIBS))' EQUIV_REMOVE_PORTS=scan_out EQUIV_BLACKBOX=vrf_slice \
-	    tools/eqcheck_run.sh $(TOP_REVB_EQUIV) vrf_top tools/eqcheck_top_revb.yaml \
+	    tools/eqcheck_run.sh $(TOP_REVB_EQUIV) vrf_top tools/eqcheck_top.yaml \
 	    $(TOP_REVB_RESULT)/6_final.odb $(TOP_REVB_SYNTH)/stages $(TOP_REVB_RTL)
