@@ -5,6 +5,7 @@
   "rtl/common/vrf_bank.sv",
   "rtl/common/vrf_clock_gate.sv",
   "rtl/common/vrf_sync.sv",
+  "rtl/common/vrf_tie.sv",
   "rtl/slice/vrf_addr_gen.sv",
   "rtl/slice/vrf_addr_gen_index.sv",
   "rtl/slice/vrf_addr_gen_setup.sv",

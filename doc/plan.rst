@@ -340,8 +340,13 @@ revision B as well, because with ties between retried slots broken by slot
 number alone, a slot can lose every tie to a lower-numbered one and starve.
 
 Slot a ranks ahead of slot b by class first and then by age, as given in the
-following table. The class order is a local parameter of the selector
-(``RETRY_FIRST``).
+following table. The class order is one signal (``retry_first``) from a tie
+cell behind a wrapper (``vrf_tie``), set low or high by the selector's local
+parameter ``RETRY_FIRST``. Synthesis keeps the cell, so the constant is not
+folded into the precomputed next states. The signal enters only the class bit
+of each slot, which is formed for every fill of the slot from registers alone,
+ahead of the decisions of the pass. The admission levels and the one-cycle
+selection are unchanged.
 
 +--------------+----------------------------+------------------------------------------------+
 | Revision     | Class order                | Within a class                                 |
@@ -513,8 +518,8 @@ A, given in the following table. Both revisions ship.
 | Change         | Level          | Revision A                     | Revision B                     |
 +================+================+================================+================================+
 | Retry priority | Top, pass      | New slots rank ahead of        | Retried slots rank ahead of    |
-|                | selector       | retried ones, so a gather      | new ones (``RETRY_FIRST`` = 1) |
-|                |                | element can starve             |                                |
+|                | selector       | retried ones, so a gather      | new ones (``RETRY_FIRST`` = 1, |
+|                |                | element can starve             | the class order's tie high)    |
 +----------------+----------------+--------------------------------+--------------------------------+
 | Segment mask   | Slice, address | A segment read past vl reads   | The zero flag is set for src   |
 |                | generator      | the bank and writes element    | >= vl on all 9 bits, so the    |
@@ -522,10 +527,14 @@ A, given in the following table. Both revisions ship.
 |                |                |                                | is written                     |
 +----------------+----------------+--------------------------------+--------------------------------+
 
-Both are designed in from the start. The first changes only the order of the
-two classes, which the selector already compares, so the loop keeps its depth.
-The second adds one 9-bit compare and reuses the zero flag that indexed
-permutes already carry to the source slice. All eight slice instances take it.
+Both are designed in from the start. The first changes only the tie cell that
+gives the class order. The floorplan keeps that tie as one cell on one net,
+where the flow would give each load a tie of its own. On the routed top the
+ECO rebuilds the cell on its own site with the tie-high master of the same
+footprint, keeps its name and net, and routes that one net again. No cell is
+added or moved, and the clock tree and the selection loop are untouched. The
+second adds one 9-bit compare and reuses the zero flag that indexed permutes
+already carry to the source slice. All eight slice instances take it.
 
 The budgets of each change are given in the following table.
 

@@ -3,7 +3,7 @@
 @@ -29,7 +29,7 @@
  );
  
-   // Class order between new and retried slots.
+   // Class order between new and retried slots, given to its tie cell
 -  localparam logic RETRY_FIRST = 1'b0;
 +  localparam logic RETRY_FIRST = 1'b1;
  

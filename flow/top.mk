@@ -7,7 +7,7 @@
 TOP_CONFIG   := flow/vrf_top/config.mk
 TOP_SYNTH    ?= $(FLOW_BUILD)/synth/vrf_top
 TOP_RTL      ?= rtl/vrf_pkg.sv rtl/common/vrf_clock_gate.sv rtl/common/vrf_sync.sv \
-                rtl/slice/vrf_slice.sv $(sort $(wildcard rtl/top/*.sv))
+                rtl/common/vrf_tie.sv rtl/slice/vrf_slice.sv $(sort $(wildcard rtl/top/*.sv))
 TOP_WORK     := $(abspath $(FLOW_BUILD)/vrf_top)
 TOP_RESULT   := $(TOP_WORK)/results/asap7/vrf_top/base
 TOP_STAMPS   := $(TOP_WORK)/stamps
@@ -53,8 +53,9 @@ endef
 # Layout stages
 # ============================================================================
 
-TOP_FLOORPLAN_SCRIPTS := $(addprefix flow/scripts/,top_geometry.tcl top_size.tcl top_pins.tcl \
-                         scan_swap.tcl top_slices.tcl top_taps.tcl top_pdn.tcl top_bumps.tcl top_rc.tcl)
+TOP_FLOORPLAN_SCRIPTS := $(addprefix flow/scripts/,top_geometry.tcl top_size.tcl top_class_tie.tcl \
+                         top_pins.tcl scan_swap.tcl top_slices.tcl top_taps.tcl top_pdn.tcl \
+                         top_bumps.tcl top_rc.tcl)
 
 $(TOP_STAMPS)/floorplan.sha: private STAMP_SETTINGS = $(call top_settings,Design); \
     $(call top_settings,Corners); $(call top_settings,Floorplan)
@@ -69,7 +70,7 @@ $(TOP_STAMPS)/place.sha: private STAMP_SETTINGS = $(call top_settings,Placement)
 # The floorplan's database holds no timing views, so each stage that times the
 # slices names their views again.
 $(TOP_STAMPS)/place.sha: $(TOP_RESULT)/2_floorplan.odb $(TOP_SLICE_SLOW) $(TOP_SLICE_FAST) \
-        flow/scripts/top_geometry.tcl \
+        flow/scripts/top_geometry.tcl flow/scripts/top_class_tie.tcl \
         flow/scripts/top_spine.tcl flow/scripts/top_post_place.tcl flow/scripts/top_trunk.tcl \
         flow/scripts/top_scan.tcl flow/scripts/top_spares.tcl flow/scripts/top_ports.tcl FORCE
 	$(content_stamp)

@@ -34,18 +34,22 @@ checks: scan-flush-slice scan-flush-top xcheck-rtl xcheck-slices xcheck-netlist 
 # Functional models of every cell of the three Vt flavours, read from the
 # slow corner's Liberty. That leaves out the clock gate, whose model stands
 # in sim/ with the macro's. Tap and fill cells get the kit's empty modules.
+# The tie cells that the RTL instantiates also have a model in sim/, so
+# their Liberty models are dropped to avoid a second definition.
 
 CELL_LIBERTY   := $(filter-out %_FAKE.lib,$(wildcard $(foreach vt,LVT RVT SLVT, \
                   $(ASAP7_NLDM)/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib*)))
 CELL_MODELS    := $(CHECKS_BUILD)/models/asap7_cells.v
 MODEL_LIST     := $(CHECKS_BUILD)/models/models.txt
+SIM_CELLS      := $(basename $(notdir $(wildcard sim/TIE*_ASAP7_*.sv)))
 
-$(CELL_MODELS): $(CELL_LIBERTY)
+$(CELL_MODELS): $(CELL_LIBERTY) $(wildcard sim/TIE*_ASAP7_*.sv)
 	@mkdir -p $(@D)
 	@test -n "$(CELL_LIBERTY)"
 	@echo "cell models from $(words $(CELL_LIBERTY)) Liberty files"
 	@TMPDIR=/tmp yosys -q -l $(@D)/models.log \
-	    -p '$(foreach lib,$(CELL_LIBERTY),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@'
+	    -p '$(foreach lib,$(CELL_LIBERTY),read_liberty -ignore_miss_func $(lib);) delete $(SIM_CELLS);' \
+	    -p 'write_verilog -noattr $@'
 
 PHYSICAL_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v
 
@@ -233,6 +237,13 @@ checks-fail-once: $(MODEL_LIST)
 	    > $(FAULTS)/violations_moved.txt
 	! cmp -s $(TOP_DRC_VIOLATIONS) $(FAULTS)/violations_moved.txt
 	$(call expect_fail,bank pin markers with one marker moved 5 um,$(call drc_bank_pins,$(FAULTS)/violations_moved.txt))
+	awk '$$1 == "COMPONENTS" { $$2 += 251; inside = 1 } $$1 == "END" { inside = 0 } \
+	    inside && $$1 == "-" && $$3 !~ /^(DECAP|FILLER|TAPCELL)/ && $$NF == ";" && added < 251 { \
+	        print; $$2 = "eco_fault_" $$2; added++ } { print }' $(TOP_REVB_RESULT)/6_final.def \
+	    > $(FAULTS)/top_revb_added.def
+	$(call expect_fail,top ECO count with 251 cells added,python3 scripts/top_eco_count.py $(TOP_ROUTED) \
+	    $(FAULTS)/top_revb_added.def $(TOP_REVB_MAX_CELLS) $(TOP_REVB_MAX_GATES) > $(FAULTS)/top_eco_count.log)
+	grep -q 'over its budget' $(FAULTS)/top_eco_count.log
 	@echo "checks-fail-once: every check failed on its bad input"
 
 # ============================================================================

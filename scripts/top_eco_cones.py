@@ -7,7 +7,10 @@
 Simulates both gate-level netlists on the same random words, with every
 register output, black-box output and port as a free input, and finds the
 endpoints (register and black-box inputs, output ports) whose function
-differs. For each one it writes the smallest change found into PATCH_FILE:
+differs. A tie cell that the new netlist holds under the same name as the
+old one, but of the other value, is swapped first, and the old netlist is
+compared with that swap made. For each endpoint that still differs it
+writes the smallest change found into PATCH_FILE:
 a net of the old netlist that already carries the new function, one gate
 over the old next-state nets, or else a copy of the new netlist's cone down
 to nets that the old netlist has. Each old net is given with its twins of
@@ -195,6 +198,38 @@ class Netlist:
             all(function is not None for function in cell["outputs"].values())
 
 
+def tie_value(cells, master):
+    """0 or 1 for a tie cell, else None."""
+    cell = cells.get(master)
+    if cell is None or cell["inputs"] or cell["state"] or len(cell["outputs"]) != 1:
+        return None
+    function = next(iter(cell["outputs"].values()))
+    return {"0": 0, "1": 1}.get((function or "").strip())
+
+
+def swap_ties(old, new):
+    """Tie cells of the new netlist whose namesake in the old one gives the
+    other value. Each is swapped in the old netlist, which then drives the
+    same net from the new master's output pin."""
+    swaps = []
+    for name, (master, connections) in sorted(new.insts.items()):
+        value = tie_value(new.cells, master)
+        if value is None or name not in old.insts:
+            continue
+        old_master, old_connections = old.insts[name]
+        old_value = tie_value(old.cells, old_master)
+        if old_value is None or old_value == value:
+            continue
+        if len(old_connections) != 1 or len(connections) != 1:
+            fail(f"tie cell {name} has other than one connection")
+        net = next(iter(old_connections.values()))
+        new_pin = next(iter(connections))
+        old.insts[name] = (master, {new_pin: net})
+        old.driver[net] = (name, new_pin)
+        swaps.append((name, old_master, master))
+    return swaps
+
+
 # The words are drawn in segments of unlike bias (AND or OR of several uniform
 # words), because the selector's compares of narrow fields are rare events
 # under uniform words alone, and a net that differs only there would pass.
@@ -347,6 +382,11 @@ def main():
     if not old.insts or not new.insts:
         fail("a netlist holds no instance")
 
+    swaps = swap_ties(old, new)
+    print(f"eco cones: {len(swaps)} tie cells swapped")
+    for name, old_master, master in swaps:
+        print(f"eco cones: tie {name} from {old_master} to {master}")
+
     old_values = simulate(old)
     new_values = simulate(new)
     old_ends = endpoints(old)
@@ -389,7 +429,7 @@ def main():
     print(f"eco cones: {len(distinct)} distinct new functions, {len(absent)} on no old net, "
           f"so at least {len(absent)} gates")
 
-    lines = []
+    lines = [f"swap\t{name}\t{master}" for name, _, master in swaps]
     new_cells = {}
     added = 0
 

@@ -5,15 +5,19 @@
 """Usage: top_eco_count.py START_DEF FINAL_DEF MAX_CELLS MAX_GATES
 
 Compares the components of two DEF files of one design. Fill, decap and tap
-cells are left out. Cells added and moved together must stay within
-MAX_CELLS, and the gates of the change (logic cells added, and spare gates
-whose inputs left their tie net) within MAX_GATES."""
+cells are left out. A cell that keeps its name but takes a master of another
+function (a tie-low cell made tie-high) is swapped, and one that only takes
+another size or Vt is resized. Cells added, moved and swapped together must
+stay within MAX_CELLS, and the gates of the change (logic cells added and
+swapped, and spare gates whose inputs left their tie net) within MAX_GATES."""
 
 import re
 import sys
 
 PHYSICAL = re.compile(r"^(DECAP|FILLER|TAPCELL)")
 SPARE = re.compile(r"^spare_\d+_\d+$")
+# function of a master: its name without drive strength and Vt
+FUNCTION = re.compile(r"^(.+?)x(p?\d+)[a-z]*_ASAP7_75t_[A-Z]+$")
 
 
 def fail(text):
@@ -96,18 +100,29 @@ def main():
     removed = sorted(set(start) - set(final))
     common = set(start) & set(final)
     moved = sorted(name for name in common if start[name][1] != final[name][1])
-    resized = sorted(name for name in common if start[name][0] != final[name][0])
+
+    def function(master):
+        match = FUNCTION.match(master)
+        return match.group(1) if match else master
+
+    changed = [name for name in common if start[name][0] != final[name][0]]
+    swapped = sorted(name for name in changed
+                     if function(start[name][0]) != function(final[name][0]))
+    resized = sorted(set(changed) - set(swapped))
     spares = sorted(name for name in common if SPARE.match(name)
                     and final_tied.get(name, 0) < start_tied.get(name, 0))
-    gates = len(added) + len(spares)
+    cells = len(added) + len(moved) + len(swapped)
+    gates = len(added) + len(swapped) + len(spares)
 
     print(f"eco count: {len(added)} added, {len(moved)} moved, {len(removed)} removed, "
-          f"{len(resized)} resized, {len(spares)} spares used")
-    print(f"eco count: {len(added) + len(moved)} cells added or moved (limit {max_cells}), "
+          f"{len(resized)} resized, {len(swapped)} swapped, {len(spares)} spares used")
+    print(f"eco count: {cells} cells added, moved or swapped (limit {max_cells}), "
           f"{gates} gates (limit {max_gates})")
+    for name in swapped[:5]:
+        print(f"eco count: swapped {name} from {start[name][0]} to {final[name][0]}")
     for name in added[:5] + moved[:5]:
         print(f"eco count: such as {name} {final[name][0]}")
-    if len(added) + len(moved) > max_cells or gates > max_gates:
+    if cells > max_cells or gates > max_gates:
         fail("the ECO is over its budget")
     print("eco count PASS")
 

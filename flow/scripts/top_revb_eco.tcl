@@ -1,8 +1,10 @@
 # ============================================================================
 # top_revb_eco.tcl : revision B logic patched into the routed top
 # ============================================================================
-# The patch file (scripts/top_eco_cones.py) lists the cells to add, their pins
-# and the endpoints to move onto new nets. Each net of revision A is given
+# The patch file (scripts/top_eco_cones.py) lists the tie cells to swap, the
+# cells to add, their pins and the endpoints to move onto new nets. A swapped
+# tie cell takes the other master on its own site and keeps its name and its
+# net, so only that net is routed again. Each net of revision A is given
 # with its copies of the same function in the final netlist, and the copy
 # with a pin nearest the new cell serves, so that no far driver takes the
 # new load.
@@ -53,6 +55,7 @@ proc net_distance {net x y} {
 # Patch file
 # ============================================================================
 
+set swaps   {}
 set cells   {}
 set pins    {}
 set sinks   {}
@@ -61,6 +64,7 @@ foreach line [split [read $channel] \n] {
     if {$line eq "" || [string index $line 0] eq "#"} continue
     set fields [split $line \t]
     switch -- [lindex $fields 0] {
+        swap    { lappend swaps [lrange $fields 1 2] }
         cell    { lappend cells [lrange $fields 1 2] }
         pin     { lappend pins [lrange $fields 1 3] }
         sink    { lappend sinks [lrange $fields 1 2] }
@@ -68,8 +72,8 @@ foreach line [split [read $channel] \n] {
     }
 }
 close $channel
-if {![llength $sinks]} {
-    error "top revb: the patch moves no endpoint"
+if {![llength $swaps] && ![llength $sinks]} {
+    error "top revb: the patch changes nothing"
 }
 
 # Every reference to revision A is resolved before anything is rewired: each
@@ -155,8 +159,70 @@ proc anchor {cell} {
 # Incremental session
 # ============================================================================
 
-remove_fillers
+# Fill cells make way only for new cells. A swapped tie keeps its site.
+if {[llength $cells]} {
+    remove_fillers
+}
 global_route -start_incremental
+
+# ============================================================================
+# Tie cells
+# ============================================================================
+
+set touched [dict create]
+foreach entry $swaps {
+    lassign $entry name master_name
+    set inst [find_object Inst $name]
+    if {$inst eq "NULL"} {
+        error "top revb: no tie cell $name"
+    }
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+        error "top revb: no master $master_name"
+    }
+    set old_master [$inst getMaster]
+    if {[$master getWidth] != [$old_master getWidth] || [$master getHeight] != [$old_master getHeight]} {
+        error "top revb: $master_name does not fit the site of $name"
+    }
+
+    set outputs [lmap iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set iterm
+    }]
+    set new_outputs [lmap mterm [$master getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "OUTPUT"} continue
+        set mterm
+    }]
+    if {[llength $outputs] != 1 || [llength $new_outputs] != 1} {
+        error "top revb: $name or $master_name is not a tie cell"
+    }
+    set net [[lindex $outputs 0] getNet]
+    if {$net eq "NULL"} {
+        error "top revb: the tie cell $name drives no net"
+    }
+
+    # The two kinds of tie name their output pins apart (L and H), so the cell
+    # is rebuilt on its site, with its name, orientation and net.
+    lassign [$inst getLocation] x y
+    set orient [$inst getOrient]
+    set status [$inst getPlacementStatus]
+    set keep [$inst isDoNotTouch]
+    set keep_net [$net isDoNotTouch]
+    set old_name [$old_master getName]
+    $inst setDoNotTouch 0
+    $net setDoNotTouch 0
+    odb::dbInst_destroy $inst
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus $status
+    [$inst findITerm [[lindex $new_outputs 0] getName]] connect $net
+    $inst setDoNotTouch $keep
+    $net setDoNotTouch $keep_net
+    dict set touched [$net getName] 1
+    puts "top revb: tie $name from $old_name to $master_name on net [$net getName]"
+}
+puts "top revb: [llength $swaps] tie cells swapped"
 
 # ============================================================================
 # Cells and nets
@@ -200,7 +266,6 @@ proc reference_net {reference x y} {
 set added  0
 set reused 0
 set new_insts [dict create]
-set touched [dict create]
 set created [dict create]
 foreach entry $cells {
     lassign $entry cell master_name
@@ -318,55 +383,56 @@ while {[llength $released]} {
 puts [format "top revb: %d cells added, %d spares used, %d cells swept" $added $reused $swept]
 
 # ============================================================================
-# Placement
+# Placement and timing repair of new cells
 # ============================================================================
-# Only the new cells may move: every other cell, the spares in use too, is
-# locked for the legalizer and gets its own status back.
+# A patch of tie swaps alone adds no cell and moves none, so both are left out.
 
-set statuses [dict create]
-foreach inst [$block getInsts] {
-    if {[dict exists $new_insts [$inst getName]]} continue
-    set status [$inst getPlacementStatus]
-    if {$status in {PLACED FIRM}} {
-        dict set statuses $inst $status
-        $inst setPlacementStatus LOCKED
+if {[llength $cells]} {
+    # Only the new cells may move: every other cell, the spares in use too, is
+    # locked for the legalizer and gets its own status back.
+
+    set statuses [dict create]
+    foreach inst [$block getInsts] {
+        if {[dict exists $new_insts [$inst getName]]} continue
+        set status [$inst getPlacementStatus]
+        if {$status in {PLACED FIRM}} {
+            dict set statuses $inst $status
+            $inst setPlacementStatus LOCKED
+        }
     }
-}
-detailed_placement -max_displacement {40 20}
+    detailed_placement -max_displacement {40 20}
 
-# ============================================================================
-# Timing repair
-# ============================================================================
-# The new cells and the old nets that they load are repaired at the slow
-# corner on estimated wires. Every cell of revision A is kept as it is, so
-# that repair adds buffers and sizes new cells only.
+    # The new cells and the old nets that they load are repaired at the slow
+    # corner on estimated wires. Every cell of revision A is kept as it is, so
+    # that repair adds buffers and sizes new cells only.
 
-set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC_FILE)
-set_propagated_clock [all_clocks]
+    set ::clock_tree_built 1
+    read_sdc $::env(TOP_SDC_FILE)
+    set_propagated_clock [all_clocks]
 
-set kept {}
-foreach inst [$block getInsts] {
-    if {![dict exists $new_insts [$inst getName]] && ![$inst isDoNotTouch]} {
-        $inst setDoNotTouch 1
-        lappend kept $inst
+    set kept {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $new_insts [$inst getName]] && ![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend kept $inst
+        }
     }
-}
-set before [llength [$block getInsts]]
-estimate_parasitics -placement
-report_worst_slack -max
-repair_design
-repair_timing -setup -setup_margin $::env(TOP_REVB_SETUP_MARGIN) -skip_last_gasp
-report_worst_slack -max
-foreach inst $kept {
-    $inst setDoNotTouch 0
-}
-set repaired [expr {[llength [$block getInsts]] - $before}]
-puts [format "top revb: %d cells added by timing repair" $repaired]
+    set before [llength [$block getInsts]]
+    estimate_parasitics -placement
+    report_worst_slack -max
+    repair_design
+    repair_timing -setup -setup_margin $::env(TOP_REVB_SETUP_MARGIN) -skip_last_gasp
+    report_worst_slack -max
+    foreach inst $kept {
+        $inst setDoNotTouch 0
+    }
+    set repaired [expr {[llength [$block getInsts]] - $before}]
+    puts [format "top revb: %d cells added by timing repair" $repaired]
 
-detailed_placement -max_displacement {40 20}
-dict for {inst status} $statuses {
-    $inst setPlacementStatus $status
+    detailed_placement -max_displacement {40 20}
+    dict for {inst status} $statuses {
+        $inst setPlacementStatus $status
+    }
 }
 check_placement -verbose
 
@@ -390,7 +456,9 @@ global_route -end_incremental
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 detailed_route -output_drc $::env(REPORTS_DIR)/5_revb_drc.rpt -verbose 1
 
-filler_placement $::env(FILL_CELLS)
+if {[llength $cells]} {
+    filler_placement $::env(FILL_CELLS)
+}
 global_connect
 check_placement -verbose
 

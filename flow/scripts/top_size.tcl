@@ -16,3 +16,10 @@ puts [format "top size: slices at y %.3f, band %.3f to %.3f um (%.3f um tall)" \
     $::top(slice_y) $::top(band_y0) $::top(band_y1) $::top(band_height)]
 puts [format "top size: die %.3f x %.3f um, aspect ratio %.2f" \
     $::top(die_width) $::top(die_height) [expr {$::top(die_width) / $::top(die_height)}]]
+
+# ============================================================================
+# Class order tie
+# ============================================================================
+
+source [file join [file dirname [info script]] top_class_tie.tcl]
+class_tie_hold 1

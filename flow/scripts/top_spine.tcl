@@ -16,6 +16,10 @@
 source [file join [file dirname [info script]] top_geometry.tcl]
 top_geometry
 
+# The class order's tie net is buffered from here on.
+source [file join [file dirname [info script]] top_class_tie.tcl]
+class_tie_hold 0
+
 set block [ord::get_db_block]
 
 # Instance name without the escapes of the flat netlist

@@ -28,7 +28,7 @@ module vrf_pass_selector
   output logic                                   passes_pending
 );
 
-  // Class order between new and retried slots.
+  // Class order between new and retried slots, given to its tie cell
   localparam logic RETRY_FIRST = 1'b0;
 
   localparam int SLOTS      = NET_WIDTH;
@@ -238,13 +238,27 @@ module vrf_pass_selector
   // slot is new. The class order therefore follows from the loads alone, and
   // the age order breaks ties: a loaded slot is the youngest, and slots
   // loaded at one edge rank by number.
-  function automatic logic first_ranks(input int fill_a, input int fill_b, input logic older);
+  //
+  // The class order comes from a kept tie cell, so that synthesis cannot fold
+  // it into the precomputed next states and a revision changes that cell
+  // alone. It enters only the class bit of a slot for each fill, which is set
+  // when the slot's class ranks first.
+  logic retry_first;
+
+  vrf_tie #(.VALUE(RETRY_FIRST)) u_class_order (
+    .value (retry_first)
+  );
+
+  function automatic logic class_bit(input int fill, input logic retry_ahead);
+    return (fill == 0) ? retry_ahead : ~retry_ahead;
+  endfunction
+
+  function automatic logic first_ranks(input int fill_a, input int fill_b, input logic older,
+                                       input logic retry_ahead);
     if (fill_a != 0 && fill_b != 0) begin
       return 1'b1;
-    end else if (fill_a != 0) begin
-      return ~RETRY_FIRST;
-    end else if (fill_b != 0) begin
-      return RETRY_FIRST;
+    end else if (fill_a != 0 || fill_b != 0) begin
+      return class_bit(fill_a, retry_ahead);
     end
     return older;
   endfunction
@@ -296,7 +310,7 @@ module vrf_pass_selector
           for (int fe = 0; fe < 2; fe++) begin
             for (int fo = 0; fo < 3; fo++) begin
               if (int'(case_fill[E][k]) == fe && int'(case_fill[O][k]) == fo) begin
-                first_wins = first_ranks(fe, fo, older_q[E][O]);
+                first_wins = first_ranks(fe, fo, older_q[E][O], retry_first);
                 if (fe != 0 || fo != 0) begin
                   same_dst = item_dst_bank[item_of(E, fe)] == item_dst_bank[item_of(O, fo)];
                 end
@@ -424,7 +438,7 @@ module vrf_pass_selector
                 if ((fa != 0 || fb != 0) &&
                     int'(case_fill[a][k]) == fa && int'(case_fill[b][k]) == fb) begin
                   older_case[k] = fb != 0;
-                  first_case[k] = first_ranks(fa, fb, 1'b0);
+                  first_case[k] = first_ranks(fa, fb, 1'b0, retry_first);
                   slice_case[k] = item_src_slice[item_of(a, fa)] == item_src_slice[item_of(b, fb)];
                   bank_case[k]  = slice_case[k] &&
                                   item_src_bank[item_of(a, fa)] == item_src_bank[item_of(b, fb)];
@@ -469,7 +483,7 @@ module vrf_pass_selector
                 assign bank_option[3*fa+fb]  = bank_block_q[a][b] | bank_block_q[b][a];
               end else begin : g_fill
                 assign older_option[3*fa+fb] = fb != 0;
-                assign first_option[3*fa+fb] = first_ranks(fa, fb, 1'b0);
+                assign first_option[3*fa+fb] = first_ranks(fa, fb, 1'b0, retry_first);
                 assign slice_option[3*fa+fb] = item_src_slice[ITEM_A] == item_src_slice[ITEM_B];
                 assign bank_option[3*fa+fb]  = item_src_slice[ITEM_A] == item_src_slice[ITEM_B] &&
                                                item_src_bank[ITEM_A] == item_src_bank[ITEM_B];
