@@ -245,6 +245,21 @@ foreach entry $left {
             set best_cost $cost
         }
     }
+    # Where no cell fits the setup room, an endpoint that already meets hold
+    # keeps its path and stays short of the margin alone: a delay cell there
+    # would trade a met hold for a setup miss.
+    if {$best eq "" && $need <= $margin} {
+        set load [sta::sta_to_db_pin $pin]
+        set new_net [$load getNet]
+        $load disconnect
+        $load connect $old_net
+        odb::dbInst_destroy [$block findInst $buffer]
+        odb::dbNet_destroy $new_net
+        lappend short $name
+        puts [format "top eco: %s meets hold, %.1f ps short of the margin, no cell within %.1f ps of setup room" \
+            $name $need $room]
+        continue
+    }
     if {$best eq ""} {
         set best [lindex $::delay_cells end]
         lappend short $name
