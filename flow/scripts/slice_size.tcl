@@ -50,7 +50,8 @@ set core_width   [expr {round($::env(SLICE_CORE_WIDTH) / $width_step) * $width_s
 set macro_height 33.600
 set column_height [expr {4 * $macro_height + 2 * 4.32}]
 
-set needed_height [expr {($cell_area + $scan_growth + $macro_area) / $utilization / $core_width}]
+set growth        $::env(SLICE_ROUTED_GROWTH)
+set needed_height [expr {(($cell_area + $scan_growth) * $growth + $macro_area) / $utilization / $core_width}]
 set core_height   [expr {max($needed_height, $column_height)}]
 set core_height   [expr {ceil($core_height / 2.16) * 2.16}]
 

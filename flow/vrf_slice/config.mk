@@ -45,9 +45,12 @@ export DONT_USE_CELLS      = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQ*
 # Floorplan
 # ============================================================================
 
-# Core width from the top's row of eight slices, height from the area.
+# Core width from the top's row of eight slices, height from the area. The
+# clock tree, hold buffers and repair grow the cells by about 15% from
+# synthesis to routing, and the utilization target holds for the routed slice.
 export SLICE_CORE_WIDTH    = 77.0
 export SLICE_UTILIZATION   = 0.46
+export SLICE_ROUTED_GROWTH = 1.15
 
 # Core M5 straps, shared by the grid and the pin placement
 export SLICE_STRAP_WIDTH   = 0.120
