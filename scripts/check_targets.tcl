@@ -1,14 +1,16 @@
 # ============================================================================
-# check_targets.tcl : utilization, SLVT share and channels of a DEF
+# check_targets.tcl : utilization, SLVT, channels and aspect of a DEF
 # ============================================================================
-# TARGET=utilization|slvt|channels DEF=FILE LEFS="FILE ..." \
+# TARGET=utilization|slvt|channels|aspect DEF=FILE LEFS="FILE ..." \
 #     openroad -exit -no_init scripts/check_targets.tcl
 # LABEL names the level or stage in the result line.
 
 set utilization_target 46.0
-set utilization_band   2.0
+set utilization_band   1.0
 set slvt_limit         28.0
 set channel_limit      12.0
+set aspect_min         2.9
+set aspect_max         3.1
 
 proc finish {verdict text} {
     puts "$::label $verdict: $text"
@@ -23,7 +25,7 @@ foreach name {TARGET DEF LEFS} {
 }
 set target $::env(TARGET)
 set label  [expr {[info exists ::env(LABEL)] ? "$::env(LABEL) $target" : $target}]
-if {$target ni {utilization slvt channels}} {
+if {$target ni {utilization slvt channels aspect}} {
     finish FAIL "unknown target $target"
 }
 foreach file [concat $::env(LEFS) [list $::env(DEF)]] {
@@ -114,6 +116,23 @@ if {$target eq "slvt"} {
     set share [expr {100.0 * $slvt / $cells}]
     set text [format "%.1f%% (%d of %d cells), limit %.0f%%" $share $slvt $cells $slvt_limit]
     finish [expr {$share <= $slvt_limit ? "PASS" : "FAIL"}] $text
+}
+
+# ============================================================================
+# Aspect ratio of the die
+# ============================================================================
+
+if {$target eq "aspect"} {
+    set die    [$block getDieArea]
+    set width  [expr {double([$die xMax] - [$die xMin]) / $dbu}]
+    set height [expr {double([$die yMax] - [$die yMin]) / $dbu}]
+    if {$height <= 0} {
+        finish FAIL "the DEF has no die area"
+    }
+    set ratio [expr {$width / $height}]
+    set text [format "%.3f x %.3f um, %.2f to 1, target %.1f to %.1f" \
+        $width $height $ratio $aspect_min $aspect_max]
+    finish [expr {$ratio >= $aspect_min && $ratio <= $aspect_max ? "PASS" : "FAIL"}] $text
 }
 
 # ============================================================================

@@ -23,7 +23,7 @@ TOP_LEFS       := $(SLICE_LEFS) $(SLICE_VIEWS)/vrf_slice.lef
 
 .PHONY: checks scan-flush-slice scan-flush-top xcheck-rtl xcheck-slices xcheck-netlist \
         targets-slice targets-top utilization-slice-placed utilization-slice-routed \
-        slvt-slice slvt-top channels-top flat-timing drc-bank-pins eco-counts checks-revb checks-fail-once
+        slvt-slice slvt-top channels-top aspect-top flat-timing drc-bank-pins eco-counts checks-revb checks-fail-once
 
 checks: scan-flush-slice scan-flush-top xcheck-rtl xcheck-slices xcheck-netlist targets-slice targets-top \
         flat-timing drc-bank-pins eco-counts checks-revb
@@ -88,7 +88,7 @@ xcheck-netlist: $(CELL_MODELS)
 	    $(PHYSICAL_CELLS) $(TOP_NETLIST) $(SLICE_NETLIST)
 
 # ============================================================================
-# Utilization, SLVT share and channels
+# Utilization, SLVT share, channels and aspect ratio
 # ============================================================================
 
 # One shell command: TARGET, label, DEF, LEF files, log name
@@ -127,7 +127,11 @@ channels-top:
 	@$(call check_target,channels,vrf_top routed,$(TOP_ROUTED),$(TOP_LEFS),top_channels)
 
 targets-slice: utilization-slice-placed utilization-slice-routed slvt-slice
-targets-top: slvt-top channels-top
+aspect-top:
+	$(call fresh_def,$(TOP_ROUTED))
+	@$(call check_target,aspect,vrf_top routed,$(TOP_ROUTED),$(TOP_LEFS),top_aspect)
+
+targets-top: slvt-top channels-top aspect-top
 
 # ============================================================================
 # Flat timing
@@ -230,6 +234,8 @@ checks-fail-once: $(MODEL_LIST)
 	awk '$$1 == "-" && $$2 == "u_slice7" && $$6 == "(" { $$7 += 5000 } { print }' $(TOP_ROUTED) \
 	    > $(FAULTS)/top_wide.def
 	$(call expect_fail,channel width with the east slice moved 5 um,$(call check_target,channels,fault,$(FAULTS)/top_wide.def,$(TOP_LEFS),fault_channels))
+	awk '$$1 == "DIEAREA" { $$8 += 100000 } { print }' $(TOP_ROUTED) > $(FAULTS)/top_tall.def
+	$(call expect_fail,aspect ratio with the die 100 um taller,$(call check_target,aspect,fault,$(FAULTS)/top_tall.def,$(TOP_LEFS),fault_aspect))
 	awk '/^\*D_NET/ && nets++ { exit } { print }' $(SLICE_SPEF) > $(FAULTS)/vrf_slice_one_net.spef
 	$(call expect_fail,flat timing with one net of u_slice3 annotated,$(call flat_check,slow,$(wordlist 1,3,$(SLICE_SPEFS)) $(FAULTS)/vrf_slice_one_net.spef $(wordlist 5,8,$(SLICE_SPEFS)),$(FAULTS)/flat_one_net.log))
 	grep -q 'FAIL: unannotated nets in u_slice3;' $(FAULTS)/flat_one_net.log
