@@ -709,7 +709,7 @@ and rows line up across the slices.
 +------------------------------+--------------------+------------------------------------------+
 | Item                         | Size               | Derivation                               |
 +==============================+====================+==========================================+
-| Slice                        | 79.056 x 170.640   | Die of section 9.2                       |
+| Slice                        | 79.056 x 192.240   | Die of section 9.2                       |
 |                              | um                 |                                          |
 +------------------------------+--------------------+------------------------------------------+
 | West and east ends           | 30.240 um each     | 30 um rounded up to 0.432 um (8 sites, 9 |
@@ -734,16 +734,21 @@ and rows line up across the slices.
 +------------------------------+--------------------+------------------------------------------+
 | North margin                 | 1.080 um           | Core margin                              |
 +------------------------------+--------------------+------------------------------------------+
-| Height                       | 298.350 um         | 5.400 + 170.640 + 5.130 + 116.100 +      |
+| Height                       | 319.950 um         | 5.400 + 192.240 + 5.130 + 116.100 +      |
 |                              |                    | 1.080                                    |
 +------------------------------+--------------------+------------------------------------------+
-| Aspect ratio                 | 2.57 to 1          | 765.504 / 298.350                        |
+| Aspect ratio                 | 2.39 to 1          | 765.504 / 319.950                        |
 +------------------------------+--------------------+------------------------------------------+
 
 The band is taller than the 75 um of the first estimate, because far more
 control wiring crosses its densest cut than that estimate allowed for
-(section 9.4). The top is therefore 2.57 times as wide as it is tall, instead
-of about three times.
+(section 9.4), and the slice is taller than first planned, because it is
+sized for its routed utilization (section 9.2). The top is therefore 2.39
+times as wide as it is tall, instead of about three times. A wider and
+shorter slice (92.0 x 164.2 um, a top of 869.2 x 291.9 um at 2.98 to 1) was
+laid out and missed setup across the spine by up to 46 ps, because the top's
+own clock tree and the inner network's links grow with the width. That
+outline needs a clock trunk along the band for the top's registers first.
 
 Slice s is placed at x = 30.240 + 89.424 s um, y = 5.400 um, in R0. The
 network stages sit in the band as given in section 5.4, with the pass selector
@@ -754,18 +759,40 @@ at its west end.
 9.2 Slice
 ---------
 
-The slice core is 76.896 x 168.480 um at 46% utilization, counting cells and
-macros, and the die adds a margin of 1.080 um on every side (79.056 x 170.640
-um). The core width is the setting of 77 um rounded to 0.432 um, and the height
-is computed from the synthesized cell area at the floorplan and rounded up to
-2.16 um, so the height moves with the netlist. The eight macros take 8 x 8.36 x
-33.6 = 2,247 um2, 17% of the core, which leaves about 3,700 um2 for the cells.
-The macros stand in two columns of four, at the west and east edges of the
-core. The west column is mirrored (MY) and the east column is in R0, so the
-pins of both face the central strip. A column is 4 x 33.6 = 134.4 um of macros
-in the 168.5 um height. With a 1 um halo, the central strip is about 58 um
-wide. The read and write crossbars, the skid buffers and the pass buffer are
-placed in it.
+The slice core is 76.896 x 190.080 um at 46% utilization after routing,
+counting cells, taps and macros, and the die adds a margin of 1.080 um on
+every side (79.056 x 192.240 um). The core width is the setting of 77 um
+rounded to 0.432 um. The height is computed from the synthesized cell area at
+the floorplan and rounded up to 2.16 um, so the height moves with the
+netlist. The scan swap adds its area first, and the clock tree, hold buffers,
+taps and timing repair then grow the cells by about 15% up to routing, so
+the cells are counted at 1.15 times their synthesized area. Sized at 46% of
+the synthesized area alone, the slice routed at 50.2%. The following table
+gives the figures of the floorplan of the scratch build of commit 9db08e1
+with this sizing (the flow's floorplan log), which routed at 45.8%.
+
++------------------------------+--------------------+------------------------------------------+
+| Item                         | Area (um2)         | Derivation                               |
++==============================+====================+==========================================+
+| Cells at synthesis           | 3,356.3            | Synthesized netlist                      |
++------------------------------+--------------------+------------------------------------------+
+| Scan swap                    | 487.4              | Scan flops for plain flops               |
++------------------------------+--------------------+------------------------------------------+
+| Cells at routing, estimated  | 4,420.2            | 1.15 x (3,356.3 + 487.4)                 |
++------------------------------+--------------------+------------------------------------------+
+| Banks                        | 2,247.2            | 8 x 8.36 x 33.6                          |
++------------------------------+--------------------+------------------------------------------+
+| Core                         | 14,616.4           | 76.896 x 190.080, from (4,420.2 +        |
+|                              |                    | 2,247.2) / 0.46 / 76.896 = 188.5 um      |
+|                              |                    | rounded up to 2.16 um                    |
++------------------------------+--------------------+------------------------------------------+
+
+The eight macros take 17% of the core. They stand in two columns of four, at
+the west and east edges of the core. The west column is mirrored (MY) and
+the east column is in R0, so the pins of both face the central strip. A
+column is 4 x 33.6 = 134.4 um of macros in the 190.1 um height, centred. With
+a 1 um halo, the central strip is about 58 um wide. The read and write
+crossbars, the skid buffers and the pass buffer are placed in it.
 
 The lane ports enter the south edge in the top's pin order, and the network
 ports leave the north edge straight into the band. The slice routes on M1 to
