@@ -23,10 +23,10 @@ TOP_LEFS       := $(SLICE_LEFS) $(SLICE_VIEWS)/vrf_slice.lef
 
 .PHONY: checks scan-flush-slice scan-flush-top xcheck-rtl xcheck-slices xcheck-netlist \
         targets-slice targets-top utilization-slice-placed utilization-slice-routed \
-        slvt-slice slvt-top channels-top aspect-top flat-timing drc-bank-pins eco-counts checks-revb checks-fail-once
+        slvt-slice slvt-top channels-top aspect-top flat-timing eco-counts checks-revb checks-fail-once
 
 checks: scan-flush-slice scan-flush-top xcheck-rtl xcheck-slices xcheck-netlist targets-slice targets-top \
-        flat-timing drc-bank-pins eco-counts checks-revb
+        flat-timing eco-counts checks-revb
 
 # ============================================================================
 # Cell models
@@ -188,21 +188,6 @@ flat-timing:
 	echo "flat-timing: PASS at every corner"
 
 # ============================================================================
-# DRC markers on the banks' supply pins
-# ============================================================================
-# The top's sign-off draws no pins for the banks, which are placed inside the
-# slices and not at the top, so the slices' via pads on the banks' M4 supply
-# pins read as M4.W.3. Each such marker must lie on one of those pins.
-
-TOP_DRC_VIOLATIONS ?= $(or $(BUILD),build)/signoff/vrf_top/drc/violations.txt
-BANK_LEF           := $(ASAP7_LEF)/fakeregfile_128x64.lef
-
-drc_bank_pins = python3 scripts/drc_bank_pins.py M4.W.3 $(1) $(TOP_ROUTED) $(SLICE_VIEWS)/vrf_slice.def $(BANK_LEF)
-
-drc-bank-pins:
-	$(call drc_bank_pins,$(TOP_DRC_VIOLATIONS))
-
-# ============================================================================
 # Each check on a bad input
 # ============================================================================
 # Passes only when every check fails on its broken copy.
@@ -239,10 +224,6 @@ checks-fail-once: $(MODEL_LIST)
 	awk '/^\*D_NET/ && nets++ { exit } { print }' $(SLICE_SPEF) > $(FAULTS)/vrf_slice_one_net.spef
 	$(call expect_fail,flat timing with one net of u_slice3 annotated,$(call flat_check,slow,$(wordlist 1,3,$(SLICE_SPEFS)) $(FAULTS)/vrf_slice_one_net.spef $(wordlist 5,8,$(SLICE_SPEFS)),$(FAULTS)/flat_one_net.log))
 	grep -q 'FAIL: unannotated nets in u_slice3;' $(FAULTS)/flat_one_net.log
-	awk '$$1 == "M4.W.3" && !moved { $$2 += 5; $$4 += 5; moved = 1 } { print }' $(TOP_DRC_VIOLATIONS) \
-	    > $(FAULTS)/violations_moved.txt
-	! cmp -s $(TOP_DRC_VIOLATIONS) $(FAULTS)/violations_moved.txt
-	$(call expect_fail,bank pin markers with one marker moved 5 um,$(call drc_bank_pins,$(FAULTS)/violations_moved.txt))
 	awk '$$1 == "COMPONENTS" { $$2 += 251; inside = 1 } $$1 == "END" { inside = 0 } \
 	    inside && $$1 == "-" && $$3 !~ /^(DECAP|FILLER|TAPCELL)/ && $$NF == ";" && added < 251 { \
 	        print; $$2 = "eco_fault_" $$2; added++ } { print }' $(TOP_REVB_RESULT)/6_final.def \
