@@ -659,11 +659,17 @@ def main():
                  if name != "port" and name in routed.insts and "SI" in routed.insts[name][1]]
         if not peers:
             fail(f"no routed scan flop shares the clock of {flop}")
-        peer = max(peers, key=lambda name: (len(os.path.commonprefix([name, flop])), name))
-        peer_master, peer_pins = routed.insts[peer]
-        after = scan_next(routed, routed.resolve(peer_pins["QN"]))
+        # A peer that ends its chain has no scan input to take over, so the
+        # next nearest is tried.
+        peers.sort(key=lambda name: (len(os.path.commonprefix([name, flop])), name), reverse=True)
+        after = None
+        for peer in peers:
+            peer_master, peer_pins = routed.insts[peer]
+            after = scan_next(routed, routed.resolve(peer_pins["QN"]))
+            if after is not None:
+                break
         if after is None:
-            fail(f"no scan flop follows {peer}")
+            fail(f"no scan flop follows any peer of {flop}")
         head = routed_endpoint(routed, after, "SI")
         output = new_net(("flop", flop))
         patch[flop] = {"master": peer_master, "origin": peer, "flop": True, "pins": {
