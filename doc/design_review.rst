@@ -12,7 +12,11 @@ Rows 25 and 26 come from the review of the read forwarding of the lane
 pipeline (section 4 of the specification). That review worked 55 cases in
 the forwarding testbench and the top bench's ordering, latency, workload and
 reset runs, and showed no fault. The two rows are behaviours that the review
-found outside the specification's wording.
+found outside the specification's wording. Row 27 comes from the review of
+the class order's tie cell in the pass selector (sections 5.3 and 6), which
+proved the selector equal to its former form in both revisions by induction,
+compared them over 200,000 random cycles, and ran the directed retry cases of
+tests/unit/vrf_selector_cases_tb.sv, all without a fault.
 The following table gives each case, its severity, the fix as the design now
 stands and the bench run, model run or flow run that covers it.
 
@@ -204,4 +208,9 @@ stands and the bench run, model run or flow run that covers it.
 |     | reloads its skid slot, and a     |          | specification, section 8), and     |                                  |
 |     | later read returns the old bank  |          | the design before forwarding did   |                                  |
 |     | word.                            |          | the same.                          |                                  |
++-----+----------------------------------+----------+------------------------------------+----------------------------------+
+| 27  | The specification quoted a wait  | Low      | The figure is corrected to 67      | ``make unit``                    |
+|     | of 82 passes for a retried slot  |          | passes and names the run (section  | (``vrf_pass_selector_tb``)       |
+|     | on a hot bank in revision A; the |          | 5.3). It is the same before and    |                                  |
+|     | selector's unit test prints 67.  |          | after the tie cell.                |                                  |
 +-----+----------------------------------+----------+------------------------------------+----------------------------------+

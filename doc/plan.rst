@@ -386,8 +386,8 @@ ahead of it at any level. In revision B this is the oldest retried slot, so a
 slot waits at most 16 passes, one as a new slot and 15 behind older retried
 slots, and is admitted in the 17th at the latest. In revision A it is the
 oldest new slot, and a retried slot can wait as long as new slots keep naming
-its bank or its source slice (82 passes on a hot bank in the selector's unit
-test).
+its bank or its source slice (67 passes on a hot bank in the selector's unit
+test, seed 1, ``make unit``).
 
 The pass selector is the design's only single-cycle loop. Everything after it,
 from request formatting to the switch settings, is pipelined.
