@@ -1112,9 +1112,14 @@ also a bench case, as listed in "Ovalle-VRF Design Review" (rows 20 to 23).
 14. Status
 ==========
 
-The RTL is frozen at commit d28ba02, after the bench's line and branch
-coverage passed the sign-off bar of 90%. From then on an RTL change needs a
-reason from a report, a review or a failing test. The frozen design is laid
-out on a top die of 765.504 x 298.350 um (228,390 um2) with eight slices of
-79.056 x 170.640 um (13,490 um2 each), the slice core at 46% utilization when
-it is sized. Revision B is carried only as the two patches in eco/.
+The RTL is frozen at commit 9db08e1. It was first frozen at commit d28ba02,
+after the bench's line and branch coverage passed the sign-off bar of 90%,
+and changed since for two reasons: the read forwarding of section 4.3
+(a lane read could wait without bound behind a write-back) and the class
+order's tie cell of section 5.3 (revision B's ECO was five times its
+budget). Both changes were reviewed ("Ovalle-VRF Design Review", rows 25 to
+27). From then on an RTL change needs a reason from a report, a review or a
+failing test. The frozen design is laid out on a top die of 765.504 x
+319.950 um (244,924 um2) with eight slices of 79.056 x 192.240 um (15,198 um2
+each), the slice core at 46% utilization after routing. Revision B is
+carried only as the two patches in eco/.
