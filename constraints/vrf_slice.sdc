@@ -117,8 +117,14 @@ if {$mode eq "shift"} {
 } else {
     set scan_budget 500
 }
-set_input_delay  {*}$outside -max 500 [get_ports {rst_n slice_id* scan_en}]
-set_input_delay  {*}$outside -min 0   [get_ports {rst_n slice_id* scan_en}]
+set_input_delay  {*}$outside -max 500 [get_ports {rst_n scan_en}]
+set_input_delay  {*}$outside -min 0   [get_ports {rst_n scan_en}]
+
+# The top ties slice_id to constants beside the slice's pins, so it never
+# switches in operation. Its budget only bounds the address generator's
+# paths from it, which revision B's segment mask lengthens.
+set_input_delay  {*}$outside -max 250 [get_ports slice_id*]
+set_input_delay  {*}$outside -min 0   [get_ports slice_id*]
 set_input_delay  {*}$outside -max $scan_budget [get_ports scan_in*]
 set_input_delay  {*}$outside -min 0            [get_ports scan_in*]
 set_output_delay {*}$outside -max $scan_budget [get_ports scan_out*]

@@ -65,9 +65,14 @@ output_ns = [0.0, 0.46]
 
 # Network ports: half the cycle to the spine's register
 [[timing.port]]
-name      = ["net_*", "rst_n", "slice_id*", "scan_en"]
+name      = ["net_*", "rst_n", "scan_en"]
 input_ns  = [0.0, 0.5]
 output_ns = [0.0, 0.5]
+
+# Slice number: tied to constants at the top, beside the pins
+[[timing.port]]
+name      = ["slice_id*"]
+input_ns  = [0.0, 0.25]
 
 # Scan data in functional mode, timed as the network ports
 [[timing.port]]
