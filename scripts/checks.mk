@@ -23,10 +23,11 @@ TOP_LEFS       := $(SLICE_LEFS) $(SLICE_VIEWS)/vrf_slice.lef
 
 .PHONY: checks scan-flush-slice scan-flush-top xcheck-rtl xcheck-slices xcheck-netlist \
         targets-slice targets-top utilization-slice-placed utilization-slice-routed \
-        slvt-slice slvt-top channels-top aspect-top flat-timing eco-counts checks-revb checks-fail-once
+        slvt-slice slvt-top channels-top aspect-top flat-timing eco-counts checks-revb checks-fail-once \
+        spare-cells
 
 checks: scan-flush-slice scan-flush-top xcheck-rtl xcheck-slices xcheck-netlist targets-slice targets-top \
-        flat-timing eco-counts checks-revb
+        flat-timing eco-counts checks-revb spare-cells
 
 # ============================================================================
 # Cell models
@@ -188,6 +189,33 @@ flat-timing:
 	echo "flat-timing: PASS at every corner"
 
 # ============================================================================
+# Spare cells
+# ============================================================================
+# Each level's spare gates by kind and place, in both revisions, with the
+# count that no ECO has taken. The list reads the routed databases as they
+# stand and builds nothing.
+
+SPARE_BUILD := $(CHECKS_BUILD)/spare_cells
+SPARE_DBS   := vrf_slice=$(SLICE_RESULT)/6_final.odb vrf_slice_revb=$(REVB_RESULT)/6_final.odb \
+               vrf_top=$(TOP_RESULT)/6_final.odb vrf_top_revb=$(TOP_REVB_RESULT)/6_final.odb
+
+# One shell command: label, database, log file
+spare_cells = mkdir -p $(dir $(3)); \
+    SPARE_LABEL=$(1) SPARE_DB=$(2) $(OPENROAD_EXE) -exit -no_init -threads $(CHECK_THREADS) \
+        scripts/spare_cells.tcl > $(3) 2>&1; \
+    grep "^spare cells $(1)" $(3) || echo "spare cells $(1) FAIL: no result, see $(3)"; \
+    grep -q "^spare cells $(1): " $(3) && ! grep -q "^spare cells $(1) FAIL" $(3)
+
+spare-cells:
+	@test -n "$(OPENROAD_EXE)" || { echo "spare cells FAIL: no layout tool"; exit 1; }
+	@failed=; \
+	for entry in $(SPARE_DBS); do \
+	    label=$${entry%%=*}; \
+	    ( $(call spare_cells,$$label,$${entry#*=},$(SPARE_BUILD)/$$label.log) ) || failed="$$failed $$label"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "spare-cells: FAIL at$$failed"; exit 1; fi
+
+# ============================================================================
 # Each check on a bad input
 # ============================================================================
 # Passes only when every check fails on its broken copy.
@@ -231,6 +259,7 @@ checks-fail-once: $(MODEL_LIST)
 	$(call expect_fail,top ECO count with 251 cells added,python3 scripts/top_eco_count.py $(TOP_ROUTED) \
 	    $(FAULTS)/top_revb_added.def $(TOP_REVB_MAX_CELLS) $(TOP_REVB_MAX_GATES) > $(FAULTS)/top_eco_count.log)
 	grep -q 'over its budget' $(FAULTS)/top_eco_count.log
+	$(call expect_fail,spare cells of the floorplan before the spares are placed,$(call spare_cells,fault,$(SLICE_RESULT)/2_floorplan.odb,$(FAULTS)/spare_cells.log))
 	@echo "checks-fail-once: every check failed on its bad input"
 
 # ============================================================================
