@@ -15,6 +15,7 @@ include flow/flow.mk
 include tools/equiv.mk
 include eco/slice_revb.mk
 include eco/top_revb.mk
+include flow/views.mk
 include scripts/checks.mk
 include tools/mutant_proofs.mk
 include tools/unit.mk
@@ -82,9 +83,10 @@ ci:
 # Sign-off
 # ============================================================================
 # Every level from its sources to GDS, revision B's ECOs on the routed
-# databases, then a whole sign-off run of each configuration, one after the
-# other, and the project's own checks. Each runs even when an earlier one
-# fails, and the target fails at the end. It runs outside CI.
+# databases and the hand-off views of all four, then a whole sign-off run of
+# each configuration, one after the other, and the project's own checks. Each
+# runs even when an earlier one fails, and the target fails at the end. It
+# runs outside CI.
 
 SIGNOFF_JOBS ?= 6
 # --record renews runs/signoff.csv from these runs (commit it after a change
@@ -95,14 +97,16 @@ SIGNOFF_CONFIGS := vrf_slice vrf_top vrf_slice_revb vrf_top_revb
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory slice-gds slice-views slice-placed-def
-	$(MAKE) --no-print-directory top-gds
+	$(MAKE) --no-print-directory top-gds top-equiv
 	$(MAKE) --no-print-directory slice-revb-gds slice-revb-views slice-revb-equiv
 	$(MAKE) --no-print-directory top-revb-gds top-revb-equiv
+	$(MAKE) --no-print-directory views
 	@failed=; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	    signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/$$config.toml --out $(BUILD)/signoff/$$config \
 	        || failed="$$failed $$config"; \
 	done; \
 	$(MAKE) --no-print-directory -k checks || failed="$$failed checks"; \
+	$(MAKE) --no-print-directory port-clocks || failed="$$failed port-clocks"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL at$$failed"; exit 1; fi; \
 	echo "signoff: every level and every check passed"

@@ -144,10 +144,31 @@ $(TOP_REVB_STAMPS)/gds.sha: $(TOP_REVB_RESULT)/6_final.def $(TOP_REVB_SLICE)/vrf
 $(TOP_REVB_RESULT)/6_final.gds: $(TOP_REVB_STAMPS)/gds.sha
 	$(call top_revb_stage,do-gds,gds)
 
-.PHONY: top-revb-eco top-revb-final top-revb-gds
+# Timing views and abstract, one corner a session, with the revision B
+# slices' views of the same corner
+TOP_REVB_VIEWS := $(TOP_REVB_WORK)/views
+
+$(TOP_REVB_STAMPS)/views.sha: $(TOP_REVB_RESULT)/6_final.def constraints/vrf_top.sdc flow/scripts/top_views.tcl \
+        $(foreach corner,slow typical fast,$(TOP_REVB_SLICE)/vrf_slice_$(corner).lib) FORCE
+	$(content_stamp)
+
+$(TOP_REVB_VIEWS)/vrf_top_%.lib: $(TOP_REVB_STAMPS)/views.sha
+	@mkdir -p $(TOP_REVB_VIEWS)
+	@rm -f $@
+	$(call top_revb_stage,run RUN_SCRIPT=$(abspath flow/scripts/top_views.tcl) RUN_LOG_NAME_STEM=views_$* \
+	    CORNERS=$* TOP_VIEWS=$(TOP_REVB_VIEWS) \
+	    'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $(TOP_REVB_SLICE)/vrf_slice_typical.lib',views_$*)
+	@test -f $@ || { tail -30 $(TOP_REVB_WORK)/views_$*.log; exit 1; }
+
+$(TOP_REVB_VIEWS)/vrf_top.lef: $(TOP_REVB_VIEWS)/vrf_top_slow.lib
+	test -f $@
+
+.PHONY: top-revb-eco top-revb-final top-revb-gds top-revb-views
 top-revb-eco:   $(TOP_REVB_RESULT)/5_route.odb
 top-revb-final: $(TOP_REVB_RESULT)/6_final.def
 top-revb-gds:   $(TOP_REVB_RESULT)/6_final.gds $(TOP_REVB_WORK)/vrf_top_revb.json
+top-revb-views: $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_REVB_VIEWS)/vrf_top_$(corner).lib) \
+                $(TOP_REVB_VIEWS)/vrf_top.lef
 
 # ============================================================================
 # Checks

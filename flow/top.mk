@@ -152,6 +152,35 @@ top-gds:        $(TOP_RESULT)/6_final.gds
 top-placed-def: $(TOP_RESULT)/3_place.def
 
 # ============================================================================
+# Hand-off views
+# ============================================================================
+# Each corner's timing view is written in a session of its own, from the
+# constraints without driving cells, as for the slice. The layout settings
+# name no typical corner, so its Liberty files are given here.
+
+TOP_VIEWS         := $(TOP_WORK)/views
+TOP_VIEW_CORNERS  := slow typical fast
+TOP_SLICE_TYPICAL ?= $(SLICE_VIEWS)/vrf_slice_typical.lib
+
+$(TOP_STAMPS)/views.sha: $(TOP_RESULT)/6_final.def constraints/vrf_top.sdc flow/scripts/top_views.tcl \
+        $(TOP_SLICE_SLOW) $(TOP_SLICE_TYPICAL) $(TOP_SLICE_FAST) FORCE
+	$(content_stamp)
+
+$(TOP_VIEWS)/vrf_top_%.lib: $(TOP_STAMPS)/views.sha
+	@mkdir -p $(TOP_VIEWS)
+	@rm -f $@
+	$(call top_stage,run RUN_SCRIPT=$(abspath flow/scripts/top_views.tcl) RUN_LOG_NAME_STEM=views_$* \
+	    CORNERS=$* TOP_VIEWS=$(TOP_VIEWS) 'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $(abspath $(TOP_SLICE_TYPICAL))',views_$*)
+	@test -f $@ || { tail -30 $(TOP_WORK)/views_$*.log; exit 1; }
+
+# The abstract is written in the slow corner's session.
+$(TOP_VIEWS)/vrf_top.lef: $(TOP_VIEWS)/vrf_top_slow.lib
+	test -f $@
+
+.PHONY: top-views
+top-views: $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_VIEWS)/vrf_top_$(corner).lib) $(TOP_VIEWS)/vrf_top.lef
+
+# ============================================================================
 # Checks
 # ============================================================================
 

@@ -1,9 +1,10 @@
 # ============================================================================
 # checks.mk : scan flush, four-state check and layout targets
 # ============================================================================
-# Needs flow/flow.mk and flow/top.mk first (SLICE_VIEWS, SLICE_RESULT,
-# TOP_RESULT, FLOW_HOME). None of these targets builds a layout: each judges
-# the files that stand, and fails on one that is missing.
+# Needs flow/flow.mk, flow/top.mk and flow/views.mk first (SLICE_VIEWS,
+# SLICE_RESULT, TOP_RESULT, FLOW_HOME, VIEWS_HOME, VIEW_CONFIGS). None of
+# these targets builds a layout: each judges the files that stand, and fails
+# on one that is missing.
 
 CHECKS_BUILD   ?= $(or $(BUILD),build)/checks
 CHECK_THREADS  ?= 4
@@ -27,7 +28,7 @@ TOP_LEFS       := $(SLICE_LEFS) $(SLICE_VIEWS)/vrf_slice.lef
         spare-cells
 
 checks: scan-flush-slice scan-flush-top xcheck-rtl xcheck-slices xcheck-netlist targets-slice targets-top \
-        flat-timing eco-counts checks-revb spare-cells
+        flat-timing eco-counts checks-revb spare-cells views-check
 
 # ============================================================================
 # Cell models
@@ -187,6 +188,136 @@ flat-timing:
 	done; \
 	if [ -n "$$failed" ]; then echo "flat-timing: FAIL at$$failed"; exit 1; fi; \
 	echo "flat-timing: PASS at every corner"
+
+# ============================================================================
+# Timing views against the layout
+# ============================================================================
+# Each gathered view's port arcs against the gathered layout it came from,
+# timed in OpenSTA at the same corner from its DEF and SPEF. Ports switch at
+# 40 ps, clocks too, which is a grid point of the views' slew axes and within
+# the kit's 60 ps clock slew limit. Outputs carry the constraints' loads.
+#
+# An optimistic arc hides a miss at the integrating level, so it may be off
+# by half the hold uncertainty at most. The views are written by the layout
+# tool's timer, which takes the fastest state of the AO and OA cells' arcs on
+# short paths where OpenSTA takes a slower one (an AO32x1 at 9.1 ps against
+# 15.9 ps), so hold requirements read up to 20 ps pessimistic. A pessimistic
+# arc costs hold buffers at the integrating level, not function, and 25 ps
+# still catches a view of another corner, whose worst arcs are 40 ps or more
+# off.
+
+VIEWS_CHECK_BUILD := $(CHECKS_BUILD)/views_check
+VIEWS_SLEW        := 40
+VIEWS_BOUNDS      := --optimistic 4 --pessimistic 25
+# The integrating level's cell derates, as in both levels' constraints
+VIEWS_DERATES     := --late 1.05 --early 0.95
+VIEWS_TIMER       ?= openroad
+
+corner_code    = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
+corner_cells   = $(foreach vt,LVT RVT SLVT,$(addprefix $(ASAP7_NLDM)/asap7sc7p5t_, \
+                 AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                 OA_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib \
+                 SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz))
+
+VIEWS_DESIGN_vrf_slice      := vrf_slice
+VIEWS_DESIGN_vrf_slice_revb := vrf_slice
+VIEWS_DESIGN_vrf_top        := vrf_top
+VIEWS_DESIGN_vrf_top_revb   := vrf_top
+# The slices inside each top
+VIEWS_SLICE_vrf_top         := vrf_slice
+VIEWS_SLICE_vrf_top_revb    := vrf_slice_revb
+
+# Inputs with setup and hold arcs, and outputs with clock to output arcs
+VIEWS_INPUTS_vrf_slice      := lane_* net_cmd_*
+VIEWS_OUTPUTS_vrf_slice     := lane_* net_*
+VIEWS_INPUTS_vrf_top        := lane* cmd_* apb_*
+VIEWS_OUTPUTS_vrf_top       := lane* cmd_* apb_*
+
+# One shell command: configuration, corner
+views_check = folder=$(VIEWS_HOME)/$(1); work=$(VIEWS_CHECK_BUILD)/$(1); design=$(VIEWS_DESIGN_$(1)); \
+    mkdir -p $$work; rm -f $$work/$(2).tsv; \
+    VIEWS_CORNER=$(2) VIEWS_DEF=$$folder/$$design.def VIEWS_SPEF=$$folder/$${design}_$(2).spef \
+    VIEWS_LEFS='$(SLICE_LEFS) $(if $(VIEWS_SLICE_$(1)),$(VIEWS_HOME)/$(VIEWS_SLICE_$(1))/vrf_slice.lef)' \
+    VIEWS_LIBS='$(call corner_cells,$(call corner_code,$(2))) $(if $(VIEWS_SLICE_$(1)), \
+        $(VIEWS_HOME)/$(VIEWS_SLICE_$(1))/vrf_slice_$(2).lib,$(ASAP7_NLDM)/fakeregfile_128x64.lib)' \
+    VIEWS_SDC=constraints/$$design.sdc VIEWS_SLEW=$(VIEWS_SLEW) \
+    VIEWS_INPUTS='$(VIEWS_INPUTS_$(VIEWS_DESIGN_$(1)))' VIEWS_OUTPUTS='$(VIEWS_OUTPUTS_$(VIEWS_DESIGN_$(1)))' \
+    VIEWS_OUT=$$work/$(2).tsv \
+    $(VIEWS_TIMER) -exit -no_init -threads $(CHECK_THREADS) scripts/views_timing.tcl > $$work/$(2).log 2>&1; \
+    grep -h '^views timing' $$work/$(2).log; \
+    python3 scripts/views_check.py $(1)/$(2) $$folder/$${design}_$(2).lib $$work/$(2).tsv \
+        --slew $(VIEWS_SLEW) $(VIEWS_BOUNDS) $(VIEWS_DERATES) 2>&1
+
+# Every configuration and corner runs, and the target fails after the last
+# if any failed.
+.PHONY: views-check views-check-fail-once
+views-check:
+	@failed=; \
+	$(foreach config,$(VIEW_CONFIGS),$(foreach corner,$(VIEW_CORNERS), \
+	    start=$$(date +%s); \
+	    ( $(call views_check,$(config),$(corner)) ) || failed="$$failed $(config)/$(corner)"; \
+	    echo "views check $(config)/$(corner): session of $$(( $$(date +%s) - start )) s"; )) \
+	if [ -n "$$failed" ]; then echo "views-check: FAIL at$$failed"; exit 1; fi; \
+	echo "views-check: PASS for every configuration and corner"
+
+# Each comparison on a bad input: arcs of one pin swapped, the other
+# corner's layout, and a view cut short
+VIEWS_FAULTS := $(CHECKS_BUILD)/faults/views
+
+views-check-fail-once:
+	@mkdir -p $(VIEWS_FAULTS)
+	test -f $(VIEWS_CHECK_BUILD)/vrf_slice/slow.tsv -a -f $(VIEWS_CHECK_BUILD)/vrf_slice/fast.tsv
+	sed '/pin("lane_rd0_valid")/,/pin("lane_rd1_ready")/ { s/setup_rising/swapped/; s/hold_rising/setup_rising/; s/swapped/hold_rising/ }' \
+	    $(VIEWS_HOME)/vrf_slice/vrf_slice_slow.lib > $(VIEWS_FAULTS)/swapped.lib
+	! cmp -s $(VIEWS_HOME)/vrf_slice/vrf_slice_slow.lib $(VIEWS_FAULTS)/swapped.lib
+	$(call expect_fail,views check with one pin's setup and hold swapped,\
+	    python3 scripts/views_check.py fault $(VIEWS_FAULTS)/swapped.lib $(VIEWS_CHECK_BUILD)/vrf_slice/slow.tsv \
+	    --slew $(VIEWS_SLEW) $(VIEWS_BOUNDS) $(VIEWS_DERATES) > $(VIEWS_FAULTS)/swapped.log 2>&1)
+	grep -q 'miss: lane_rd0_valid hold_' $(VIEWS_FAULTS)/swapped.log
+	$(call expect_fail,views check of the slow view against the fast layout,\
+	    python3 scripts/views_check.py fault $(VIEWS_HOME)/vrf_slice/vrf_slice_slow.lib \
+	    $(VIEWS_CHECK_BUILD)/vrf_slice/fast.tsv --slew $(VIEWS_SLEW) $(VIEWS_BOUNDS) $(VIEWS_DERATES))
+	head -c 1000000 $(VIEWS_HOME)/vrf_slice/vrf_slice_slow.lib > $(VIEWS_FAULTS)/short.lib
+	$(call expect_fail,views check of a view cut short,\
+	    python3 scripts/views_check.py fault $(VIEWS_FAULTS)/short.lib $(VIEWS_CHECK_BUILD)/vrf_slice/slow.tsv \
+	    --slew $(VIEWS_SLEW) $(VIEWS_BOUNDS) $(VIEWS_DERATES))
+	@echo "views-check-fail-once: the views check failed on every bad input"
+
+# ============================================================================
+# Clock arrival at the port registers
+# ============================================================================
+# Insertion delay and skew at the registers behind each group of ports, from
+# each gathered layout at each corner, with the clock port switching at the
+# views' slew. The clock pins of the macros behind a group (the banks in the
+# slice, the slices in the top) are listed apart. A slice register's
+# insertion at the top is the slice pin's plus the slice's own.
+
+PORT_CLOCKS_BUILD := $(CHECKS_BUILD)/port_clocks
+PORT_CONFIGS      ?= $(VIEW_CONFIGS)
+PORT_GROUPS_vrf_slice := lane {lane_*} command {net_cmd_*} pass {net_pass_* net_out_data*}
+PORT_GROUPS_vrf_top   := lane {lane*} command {cmd_*} apb {apb_*}
+
+# One shell command: configuration, corner
+port_clocks = folder=$(VIEWS_HOME)/$(1); design=$(VIEWS_DESIGN_$(1)); mkdir -p $(PORT_CLOCKS_BUILD); \
+    VIEWS_CORNER=$(2) VIEWS_DEF=$$folder/$$design.def VIEWS_SPEF=$$folder/$${design}_$(2).spef \
+    VIEWS_LEFS='$(SLICE_LEFS) $(if $(VIEWS_SLICE_$(1)),$(VIEWS_HOME)/$(VIEWS_SLICE_$(1))/vrf_slice.lef)' \
+    VIEWS_LIBS='$(call corner_cells,$(call corner_code,$(2))) $(if $(VIEWS_SLICE_$(1)), \
+        $(VIEWS_HOME)/$(VIEWS_SLICE_$(1))/vrf_slice_$(2).lib,$(ASAP7_NLDM)/fakeregfile_128x64.lib)' \
+    VIEWS_SDC=constraints/$$design.sdc VIEWS_SLEW=$(VIEWS_SLEW) \
+    PORT_LABEL='$(1) $(2)' PORT_GROUPS='$(PORT_GROUPS_$(VIEWS_DESIGN_$(1)))' \
+    PORT_BLOCKS='$(if $(VIEWS_SLICE_$(1)),vrf_slice,fakeregfile_128x64)' \
+    $(VIEWS_TIMER) -exit -no_init -threads $(CHECK_THREADS) scripts/port_clocks.tcl \
+        > $(PORT_CLOCKS_BUILD)/$(1)_$(2).log 2>&1; status=$$?; \
+    grep -E '^($(1) |port clocks)' $(PORT_CLOCKS_BUILD)/$(1)_$(2).log; \
+    [ $$status = 0 ] && grep -q '^port clocks .*: done' $(PORT_CLOCKS_BUILD)/$(1)_$(2).log
+
+.PHONY: port-clocks
+port-clocks:
+	@failed=; \
+	printf '%-28s %-13s %5s %8s %8s %8s %8s\n' level group pins 'min ps' 'mean ps' 'max ps' 'skew ps'; \
+	$(foreach config,$(PORT_CONFIGS),$(foreach corner,$(VIEW_CORNERS), \
+	    ( $(call port_clocks,$(config),$(corner)) ) || failed="$$failed $(config)/$(corner)"; )) \
+	if [ -n "$$failed" ]; then echo "port-clocks: FAIL at$$failed"; exit 1; fi
 
 # ============================================================================
 # Spare cells
