@@ -36,9 +36,11 @@ slice_settings = awk -v title='$(1)' '\
 
 STAMP_SETTINGS = true
 
+# Names inside the project are hashed relative to it, so that a build
+# folder serves any clone of the same content.
 define content_stamp
 	@mkdir -p $(@D)
-	@hash=$$({ sha256sum $(filter-out FORCE,$^); $(STAMP_SETTINGS); } | sha256sum); \
+	@hash=$$({ sha256sum $(filter-out FORCE,$^); $(STAMP_SETTINGS); } | sed 's|$(CURDIR)/||g' | sha256sum); \
 	if [ "$$hash" != "$$(cat $@ 2>/dev/null)" ]; then echo "$$hash" > $@; echo "$(@F): inputs changed"; fi
 endef
 
