@@ -17,17 +17,15 @@ gds   = "build/flow/vrf_slice/results/asap7/vrf_slice/revb/6_final.gds"
 # ============================================================================
 
 # Revision A's cells stay where they are and its clock tree keeps its sinks,
-# with two exceptions. The 14 registers of the ninth source bit, which the
+# with one exception. The 14 registers of the ninth source bit, which the
 # floorplan's dead-logic sweep took out of revision A and the segment mask
 # reads, are restored on the clock leaves and scan chains of their eighth
-# bits. The 9 gates of the old zero flag, which the patch leaves without
-# loads, are removed (names from the ECO's log).
+# bits.
 [frozen]
 start  = "build/flow/vrf_slice/results/asap7/vrf_slice/base/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
     "u_addr_gen.*[8]$_DFF*",
-    "_30387_", "_30388_", "_30389_", "_30390_", "_30391_", "_30392_", "_30393_", "_30394_", "_30395_",
 ]
 reason = "revision B is a functional ECO on the routed revision A slice: the segment mask of eco/revb_slice_segment_mask.patch, with new cells placed around held ones"
 

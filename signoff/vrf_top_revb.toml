@@ -31,8 +31,7 @@ gds   = "build/flow/vrf_top_revb/results/asap7/vrf_top/base/6_final.gds"
 [frozen]
 start  = "build/flow/vrf_top/results/asap7/vrf_top/base/6_final.def"
 keep   = ["ports", "clock_tree", "pins", "pin_order", "outline", "placement"]
-except = ["u_spine.u_selector.u_class_order.g_cell.u_tie"]
-reason = "functional ECO of revision B (retried slots rank first) on revision A's routed top: the class order's tie cell is rebuilt as the other kind on its own site"
+reason = "functional ECO of revision B (retried slots rank first) on revision A's routed top: the class order's tie cell is rebuilt as the other kind on its own site, so no cell moves"
 
 # ============================================================================
 # Modes
