@@ -5,6 +5,10 @@
 Slice Revision B: Segment Mask ECO
 ==================================
 
+Sections 1 to 7 record the ECO on the slice of commit 19af370. Section 8
+records it on the present slice, which has read forwarding, M4 wires over
+the bank supply pins and the taller outline of 46% routed utilization.
+
 1. Run
 ------
 
@@ -179,3 +183,35 @@ test was added.
 The four-state check and flat timing at the top on the revision B views were
 not run, and the top's revision B is not built. ``make signoff`` does not
 build revision B yet.
+
+8. Present Slice
+----------------
+
+On the taller slice (core 76.896 x 190.080 um) the ECO first missed its
+gate budget. The path from ``slice_id`` through the address generator's
+setup adders to the restored ``wrap_src_q[1][8]`` missed setup by 17 to
+30 ps with 500 ps of the cycle outside the slice, and the repair rounds
+added 53 buffers, so 159 cells were added against at most 149. The top ties
+``slice_id`` to constants beside the slice's pins, so its budget is now
+250 ps (constraints/vrf_slice.sdc, commit 0945b45). The cone script also
+stopped once, because the nearest peer of a restored register ended its
+scan chain, and it now takes the nearest peer that has a successor (commit
+75323d5). The counts and slacks of the scratch build of commit 0945b45,
+whose layouts the closing run rebuilds, are given in the following table.
+
+================================  ==============  ==============
+Item                              First try       After the fix
+================================  ==============  ==============
+Cells added                       159             82
+Cells removed                     2               0
+Cells moved                       0               0
+Registers restored                14              14
+Worst setup, revision A (flow)    +26.9 ps        +37.6 ps
+Worst setup, revision B (flow)    -17.1 ps        +13.9 ps
+Worst hold (flow)                 +12.6 ps        +13.2 ps
+================================  ==============  ==============
+
+The frozen table keeps placement and the clock tree, with only the 14
+restored registers excepted (``--only frozen``, 7 of 7 items). The closing
+run's sign-off figures are in runs/release_1_0.rst.
+

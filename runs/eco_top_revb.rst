@@ -5,6 +5,11 @@
 Top Revision B: Retry Priority ECO
 ==================================
 
+Sections 1 to 8 record the first form of this ECO, on revision A's RTL with
+the class order folded in as a constant, which added 1,220 cells. Section 9
+records the present form, in which revision A takes the class order from a
+kept tie cell and revision B swaps that cell.
+
 1. Run
 ------
 
@@ -251,3 +256,41 @@ one). ``make top-revb-count`` fails: 1,220 cells added against 250.
 
 The budget stays open, as section 6 says. The record of revision B was
 written by the run above and has not yet been compared by a later run.
+
+9. Tie-Cell Form
+----------------
+
+Revision A's pass selector now takes the class order from one kept tie cell
+(``u_spine.u_selector.u_class_order.g_cell.u_tie``, a TIELOx1 behind the
+wrapper rtl/common/vrf_tie.sv), which enters only the per-slot class bit, so
+no precomputed next state folds it in (commit 9db08e1). The floorplan keeps
+the tie's net untouched until placement, and placement then buffers it to
+its 25 loads. Revision B's patch flips the wrapper's parameter, and the ECO
+(flow/scripts/top_revb_eco.tcl) rebuilds the tie as a TIEHIx1 on its own
+site with the same name, orientation and net, and reroutes that net. The
+cone script (scripts/top_eco_cones.py) swaps the tie first and then finds
+no changed endpoint. The counts of ``make top-revb-count`` on the scratch
+build of commit 0945b45, whose layouts the closing run rebuilds, are given
+in the following table.
+
+==========================  ==========  ==========
+Item                        Count       Budget
+==========================  ==========  ==========
+Cells added                 0
+Cells removed               0
+Cells resized               0
+Cells moved                 0
+Cells swapped (other kind)  1
+Added, moved or swapped     1           250
+Gates                       1           under 150
+==========================  ==========  ==========
+
+The hold ECO that follows found no endpoint under its margin, and the
+clock tree and placement are unchanged (``signoff run
+signoff/vrf_top_revb.toml --only frozen``, 6 of 6 items, with placement
+kept and no exception). The selector loop's worst setup slack at the slow
+corner, on the layout tool's extraction of an earlier build of this form,
+was +80.3 ps in revision A and +59.4 ps in revision B, against +70.4 ps and
++41.8 ps in the first form. The closing run's figures are in
+runs/release_1_0.rst. The target top_revb_eco_budget is closed.
+
