@@ -188,8 +188,9 @@ stands and the bench run, model run or flow run that covers it.
 | 24  | A spine band of 75 um, the first | High     | The band is made 116 um tall,      | ``make top-density`` on the      |
 |     | estimate, fails the              |          | which offers 3,104 usable tracks,  | placed top                       |
 |     | channel-density check on the     |          | over a third above the density.    |                                  |
-|     | placed top. Its densest cut      |          | The die is 765.504 x 298.350 um    |                                  |
-|     | carries about 2,100 to 2,200     |          | (2.57 to 1).                       |                                  |
+|     | placed top. Its densest cut      |          | The die was then 765.504 x 298.350 |                                  |
+|     | carries about 2,100 to 2,200     |          | um (2.57 to 1), now 765.504 x      |                                  |
+|     |                                  |          | 319.950 um (specification, 9.1).   |                                  |
 |     | signals, with about 1,100        |          |                                    |                                  |
 |     | control wires against the 400    |          |                                    |                                  |
 |     | estimated, and the band offers   |          |                                    |                                  |

@@ -903,6 +903,10 @@ each), so the margin straps were added and the upper layers made denser
 | Slice    | M5       | Vertical     | Straps 0.120 um wide, a VDD and VSS pair every 2.7 um, so a  |
 |          |          |              | strap every 1.35 um                                          |
 +----------+----------+--------------+--------------------------------------------------------------+
+| Slice    | M4       | Horizontal   | A wire over each M4 supply pin of each macro, 8.16 um long,  |
+|          |          |              | within the macro's M4 obstruction, so that the via pads stay |
+|          |          |              | legal where the macro is not drawn                           |
++----------+----------+--------------+--------------------------------------------------------------+
 | Slice    | M5       | Vertical     | Over each macro, straps 0.216 um wide, a pair every 2.16 um, |
 |          |          |              | crossing its M4 supply pins and meeting the M6 straps        |
 +----------+----------+--------------+--------------------------------------------------------------+
