@@ -50,6 +50,8 @@
    "rtl/top/vrf_top.sv",
    "rtl/top/vrf_vclk_regs.sv",
    "rtl/top/vrf_window.sv",
+   "sim/TIELOx1_ASAP7_75t_L.sv",
+   "sim/TIEHIx1_ASAP7_75t_L.sv",
    "tb/vrf_tb_pkg.sv",
    "tb/vrf_tb_fifo.sv",
    "tb/vrf_ref_model.sv",
