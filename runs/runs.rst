@@ -59,6 +59,15 @@ without fillers.
 |     | database, GDS,     |           |        |          |         |          |       |        | (--only)   |
 |     | views              |           |        |          |         |          |       |        |            |
 +-----+--------------------+-----------+--------+----------+---------+----------+-------+--------+------------+
+| 9   | Final, GDS, views; | 76.90 x   | +42.7  | 0        | +18.1   | --       | 0     | 45.4%  | sign-off,  |
+|     | forwarding, M4     | 190.08    |        |          |         |          |       |        | closing    |
+|     | wires, sized for   |           |        |          |         |          |       |        | run        |
+|     | 46% routed         |           |        |          |         |          |       |        |            |
++-----+--------------------+-----------+--------+----------+---------+----------+-------+--------+------------+
+| 10  | Revision B ECO on  | 76.90 x   | +21.8  | 0        | +18.1   | --       | 0     | 45.5%  | sign-off,  |
+|     | run 9, slice_id    | 190.08    |        |          |         |          |       |        | closing    |
+|     | budget 250 ps      |           |        |          |         |          |       |        | run        |
++-----+--------------------+-----------+--------+----------+---------+----------+-------+--------+------------+
 
 The records are the following files:
 
@@ -70,6 +79,8 @@ The records are the following files:
 * Run 6: slice_layout_06_grid_edges.rst and slice_layout_07_signoff.rst
 * Run 7: top_flat_timing.rst, section 6 (commit 19af370)
 * Run 8: eco_slice_revb.rst
+* Runs 9 and 10: release_1_0.rst (commit 94cfe49), with slice_m4_wires.rst and
+  eco_slice_revb.rst, section 8
 
 2. Top
 ------
@@ -160,6 +171,20 @@ timed by their Liberty views. Area is the die.
 |     | revision B, whole  |           |        |          |         |          | bank  | cells      |            |
 |     | run                |           |        |          |         |          | pins  |            |            |
 +-----+--------------------+-----------+--------+----------+---------+----------+-------+------------+------------+
+| 18  | Wider slice, 3.02  | 869.2 x   | -18.3  | to       | met to  | 277 to   | 0     | 249,934 to | sign-off   |
+|     | and 2.98 to 1 (W1  | 287.6 to  | to     | -17,500  | +2.1    | 2,708    |       | 253,690    | (W1), flow |
+|     | to W3), not kept   | 291.9     | -46.1  |          |         |          |       |            |            |
++-----+--------------------+-----------+--------+----------+---------+----------+-------+------------+------------+
+| 19  | Closing run:       | 765.5 x   | +17.8  | 0        | +3.7    | --       | 0     | 244,923    | sign-off,  |
+|     | forwarding, class  | 319.95    |        |          | (FF)    |          |       |            | closing    |
+|     | tie, M4 wires,     |           |        |          |         |          |       |            | run        |
+|     | taller slices      |           |        |          |         |          |       |            |            |
++-----+--------------------+-----------+--------+----------+---------+----------+-------+------------+------------+
+| 20  | Revision B: one    | 765.5 x   | not    | --       | not     | --       | not   | 244,923    | sign-off,  |
+|     | tie swapped, on    | 319.95    | ended  |          | ended   |          | ended |            | closing    |
+|     | the slices'        |           |        |          |         |          |       |            | run        |
+|     | revision B         |           |        |          |         |          |       |            |            |
++-----+--------------------+-----------+--------+----------+---------+----------+-------+------------+------------+
 
 The records are runs/top_density.rst (runs 0 and 0a and the band height),
 runs/top_layout_01.rst (runs 1 to 3), runs/top_layout_02.rst (runs 4 to 8),
@@ -167,5 +192,6 @@ runs/top_signoff_whole.rst (run 9), runs/top_flat_timing.rst (runs 10 and
 11, two attempts at the lane input windows, and runs 13 to 15 at commit
 19af370, the slice's hold budget), runs/top_layout_03.rst (run
 12, the supply grid) runs/top_signoff_whole.rst, section 5 (run 16) and runs/eco_top_revb.rst,
-section 7 (run 17). Cell area in runs 9, 16 and 17 is the top's
+section 7 (run 17), runs/top_reshape.rst (run 18) and runs/release_1_0.rst
+(runs 19 and 20, commit 94cfe49). Cell area in runs 9, 16 and 17 is the top's
 own standard cells, without the slices.

@@ -262,3 +262,16 @@ inputs of the slice that only a slice-level bench could drive, and the
 interface specification defines the top's ports only. The open item stands in
 the pending list as ``slice_mutant_proofs``. The scratch builds, the probe
 test and their results of section 3 stay outside the project.
+
+6. Closing Run
+--------------
+
+The closing run of commit 94cfe49 (runs/release_1_0.rst) drew its mutants on
+the slice with read forwarding. Its mutant check passed with 28 of 30 caught
+(93.3%) and 15 of 20 in control logic (75%), in both revisions, and left
+survivors 0, 12, 92, 93, 103, 105 and 107. Mutant 92 now sits in the lane
+order's mark logic (``rtl/slice/vrf_lane_order.sv``, line 170) and mutant 93,
+set aside by the command's rule in the earlier draw, survives as
+``u_addr_gen.u_setup.busy_q`` stuck at 1. The survivor list of
+tests/cases/slice_survivors.tsv was not renewed for this draw, and no proof
+or test was made for these survivors, so they stay open (signoff/pending).

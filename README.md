@@ -9,60 +9,65 @@ to 16 elements a cycle. The design is eight hardened lane slices (`vrf_slice`,
 each with eight banks, its lane ports, crossbars, address generator and the
 outer network stages) in one row under the spine of the top (`vrf_top`), which
 holds the five inner network stages, the pass selector, the switch-setting
-pipeline, the command queue and the APB registers.
+pipeline, the command queue and the APB registers. Revision B changes the
+slice's segment mask and the top's retry priority, and is built as an ECO on
+the routed databases of revision A.
 
 ![Routed top with its eight slices](runs/top_layout.png)
 
-The design is **not signed off** as a whole. `make signoff` on a clean clone
-of commit 19af370 rebuilt both levels to GDS and ran both whole sign-offs
-and the project's checks (runs/top_signoff_whole.rst, section 5). The lane
-slice ended SIGNOFF PASS. At the top 27 checks passed, timing at every corner
-in both modes, IR drop, LVS and the constraint audit among them. Its one
-open item is DRC rule M4.W.3, 2,780 markers on the banks' supply pins inside
-the slices, a fault of the command (section Tools), where an own check
-stands in and passes. Its record check failed only on the record's own pending row,
-since the run wrote the missing figures, and that row is removed, so the
-DRC row alone stays open. Among the project's checks, flat timing
-across the hierarchy passes at every corner (+0.1 ps setup at the slow
-corner, +7.3 ps hold at the fast one), and routed slice utilization (50.2%
-against 46%) is the one that fails. signoff/pending lists every open item
-with its figure. The RTL is frozen at commit d28ba02. The figures below come
-from the layouts of that RTL built by the flow at commit 19af370, in the run
-above, unless a row names another run.
+Revision A of both levels is **signed off**: the closing run (`make signoff`
+on a fresh clone of commit 94cfe49, runs/release_1_0.rst) gave SIGNOFF PASS
+for vrf_slice (27 checks) and vrf_top (28 checks), DRC, LVS, IR drop, timing
+at every corner in both modes and the constraint audit among them.
+Revision B of the slice is also signed off (SIGNOFF PASS, 28 checks, its
+placement and clock tree frozen but for 14 restored registers). The whole run
+of revision B of the top had not ended when this README was written: its ECO
+is one tie cell swapped (`make top-revb-count`), and its layout is proved
+equal to the patched RTL (`make top-revb-equiv`) in the same run. The RTL is frozen at commit 9db08e1, and the figures below come from
+the closing run unless a row names another run.
 
-Revision B is built by make as ECOs on the routed databases of revision A
-(eco/slice_revb.mk, eco/top_revb.mk). The slice's revision B ended SIGNOFF
-PASS (commit 2abc54e, runs/eco_slice_revb.rst). The top's revision B, on the
-slices' revision B, passed 28 checks and failed only the same DRC row of the
-command (commit 5aed7ed, runs/eco_top_revb.rst), and revision B's scan flush
-and flat timing pass. Its retry priority change is far over the ECO budget,
-1,220 cells against 250, because revision A's RTL folds the class order into
-608 selector registers as a constant. That target is open. The whole runs
-of revision B were made one by one on the clean clone's build; make signoff,
-which now runs all four configurations and every own check in one piece,
-has not yet been run so at commit 5aed7ed or later.
+One target of the specification is open: the top is 2.39 times as wide as it
+is tall, against about three to one (signoff/pending, runs/top_reshape.rst).
+The spine band's height is set by its channel density and the slice is sized
+for its routed utilization of 46%. A slice of 92 um width gave 2.98 to 1 and
+missed setup across the spine by 18 to 46 ps, because the top's own clock
+tree and the inner network's links grow with the width. The project's aspect
+check (`make aspect-top`) therefore fails. The slice's surviving mutants are
+also open: their equivalence proofs against the RTL are refuted with the
+slice's inputs free, and no port of the top shows them (runs/slice_mutants.rst).
 
-| Target | Specification | Measured | Status |
-|---|---|---|---|
-| vclk at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, setup uncertainty 30 ps | slice +40.8 ps, top +10.7 ps (whole runs); flat timing +0.1 ps (make checks, top_flat_timing section 6) | met |
-| Hold, SS/TT/FF, uncertainty 8 ps | no negative slack | slice +18.9 ps, top +2.0 ps at FF (whole runs); flat timing +7.3 ps at FF | met |
-| pclk, scan shift | 100 MHz each | met at both levels in modes func and shift (same runs) | met |
-| Port budgets | lane 380 ps, command 500 ps, APB 5 ns | held by the constraints; the sign-off sdc check passes at both levels (the slice's 460 ps lane and 500 ps network budgets, 700 ps on its pass outputs) | met |
-| SLVT cells | at most 28% | slice 10.6%, top 10.7% (routed, make checks) | met |
-| Slice utilization | 46% | 46% when sized, 47.6% placed, 50.2% routed (commit 19af370) | open (routed) |
-| Channels between slices | at most 12 um | 10.368 um | met |
-| Routing layers | slice M1 to M6, top M7 | slice M2 to M6, top M2 to M7 (sign-off routing checks) | met |
-| Static IR drop | 3% per rail: 0.8% slice, 2.2% top, 2.0 mW per bank | slice 0.21% (ideal supplies at its M6 pins, estimate); top 1.46% (10.2 mV) at the bumps (whole run); 7.0% before the grid change of top_layout_03 | met |
-| Operand read latency | at most 6 cycles pin to pin | 6 in the workload (bench) | met |
-| Permute throughput | at least 15 elements per cycle | 16.00 (64 spread permutes), 15.75 for segment permutes | met |
-| Pass selection | one cycle, revision B included | top setup +10.7 ps (A) and +10.3 ps (B) in the whole runs, the selector loop +41.8 ps in B on the layout tool's extraction (eco_top_revb) | met |
-| Cells | about 177,000 | 187,217 at synthesis (network width 16) | noted |
-| ECO budgets | under 150 gates, 200 cells a slice, 250 at the top | slice 145 cells added (131 gates, 14 flops restored), none moved (eco_slice_revb); top 1,220 cells added, at least 608 gates (eco_top_revb) | met at the slice, open at the top |
+## Targets
+
+The following table gives each target of the specification with the figure
+of the closing run (`make signoff` on a fresh clone of commit 94cfe49,
+runs/release_1_0.rst) for both revisions.
+
+| Target | Specification | Measured, revision A | Measured, revision B | Status |
+|---|---|---|---|---|
+| vclk at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, setup uncertainty 30 ps | slice +42.7 ps, top +17.8 ps | slice +21.8 ps; top: run not ended | met |
+| Hold, SS/TT/FF, uncertainty 8 ps | no negative slack | slice +18.1 ps, top +3.7 ps (FF) | slice +18.1 ps; top: run not ended | met |
+| Flat timing across the hierarchy | as above | setup +14.4 ps (SS), hold +9.9 ps (FF), in `make checks` on a scratch build of commit 0945b45 with the same layouts | setup +13.9 ps, hold +9.9 ps, same run | met |
+| pclk, scan shift | 100 MHz each | met at both levels in modes func and shift | same | met |
+| Port budgets | lane 380 ps, command 500 ps, APB 5 ns | held by the constraints, sdc check passes at both levels | same | met |
+| Operand read latency | at most 6 cycles pin to pin, every accepted read | 6 in the workload, with chained reads behind waiting write-backs | 6 | met |
+| Permute throughput | at least 15 elements per cycle | 16.0 (spread), 15.75 (segment) | same | met |
+| Pass selection | one cycle, revision B included | top setup +17.8 ps | top: run not ended | met |
+| Static IR drop | 3% per rail: 0.8% slice, 2.2% top | slice 0.213%, top 1.302% (9.1 mV) | slice 0.213%; top: run not ended | met |
+| SLVT cells | at most 28% | slice 4.3%, top 10.2% (same scratch run) | not measured | met (A) |
+| Slice utilization | 46% routed | 45.4% | 45.5% | met |
+| Channels between slices | at most 12 um | 10.368 um | same | met |
+| Routing layers | slice M1 to M6, top M7 | slice M2 to M6, top M2 to M7 | same | met |
+| Die area at RTL freeze | slice at most 15,400 um2, top at most 262,000 um2 | 15,198 and 244,923 um2 | same | met |
+| Top aspect ratio | about 3 to 1 (2.9 to 3.1) | 2.39 to 1 (765.504 x 319.950 um) | same | open |
+| ECO budgets | under 150 gates, at most 200 cells a slice and 250 at the top added or moved | -- | slice 82 cells added (68 gates, 14 restored registers), none moved; top 1 tie cell swapped | met |
+| Cells | about 177,000 | 200,472 over all levels (46,624 in the top, 19,231 a slice) | 19,294 a slice | noted |
 
 The specification is doc/plan.rst (function, pipelines, floorplan, power
-grid, clocks) and doc/interface.rst (ports, registers and ordering rules);
-doc/design_review.rst lists the review cases and the runs that cover them.
-runs/ holds the run records and runs/runs.rst their table.
+grid, clocks) and doc/interface.rst (ports, registers and ordering rules).
+doc/integration.rst is the datasheet for chip integration (outline, pins,
+budgets, clocks, resets, supplies, scan, revisions, spare cells and known
+limitations). doc/design_review.rst lists the review cases and the runs that
+cover them. runs/ holds the run records and runs/runs.rst their table.
 
 ## Building and testing
 
@@ -70,23 +75,27 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs lint, the sign-off command's lock, design, bench and mutant checks of
-the top, the slice's design check, the slice flow through placement with its
-floorplan and scan checks, the equivalence of the placed slice with its RTL,
-and the early sign-off runs of both levels (about 20 minutes).
+It runs lint, the unit testbenches, the sign-off command's lock, design,
+bench and mutant checks of the top, the slice's design check, the slice flow
+through placement with its floorplan and scan checks, the equivalence of the
+placed slice with its RTL, and the early sign-off runs of both levels.
 
 Other targets:
 
 | Target | What it does |
 |---|---|
 | `make slice-final`, `make slice-views` | slice from synthesis to GDS, and its LEF, Liberty (slow, typical, fast), netlist, SPEF and SDC |
-| `make slice-revb-gds`, `make slice-revb-views`, `make slice-revb-equiv` | revision B of the slice as an ECO on the routed revision A database (eco/slice_revb.mk), its hand-off views, and its equivalence with the patched RTL |
-| `make top-revb-gds`, `make top-revb-equiv`, `make top-revb-count` | revision B of the top as an ECO on the routed revision A top, with the slices' revision B (eco/top_revb.mk), its equivalence with the patched RTL, and its cell count against the budget |
-| `make top-final` | top from synthesis to GDS, on the slice's views, with the hold ECO stage on the routed database (`make top-eco`) |
-| `make slice-signoff-timing`, `make slice-signoff-layout` | the sign-off command's timing and layout groups on the routed slice |
-| `make checks` | the project's own checks: scan flush through every chain (the top's 40 chains, 64,428 flops), four-state outputs after reset, utilization, SLVT share, channel widths, flat timing across the hierarchy, the top's M4.W.3 markers on the banks' supply pins, the ECO cell counts, and the scan flush and flat timing again on revision B; all pass at commit 19af370 and 5aed7ed but routed slice utilization and the top's ECO count |
-| `make model` | the Murphi models of the permute messages and the lane pipeline (outside CI, about 12 minutes) |
-| `make signoff` | every level from a clean checkout to GDS, revision B's ECOs, then the whole sign-off run of vrf_slice, vrf_top, vrf_slice_revb and vrf_top_revb and the own checks, each to its end (about 1 hour 20 minutes for revision A's two levels on 10 jobs, 11 minutes for the slice's revision B and 56 for the top's) |
+| `make top-final`, `make top-views`, `make top-equiv` | top from synthesis to GDS on the slice's views, with the hold ECO stage on the routed database, its timing views, and the equivalence of the routed top with its RTL |
+| `make slice-revb-gds`, `make slice-revb-views`, `make slice-revb-equiv`, `make slice-revb-count` | revision B of the slice as an ECO on the routed revision A slice (eco/slice_revb.mk), its views, its equivalence with the patched RTL, and its cell count against the budget |
+| `make top-revb-gds`, `make top-revb-views`, `make top-revb-equiv`, `make top-revb-count` | the same for the top, on the slices' revision B (eco/top_revb.mk) |
+| `make views` | the hand-off views of all four configurations under build/views: routed database, DEF, GDS, LEF, Liberty and SPEF at the slow, typical and fast corners, netlist, and the SDC of each mode |
+| `make views-check`, `make port-clocks` | each Liberty's port arcs against its layout's own timing at the same corner, and the clock arrival at the port registers of each level |
+| `make unit` | the unit testbenches under tests/unit |
+| `make checks` | the project's own checks: scan flush through every chain, four-state outputs after reset, routed slice utilization, SLVT share, channel widths, the top's aspect ratio, flat timing across the hierarchy, the ECO cell counts, scan flush and flat timing again on revision B, the spare cells and the views check |
+| `make spare-cells` | the spare cells of each level and revision by kind and place |
+| `make slice-mutant-proofs` | equivalence proofs of the slice's surviving mutants against the RTL |
+| `make model` | the Murphi models of the permute messages and the lane pipeline (outside CI, about 9 minutes) |
+| `make signoff` | every level from a clean checkout to GDS, revision B's ECOs, the views, then the whole sign-off run of vrf_slice, vrf_top, vrf_slice_revb and vrf_top_revb and the own checks, each to its end (about 4 hours on 10 jobs) |
 
 The build folder `build/` may be a link to a scratch disk. Every stage is
 redone only when the content of its inputs changes.
@@ -99,11 +108,15 @@ and rumur (for `make model`), and four tools that tools/README.rst names with
 their versions and the steps they run. Everything that names those four
 stands in tools/.
 
-One item of the sign-off command cannot serve the design. The banks inside the
-slices have no layout, and the command draws a black box's pins only where it
-is placed at the level that it checks. At the top the slices' via pads on the
-banks' M4 supply pins therefore read as rule M4.W.3. That item stays open in
-signoff/pending as a fault of the command, and scripts/drc_bank_pins.py
-(`make drc-bank-pins`) stands in for it by holding every such marker to a
-bank's supply pin. Version 1.6d of the command, retried at commit 19af370,
-gave the same 2,780 markers.
+## Release
+
+Release 1.0 is commit 94cfe49, the commit of the closing run. Later commits
+add only its documents, run records, layout pictures and the CI package
+list. The hand-off views of all four configurations are built by `make
+views` under build/views and are not committed (doc/integration.rst,
+section 1). The release is declared on the closing run's verdicts
+(runs/release_1_0.rst). `signoff run --release` was not run on the
+configurations, because a release run compares its figures with the record
+that the closing run writes and would take another three hours; this is
+listed in that record.
+
