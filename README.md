@@ -26,8 +26,9 @@ is one tie cell swapped (`make top-revb-count`), and its layout is proved
 equal to the patched RTL (`make top-revb-equiv`) in the same run. The RTL is frozen at commit 9db08e1, and the figures below come from
 the closing run unless a row names another run.
 
-One target of the specification is open: the top is 2.39 times as wide as it
-is tall, against about three to one (signoff/pending, runs/top_reshape.rst).
+The design is therefore signed off by the sign-off command for both levels of
+revision A, but not at every target of the specification. One target is
+open: the top is 2.39 times as wide as it is tall, against about three to one (signoff/pending, runs/top_reshape.rst).
 The spine band's height is set by its channel density and the slice is sized
 for its routed utilization of 46%. A slice of 92 um width gave 2.98 to 1 and
 missed setup across the spine by 18 to 46 ps, because the top's own clock
@@ -111,8 +112,7 @@ stands in tools/.
 ## Release
 
 Release 1.0 is commit 94cfe49, the commit of the closing run. Later commits
-add only its documents, run records, layout pictures and the CI package
-list. The hand-off views of all four configurations are built by `make
+add only its documents, run records and layout pictures. The hand-off views of all four configurations are built by `make
 views` under build/views and are not committed (doc/integration.rst,
 section 1). The release is declared on the closing run's verdicts
 (runs/release_1_0.rst). `signoff run --release` was not run on the
