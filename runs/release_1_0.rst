@@ -41,7 +41,7 @@ vrf_top         SIGNOFF PASS    28       lock, frozen, antenna, rebuilt, faults,
                                          record
 vrf_slice_revb  SIGNOFF PASS    28       lock, antenna, rebuilt, levels,
                                          faults, record
-vrf_top_revb    not ended       --       --
+vrf_top_revb    SIGNOFF PASS    29       lock, antenna, rebuilt, faults, record
 ==============  ==============  =======  ========================================
 
 The lines of the top's run::
@@ -65,29 +65,29 @@ slack over every corner and mode named).
 ================================  ============  ============  ============  ============
 Figure                            vrf_slice     vrf_top       slice rev. B  top rev. B
 ================================  ============  ============  ============  ============
-Setup slack, SS, func             +42.7 ps      +17.8 ps      +21.8 ps      not ended
-Hold slack, FF                    +18.1 ps      +3.7 ps       +18.1 ps      not ended
-Setup slack, SS, shift            +4,669 ps     +400.3 ps     +4,669 ps     not ended
-Static IR drop                    0.213%        1.302%        0.213%        not ended
-                                  (1.49 mV)     (9.11 mV)     (1.49 mV)
-Clock latency, SS                 283.3 ps      567.1 ps      283.3 ps      not ended
-Clock skew                        47.9 ps       149.2 ps      47.9 ps       not ended
-Port skew                         25.9 ps       25.8 ps       25.9 ps       not ended
+Setup slack, SS, func             +42.7 ps      +17.8 ps      +21.8 ps      +17.8 ps
+Hold slack, FF                    +18.1 ps      +3.7 ps       +18.1 ps      +3.7 ps
+Setup slack, SS, shift            +4,669 ps     +400.3 ps     +4,669 ps     +400.3 ps
+Static IR drop                    0.213%        1.302%        0.213%        1.302%
+                                  (1.49 mV)     (9.11 mV)     (1.49 mV)     (9.12 mV)
+Clock latency, SS                 283.3 ps      567.1 ps      283.3 ps      567.1 ps
+Clock skew                        47.9 ps       149.2 ps      47.9 ps       149.2 ps
+Port skew                         25.9 ps       25.8 ps       25.9 ps       25.8 ps
 Die                               79.056 x      765.504 x     as A          as A
                                   192.240 um    319.950 um
 Routed utilization                45.4%         54.7%         45.5%         --
-Cells (own level)                 19,231        46,624        19,294        not ended
-Cells, all levels                 --            200,472       --            not ended
-DRC markers                       0             0             0             not ended
-Read latency (bench)              6 cycles      6 cycles      6 cycles      not ended
-Permute, segment (elements        16.0, 15.75   16.0, 15.75   16.0, 15.75   not ended
+Cells (own level)                 19,231        46,624        19,294        46,530
+Cells, all levels                 --            200,472       --            200,882
+DRC markers                       0             0             0             0
+Read latency (bench)              6 cycles      6 cycles      6 cycles      6 cycles
+Permute, segment (elements        16.0, 15.75   16.0, 15.75   16.0, 15.75   16.0, 15.75
 per cycle)
-Mutants caught, all / control     93.3% / 75%   96.7% / 95%   93.3% / 75%   not ended
+Mutants caught, all / control     93.3% / 75%   96.7% / 95%   93.3% / 75%   96.7% / 95%
 ================================  ============  ============  ============  ============
 
 The project's checks (``make -k checks``) and ``make port-clocks`` end the
-closing run and had not run when this record was written, nor had the whole
-run of vrf_top_revb. The same checks on a scratch build of commit 0945b45,
+closing run and had not ended when this record was written. The same checks
+on a scratch build of commit 0945b45,
 whose layouts are the same as the closing run's (the slice's DEF is
 byte-identical), gave the following results.
 

@@ -180,8 +180,8 @@ timed by their Liberty views. Area is the die.
 |     | tie, M4 wires,     |           |        |          |         |          |       |            | run        |
 |     | taller slices      |           |        |          |         |          |       |            |            |
 +-----+--------------------+-----------+--------+----------+---------+----------+-------+------------+------------+
-| 20  | Revision B: one    | 765.5 x   | not    | --       | not     | --       | not   | 244,923    | sign-off,  |
-|     | tie swapped, on    | 319.95    | ended  |          | ended   |          | ended |            | closing    |
+| 20  | Revision B: one    | 765.5 x   | +17.8  | 0        | +3.7    | --       | 0     | 244,923    | sign-off,  |
+|     | tie swapped, on    | 319.95    |        |          | (FF)    |          |       |            | closing    |
 |     | the slices'        |           |        |          |         |          |       |            | run        |
 |     | revision B         |           |        |          |         |          |       |            |            |
 +-----+--------------------+-----------+--------+----------+---------+----------+-------+------------+------------+

@@ -48,16 +48,16 @@ vrf_top,wire_length_um,1.17542e+06
 vrf_top_revb,bench_permute_elements_per_cycle,16
 vrf_top_revb,bench_read_latency_cycles,6
 vrf_top_revb,bench_segment_elements_per_cycle,15.75
-vrf_top_revb,cell_area_um2,10996.8
-vrf_top_revb,core_area_um2,226095
-vrf_top_revb,die_area_um2,228388
+vrf_top_revb,cell_area_um2,10710.7
+vrf_top_revb,core_area_um2,242583
+vrf_top_revb,die_area_um2,244923
 vrf_top_revb,excepted_endpoints,444
 vrf_top_revb,exceptions,12
-vrf_top_revb,hold_slack_ns,0.001867
+vrf_top_revb,hold_slack_ns,0.003681
 vrf_top_revb,max_delays_ns,1
 vrf_top_revb,period_ns,1
-vrf_top_revb,power_mw,548.399
-vrf_top_revb,setup_slack_ns,0.010267
-vrf_top_revb,synth_cells,45477
+vrf_top_revb,power_mw,548.888
+vrf_top_revb,setup_slack_ns,0.017845
+vrf_top_revb,synth_cells,46583
 vrf_top_revb,timed_endpoints,61165
-vrf_top_revb,wire_length_um,1.20525e+06
+vrf_top_revb,wire_length_um,1.17542e+06

@@ -19,11 +19,12 @@ Revision A of both levels is **signed off**: the closing run (`make signoff`
 on a fresh clone of commit 94cfe49, runs/release_1_0.rst) gave SIGNOFF PASS
 for vrf_slice (27 checks) and vrf_top (28 checks), DRC, LVS, IR drop, timing
 at every corner in both modes and the constraint audit among them.
-Revision B of the slice is also signed off (SIGNOFF PASS, 28 checks, its
-placement and clock tree frozen but for 14 restored registers). The whole run
-of revision B of the top had not ended when this README was written: its ECO
-is one tie cell swapped (`make top-revb-count`), and its layout is proved
-equal to the patched RTL (`make top-revb-equiv`) in the same run. The RTL is frozen at commit 9db08e1, and the figures below come from
+Revision B is signed off too: vrf_slice_revb (28 checks, placement and clock
+tree frozen but for 14 restored registers) and vrf_top_revb (29 checks, one
+tie cell swapped, placement and clock tree frozen with no exception) both
+gave SIGNOFF PASS, and both are proved equal to their patched RTL in the same
+run. The project's checks, which end the closing run, had not ended when this
+README was written; the row of each check names the run that gave it. The RTL is frozen at commit 9db08e1, and the figures below come from
 the closing run unless a row names another run.
 
 The design is therefore signed off by the sign-off command for both levels of
@@ -45,15 +46,15 @@ runs/release_1_0.rst) for both revisions.
 
 | Target | Specification | Measured, revision A | Measured, revision B | Status |
 |---|---|---|---|---|
-| vclk at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, setup uncertainty 30 ps | slice +42.7 ps, top +17.8 ps | slice +21.8 ps; top: run not ended | met |
-| Hold, SS/TT/FF, uncertainty 8 ps | no negative slack | slice +18.1 ps, top +3.7 ps (FF) | slice +18.1 ps; top: run not ended | met |
+| vclk at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, setup uncertainty 30 ps | slice +42.7 ps, top +17.8 ps | slice +21.8 ps, top +17.8 ps | met |
+| Hold, SS/TT/FF, uncertainty 8 ps | no negative slack | slice +18.1 ps, top +3.7 ps (FF) | slice +18.1 ps, top +3.7 ps (FF) | met |
 | Flat timing across the hierarchy | as above | setup +14.4 ps (SS), hold +9.9 ps (FF), in `make checks` on a scratch build of commit 0945b45 with the same layouts | setup +13.9 ps, hold +9.9 ps, same run | met |
 | pclk, scan shift | 100 MHz each | met at both levels in modes func and shift | same | met |
 | Port budgets | lane 380 ps, command 500 ps, APB 5 ns | held by the constraints, sdc check passes at both levels | same | met |
 | Operand read latency | at most 6 cycles pin to pin, every accepted read | 6 in the workload, with chained reads behind waiting write-backs | 6 | met |
 | Permute throughput | at least 15 elements per cycle | 16.0 (spread), 15.75 (segment) | same | met |
-| Pass selection | one cycle, revision B included | top setup +17.8 ps | top: run not ended | met |
-| Static IR drop | 3% per rail: 0.8% slice, 2.2% top | slice 0.213%, top 1.302% (9.1 mV) | slice 0.213%; top: run not ended | met |
+| Pass selection | one cycle, revision B included | top setup +17.8 ps | top setup +17.8 ps | met |
+| Static IR drop | 3% per rail: 0.8% slice, 2.2% top | slice 0.213%, top 1.302% (9.1 mV) | slice 0.213%, top 1.302% (9.1 mV) | met |
 | SLVT cells | at most 28% | slice 4.3%, top 10.2% (same scratch run) | not measured | met (A) |
 | Slice utilization | 46% routed | 45.4% | 45.5% | met |
 | Channels between slices | at most 12 um | 10.368 um | same | met |
@@ -61,7 +62,7 @@ runs/release_1_0.rst) for both revisions.
 | Die area at RTL freeze | slice at most 15,400 um2, top at most 262,000 um2 | 15,198 and 244,923 um2 | same | met |
 | Top aspect ratio | about 3 to 1 (2.9 to 3.1) | 2.39 to 1 (765.504 x 319.950 um) | same | open |
 | ECO budgets | under 150 gates, at most 200 cells a slice and 250 at the top added or moved | -- | slice 82 cells added (68 gates, 14 restored registers), none moved; top 1 tie cell swapped | met |
-| Cells | about 177,000 | 200,472 over all levels (46,624 in the top, 19,231 a slice) | 19,294 a slice | noted |
+| Cells | about 177,000 | 200,472 over all levels (46,624 in the top, 19,231 a slice) | 200,882 over all levels (46,530 in the top, 19,294 a slice) | noted |
 
 The specification is doc/plan.rst (function, pipelines, floorplan, power
 grid, clocks) and doc/interface.rst (ports, registers and ordering rules).
