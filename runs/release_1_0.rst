@@ -86,8 +86,12 @@ Mutants caught, all / control     93.3% / 75%   96.7% / 95%   93.3% / 75%   96.7
 ================================  ============  ============  ============  ============
 
 The project's checks (``make -k checks``) and ``make port-clocks`` end the
-closing run and had not ended when this record was written. The same checks
-on a scratch build of commit 0945b45,
+closing run and had not ended when this record was written. By then the
+closing run's checks had given the same results as the table below (scan
+flush, four-state, utilization, SLVT, channels, aspect, flat timing of both
+revisions, ECO counts) and the views check had passed for the slice at every
+corner and for the top at the slow one. The same checks on a scratch build of
+commit 0945b45,
 whose layouts are the same as the closing run's (the slice's DEF is
 byte-identical), gave the following results.
 

@@ -24,7 +24,10 @@ tree frozen but for 14 restored registers) and vrf_top_revb (29 checks, one
 tie cell swapped, placement and clock tree frozen with no exception) both
 gave SIGNOFF PASS, and both are proved equal to their patched RTL in the same
 run. The project's checks, which end the closing run, had not ended when this
-README was written; the row of each check names the run that gave it. The RTL is frozen at commit 9db08e1, and the figures below come from
+README was written. Those that had run (scan flush, four-state outputs,
+utilization, SLVT, channels, flat timing of both revisions, ECO counts, part
+of the views check) passed with the figures below, and the aspect check
+failed as expected, so `make signoff` ends with FAIL at checks. The RTL is frozen at commit 9db08e1, and the figures below come from
 the closing run unless a row names another run.
 
 The design is therefore signed off by the sign-off command for both levels of
