@@ -45,8 +45,27 @@ set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 # ============================================================================
 # Utilization
 # ============================================================================
-# 46% of the core is sized for the netlist, scan and macros. Taps, port and
-# repair buffers and spares may add up to four points.
+# The core is sized so that the routed slice fills SLICE_UTILIZATION of it,
+# with the cells grown by SLICE_ROUTED_GROWTH from synthesis to routing (flow
+# settings). The placed slice has not yet grown by its clock tree, hold
+# buffers and routing repair, so it lies between the target divided by the
+# growth and the target plus the one point that scripts/check_targets.tcl
+# allows on the routed database.
+
+proc setting {settings name} {
+    if {![regexp "export\\s+$name\\s*=\\s*(\\S+)" $settings -> value]} {
+        fault "the flow settings give no $name"
+        return 0.0
+    }
+    return $value
+}
+set config [open $project/flow/vrf_slice/config.mk]
+set settings [read $config]
+close $config
+set target [expr {100.0 * [setting $settings SLICE_UTILIZATION]}]
+set growth [setting $settings SLICE_ROUTED_GROWTH]
+set band_low  [expr {$growth > 0 ? $target / $growth : 100.0}]
+set band_high [expr {$target + 1.0}]
 
 set used 0.0
 set cells {}
@@ -63,8 +82,8 @@ foreach inst [$block getInsts] {
 set utilization [expr {100.0 * $used / $core_area}]
 puts [format "floorplan: core %.3f x %.3f um, utilization %.1f%%, %d cells, %d macros" \
     [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] $utilization [llength $cells] [llength $macros]]
-if {$utilization < 44.0 || $utilization > 50.0} {
-    fault [format "utilization %.1f%% outside 44 to 50%%" $utilization]
+if {$utilization < $band_low || $utilization > $band_high} {
+    fault [format "utilization %.1f%% outside %.1f to %.1f%%" $utilization $band_low $band_high]
 }
 
 # ============================================================================
