@@ -39,9 +39,9 @@ tables marked "Layout figures", each with the run that made it. Unless a table
 says otherwise, that run is the closing run of commit 94cfe49 (``make
 signoff`` on a fresh clone): both levels to GDS, revision B of both, the
 views, the four whole sign-off runs and the project's checks. The
-constraints and flow settings of that commit are the ones described here. A
-cell that reads "not run" belongs to a part of that run that had not ended
-when this document was written.
+constraints and flow settings of that commit are the ones described here.
+The release run of commit 4eac6dd, whose layouts are the same, reproduced
+every recorded figure and ran the project's checks to their end.
 
 2. Outline and Orientation
 ==========================
@@ -293,8 +293,8 @@ Top B pclk  139.1, 0.8 ps             96.1, 0.8 ps              71.9, 0.6 ps
 
 ``make port-clocks`` measures the same arrivals per port group (lane,
 command and pass ports in the slice, the lane ports' slice pins, command and
-APB at the top) from the gathered views and layouts. It ends the closing run,
-and its table is kept in runs/release_1_0.rst, section 3.
+APB at the top) from the gathered views and layouts. Its table from the
+release run of commit 4eac6dd is kept in runs/release_1_0.rst, section 3.
 
 6. Resets
 =========

@@ -1,9 +1,9 @@
 .. ============================================================================
-.. release_1_0.rst : closing run of release 1.0
+.. release_1_0.rst : closing and release runs of release 1.0
 .. ============================================================================
 
-Release 1.0: Closing Run
-========================
+Release 1.0: Closing and Release Runs
+=====================================
 
 1. Run
 ------
@@ -17,6 +17,15 @@ vrf_top_revb one after the other, and the project's checks. Commits after
 94cfe49 change only documents, run records, the layout pictures and the CI
 package list, so the layouts and the checks are those of that commit.
 
+The release run is ``make signoff SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--release``
+on a fresh clone of commit 4eac6dd with an empty build folder, started at
+09:51 UTC on the next day and ended at 13:20 UTC. Commit 4eac6dd adds to
+94cfe49 only the placed-utilization band of scripts/check_floorplan.tcl,
+which CI's placed step reads and no layout stage does. The four whole runs
+of the release run therefore apply the release bars, under which an open
+item fails, and compare every figure with runs/signoff.csv as the closing
+run wrote it.
+
 Two earlier starts were stopped. The first asked for ``--record`` and
 ``--release`` together, which the command refuses (``CI and releases compare
 figures with the record; write it in a run of your own``), so all four runs
@@ -28,7 +37,7 @@ models of the tie cell that the top's pass selector now instantiates; commit
 2. Verdicts
 -----------
 
-The verdicts are given in the following table. Lock is not applicable in the
+The verdicts of the closing run are given in the following table. Lock is not applicable in the
 fresh clone, which has no locked limits beside it, and was compared with
 ``signoff lock`` in the working copy (LOCK PASS).
 
@@ -55,6 +64,28 @@ The lines of the top's run::
     PASS  goals        4 of 4 items passed, 0 s
     N/A   record       16 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS vrf_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The verdicts of the release run are given in the following table. Record
+passed in each run, so every figure of the closing run was reproduced.
+
+==============  ==============  =======  ========================================
+Configuration   Verdict         Passed   Not applicable
+==============  ==============  =======  ========================================
+vrf_slice       SIGNOFF PASS    28       lock, frozen, antenna, rebuilt, levels,
+                                         faults
+vrf_top         SIGNOFF PASS    29       lock, frozen, antenna, rebuilt, faults
+vrf_slice_revb  SIGNOFF PASS    29       lock, antenna, rebuilt, levels, faults
+vrf_top_revb    SIGNOFF PASS    30       lock, antenna, rebuilt, faults
+==============  ==============  =======  ========================================
+
+The last lines of the top's release run::
+
+    PASS  clocks       16 of 16 items passed, 4681 s
+    PASS  constrained  19 of 19 items passed, 4682 s
+    PASS  sdc          23 of 23 items passed, 4690 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS vrf_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
 3. Figures
 ----------
@@ -85,15 +116,10 @@ per cycle)
 Mutants caught, all / control     93.3% / 75%   96.7% / 95%   93.3% / 75%   96.7% / 95%
 ================================  ============  ============  ============  ============
 
-The project's checks (``make -k checks``) and ``make port-clocks`` end the
-closing run and had not ended when this record was written. By then the
-closing run's checks had given the same results as the table below (scan
-flush, four-state, utilization, SLVT, channels, aspect, flat timing of both
-revisions, ECO counts) and the views check had passed for the slice at every
-corner and for the top at the slow one. The same checks on a scratch build of
-commit 0945b45,
-whose layouts are the same as the closing run's (the slice's DEF is
-byte-identical), gave the following results.
+The project's checks (``make -k checks``) and ``make port-clocks`` end both
+runs. The closing run was stopped with the session while the views check of
+the top was running, and the release run ran them to the end. Their results
+in the release run are given in the following table.
 
 ==================================  =========================================
 Check                               Result
@@ -107,20 +133,35 @@ Channels                            PASS, 10.368 um
 Top aspect ratio                    FAIL, 2.39 to 1 against 2.9 to 3.1
 Flat timing A, SS / FF              PASS, setup +14.4 ps, hold +9.9 ps
 Flat timing B, SS / FF              PASS, setup +13.9 ps, hold +9.9 ps
+Views check, all four, SS/TT/FF     PASS, every arc within 4 ps optimistic
+                                    and 25 ps pessimistic
 ECO counts                          PASS, slice 82 cells, top 1 tie swapped
+Spare cells                         slice 64 gates, top 128 gates, none used
 ==================================  =========================================
 
-The placed slice read 43.5% in that run and is no longer judged, since the
-slice is sized for its routed utilization (commit 22b6960). The views check
-and the spare-cell list were added after that run and have run only in the
-closing run.
+``make signoff`` therefore ends with ``signoff: FAIL at checks``, from the
+aspect check alone.
+
+The clock arrivals at the port registers (``make port-clocks``, clock ports
+driven at 40 ps) are given in the following table for revision A. Revision B
+differs by at most 0.1 ps. The top's lane ports connect straight to the
+slices' pins, so its lane row gives the slices' clock pins.
+
+==============  =======  ======  ===================  ===================  ===================
+Level           Group    Pins    SS mean, skew (ps)   TT mean, skew (ps)   FF mean, skew (ps)
+==============  =======  ======  ===================  ===================  ===================
+vrf_slice       lane     849     297.9, 28.6          217.1, 18.6          170.1, 14.1
+vrf_slice       command  192     286.6, 21.9          207.4, 26.4          161.7, 28.0
+vrf_slice       pass     233     280.4, 24.4          198.6, 22.0          151.9, 20.5
+vrf_top         lane     8       374.7, 6.4           280.3, 4.0           224.5, 2.8
+                (slices)
+vrf_top         command  209     553.4, 10.8          401.3, 6.0           313.1, 4.9
+vrf_top         apb      39      118.6, 0.9           86.5, 2.4            66.8, 2.4
+==============  =======  ======  ===================  ===================  ===================
 
 4. Not Run
 ----------
 
-``signoff run --release`` on each configuration after the closing run was
-not made in this session: a release run compares the figures with the record
-that the closing run writes, and the four whole runs of the closing run take
-about three hours on this machine. The release is declared on the verdicts
-of the closing run, in which nothing was open in the sign-off command's
-checks.
+The release run did not compare the locked limits, since a fresh clone has
+none beside it (lock is not applicable). ``signoff lock`` in the working copy
+gave LOCK PASS.

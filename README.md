@@ -23,12 +23,12 @@ Revision B is signed off too: vrf_slice_revb (28 checks, placement and clock
 tree frozen but for 14 restored registers) and vrf_top_revb (29 checks, one
 tie cell swapped, placement and clock tree frozen with no exception) both
 gave SIGNOFF PASS, and both are proved equal to their patched RTL in the same
-run. The project's checks, which end the closing run, had not ended when this
-README was written. Those that had run (scan flush, four-state outputs,
-utilization, SLVT, channels, flat timing of both revisions, ECO counts, part
-of the views check) passed with the figures below, and the aspect check
-failed as expected, so `make signoff` ends with FAIL at checks. The RTL is frozen at commit 9db08e1, and the figures below come from
-the closing run unless a row names another run.
+run. The release run (`make signoff` with `--release` on a fresh clone of
+commit 4eac6dd, the same layouts) gave SIGNOFF PASS for all four under the
+release bars, reproduced every recorded figure, and ran the project's checks
+to their end. All of them passed but the aspect check, so `make signoff`
+ends with FAIL at checks. The RTL is frozen at commit 9db08e1, and the
+figures below come from the closing run unless a row names another run.
 
 The design is therefore signed off by the sign-off command for both levels of
 revision A, but not at every target of the specification. One target is
@@ -51,7 +51,7 @@ runs/release_1_0.rst) for both revisions.
 |---|---|---|---|---|
 | vclk at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, setup uncertainty 30 ps | slice +42.7 ps, top +17.8 ps | slice +21.8 ps, top +17.8 ps | met |
 | Hold, SS/TT/FF, uncertainty 8 ps | no negative slack | slice +18.1 ps, top +3.7 ps (FF) | slice +18.1 ps, top +3.7 ps (FF) | met |
-| Flat timing across the hierarchy | as above | setup +14.4 ps (SS), hold +9.9 ps (FF), in `make checks` on a scratch build of commit 0945b45 with the same layouts | setup +13.9 ps, hold +9.9 ps, same run | met |
+| Flat timing across the hierarchy | as above | setup +14.4 ps (SS), hold +9.9 ps (FF), in the release run's `make checks` | setup +13.9 ps, hold +9.9 ps, same run | met |
 | pclk, scan shift | 100 MHz each | met at both levels in modes func and shift | same | met |
 | Port budgets | lane 380 ps, command 500 ps, APB 5 ns | held by the constraints, sdc check passes at both levels | same | met |
 | Operand read latency | at most 6 cycles pin to pin, every accepted read | 6 in the workload, with chained reads behind waiting write-backs | 6 | met |
@@ -100,7 +100,7 @@ Other targets:
 | `make spare-cells` | the spare cells of each level and revision by kind and place |
 | `make slice-mutant-proofs` | equivalence proofs of the slice's surviving mutants against the RTL |
 | `make model` | the Murphi models of the permute messages and the lane pipeline (outside CI, about 9 minutes) |
-| `make signoff` | every level from a clean checkout to GDS, revision B's ECOs, the views, then the whole sign-off run of vrf_slice, vrf_top, vrf_slice_revb and vrf_top_revb and the own checks, each to its end (about 4 hours on 10 jobs) |
+| `make signoff` | every level from a clean checkout to GDS, revision B's ECOs, the views, then the whole sign-off run of vrf_slice, vrf_top, vrf_slice_revb and vrf_top_revb and the own checks, each to its end (about 3.5 hours on 10 jobs) |
 
 The build folder `build/` may be a link to a scratch disk. Every stage is
 redone only when the content of its inputs changes.
@@ -115,12 +115,10 @@ stands in tools/.
 
 ## Release
 
-Release 1.0 is commit 94cfe49, the commit of the closing run. Later commits
-add only its documents, run records and layout pictures. The hand-off views of all four configurations are built by `make
-views` under build/views and are not committed (doc/integration.rst,
-section 1). The release is declared on the closing run's verdicts
-(runs/release_1_0.rst). `signoff run --release` was not run on the
-configurations, because a release run compares its figures with the record
-that the closing run writes and would take another three hours; this is
-listed in that record.
-
+Release 1.0 is the commit that adds runs/release_1_0.rst section 2's release
+verdicts. Its layouts are those of commit 94cfe49 (the closing run) and
+commit 4eac6dd (the release run), since later commits change only documents,
+run records and the floorplan check's placed band. The hand-off views of all
+four configurations are built by `make views` under build/views and are not
+committed (doc/integration.rst, section 1). `signoff run --release` passed on
+all four configurations in the release run (runs/release_1_0.rst).
