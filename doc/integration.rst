@@ -210,8 +210,9 @@ built. They matter to the chip only through the slice's timing views.
 The results at the budgets are given in the following table, from the whole
 sign-off runs of the closing run of commit 94cfe49 (worst slack over every
 endpoint, setup at SS and hold at FF, mode func unless noted) and from flat
-timing of the top with its eight routed slices (``make checks`` on a scratch
-build of commit 0945b45, whose layouts are the same as the closing run's).
+timing of the top with its eight routed slices (``make checks`` in the
+release run of commit 4eac6dd, whose layouts are the same as the closing
+run's).
 
 Layout figures: timing at the budgets
 -------------------------------------
