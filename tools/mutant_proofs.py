@@ -10,8 +10,9 @@ eqcheck: the mutant's netlist against the unmutated RTL of ROOT (the claim),
 and against the mutant's own RTL (the synthesis step). A mutant passes only
 when both proofs end with exit 0 and an EQUIVALENT verdict, or when its row
 names a run of the bench that catches it and that run is one of the design
-file's runs. Every other end (not equivalent, no answer, a refusal, a crash,
-a time-out, an edit that no longer matches) fails. SOURCE are the slice's
+file's runs or of the extra benches in the slice's sign-off configuration.
+Every other end (not equivalent, no answer, a refusal, a crash, a time-out, an
+edit that no longer matches) fails. SOURCE are the slice's
 files, relative to ROOT.
 
 Needs EQUIV_LIBS; GATESYN and EQCHECK may name the tools, MUTANT_BUDGET_S the
@@ -24,6 +25,7 @@ import shutil
 import subprocess
 import sys
 import time
+import tomllib
 
 list_file, revision, root, work, sdc = sys.argv[1:6]
 sources = sys.argv[6:]
@@ -35,6 +37,7 @@ only = [m for m in os.environ.get("MUTANT_ONLY", "").split(",") if m]
 project = os.getcwd()
 synth_script = os.path.join(project, "tools", "synth.tcl")
 design_file = os.path.join(project, "designs", "vrf_slice.json")
+config_file = os.path.join(project, "signoff", "vrf_slice.toml")
 root = os.path.abspath(root)
 sdc = os.path.abspath(sdc)
 
@@ -54,7 +57,7 @@ with open(list_file) as handle:
         name, revisions, outcome, mode, path, at, original, mutated = fields
         if outcome != "proof" and not outcome.startswith("test="):
             sys.exit(f"mutant proofs: {list_file}:{number}: outcome '{outcome}'")
-        if mode not in ("replace", "reset"):
+        if mode not in ("replace", "reset", "twoway"):
             sys.exit(f"mutant proofs: {list_file}:{number}: mode '{mode}'")
         head = (revisions, outcome, mode)
         if name in mutants and mutants[name]["head"] != head:
@@ -75,6 +78,11 @@ if not chosen:
 
 with open(design_file) as handle:
     bench_runs = {" ".join(args.split()) for args in json.load(handle)["bench"]["plusargs"]}
+
+# runs of the extra benches, which the mutant check runs too
+with open(config_file, "rb") as handle:
+    for bench in tomllib.load(handle).get("extra_bench", []):
+        bench_runs |= {" ".join(args.split()) for args in bench["plusargs"]}
 
 # ============================================================================
 # Helpers
@@ -152,7 +160,7 @@ def prove(folder, golden, candidate, stages, mode):
     ]
     # The slice's reset is synchronized inside, so it is held long enough to
     # pass the synchronizer and the pipeline behind it.
-    if mode == "reset":
+    if mode in ("reset", "twoway"):
         job += ["reset: {rst_n: 0}", "reset_cycles: 8"]
     with open(os.path.join(folder, "job.yaml"), "w") as handle:
         handle.write("\n".join(job) + "\n")
