@@ -325,7 +325,10 @@ command's tag, including one accepted at that edge. Until no marked request
 remains, the slice
 emits no candidate of that command, issues no index read of it and performs
 no source read of it. A mark clears when its request is granted. This fence
-orders the permute after every lane access accepted before the command.
+orders the permute after every lane access accepted before the command. The
+fence register follows the marks by one edge. Where the fence and not the
+set-up holds a command back, its first candidate is therefore sampled by the
+top at the same edge as the response of the last marked lane read.
 
 5.3 Window and Pass Selector
 ----------------------------

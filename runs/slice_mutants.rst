@@ -268,10 +268,164 @@ test and their results of section 3 stay outside the project.
 
 The closing run of commit 94cfe49 (runs/release_1_0.rst) drew its mutants on
 the slice with read forwarding. Its mutant check passed with 28 of 30 caught
-(93.3%) and 15 of 20 in control logic (75%), in both revisions, and left
-survivors 0, 12, 92, 93, 103, 105 and 107. Mutant 92 now sits in the lane
-order's mark logic (``rtl/slice/vrf_lane_order.sv``, line 170) and mutant 93,
-set aside by the command's rule in the earlier draw, survives as
-``u_addr_gen.u_setup.busy_q`` stuck at 1. The survivor list of
-tests/cases/slice_survivors.tsv was not renewed for this draw, and no proof
-or test was made for these survivors, so they stay open (signoff/pending).
+(93.3%) and 15 of 20 in control logic (75%), in both revisions. The survivors
+are given in the following table, with the change as the check reports it.
+
+=======  ==========  =========================================================
+Mutant   Revisions   Change
+=======  ==========  =========================================================
+0        A, B        Clock of the clock gate of pass entry 0, input 0,
+                     inverted, so its data register loads on the falling edge
+12       A, B        Bank 5 write enable stuck at 1
+92       A, B        Fence mark of entry 5 (read port 2, slot 1) not taken
+                     while the entry waits
+93       A           ``busy_q`` stuck at 1 in ``stage_src`` of the set-up
+103      A, B        First walk position loaded in every cycle but set-up
+                     step 0
+105      A, B        Store entry 0 of issue queue 0 loaded whenever the write
+                     pointer is 0
+107      A, B        Second walk position, as 103
+111      B           Entry number of index slot 0 also loaded at the start of
+                     a walk
+=======  ==========  =========================================================
+
+Mutant 93 of revision B was set aside by the command's rule and redrawn as
+111. ``tests/cases/slice_survivors.tsv`` was renewed to this list, with the
+line numbers of commit 94cfe49. Mutant 111 was checked against the check's
+mutated netlist, where it forces the load enable of ``req_entry_q`` of slot 0
+high in the cycle of a walk start.
+
+7. Closing Draw: Proofs and Tests
+---------------------------------
+
+``make slice-mutant-proofs`` was run on the renewed list (mode replace, free
+registers and free slice inputs). It took 15 minutes 5 seconds for both
+revisions and failed. Every synthesis step was proved. The claims ended as
+given in the following table.
+
+=======  ========  =========================================  ==================
+Mutant   Revision  First difference (frame)                  Result
+=======  ========  =========================================  ==================
+0        A, B      ``net_out_data[72]`` (27)                  not equivalent
+12       A, B      bank 5 write enable (4)                    not equivalent
+92       A, B      bank 5 read enable (18)                    not equivalent
+93       A         none within the budget                     undecided (exit 2,
+                                                              449 s)
+103      A, B      ``net_cand_dst_bank[2]`` (34)              not equivalent
+105      A, B      bank 0 read enable (90)                    not equivalent
+107      A, B      ``net_cand_dst_bank[5]`` (34)              not equivalent
+111      B         ``net_cand_src_addr[7]`` (2,318)           not equivalent
+=======  ========  =========================================  ==================
+
+The same list was then proved from reset (mode twoway, both designs held in
+reset for 8 cycles, registers without reset still free, inputs free after
+reset, 240 s budget a proof). ``tools/mutant_proofs.py`` accepts this mode
+for that purpose. The target took 11 minutes 9 seconds and failed. No claim
+was proved, and the first differences are given in the following table.
+
+=======  ========  =========================================  ==================
+Mutant   Revision  First difference from reset (frame)        Result
+=======  ========  =========================================  ==================
+0        A, B      ``net_out_data[102]`` (28)                 not equivalent
+12       A         bank 5 write enable (4)                    not equivalent
+12       B         bank 5 write enable (1)                    not equivalent
+92       A, B      bank 5 read enable (18)                    not equivalent
+93       A         none within the budget                     undecided (exit 2,
+                                                              235 s)
+103      A, B      ``net_cand_dst_bank[2]`` (34)              not equivalent
+105      A         bank 1 read enable (224)                   not equivalent
+105      B         bank 3 read enable (122)                   not equivalent
+107      A, B      ``net_cand_dst_bank[3]`` (30)              not equivalent
+111      B         ``net_cand_dst_addr[0]`` (956)             not equivalent
+=======  ========  =========================================  ==================
+
+The inputs stay free after reset, so these refutations again need not be
+legal inputs of the slice.
+
+For each refuted survivor the question is whether inputs that the slice can
+receive from the top, as the plan's slice interface (sections 2 and 5) and the
+interface specification describe them, show a difference at a slice port.
+
+Mutant 92 does. A broadcast that finds entry 5 waiting behind five older reads
+of its bank, with no other lane traffic, lets the fence clear one cycle early.
+The read is still granted before the fence clears, so no value changes, but
+the first candidate of the command leaves one cycle earlier on
+``net_cand_valid``. The slice bench ``tb/vrf_slice_fence_tb.sv`` drives
+exactly this case and requires the candidate at the edge that the plan now
+states (section 5.2 of the plan, the fence register follows the marks by one
+edge). It runs as an extra bench of both slice configurations, with the
+broadcast taken one or two edges after the last read. On the unmutated RTL
+both runs pass. On the mutated RTL the run ``broadcast_delay=0`` fails with
+the candidate at edge 22 where 23 is required, and ``broadcast_delay=1``
+passes, because the set-up then holds the command longer than the fence.
+
+Mutant 0 does not. The data register of entry 0, input 0, takes the same word
+half a cycle early. The two can differ only when a launch takes entry 0 at the
+edge at which its read lands, or in the power-up content of an input that has
+no read. ``net_pass_ready`` rises one edge after the landing, and the top
+launches only a pass that all slices report ready, so the first case needs an
+illegal launch, which is what the free inputs of both proofs used. The second
+is data that no specification defines.
+
+Mutant 12 does not. It differs only where a ``vclk`` reset cuts off a write
+that was loaded into the write registers, where section 7.1 of the interface
+specification allows both outcomes, and in bank content before the first
+write. It cannot be proved at the slice either, because the banks are
+compared at their pins and the mutant drives a write enable that the RTL
+leaves low.
+
+Mutant 105 does not. The entry under the write pointer of issue queue 0 holds
+a waiting read only when 17 reads of input 0 wait. The top admits no slot
+while 16 passes are allocated and not launched (plan, section 5.3), so at most
+16 reads of input 0 wait, one of them in the head register. The
+counterexample pushes more passes than that.
+
+Mutants 103, 107 and 111 do not, for the reasons of section 2 (103 and 107)
+and section 2, mutant 111, which still hold for this RTL. Their
+counterexamples were not traced to an illegal input, so that part rests on
+the argument alone. Mutant 93 changes ``stage_src`` only while no set-up is
+busy. After a segment set-up ``step_q`` stays at 9, and the wrap position of
+walk lane 1 is then loaded again in every idle cycle, from registers that hold
+still until the next start, so it takes the value that it already holds. No
+input of the slice can show this, and no proof of it was obtained.
+
+8. Closing Draw: Outcome
+------------------------
+
+The outcome of each survivor of the closing draw is given in the following
+table.
+
+=======  ========  ====================================================
+Mutant   Revision  Outcome
+=======  ========  ====================================================
+0        A, B      Neither. Needs a launch before ``net_pass_ready``,
+                   or shows only undefined data. Refuted from reset
+12       A, B      Neither. Shows only at a reset where both outcomes
+                   are allowed. Refuted from reset
+92       A, B      Caught by test ``vrf_slice_fence_tb``, run
+                   ``broadcast_delay=0`` (mutant check in revision A,
+                   direct simulation)
+93       A         Neither. Undecided, with free registers and from
+                   reset
+103      A, B      Neither. No legal input (section 2). Refuted from
+                   reset with free inputs
+105      A, B      Neither. Needs more than 16 passes held. Refuted
+                   from reset with free inputs
+107      A, B      Neither. No legal input (section 2). Refuted from
+                   reset with free inputs
+111      B         Neither. No legal input (section 2). Refuted from
+                   reset with free inputs
+=======  ========  ====================================================
+
+The bench and mutant checks of revision A were run with the new bench::
+
+    signoff run signoff/vrf_slice.toml --only bench,mutants -j 4 --out build/signoff/slice_fence
+
+Both passed (15 of 15 bench runs, 4 minutes 56 seconds). The check caught
+mutant 92 and reported 28 of 30 (93.3%) and 16 of 20 in control logic (80%).
+By the design file's bench alone, which binds at a release, control logic
+stays at 75%. The same checks of revision B were not run. Extra benches
+count for the mutant check but not at a release, so the draw at a release
+still holds 92 as a survivor until the top's testbench catches it or the
+bench joins the design file. ``make slice-mutant-proofs`` still fails, and the
+open item stays in the pending list.

@@ -33,6 +33,18 @@ name  = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
 
 # ============================================================================
+# Extra benches
+# ============================================================================
+
+# The top's testbench cannot time the fence of one slice, so this slice bench
+# holds the permute fence to its edge behind waiting lane reads.
+[[extra_bench]]
+top       = "vrf_slice_fence_tb"
+files     = ["tb/vrf_slice_fence_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+broadcast_delay=0", "+broadcast_delay=1"]
+
+# ============================================================================
 # Port budgets
 # ============================================================================
 
