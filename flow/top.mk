@@ -71,7 +71,7 @@ $(TOP_STAMPS)/place.sha: private STAMP_SETTINGS = $(call top_settings,Placement)
 # slices names their views again.
 $(TOP_STAMPS)/place.sha: $(TOP_RESULT)/2_floorplan.odb $(TOP_SLICE_SLOW) $(TOP_SLICE_FAST) \
         flow/scripts/top_geometry.tcl flow/scripts/top_class_tie.tcl \
-        flow/scripts/top_spine.tcl flow/scripts/top_post_place.tcl flow/scripts/top_trunk.tcl \
+        flow/scripts/top_spine.tcl flow/scripts/top_post_place.tcl flow/scripts/top_trunk.tcl flow/scripts/top_gate_split.tcl \
         flow/scripts/top_scan.tcl flow/scripts/top_spares.tcl flow/scripts/top_ports.tcl FORCE
 	$(content_stamp)
 

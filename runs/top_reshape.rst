@@ -63,13 +63,88 @@ pass launch from the end slices to the centre grow by the width too (about
 15%). W1 met timing at the same width only because its tree came out 70 ps
 shorter.
 
-3. Outcome
+3. Trunk for the Top's Registers and Gates Cloned per Column
+------------------------------------------------------------
+
+Two more layouts of the wider slice (92.016 x 164.160 um, top 869.184 x
+291.870 um, 2.98 to 1) tested the cause of section 2, with the sources of the
+commit that adds this section, each on a fresh build folder at four threads,
+with a control run of the same outline. Each run is::
+
+    make top-route SLICE_CORE_WIDTH=89.8 NUM_CORES=4 TOP_REGISTER_TRUNK=... TOP_GATE_SPLIT=...
+
+W4 gave the top's registers a trunk of their own (``TOP_REGISTER_TRUNK``):
+from the centre tap, the same split as the slices' trunk down to one branch
+a column, every register hung on the branch of its column, and the tree
+builder left with the short trees below the branches. W5 kept the single tap
+and cloned each clock gate whose registers spread wider than 150 um
+(``TOP_GATE_SPLIT``): 15 gates got 55 clones, each placed among its column's
+registers, and 670 registers moved to them. The two gates of the pass format
+(964 registers between x = 72 and 706 um), the window's end slots, the
+network's control and its stage-4 gate were the widest. The results are
+given in the following table. Slack is the flow's own, at SS.
+
+===================  ==============  =========  =======  ============  ==================  ==================
+Run                  Tree latency    Tree skew  Depth    Top mean      Setup / hold,       Setup / hold,
+                     (ps)            (ps)                before delay  global route (ps)   routed (ps)
+===================  ==============  =========  =======  ============  ==================  ==================
+Release (765.5 um,   341.5 to 538.7  197.2      8 to 13  522           -2.9 / -3.9         +14.5 / +11.2
+8 threads)
+Control              380.2 to 595.3  215.1      9 to 15  582           -145.5 / -32.7      -42.6 / +10.0
+W4, register trunk   380.2 to 717.0  336.8      9 to 18  557 to 682    not run             not run
+                                                         by column
+W5, gates cloned     380.2 to 529.9  149.7      9 to 14  533           -47.7 / -4.2        -3.6 / +10.2
+===================  ==============  =========  =======  ============  ==================  ==================
+
+W4 made the tree worse. Of the top's 12,675 clock sinks only 1,440 hang on
+the tap itself; the rest sit behind 160 clock gates. The branches then
+carried the trunk's repeaters on top of trees that were as deep as before,
+and the columns of the inner network stages came 125 ps after the end
+columns. Balancing the columns took 52 delay buffers and put the top's
+registers at 734 ps, 112 ps after the slices' registers, so the run was
+stopped after the tree.
+
+W5 found the cause. A gate that clocks registers across the whole band has
+its own tree spread over 630 um, and the tree builder brings every other
+branch up to that one. Cloned per column, the gates left a tree as short as
+the release's at the narrower width, and the global route's misses fell from
+-145.5 to -47.7 ps. After detailed routing W5 missed setup by 3.6 ps in the
+flow's report with no DRC violation and no hold miss after the hold ECO. The
+clones are proved equal to the RTL by the sign-off command's equiv check on
+the routed W5 top (6 of 6 items).
+
+4. Sign-off Timing of W5
+------------------------
+
+The sign-off command timed the routed W5 top with its slice views
+(``signoff run signoff/vrf_top.toml --only slack,clocks,equiv`` in the W5
+build folder)::
+
+    FAIL  slack        35 of 36 items passed, 263 s
+            fail setup/func/SS: -0.006385 ns (at least 0), u_slice0/net_pass_ready[1]
+            to u_spine.u_pass_ctrl.count_q[4]$_DFF_P_/D; 2 of 28959 endpoints miss,
+            by 0.007422 ns in all
+
+Hold passed at every corner. The two misses are the pass-ready bits of the
+end slice. The bit leaves slice 0 at 416 ps after its clock pin, crosses
+about 370 um of band to the centre through nine buffers (220 ps), and then
+enters the pass control's count of ready slices, a chain of five full
+adders (FAx1, 130 ps). The clocks check had not reported when this record
+was written.
+
+5. Outcome
 ----------
 
-A top of three to one needs more than the wider slice. Its tree must be built
-as a trunk across the band, as the slices' own trunk is, and the links of the
-inner network need either another register stage or stages 3 to 5 nearer
-their columns. Neither was tried in this revision. The outline keeps the
-top's width of 765.5 um, and the slice grows taller to meet its routed
-utilization of 46% (section 9.2 of the specification), so the top is now
-about 2.4 to 1. The aspect ratio stays open in signoff/pending.
+Three different approaches were laid out at about three to one. The wider
+slice alone (W1 to W3) missed by 18 to 46 ps, the trunk for the top's
+registers (W4) made the tree longer, and the clock gates cloned per column
+(W5) brought the tree back to the release's figures and left 2 endpoints
+6.4 ps short at sign-off. W5 is the outline to take forward. Its remaining
+miss is one path class, the far slices' pass-ready bits into the ready count,
+for which a setup ECO on the routed top is the next step (faster adder cells
+in the count, or the far bits moved to the last adders of the chain). It was
+not tried.
+Neither that ECO, nor revision B on the W5 databases, nor a whole sign-off of
+the W5 outline was run. The released outline keeps the top's width of
+765.5 um (2.39 to 1), and the aspect ratio stays open in signoff/pending
+with W5's figure as its best.

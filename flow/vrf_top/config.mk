@@ -90,6 +90,12 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # Spine stages 3 to 5 in the two middle columns, which halves the longest
 # network link; 0 keeps every stage above its own slice.
 export TOP_INNER_AT_CENTRE = 1
+# Top registers on a trunk of their own along the band, one branch a column
+# (runs/top_reshape.rst, run W4); 0 keeps one tap at the band's centre.
+export TOP_REGISTER_TRUNK  = 0
+# Clock gates whose registers spread wider than this (um) are cloned per
+# column (runs/top_reshape.rst, run W5); 0 keeps every gate whole.
+export TOP_GATE_SPLIT      = 0
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_spine.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_post_place.tcl
 
