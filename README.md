@@ -31,15 +31,34 @@ ends with FAIL at checks. The RTL is frozen at commit 9db08e1, and the
 figures below come from the closing run unless a row names another run.
 
 The design is therefore signed off by the sign-off command for both levels of
-revision A, but not at every target of the specification. One target is
-open: the top is 2.39 times as wide as it is tall, against about three to one (signoff/pending, runs/top_reshape.rst).
-The spine band's height is set by its channel density and the slice is sized
-for its routed utilization of 46%. A slice of 92 um width gave 2.98 to 1 and
-missed setup across the spine by 18 to 46 ps, because the top's own clock
-tree and the inner network's links grow with the width. The project's aspect
-check (`make aspect-top`) therefore fails. The slice's surviving mutants are
-also open: their equivalence proofs against the RTL are refuted with the
-slice's inputs free, and no port of the top shows them (runs/slice_mutants.rst).
+both revisions, but not at every target of the specification. One target is
+open: the top is 2.39 times as wide as it is tall, against about three to
+one (signoff/pending, runs/top_reshape.rst). The spine band's height is set
+by its channel density and the slice is sized for its routed utilization of
+46%, so a top of three to one needs a wider, shorter slice. Three approaches
+were laid out at 2.98 to 1. The wider slice alone missed setup across the
+spine by 18 to 46 ps, because the top's clock tree grew with the width. A
+trunk for the top's registers made that tree longer. Clock gates cloned per
+column (`TOP_GATE_SPLIT`, run W5) brought the tree back to the released
+outline's figures, and the sign-off command's slack check then found 2
+endpoints 6.4 ps short (the far slices' pass-ready bits into the pass
+control's ready count), with hold met and the clones proved equal to the
+RTL. A setup ECO for that path, revision B on the W5 databases and a whole
+sign-off of that outline were not run. The project's aspect check (`make
+aspect-top`) fails on the released outline.
+
+The slice's surviving mutants are open too. Of the closing run's survivors,
+mutant 92 is now caught by a slice bench of the permute fence; the others
+are refuted by the equivalence tool with the slice's inputs free, from free
+registers and from reset (93 is undecided), and none shows at a slice port
+under inputs that the top can drive (runs/slice_mutants.rst).
+
+Commits after the release change no layout of the release. Commit 8a83a77
+adds the options of the aspect runs, both off by default. They change the
+inputs of the top's placement and tree stages, which therefore rerun, but
+with the options off they take the released steps; that rebuild was not run.
+Commit 1d6b5a7 adds the fence bench to the slice's configurations; no whole
+sign-off run has been made with it.
 
 ## Targets
 
@@ -58,12 +77,12 @@ runs/release_1_0.rst) for both revisions.
 | Permute throughput | at least 15 elements per cycle | 16.0 (spread), 15.75 (segment) | same | met |
 | Pass selection | one cycle, revision B included | top setup +17.8 ps | top setup +17.8 ps | met |
 | Static IR drop | 3% per rail: 0.8% slice, 2.2% top | slice 0.213%, top 1.302% (9.1 mV) | slice 0.213%, top 1.302% (9.1 mV) | met |
-| SLVT cells | at most 28% | slice 4.3%, top 10.2% (same scratch run) | not measured | met (A) |
+| SLVT cells | at most 28% | slice 4.3%, top 10.2% (release run) | not measured | met (A) |
 | Slice utilization | 46% routed | 45.4% | 45.5% | met |
 | Channels between slices | at most 12 um | 10.368 um | same | met |
 | Routing layers | slice M1 to M6, top M7 | slice M2 to M6, top M2 to M7 | same | met |
 | Die area at RTL freeze | slice at most 15,400 um2, top at most 262,000 um2 | 15,198 and 244,923 um2 | same | met |
-| Top aspect ratio | about 3 to 1 (2.9 to 3.1) | 2.39 to 1 (765.504 x 319.950 um) | same | open |
+| Top aspect ratio | about 3 to 1 (2.9 to 3.1) | 2.39 to 1 (765.504 x 319.950 um); at 2.98 to 1 the best layout (run W5) misses setup by 6.4 ps at 2 endpoints | same | open |
 | ECO budgets | under 150 gates, at most 200 cells a slice and 250 at the top added or moved | -- | slice 82 cells added (68 gates, 14 restored registers), none moved; top 1 tie cell swapped | met |
 | Cells | about 177,000 | 200,472 over all levels (46,624 in the top, 19,231 a slice) | 200,882 over all levels (46,530 in the top, 19,294 a slice) | noted |
 
@@ -115,8 +134,8 @@ stands in tools/.
 
 ## Release
 
-Release 1.0 is the commit that adds runs/release_1_0.rst section 2's release
-verdicts. Its layouts are those of commit 94cfe49 (the closing run) and
+Release 1.0 is commit 0b842e5, which adds the release verdicts to
+runs/release_1_0.rst. Its layouts are those of commit 94cfe49 (the closing run) and
 commit 4eac6dd (the release run), since later commits change only documents,
 run records and the floorplan check's placed band. The hand-off views of all
 four configurations are built by `make views` under build/views and are not
