@@ -154,7 +154,6 @@ vrf_slice       lane     849     297.9, 28.6          217.1, 18.6          170.1
 vrf_slice       command  192     286.6, 21.9          207.4, 26.4          161.7, 28.0
 vrf_slice       pass     233     280.4, 24.4          198.6, 22.0          151.9, 20.5
 vrf_top         lane     8       374.7, 6.4           280.3, 4.0           224.5, 2.8
-                (slices)
 vrf_top         command  209     553.4, 10.8          401.3, 6.0           313.1, 4.9
 vrf_top         apb      39      118.6, 0.9           86.5, 2.4            66.8, 2.4
 ==============  =======  ======  ===================  ===================  ===================

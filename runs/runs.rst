@@ -185,6 +185,21 @@ timed by their Liberty views. Area is the die.
 |     | the slices'        |           |        |          |         |          |       |            | run        |
 |     | revision B         |           |        |          |         |          |       |            |            |
 +-----+--------------------+-----------+--------+----------+---------+----------+-------+------------+------------+
+| 21  | Release run of     | 765.5 x   | +17.8  | 0        | +3.7    | --       | 0     | 244,923    | sign-off,  |
+|     | 4eac6dd, same      | 319.95    |        |          | (FF)    |          |       |            | --release  |
+|     | layouts as 19, 20  |           |        |          |         |          |       |            |            |
++-----+--------------------+-----------+--------+----------+---------+----------+-------+------------+------------+
+| 22  | Control at 2.98    | 869.2 x   | -42.6  | --       | +10.0   | --       | 0     | 253,690    | flow       |
+|     | to 1, routed       | 291.9     |        |          |         |          |       |            |            |
++-----+--------------------+-----------+--------+----------+---------+----------+-------+------------+------------+
+| 23  | Trunk for the      | 869.2 x   | --     | --       | --      | --       | --    | 253,690    | tree       |
+|     | top's registers    | 291.9     |        |          |         |          |       |            | stopped    |
+|     | (W4), tree only    |           |        |          |         |          |       |            |            |
++-----+--------------------+-----------+--------+----------+---------+----------+-------+------------+------------+
+| 24  | Gates cloned per   | 869.2 x   | -6.4   | -7.4     | met     | --       | 0     | 253,690    | sign-off;  |
+|     | column (W5),       | 291.9     |        |          |         |          |       |            | flow -3.6  |
+|     | routed             |           |        |          |         |          |       |            |            |
++-----+--------------------+-----------+--------+----------+---------+----------+-------+------------+------------+
 
 The records are runs/top_density.rst (runs 0 and 0a and the band height),
 runs/top_layout_01.rst (runs 1 to 3), runs/top_layout_02.rst (runs 4 to 8),
@@ -192,6 +207,6 @@ runs/top_signoff_whole.rst (run 9), runs/top_flat_timing.rst (runs 10 and
 11, two attempts at the lane input windows, and runs 13 to 15 at commit
 19af370, the slice's hold budget), runs/top_layout_03.rst (run
 12, the supply grid) runs/top_signoff_whole.rst, section 5 (run 16) and runs/eco_top_revb.rst,
-section 7 (run 17), runs/top_reshape.rst (run 18) and runs/release_1_0.rst
-(runs 19 and 20, commit 94cfe49). Cell area in runs 9, 16 and 17 is the top's
+section 7 (run 17), runs/top_reshape.rst (runs 18 and 22 to 24) and runs/release_1_0.rst
+(runs 19 and 20, commit 94cfe49, and run 21). Cell area in runs 9, 16 and 17 is the top's
 own standard cells, without the slices.

@@ -304,7 +304,7 @@ revisions and failed. Every synthesis step was proved. The claims ended as
 given in the following table.
 
 =======  ========  =========================================  ==================
-Mutant   Revision  First difference (frame)                  Result
+Mutant   Revision  First difference (frame)                   Result
 =======  ========  =========================================  ==================
 0        A, B      ``net_out_data[72]`` (27)                  not equivalent
 12       A, B      bank 5 write enable (4)                    not equivalent
