@@ -426,7 +426,7 @@ mutant 92 and reported 28 of 30 (93.3%) and 16 of 20 in control logic (80%).
 By the design file's bench alone, which binds at a release, control logic
 stays at 75%. The same checks of revision B (``signoff run
 signoff/vrf_slice_revb.toml --only bench,mutants -j 10``, in a scratch
-checkout of commit eb18f70 on the release build) gave the same result: bench
+checkout of commit 00441f7 on the release build) gave the same result: bench
 15 of 15, mutant 92 caught by ``vrf_slice_fence_tb.broadcast_delay=0``, 28 of
 30 and 16 of 20 (80%), and 75% by the design file's bench alone. Extra benches
 count for the mutant check but not at a release, so the draw at a release
