@@ -129,8 +129,8 @@ Hold passed at every corner. The two misses are the pass-ready bits of the
 end slice. The bit leaves slice 0 at 416 ps after its clock pin, crosses
 about 370 um of band to the centre through nine buffers (220 ps), and then
 enters the pass control's count of ready slices, a chain of five full
-adders (FAx1, 130 ps). The clocks check had not reported when this record
-was written.
+adders (FAx1, 130 ps). The clocks check passed (16 of 16 items, skew and
+latency included), and the worst hold slack was +6.7 ps.
 
 5. Outcome
 ----------
