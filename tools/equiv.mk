@@ -46,3 +46,32 @@ top-equiv: $(TOP_RESULT)/6_final.def $(TOP_SYNTH)/vrf_top.v
 	EQUIV_LIBS='$(strip $(EQUIV_LIBS))' EQUIV_REMOVE_PORTS=scan_out EQUIV_BLACKBOX=vrf_slice \
 	    tools/eqcheck_run.sh $(TOP_EQUIV) vrf_top tools/eqcheck_top.yaml \
 	    $(TOP_RESULT)/6_final.odb $(TOP_SYNTH)/stages $(TOP_RTL)
+
+# ============================================================================
+# RTL changes after the freeze
+# ============================================================================
+# Each unit changed since the frozen RTL, synthesized, against the frozen
+# RTL, register for register. The pass control and the pass selector were
+# restructured for the launch path's timing; no cycle changes.
+
+RTL_FROZEN       := 6ccf6ef
+RTL_CHANGE_WORK  := $(FLOW_BUILD)/equiv/rtl_change
+RTL_CHANGE_UNITS := vrf_pass_ctrl vrf_pass_selector
+RTL_CHANGE_DEPS  := rtl/vrf_pkg.sv rtl/common/vrf_clock_gate.sv rtl/common/vrf_tie.sv
+
+.PHONY: rtl-change-equiv rtl-change-equiv-fail-once
+rtl-change-equiv:
+	@for unit in $(RTL_CHANGE_UNITS); do \
+	    GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) tools/eqcheck_rtl.sh $(RTL_CHANGE_WORK)/$$unit $$unit \
+	        $(RTL_FROZEN) $(RTL_CHANGE_DEPS) rtl/top/$$unit.sv | grep '^rtl equivalence' || exit 1; \
+	done
+
+# The pass control with the end slices' first ready bits swapped for their
+# second must fail the proof.
+rtl-change-equiv-fail-once:
+	@if GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) \
+	    EQUIV_RTL_FAULT='s/ready_first\[0\]  \&\& ready_first\[NUM_SLICES-1\]/ready_second[0] \&\& ready_first[NUM_SLICES-1]/' \
+	    tools/eqcheck_rtl.sh $(RTL_CHANGE_WORK)/fault vrf_pass_ctrl $(RTL_FROZEN) $(RTL_CHANGE_DEPS) \
+	        rtl/top/vrf_pass_ctrl.sv; then \
+	    echo "rtl-change-equiv-fail-once: a spoiled pass control was proved equal"; exit 1; fi
+	@echo "rtl-change-equiv-fail-once: the proof failed on the spoiled pass control"
