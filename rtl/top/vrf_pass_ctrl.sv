@@ -71,6 +71,13 @@ module vrf_pass_ctrl
   // ==========================================================================
   // The slices' ready bits do not yet show a launch of the previous edge,
   // so after a launch the next pass is judged by bit 1.
+  //
+  // The ready bits of the end slices cross half the spine band, so launch_next
+  // is built with them last: the bits of the slices nearest the spine's
+  // centre are joined first, in a balanced tree, with the queue state and
+  // launch_q, and the end slices' bits join at the last level. Every load
+  // of launch_next has both of its results ready and lets launch_next only
+  // select between them.
   logic                  launch_q;
   logic [NUM_SLICES-1:0] ready_first;
   logic [NUM_SLICES-1:0] ready_second;
@@ -80,7 +87,43 @@ module vrf_pass_ctrl
     assign ready_second[s] = net_pass_ready[2*s+1];
   end
 
-  assign launch_next = (count_q != '0 || set_valid) && (launch_q ? &ready_second : &ready_first);
+  // Slices in order of their distance from the spine's centre, nearest
+  // first: NUM_SLICES/2-1 and NUM_SLICES/2, then outwards in pairs.
+  localparam int PAIRS = NUM_SLICES / 2;
+
+  logic             pending;
+  logic [PAIRS-2:0] pair_first;
+  logic [PAIRS-2:0] pair_second;
+  logic             near_first;
+  logic             near_second;
+
+  assign pending = count_q != '0 || set_valid;
+
+  for (genvar p = 0; p < PAIRS - 1; p++) begin : g_pair
+    assign pair_first[p]  = ready_first[PAIRS-1-p] & ready_first[PAIRS+p];
+    assign pair_second[p] = ready_second[PAIRS-1-p] & ready_second[PAIRS+p];
+  end
+
+  // All but the outermost pair, with the queue state and launch_q
+  assign near_first  = pending && !launch_q && &pair_first;
+  assign near_second = pending &&  launch_q && &pair_second;
+
+  // The outermost pair at the last level
+  assign launch_next = (near_first  && ready_first[0]  && ready_first[NUM_SLICES-1])
+                    || (near_second && ready_second[0] && ready_second[NUM_SLICES-1]);
+
+  // Both results of each load, selected by launch_next
+  logic [PTR_BITS-1:0]   read_ptr_kept;
+  logic [PTR_BITS-1:0]   read_ptr_moved;
+  logic [COUNT_BITS-1:0] count_kept;
+  logic [COUNT_BITS-1:0] count_moved;
+  logic [NUM_SLICES-1:0] swap_in_moved;
+
+  assign read_ptr_kept  = read_ptr_q;
+  assign read_ptr_moved = read_ptr_q + PTR_BITS'(1);
+  assign count_kept     = count_q + COUNT_BITS'(set_valid);
+  assign count_moved    = count_q + COUNT_BITS'(set_valid) - COUNT_BITS'(1);
+  assign swap_in_moved  = head[NUM_SLICES-1:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -92,12 +135,12 @@ module vrf_pass_ctrl
       net_swap_in <= '0;
     end else begin
       write_ptr_q <= write_ptr_q + PTR_BITS'(set_valid);
-      read_ptr_q  <= read_ptr_q + PTR_BITS'(launch_next);
-      count_q     <= count_q + COUNT_BITS'(set_valid) - COUNT_BITS'(launch_next);
+      read_ptr_q  <= launch_next ? read_ptr_moved : read_ptr_kept;
+      count_q     <= launch_next ? count_moved : count_kept;
       launch_q    <= launch_next;
       net_launch  <= {NUM_SLICES{launch_next}};
       if (NET_PORTS == 2) begin
-        net_swap_in <= launch_next ? head[NUM_SLICES-1:0] : '0;
+        net_swap_in <= launch_next ? swap_in_moved : '0;
       end
     end
   end

@@ -510,15 +510,23 @@ module vrf_pass_selector
   // ==========================================================================
   // Passes allocated and not launched
   // ==========================================================================
+  // launch comes from the slices' ready bits across the spine band, so both
+  // results are formed ahead of it and launch only selects between them.
+  logic [COUNT_BITS-1:0] pending_less;
+  logic [COUNT_BITS-1:0] pending_kept;
   logic [COUNT_BITS-1:0] pending_launched;
   logic [COUNT_BITS-1:0] pending_next;
-  logic                  pause_if_alloc;
-  logic                  pause_if_none;
+  logic                  pause_kept;
+  logic                  pause_launched;
+  logic                  pause_next;
 
-  assign pending_launched = pending_q - COUNT_BITS'(launch);
-  assign pending_next     = pending_launched + COUNT_BITS'(alloc);
-  assign pause_if_alloc   = int'(pending_launched) + 1 >= PASS_DEPTH;
-  assign pause_if_none    = int'(pending_launched) >= PASS_DEPTH;
+  assign pending_less     = pending_q - COUNT_BITS'(1);
+  assign pending_kept     = pending_q + COUNT_BITS'(alloc);
+  assign pending_launched = pending_less + COUNT_BITS'(alloc);
+  assign pause_kept       = int'(pending_q) + int'(alloc) >= PASS_DEPTH;
+  assign pause_launched   = int'(pending_less) + int'(alloc) >= PASS_DEPTH;
+  assign pending_next     = launch ? pending_launched : pending_kept;
+  assign pause_next       = launch ? pause_launched : pause_kept;
 
   // ==========================================================================
   // Registers
@@ -539,7 +547,7 @@ module vrf_pass_selector
       reader_q     <= reader_next;
       zero_ready_q <= zero_ready_next;
       pending_q    <= pending_next;
-      pause_q      <= {COPIES{alloc ? pause_if_alloc : pause_if_none}};
+      pause_q      <= {COPIES{pause_next}};
       for (int a = 0; a < SLOTS; a++) begin
         bank_one_q[a]    <= bank_one_next[a];
         bank_naught_q[a] <= bank_naught_next[a];
