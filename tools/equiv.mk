@@ -47,6 +47,20 @@ top-equiv: $(TOP_RESULT)/6_final.def $(TOP_SYNTH)/vrf_top.v
 	    tools/eqcheck_run.sh $(TOP_EQUIV) vrf_top tools/eqcheck_top.yaml \
 	    $(TOP_RESULT)/6_final.odb $(TOP_SYNTH)/stages $(TOP_RTL)
 
+# The clone fold of tools/eqcheck_netlist.tcl must refuse a clone whose
+# enable is not its gate's.
+.PHONY: top-equiv-fold-fail-once
+top-equiv-fold-fail-once: $(TOP_RESULT)/6_final.def
+	@mkdir -p $(TOP_EQUIV)/fault
+	@if EQUIV_FOLD_FAULT=1 EQUIV_DB=$(TOP_RESULT)/6_final.odb EQUIV_NETLIST=$(TOP_EQUIV)/fault/vrf_top.v \
+	    EQUIV_REMOVE_PORTS=scan_out $(OPENROAD_EXE) -exit -no_init tools/eqcheck_netlist.tcl \
+	    > $(TOP_EQUIV)/fault/netlist.log 2>&1; then \
+	    echo "top-equiv-fold-fail-once: a clone with another enable was folded"; exit 1; fi
+	@grep -q 'eqcheck netlist: fault' $(TOP_EQUIV)/fault/netlist.log \
+	    || { echo "top-equiv-fold-fail-once: no clone to spoil"; exit 1; }
+	@grep 'eqcheck netlist: clone' $(TOP_EQUIV)/fault/netlist.log | head -1
+	@echo "top-equiv-fold-fail-once: the fold refused the spoiled clone"
+
 # ============================================================================
 # RTL changes after the freeze
 # ============================================================================
