@@ -465,6 +465,17 @@ destination slice applies stage 7, loads its bank write registers at u + 1 and
 writes the macro at u + 2. Zero entries write 0, and entries with write valid
 low write nothing.
 
+The launch decision (``launch_next`` in the pass control) is the AND of the
+eight slices' ready bits with the queue state, and on the wide top the end
+slices' bits cross about 370 um of band before they reach it. It is therefore
+built with those bits last: the bits of the slices nearest the band's centre
+join first, with the queue state, and the end slices' bits join at the last
+level. Every load of the decision (the settings queue's count and read
+pointer, the launch and swap registers, the launch's clock gate and the pass
+selector's count of pending passes) has both of its results formed ahead of
+it, and the decision only selects between them. The cycles are those of the
+first form, which ``make rtl-change-equiv`` proves.
+
 The timing of one pass is given in the following table, counted from the
 launch at edge t.
 
@@ -707,23 +718,24 @@ The top is one row of the eight slices along the south edge, lane 0 at the
 west, under a spine band along the north edge. The sizes of the routed top are
 given in the following table. They follow from the slice's outline and the
 floorplan settings, each rounded up to the grid named, so that sites, M5 tracks
-and rows line up across the slices.
+and rows line up across the slices (the flow's floorplan log, ``top size``
+lines, of the build of commit 5137f49 with these settings).
 
 +------------------------------+--------------------+------------------------------------------+
 | Item                         | Size               | Derivation                               |
 +==============================+====================+==========================================+
-| Slice                        | 79.056 x 192.240   | Die of section 9.2                       |
+| Slice                        | 92.016 x 164.160   | Die of section 9.2                       |
 |                              | um                 |                                          |
 +------------------------------+--------------------+------------------------------------------+
 | West and east ends           | 30.240 um each     | 30 um rounded up to 0.432 um (8 sites, 9 |
 |                              |                    | M5 tracks). APB, resets and scan at the  |
 |                              |                    | west, command port at the east           |
 +------------------------------+--------------------+------------------------------------------+
-| Slice pitch                  | 89.424 um          | 79.056 + 10 um rounded up to 0.432 um    |
+| Slice pitch                  | 102.384 um         | 92.016 + 10 um rounded up to 0.432 um    |
 +------------------------------+--------------------+------------------------------------------+
-| Channel between slices       | 10.368 um          | 89.424 - 79.056, at most 12 um           |
+| Channel between slices       | 10.368 um          | 102.384 - 92.016, at most 12 um          |
 +------------------------------+--------------------+------------------------------------------+
-| Width                        | 765.504 um         | 30.240 + 8 x 79.056 + 7 x 10.368 +       |
+| Width                        | 869.184 um         | 30.240 + 8 x 92.016 + 7 x 10.368 +       |
 |                              |                    | 30.240                                   |
 +------------------------------+--------------------+------------------------------------------+
 | South margin                 | 5.400 um           | 5 um rounded up to four rows (1.080 um), |
@@ -732,28 +744,33 @@ and rows line up across the slices.
 | Gap above the slices         | 5.130 um           | 5 um keep-out, the band's foot rounded   |
 |                              |                    | up to a row (0.270 um)                   |
 +------------------------------+--------------------+------------------------------------------+
-| Spine band                   | 116.100 um, full   | 116 um, its top rounded up to a row      |
-|                              | width              | (section 9.4)                            |
+| Spine band                   | 120.150 um, full   | 120 um from the channel-density check    |
+|                              | width              | (section 9.4), its top rounded up to a   |
+|                              |                    | row                                      |
 +------------------------------+--------------------+------------------------------------------+
 | North margin                 | 1.080 um           | Core margin                              |
 +------------------------------+--------------------+------------------------------------------+
-| Height                       | 319.950 um         | 5.400 + 192.240 + 5.130 + 116.100 +      |
+| Height                       | 295.920 um         | 5.400 + 164.160 + 5.130 + 120.150 +      |
 |                              |                    | 1.080                                    |
 +------------------------------+--------------------+------------------------------------------+
-| Aspect ratio                 | 2.39 to 1          | 765.504 / 319.950                        |
+| Die area                     | 257,208 um2        | 869.184 x 295.920, at most 262,000 um2   |
++------------------------------+--------------------+------------------------------------------+
+| Aspect ratio                 | 2.94 to 1          | 869.184 / 295.920, target 2.9 to 3.1     |
 +------------------------------+--------------------+------------------------------------------+
 
 The band is taller than the 75 um of the first estimate, because far more
 control wiring crosses its densest cut than that estimate allowed for
-(section 9.4), and the slice is taller than first planned, because it is
-sized for its routed utilization (section 9.2). The top is therefore 2.39
-times as wide as it is tall, instead of about three times. A wider and
-shorter slice (92.0 x 164.2 um, a top of 869.2 x 291.9 um at 2.98 to 1) was
-laid out and missed setup across the spine by up to 46 ps, because the top's
-own clock tree and the inner network's links grow with the width. That
-outline needs a clock trunk along the band for the top's registers first.
+(section 9.4). The slice is sized for its routed utilization (section 9.2)
+and is made wide enough for the row of eight to reach about three times the
+top's height: release 1.0 used a slice of 79.056 x 192.240 um and a top of
+765.504 x 319.950 um (2.39 to 1). The wider top needs two more measures,
+which runs/top_reshape.rst records: the clock gates whose registers spread
+over more than 150 um of the band are cloned per column after placement
+(TOP_GATE_SPLIT), so that the tree does not balance one gate's leaves across
+the band, and the pass control takes the far slices' ready bits last
+(section 5.5), since they now cross about 370 um of band.
 
-Slice s is placed at x = 30.240 + 89.424 s um, y = 5.400 um, in R0. The
+Slice s is placed at x = 30.240 + 102.384 s um, y = 5.400 um, in R0. The
 network stages sit in the band as given in section 5.4, with the pass selector
 and the switch-setting pipeline at its centre and each candidate FIFO above its
 own slice. The command queue sits at the band's east end and the APB registers
@@ -762,39 +779,42 @@ at its west end.
 9.2 Slice
 ---------
 
-The slice core is 76.896 x 190.080 um at 46% utilization after routing,
+The slice core is 89.856 x 162.000 um at 46% utilization after routing,
 counting cells, taps and macros, and the die adds a margin of 1.080 um on
-every side (79.056 x 192.240 um). The core width is the setting of 77 um
-rounded to 0.432 um. The height is computed from the synthesized cell area at
-the floorplan and rounded up to 2.16 um, so the height moves with the
-netlist. The scan swap adds its area first, and the clock tree, hold buffers,
-taps and timing repair then grow the cells by about 15% up to routing, so
-the cells are counted at 1.15 times their synthesized area. Sized at 46% of
-the synthesized area alone, the slice routed at 50.2%. The following table
-gives the figures of the floorplan of the scratch build of commit 9db08e1
-with this sizing (the flow's floorplan log), which routed at 45.8%.
+every side (92.016 x 164.160 um, 15,105 um2 against at most 15,400). The core
+width is the setting of 89.8 um rounded to 0.432 um, chosen so that the row
+of eight slices makes the top about three times as wide as it is tall
+(section 9.1). The height is computed from the synthesized cell area at the
+floorplan and rounded up to 2.16 um, so the height moves with the netlist.
+The scan swap adds its area first, and the clock tree, hold buffers, taps
+and timing repair then grow the cells by about 15% up to routing, so the
+cells are counted at 1.15 times their synthesized area. Sized at 46% of the
+synthesized area alone, the slice routed at 50.2%. The following table gives
+the figures of the floorplan of the build of commit 5137f49 with this sizing
+(the flow's floorplan log, ``slice size`` lines), which routed at 45.7%
+(``make utilization-slice-routed``).
 
 +------------------------------+--------------------+------------------------------------------+
 | Item                         | Area (um2)         | Derivation                               |
 +==============================+====================+==========================================+
-| Cells at synthesis           | 3,356.3            | Synthesized netlist                      |
+| Cells at synthesis           | 3,350.6            | Synthesized netlist                      |
 +------------------------------+--------------------+------------------------------------------+
 | Scan swap                    | 487.4              | Scan flops for plain flops               |
 +------------------------------+--------------------+------------------------------------------+
-| Cells at routing, estimated  | 4,420.2            | 1.15 x (3,356.3 + 487.4)                 |
+| Cells at routing, estimated  | 4,413.7            | 1.15 x (3,350.6 + 487.4)                 |
 +------------------------------+--------------------+------------------------------------------+
 | Banks                        | 2,247.2            | 8 x 8.36 x 33.6                          |
 +------------------------------+--------------------+------------------------------------------+
-| Core                         | 14,616.4           | 76.896 x 190.080, from (4,420.2 +        |
-|                              |                    | 2,247.2) / 0.46 / 76.896 = 188.5 um      |
+| Core                         | 14,556.7           | 89.856 x 162.000, from (4,413.7 +        |
+|                              |                    | 2,247.2) / 0.46 / 89.856 = 161.15 um     |
 |                              |                    | rounded up to 2.16 um                    |
 +------------------------------+--------------------+------------------------------------------+
 
 The eight macros take 17% of the core. They stand in two columns of four, at
 the west and east edges of the core. The west column is mirrored (MY) and
 the east column is in R0, so the pins of both face the central strip. A
-column is 4 x 33.6 = 134.4 um of macros in the 190.1 um height, centred. With
-a 1 um halo, the central strip is about 58 um wide. The read and write
+column is 4 x 33.6 = 134.4 um of macros in the 162.0 um height, centred. With
+a 1 um halo, the central strip is about 71 um wide. The read and write
 crossbars, the skid buffers and the pass buffer are placed in it.
 
 The lane ports enter the south edge in the top's pin order, and the network
@@ -864,10 +884,16 @@ signals. About 1,070 of them are network data, close to the estimate. About
 1,100 are control wiring between the candidate FIFOs, the window, the pass
 selector and the switch-setting pipeline around the centre, nearly three times
 the estimate. A band of 75 um offers 2,007 usable tracks, fewer than the
-density itself, so it fails the check. The band is therefore made 116 um tall.
+density itself, so it fails the check. The band was therefore made 116 um
+tall for release 1.0. On the wider top of section 9.1 the densest cut of the
+placed top carried 2,365 signals, 50 tracks more than a band of 116.1 um
+holds with a third in reserve, so the band is now 120 um (120.150 um after
+rounding), where the placed top's densest cut carries 2,341 signals and the
+check passes (the build of commit 5137f49 with these settings; placement
+moves the count by about 100 signals from run to run).
 
-The usable tracks of the band of 116.1 um are given in the following table, as
-the check counts them at the densest cut. A track is lost where a supply strap
+The usable tracks of the band of 120.150 um are given in the following table,
+as the check counts them at the densest cut. A track is lost where a supply strap
 of its layer crosses the cut, and the usable share of the rest, an estimate,
 allows for the layer's other uses.
 
@@ -875,19 +901,19 @@ allows for the layer's other uses.
 | Layer  | Pitch         | Tracks     | Under       | Rest taken by        | Usable  | Usable  |
 |        |               |            | straps      |                      | share   |         |
 +========+===============+============+=============+======================+=========+=========+
-| M2     | 7 tracks per  | 3,011      | 431         | Cell pins and local  | 25%     | 645     |
+| M2     | 7 tracks per  | 3,116      | 446         | Cell pins and local  | 25%     | 667     |
 |        | 0.27 um row   |            |             | nets                 |         |         |
 +--------+---------------+------------+-------------+----------------------+---------+---------+
-| M4     | 0.048 um      | 2,418      | 0           | Vias to M3 and M5    | 60%     | 1,450   |
+| M4     | 0.048 um      | 2,503      | 0           | Vias to M3 and M5    | 60%     | 1,501   |
 +--------+---------------+------------+-------------+----------------------+---------+---------+
-| M6     | 0.064 um      | 1,814      | 132         | Vias                 | 60%     | 1,009   |
+| M6     | 0.064 um      | 1,877      | 132         | Vias                 | 60%     | 1,047   |
 +--------+---------------+------------+-------------+----------------------+---------+---------+
-| All    |               |            |             |                      |         | 3,104   |
+| All    |               |            |             |                      |         | 3,215   |
 +--------+---------------+------------+-------------+----------------------+---------+---------+
 
-The usable tracks come to 26.7 per um of band height. A third above 2,200
-signals is 2,934 tracks, which needs at least 110 um. The band of 116 um offers
-3,104, 41% above that density, so it passes with a third in reserve.
+The usable tracks come to 26.8 per um of band height. A third above 2,341
+signals is 3,122 tracks, which needs at least 117 um. The band of 120 um offers
+3,215, 37% above that density, so it passes with a third in reserve.
 
 10. Power Grid
 ==============

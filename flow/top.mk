@@ -136,6 +136,17 @@ $(TOP_STAMPS)/gds.sha: $(TOP_RESULT)/6_final.def $(TOP_SLICE_GDS) FORCE
 $(TOP_RESULT)/6_final.gds: $(TOP_STAMPS)/gds.sha
 	$(call top_stage,do-gds,gds)
 
+# The worst 20 setup paths at global route, read before detailed routing
+TOP_GRT_PATHS := $(TOP_RESULT)/5_1_grt_paths
+
+.PHONY: top-grt-paths
+top-grt-paths:
+	@test -f $(TOP_RESULT)/5_1_grt.odb || { echo "top-grt-paths: no global route in $(TOP_RESULT)"; exit 1; }
+	$(call top_stage,run RUN_SCRIPT=$(abspath flow/scripts/top_grt_paths.tcl) RUN_LOG_NAME_STEM=grt_paths \
+	    CORNERS=slow TOP_GRT_PATHS=$(TOP_GRT_PATHS),grt_paths)
+	@grep '^top_grt_paths' $(TOP_WORK)/grt_paths.log
+	@cat $(TOP_GRT_PATHS).txt
+
 # Sign-off and the open timer read the placed top as DEF.
 $(TOP_RESULT)/3_place.def: $(TOP_RESULT)/3_place.odb
 	cd $(TOP_RESULT) && $(OPENROAD_EXE) -exit -no_init $(abspath flow/scripts/write_def.tcl) \

@@ -47,7 +47,17 @@ Inner stages at the centre             116.10    2,238           2,984 /     PAS
                                                                  3,104
 Band cut to 60 um (failing input)      60        2,038           2,718 /     FAIL
                                                                  1,606
+Wider slice, gates cloned (5137f49)    116.10    2,365           3,154 /     FAIL
+                                                                 3,104
+Wider slice, gates cloned (5137f49)    120.15    2,341           3,122 /     PASS
+                                                                 3,215
 =====================================  ========  ==============  ==========  ======
+
+The last two rows are the top of release 1.1's outline (slice of 92.016 x
+164.160 um, top 869.184 um wide), placed by the flow of commit 5137f49 with
+its band settings, and held to ``make top-density`` on the placed database.
+At 116 um the densest cut, at the band's centre over the pass selector, was
+50 tracks short of its reserve, so the band was raised to 120 um.
 
 3. Fix
 ------

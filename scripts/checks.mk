@@ -407,5 +407,7 @@ REVB_CHECK_FILES = CHECKS_BUILD=$(CHECKS_BUILD)/revb TOP_RESULT=$(TOP_REVB_RESUL
     TOP_NETLIST=$(TOP_REVB_RESULT)/6_final.v TOP_SPEF=$(TOP_REVB_RESULT)/6_final.spef \
     SLICE_VIEWS=$(REVB_VIEWS) SLICE_NETLIST=$(REVB_VIEWS)/vrf_slice.v SLICE_SPEF=$(REVB_VIEWS)/vrf_slice.spef
 
+# The SLVT share of both routed revision B layouts is judged too.
 checks-revb:
-	$(MAKE) --no-print-directory -k scan-flush-slice scan-flush-top flat-timing $(REVB_CHECK_FILES)
+	$(MAKE) --no-print-directory -k scan-flush-slice scan-flush-top flat-timing slvt-slice slvt-top \
+	    $(REVB_CHECK_FILES) SLICE_ROUTED=$(REVB_RESULT)/6_final.def TOP_ROUTED=$(TOP_REVB_RESULT)/6_final.def

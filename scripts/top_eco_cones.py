@@ -16,7 +16,9 @@ over the old next-state nets, or else a copy of the new netlist's cone down
 to nets that the old netlist has. Each old net is given with its twins of
 the same function (a layout's buffer tree), so that the layout can take the
 nearest. Register names must match, gate and net names need not, and the
-old netlist may be a layout's, with scan and buffers. --ignore leaves out
+old netlist may be a layout's, with scan, buffers and clock gates cloned
+per column (NAME_columnN with the enable and test-enable functions of
+NAME), which count as their gate. --ignore leaves out
 endpoints that the layout changed on purpose (INSTANCE/PIN or port/NAME).
 Exits 1 when an input cannot be read or parsed."""
 
@@ -173,6 +175,21 @@ class Netlist:
                     self.driver[net] = (name, pin)
                 else:
                     self.loads[net].append((name, pin))
+        self.clone_of = self.gate_clones()
+        self.clones_taken = set()
+
+    def gate_clones(self):
+        """Candidates for a clock gate that the layout cloned per column:
+        NAME_columnN beside NAME, of one master. simulate() takes one as
+        NAME only where both read the same enable and test-enable functions."""
+        clones = {}
+        for name, (master, _) in self.insts.items():
+            match = re.fullmatch(r"(.+)_column\d+", name)
+            if not match or match.group(1) not in self.insts:
+                continue
+            if self.insts[match.group(1)][0] == master and not self.combinational(name):
+                clones[name] = match.group(1)
+        return clones
 
     @staticmethod
     def declared(statement):
@@ -277,6 +294,14 @@ def simulate(netlist):
         source = netlist.driver.get(net)
         if source is None or not netlist.combinational(source[0]):
             key = net if source is None else f"{source[0]}/{source[1]}"
+            if source is not None and source[0] in netlist.clone_of:
+                base = netlist.clone_of[source[0]]
+                pins = [(netlist.insts[source[0]][1].get(pin), netlist.insts[base][1].get(pin))
+                        for pin in ("ENA", "SE")]
+                if all(mine and theirs and value(mine) == value(theirs)
+                       and supports[mine] == supports[theirs] for mine, theirs in pins):
+                    key = f"{base}/{source[1]}"
+                    netlist.clones_taken.add(source[0])
             values[net] = leaf_word(key)
             supports[net] = 1 << LEAVES.setdefault(key, len(LEAVES))
             return values[net]
@@ -389,6 +414,8 @@ def main():
 
     old_values = simulate(old)
     new_values = simulate(new)
+    print(f"eco cones: {len(old.clones_taken)} of {len(old.clone_of)} per-column clock gate "
+          f"clones of the old netlist taken as their gates")
     old_ends = endpoints(old)
     new_ends = endpoints(new)
     # The old netlist may be a layout's, whose scan pins are endpoints too.

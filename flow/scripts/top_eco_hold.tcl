@@ -141,11 +141,17 @@ foreach size {HB1xp67 HB2xp67 HB3xp67 HB4xp67 BUFx2} {
     }
 }
 
-# Earliest arrival at the fast corner and latest at the slow one
+# Earliest arrival at the fast corner and latest at the slow one. An
+# endpoint with no setup path (a scan input from a port whose setup the
+# constraints cut) costs no setup room, so its late arrival counts as 0.
 proc arrivals {pin} {
     set early [lindex [find_timing_paths -path_delay min -to $pin -corner fast -group_path_count 1] 0]
     set late  [lindex [find_timing_paths -path_delay max -to $pin -corner slow -group_path_count 1] 0]
-    list [get_property $early arrival] [get_property $late arrival] $early
+    if {$early eq ""} {
+        error "top eco: no hold path to [get_full_name $pin] at the fast corner"
+    }
+    set late_arrival [expr {$late eq "" ? 0.0 : [get_property $late arrival]}]
+    list [get_property $early arrival] $late_arrival $early
 }
 
 # Delay cells of the top between the port and the endpoint, nearest first

@@ -79,96 +79,34 @@ set tap_buffer [$block findInst vclk_top_tap_buffer]
 if {$tap_buffer eq "NULL"} {
     error "top clock: no tap buffer vclk_top_tap_buffer"
 }
-set ::delay_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+set delay_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+set before [top_latency]
+set added 0
 
-# One delay buffer ahead of a held trunk buffer. The trunk is held against
-# repair, so it is released while it is edited.
-proc delay_ahead {trunk_buffer name net_name} {
-    set block [ord::get_db_block]
-    $trunk_buffer setDoNotTouch 0
-    set input [[$trunk_buffer findITerm A] getNet]
+# The trunk is held against repair, so it is released while it is edited.
+$tap_buffer setDoNotTouch 0
+while {[top_latency] < $slice_latency - 10.0 && $added < 24} {
+    set input [[$tap_buffer findITerm A] getNet]
     $input setDoNotTouch 0
-    set buffer [odb::dbInst_create $block $::delay_master $name]
-    lassign [$trunk_buffer getLocation] x y
+    set buffer [odb::dbInst_create $block $delay_master vclk_top_delay_$added]
+    lassign [$tap_buffer getLocation] x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block $net_name]
+    set net [odb::dbNet_create $block vclk_top_delay_net_$added]
     $net setSigType CLOCK
-    [$trunk_buffer findITerm A] disconnect
+    [$tap_buffer findITerm A] disconnect
     [$buffer findITerm A] connect $input
     [$buffer findITerm Y] connect $net
-    [$trunk_buffer findITerm A] connect $net
+    [$tap_buffer findITerm A] connect $net
     $buffer setDoNotTouch 1
     $input setDoNotTouch 1
     $net setDoNotTouch 1
-    $trunk_buffer setDoNotTouch 1
+    incr added
     estimate_parasitics -placement
 }
-
-# Register branches equalised first
-set branch_added 0
-set branch_buffers {}
-for {set column 0} {$column < 8} {incr column} {
-    set buffer [$block findInst vclk_top_3_${column}_buffer]
-    if {$buffer ne "NULL"} {
-        lappend branch_buffers $column $buffer
-    }
-}
-if {[llength $branch_buffers]} {
-    source [file join [file dirname [info script]] top_geometry.tcl]
-    top_geometry
-    set column_pins [dict create]
-    foreach pin [get_pins -hierarchical */CLK] {
-        set cell [get_cells -of_objects $pin]
-        if {![string match SDFH* [get_property [get_lib_cells -of_objects $cell] name]]} continue
-        set inst [sta::sta_to_db_inst $cell]
-        set x [expr {double([lindex [$inst getLocation] 0]) / [$block getDefUnits]}]
-        set nearest 0
-        for {set column 1} {$column < 8} {incr column} {
-            if {abs($x - [lindex [slice_north_centre $column] 0]) <
-                abs($x - [lindex [slice_north_centre $nearest] 0])} {
-                set nearest $column
-            }
-        }
-        dict lappend column_pins $nearest $pin
-    }
-    proc column_latency {pins} {
-        set sum 0.0
-        foreach pin $pins {
-            set sum [expr {$sum + [clock_arrival $pin]}]
-        }
-        expr {$sum / [llength $pins]}
-    }
-    for {set round 0} {$round < 12} {incr round} {
-        set latencies {}
-        foreach {column buffer} $branch_buffers {
-            if {[dict exists $column_pins $column]} {
-                dict set latencies $column [column_latency [dict get $column_pins $column]]
-            }
-        }
-        set slowest [tcl::mathfunc::max {*}[dict values $latencies]]
-        set moved 0
-        foreach {column buffer} $branch_buffers {
-            if {[dict exists $latencies $column] && [dict get $latencies $column] < $slowest - 10.0} {
-                delay_ahead $buffer vclk_top_branch_delay_${column}_$round vclk_top_branch_delay_net_${column}_$round
-                incr branch_added
-                incr moved
-            }
-        }
-        puts "top clock: branch latencies [dict map {column value} $latencies {format %.0f $value}]"
-        if {!$moved} break
-    }
-}
-
-# Delay at the head of the tap
-set before [top_latency]
-set added 0
-while {[top_latency] < $slice_latency - 10.0 && $added < 24} {
-    delay_ahead $tap_buffer vclk_top_delay_$added vclk_top_delay_net_$added
-    incr added
-}
-puts [format "top clock: slices at %.0f ps, top registers from %.0f to %.0f ps with %d delay buffers, %d on branches" \
-    $slice_latency $before [top_latency] $added $branch_added]
+$tap_buffer setDoNotTouch 1
+puts [format "top clock: slices at %.0f ps, top registers from %.0f to %.0f ps with %d delay buffers" \
+    $slice_latency $before [top_latency] $added]
 
 # ============================================================================
 # Repair

@@ -171,73 +171,9 @@ set tap_net [odb::dbNet_create $block vclk_top]
 $tap_net setSigType CLOCK
 trunk_buffer vclk_top_tap_buffer [expr {$::top(centre_x) + 2.16}] [expr {($::top(band_y0) + $::top(band_y1)) / 2}] \
     $root_net $tap_net
-# With TOP_REGISTER_TRUNK set, the tap feeds a trunk of its own along the
-# middle of the band, split like the slices' trunk down to one branch a
-# column, and each register is hung on the branch of its column. The tree
-# builder then builds only the short trees below the branches, so that the
-# top's insertion delay and its unshared part do not grow with the width.
-set ::register_branches {}
-if {[info exists ::env(TOP_REGISTER_TRUNK)] && $::env(TOP_REGISTER_TRUNK)} {
-    lappend ::trunk_nets $tap_net
-    set tap_x [expr {$::top(centre_x) + 2.16}]
-    set tap_y [expr {($::top(band_y0) + $::top(band_y1)) / 2}]
-    set level_nets [list $tap_net]
-    set level [list [list 0 7]]
-    set level_points [list [list $tap_x $tap_y]]
-    for {set depth 1} {$depth <= 3} {incr depth} {
-        set next_nets {}
-        set next {}
-        set next_points {}
-        foreach span $level input $level_nets point $level_points {
-            lassign $span first last
-            lassign $point from_x from_y
-            set half [expr {($last - $first + 1) / 2}]
-            foreach part [list [list $first [expr {$first + $half - 1}]] [list [expr {$first + $half}] $last]] {
-                lassign $part low high
-                set x [expr {([lindex [slice_north_centre $low] 0] + [lindex [slice_north_centre $high] 0]) / 2}]
-                set reach [trunk_repeaters vclk_top_${depth}_${low}_repeater $input \
-                    $from_x $from_y $x $tap_y [expr {1.08 * $depth}]]
-                set output [trunk_net vclk_top_${depth}_$low]
-                trunk_buffer vclk_top_${depth}_${low}_buffer $x $tap_y $reach $output
-                lappend next_nets $output
-                lappend next $part
-                lappend next_points [list $x $tap_y]
-            }
-        }
-        set level_nets $next_nets
-        set level $next
-        set level_points $next_points
-    }
-
-    # Registers to the branch of the nearest column
-    set branch_sinks [dict create]
-    foreach iterm $top_sinks {
-        lassign [[$iterm getInst] getLocation] x y
-        set x [expr {double($x) / [$block getDefUnits]}]
-        set nearest 0
-        for {set column 1} {$column < 8} {incr column} {
-            if {abs($x - [lindex [slice_north_centre $column] 0]) <
-                abs($x - [lindex [slice_north_centre $nearest] 0])} {
-                set nearest $column
-            }
-        }
-        $iterm disconnect
-        [lindex $level_nets $nearest] setDoNotTouch 0
-        $iterm connect [lindex $level_nets $nearest]
-        dict incr branch_sinks $nearest
-    }
-
-    # The branch nets are left to the tree builder
-    foreach net $level_nets {
-        set ::trunk_nets [lsearch -all -inline -not -exact $::trunk_nets $net]
-    }
-    set ::register_branches $level_nets
-    puts "top trunk: register branches [lsort -integer -stride 2 [dict get $branch_sinks]]"
-} else {
-    foreach iterm $top_sinks {
-        $iterm disconnect
-        $iterm connect $tap_net
-    }
+foreach iterm $top_sinks {
+    $iterm disconnect
+    $iterm connect $tap_net
 }
 
 # Repair and the tree builder leave the trunk as it stands

@@ -45,10 +45,11 @@ export DONT_USE_CELLS      = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQ*
 # Floorplan
 # ============================================================================
 
-# Core width from the top's row of eight slices, height from the area. The
+# Core width from the top's row of eight slices and its aspect ratio of
+# about three to one (doc/plan.rst section 9), height from the area. The
 # clock tree, hold buffers and repair grow the cells by about 15% from
 # synthesis to routing, and the utilization target holds for the routed slice.
-export SLICE_CORE_WIDTH    = 77.0
+export SLICE_CORE_WIDTH    = 89.8
 export SLICE_UTILIZATION   = 0.46
 export SLICE_ROUTED_GROWTH = 1.15
 

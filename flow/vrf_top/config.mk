@@ -58,8 +58,10 @@ export TOP_BAND_GAP        = 5
 
 # The spine band's height is set by the channel-density check at the densest
 # cut (runs/top_density.rst): about 1,100 control wires join the 1,024 data
-# wires there, so the band is taller than the 75 um first estimate.
-export TOP_BAND_HEIGHT     = 116
+# wires there, so the band is taller than the 75 um first estimate. The wider
+# slice's placement put up to 2,365 signals on one cut, which 116 um did not
+# hold with a third in reserve.
+export TOP_BAND_HEIGHT     = 120
 
 export PRE_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/top_size.tcl
 export FOOTPRINT_TCL       = $(FLOW_SCRIPTS)/top_pins.tcl
@@ -90,12 +92,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # Spine stages 3 to 5 in the two middle columns, which halves the longest
 # network link; 0 keeps every stage above its own slice.
 export TOP_INNER_AT_CENTRE = 1
-# Top registers on a trunk of their own along the band, one branch a column
-# (runs/top_reshape.rst, run W4); 0 keeps one tap at the band's centre.
-export TOP_REGISTER_TRUNK  = 0
 # Clock gates whose registers spread wider than this (um) are cloned per
-# column (runs/top_reshape.rst, run W5); 0 keeps every gate whole.
-export TOP_GATE_SPLIT      = 0
+# column, so that the tree need not balance one gate's leaves across the
+# band (runs/top_reshape.rst, run W5); 0 keeps every gate whole.
+export TOP_GATE_SPLIT      = 150
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_spine.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_post_place.tcl
 
@@ -143,6 +143,8 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_final_rc.tcl
 
 # Hold at the fast corner alone, as sign-off times it (top_eco_hold.tcl).
 # Sign-off read the lane inputs' hold 3.5 ps worse than this extraction, and
-# with the denser supply grid a 5 ps margin left 2.3 ps of hold misses.
-export TOP_ECO_HOLD_MARGIN = 10
+# with the denser supply grid a 5 ps margin left 2.3 ps of hold misses. On
+# the wider top it read the spine's outputs into the slices up to 12 ps worse
+# (10.2 ps here, -2.1 ps at sign-off), so the margin is 20 ps.
+export TOP_ECO_HOLD_MARGIN = 20
 export TOP_ECO_SETUP_KEEP  = 3
