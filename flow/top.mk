@@ -105,22 +105,30 @@ $(TOP_STAMPS)/eco.sha: $(TOP_RESULT)/5_3_routed.odb flow/scripts/top_eco_hold.tc
         constraints/vrf_top.sdc $(TOP_SLICE_FAST) FORCE
 	$(content_stamp)
 
-TOP_ECO_RUN = run RUN_SCRIPT=$(abspath flow/scripts/top_eco_hold.tcl) \
-              TOP_ECO_INPUT=$(TOP_RESULT)/5_3_routed.odb TOP_ECO_OUTPUT=$(TOP_RESULT)/5_route.odb
+# Two rounds: the first mends the routed database's misses, and the second
+# those that the first round's rerouting moved back under the margin (one
+# endpoint fell from over 25 ps to 10 ps so, and sign-off read it at -2.6).
+TOP_ECO_RUN = run RUN_SCRIPT=$(abspath flow/scripts/top_eco_hold.tcl)
+
+# Round, input database, output database
+define top_eco_round
+	@rm -f $(3) $(TOP_RESULT)/5_4_eco_misses.txt $(TOP_RESULT)/5_4_eco_slacks.txt
+	$(call top_stage,$(TOP_ECO_RUN) TOP_ECO_INPUT=$(2) TOP_ECO_OUTPUT=$(3) TOP_ECO_STEP=list RUN_LOG_NAME_STEM=5_4_eco$(1)_list,eco$(1)_list)
+	@test -f $(TOP_RESULT)/5_4_eco_misses.txt || { tail -30 $(TOP_WORK)/eco$(1)_list.log; exit 1; }
+	$(call top_stage,$(TOP_ECO_RUN) TOP_ECO_INPUT=$(2) TOP_ECO_OUTPUT=$(3) TOP_ECO_STEP=check RUN_LOG_NAME_STEM=5_4_eco$(1)_check,eco$(1)_check)
+	@test -f $(TOP_RESULT)/5_4_eco_slacks.txt || { tail -30 $(TOP_WORK)/eco$(1)_check.log; exit 1; }
+	$(call top_stage,$(TOP_ECO_RUN) TOP_ECO_INPUT=$(2) TOP_ECO_OUTPUT=$(3) TOP_ECO_STEP=mend RUN_LOG_NAME_STEM=5_4_eco$(1)_mend,eco$(1)_mend)
+	@test -f $(3) || { tail -30 $(TOP_WORK)/eco$(1)_mend.log; exit 1; }
+	$(call top_stage,$(TOP_ECO_RUN) TOP_ECO_INPUT=$(2) TOP_ECO_OUTPUT=$(3) TOP_ECO_STEP=verify RUN_LOG_NAME_STEM=5_4_eco$(1)_verify,eco$(1)_verify)
+	@grep -q 'endpoints under the hold margin after routing' $(TOP_WORK)/eco$(1)_verify.log \
+	    || { tail -30 $(TOP_WORK)/eco$(1)_verify.log; exit 1; }
+	@grep -hE '^top eco: [0-9]' $(TOP_WORK)/eco$(1)_list.log $(TOP_WORK)/eco$(1)_check.log \
+	    $(TOP_WORK)/eco$(1)_mend.log $(TOP_WORK)/eco$(1)_verify.log | sed 's/^top eco:/top eco round $(1):/'
+endef
 
 $(TOP_RESULT)/5_route.odb: $(TOP_STAMPS)/eco.sha
-	@rm -f $@ $(TOP_RESULT)/5_4_eco_misses.txt $(TOP_RESULT)/5_4_eco_slacks.txt
-	$(call top_stage,$(TOP_ECO_RUN) TOP_ECO_STEP=list RUN_LOG_NAME_STEM=5_4_eco_list,eco_list)
-	@test -f $(TOP_RESULT)/5_4_eco_misses.txt || { tail -30 $(TOP_WORK)/eco_list.log; exit 1; }
-	$(call top_stage,$(TOP_ECO_RUN) TOP_ECO_STEP=check RUN_LOG_NAME_STEM=5_4_eco_check,eco_check)
-	@test -f $(TOP_RESULT)/5_4_eco_slacks.txt || { tail -30 $(TOP_WORK)/eco_check.log; exit 1; }
-	$(call top_stage,$(TOP_ECO_RUN) TOP_ECO_STEP=mend RUN_LOG_NAME_STEM=5_4_eco_mend,eco_mend)
-	@test -f $@ || { tail -30 $(TOP_WORK)/eco_mend.log; exit 1; }
-	$(call top_stage,$(TOP_ECO_RUN) TOP_ECO_STEP=verify RUN_LOG_NAME_STEM=5_4_eco_verify,eco_verify)
-	@grep -q 'endpoints under the hold margin after routing' $(TOP_WORK)/eco_verify.log \
-	    || { tail -30 $(TOP_WORK)/eco_verify.log; exit 1; }
-	@grep -hE '^top eco: [0-9]' $(TOP_WORK)/eco_list.log $(TOP_WORK)/eco_check.log \
-	    $(TOP_WORK)/eco_mend.log $(TOP_WORK)/eco_verify.log
+	$(call top_eco_round,1,$(TOP_RESULT)/5_3_routed.odb,$(TOP_RESULT)/5_4_eco1.odb)
+	$(call top_eco_round,2,$(TOP_RESULT)/5_4_eco1.odb,$@)
 
 # Fill, extraction, the final database, DEF, netlist and SPEF
 $(TOP_STAMPS)/final.sha: $(TOP_RESULT)/5_route.odb FORCE

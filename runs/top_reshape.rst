@@ -148,3 +148,44 @@ Neither that ECO, nor revision B on the W5 databases, nor a whole sign-off of
 the W5 outline was run. The released outline keeps the top's width of
 765.5 um (2.39 to 1), and the aspect ratio stays open in signoff/pending
 with W5's figure as its best.
+
+6. Fourth Attempt: the Release 1.1 Outline
+------------------------------------------
+
+W5's miss was read at its cause rather than mended by an ECO. In the pass
+control, ``launch_next`` was the AND of the eight slices' ready bits and then
+entered the queue count and the read pointer as the carry of their adders,
+so the end slices' bits crossed about 370 um of band and then a chain of
+five full adders. The pass control and the pass selector now form every
+result that depends on ``launch_next`` for both of its values and let it
+select last, with the end slices' bits at the last level of a balanced AND
+(doc/plan.rst section 5.5). The cycles are unchanged: ``make
+rtl-change-equiv`` proves both units equal to the frozen RTL of commit
+6ccf6ef, and the top's bench passed (``signoff run --only
+lock,design,bench``, 16 of 16). The nine repeaters that W5 had on
+``net_pass_ready[1]`` of slice 0 were not held low by the router: their nets
+ran 80% on M6, the highest horizontal signal layer of the top, so no layer
+setting was added.
+
+The wider slice and the cloned gates became the flow's defaults (commit
+3b789d7), and W4's register trunk left the flow. At the band of 116 um the
+placed top failed the channel-density check (2,365 signals at the densest
+cut, 50 tracks short of a third in reserve), so the band is now 120 um
+(runs/top_density.rst) and the top 869.184 x 295.920 um, 2.94 to 1.
+
+The routed top's worst 20 setup paths at global route (``make
+top-grt-paths``) no longer hold the pass-ready path. They are the network's
+long link from slice 0's stage 1 into stage 2 at the centre (-37.2 ps), stage
+2's control into stage 4 (-16.6 to -5.9 ps), lane inputs into the slices
+(-9.2 to -5.3 ps) and one selector bit into a window slot's clock gate
+(-5.1 ps): no class stands out, and routing's repair met them all (flow
+setup +13.1 ps, hold +10.2 ps after routing).
+
+The sign-off command's slack check of that layout (``--only
+slack,clocks,electrical``) met setup at every corner (worst +10.2 ps at SS)
+and failed hold by 2.6 ps at one endpoint at FF, a command bit of the spine
+into slice 4 (``g_bcast[4].cmd_q[38]`` to ``u_slice4/net_cmd_vs[4]``). The
+flow's ECO had read that endpoint at +9.9 ps after its own rerouting, and at
+over 20 ps before it, so the hold ECO now runs a second round on the first
+round's output. A margin of 25 ps in one round was tried and took 3,013 delay
+cells while leaving the same endpoint at 10.7 ps.

@@ -144,7 +144,10 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_final_rc.tcl
 # Hold at the fast corner alone, as sign-off times it (top_eco_hold.tcl).
 # Sign-off read the lane inputs' hold 3.5 ps worse than this extraction, and
 # with the denser supply grid a 5 ps margin left 2.3 ps of hold misses. On
-# the wider top it read the spine's outputs into the slices up to 12 ps worse
-# (10.2 ps here, -2.1 ps at sign-off), so the margin is 20 ps.
+# the wider top it read the spine's outputs into the slices up to 12.5 ps
+# worse (10.2 ps here, -2.1 ps at sign-off), so the margin is 20 ps, and a
+# second round mends what the first round's rerouting moved (flow/top.mk). A
+# margin of 25 ps in one round took 3,013 delay cells and left the same
+# endpoint at 10.7 ps.
 export TOP_ECO_HOLD_MARGIN = 20
 export TOP_ECO_SETUP_KEEP  = 3
