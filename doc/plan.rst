@@ -1145,14 +1145,19 @@ also a bench case, as listed in "Ovalle-VRF Design Review" (rows 20 to 23).
 14. Status
 ==========
 
-The RTL is frozen at commit 9db08e1. It was first frozen at commit d28ba02,
+The RTL is frozen at commit 5137f49. It was first frozen at commit d28ba02,
 after the bench's line and branch coverage passed the sign-off bar of 90%,
-and changed since for two reasons: the read forwarding of section 4.3
-(a lane read could wait without bound behind a write-back) and the class
+and changed since for three reasons: the read forwarding of section 4.3
+(a lane read could wait without bound behind a write-back), the class
 order's tie cell of section 5.3 (revision B's ECO was five times its
-budget). Both changes were reviewed ("Ovalle-VRF Design Review", rows 25 to
-27). From then on an RTL change needs a reason from a report, a review or a
-failing test. The frozen design is laid out on a top die of 765.504 x
-319.950 um (244,924 um2) with eight slices of 79.056 x 192.240 um (15,198 um2
-each), the slice core at 46% utilization after routing. Revision B is
-carried only as the two patches in eco/.
+budget), and the launch decision of section 5.5, which the sign-off timing
+of the wider top found 6.4 ps short (runs/top_reshape.rst, run W5). The
+first two were reviewed ("Ovalle-VRF Design Review", rows 25 to 27). The
+third keeps every cycle and is proved equal to the RTL of commit 9db08e1
+(unchanged up to commit 6ccf6ef) by ``make rtl-change-equiv``. From then on
+an RTL change needs a reason from a report, a review or a failing test. The
+frozen design is laid out on a top die of 869.184 x 295.920 um (257,208 um2)
+with eight slices of 92.016 x 164.160 um (15,105 um2 each), the slice core
+at 46% utilization after routing. Release 1.0 used a top of 765.504 x
+319.950 um with slices of 79.056 x 192.240 um. Revision B is carried only as
+the two patches in eco/.
