@@ -14,10 +14,14 @@ kit's 128 x 64 register-file macro. The ports and their behaviour are given in
 "Ovalle-VRF Interface Specification", and the architecture in "Ovalle-VRF
 Specification".
 
-Both revisions ship. Revision A is the frozen RTL of commit 9db08e1, and
+Both revisions ship. Revision A is the RTL frozen at commit 5137f49, and
 revision B is revision A with two functional ECOs made on its routed databases
-(section 9). Each level and revision is handed over as the views listed in the
-following table, all written by ``make`` under the build folder.
+(section 9). Commit 5137f49 restructured the pass control and the pass
+selector of the first frozen RTL (commit 9db08e1) for the timing of the launch
+path. Their cycles are unchanged, and ``make rtl-change-equiv`` proves both
+units equal to the first frozen RTL. Each level and revision is handed over as
+the views listed in the following table, all written by ``make`` under the
+build folder.
 
 ==========  ========  ===================================  ====================================================
 Level       Revision  Make targets                         Views
@@ -35,13 +39,14 @@ empty, and the chip must supply the bank layout under the cell name
 ``fakeregfile_128x64``.
 
 Figures that depend on the outline, the placement or the routing stand in the
-tables marked "Layout figures", each with the run that made it. Unless a table
-says otherwise, that run is the closing run of commit 94cfe49 (``make
-signoff`` on a fresh clone): both levels to GDS, revision B of both, the
-views, the four whole sign-off runs and the project's checks. The
-constraints and flow settings of that commit are the ones described here.
-The release run of commit 4eac6dd, whose layouts are the same, reproduced
-every recorded figure and ran the project's checks to their end.
+tables marked "Layout figures", each with the run that made it. The outline,
+pin, supply pin, clock arrival and spare cell figures come from the build of
+commit 1bbf763 (both levels to GDS, revision B of both and the views), which
+has the outline of release 1.1. The constraints and flow settings of that
+commit are the ones described here. The figures that only a whole sign-off run
+gives (slack, flat timing, IR drop, power, scan flop and ECO counts) name the
+closing run of commit 94cfe49, whose layouts have the outline of release 1.0
+(slice 79.056 x 192.240 um, top 765.504 x 319.950 um).
 
 2. Outline and Orientation
 ==========================
@@ -53,9 +58,9 @@ mirrored (MY) and the east column is in R0, so that the bank pins of both
 columns face the central strip.
 
 The layout figures of the outline are given in the following table (run:
-closing build of commit 94cfe49, read from the routed databases; revisions A
-and B are equal, as the frozen outline check of each revision B sign-off
-requires).
+the build of commit 1bbf763, read from the routed DEF of each level). The
+routed DEFs of revisions A and B have the same die, rows, pins and macro
+places, as the frozen outline check of each revision B sign-off requires.
 
 Layout figures: outline
 -----------------------
@@ -63,28 +68,33 @@ Layout figures: outline
 ===========================  ==============================  ==============================
 Item                         vrf_slice                       vrf_top
 ===========================  ==============================  ==============================
-Die (um)                     79.056 x 192.240                765.504 x 319.950
-Core (um)                    1.080 to 77.976,                1.080 to 764.424,
-                             1.080 to 191.160                1.080 to 318.870
-Die area (um2)               15,197.7                        244,923.0
-Aspect ratio                 --                              2.39 to 1
+Die (um)                     92.016 x 164.160                869.184 x 295.920
+Core (um)                    1.080 to 90.936,                1.080 to 868.104,
+                             1.080 to 163.080                1.080 to 294.840
+Die area (um2)               15,105.3                        257,208.9
+Aspect ratio                 --                              2.94 to 1
 Orientation in the chip      R0 in vrf_top                   set by the chip
-Slice origin in vrf_top      x = 30.240 + 89.424 s,          --
+Slice origin in vrf_top      x = 30.240 + 102.384 s,         --
                              y = 5.400 (s = 0 to 7)
 Channel between slices       --                              10.368 um
-Spine band                   --                              116.1 um high, full width,
-                                                             y = 202.770 to 318.870
+Spine band                   --                              120.150 um high, full width,
+                                                             y = 174.690 to 294.840
 Banks, west column (MY)      x 1.080 to 9.440,               --
-                             y 28.080 + 33.6 k, k = 0 to 3
-Banks, east column (R0)      x 69.606 to 77.966, y as west   --
+                             y 12.960 + 33.6 k, k = 0 to 3
+Banks, east column (R0)      x 82.566 to 90.926, y as west   --
 Signal layers                M2 to M6                        M2 to M7
 Supply layers at the edge    M6 pins                         M9 pins, M8 and M9 mesh
 ===========================  ==============================  ==============================
 
-The slices are therefore placed at x = 30.240, 119.664, 209.088, 298.512,
-387.936, 477.360, 566.784 and 656.208 um. The top uses every layer up to M9,
+The slices are therefore placed at x = 30.240, 132.624, 235.008, 337.392,
+439.776, 542.160, 644.544 and 746.928 um. The top uses every layer up to M9,
 signals up to M7 and the supply mesh on M8 and M9, so no routing layer of the
 chip is free over it.
+
+The project's outline checks on the same build pass: the top's aspect ratio
+is 2.94 to 1 against 2.9 to 3.1, every channel is 10.368 um against at most
+12 um, and the routed slice is at 45.7% utilization against 46% within one
+point.
 
 3. Pin Map
 ==========
@@ -109,7 +119,8 @@ supply straps, and the top puts its south-margin M5 straps in every second gap.
 The pin shapes are 0.024 um wide and 0.084 um deep.
 
 The layout figures of the south edge are given in the following table (run:
-closing build of commit 94cfe49, both revisions equal).
+the build of commit 1bbf763, both revisions equal). Each x is the centre of
+the pin.
 
 Layout figures: south edge
 --------------------------
@@ -117,15 +128,15 @@ Layout figures: south edge
 =====================  =======  ====================  ====================  ===========
 Pins                   Count    x, first pin (um)     x, last pin (um)      Pitch (um)
 =====================  =======  ====================  ====================  ===========
-Lane l of the top      383      35.964 + 89.424 l     103.548 + 89.424 l    0.096
-Command port           57       739.452               760.956               0.384
-Slice lane pins        383      5.724                 73.308                0.096
+Lane l of the top      383      42.540 + 102.384 l    110.124 + 102.384 l   0.096
+Command port           57       843.132               864.636               0.384
+Slice lane pins        383      12.300                79.884                0.096
 (``rd0`` to ``wb1``)
-Slice ``rd0``          77       5.724                 19.212                0.096
-Slice ``rd1``          77       19.308                32.796                0.096
-Slice ``rd2``          77       32.892                46.332                0.096
-Slice ``wb0``          76       46.428                59.820                0.096
-Slice ``wb1``          76       59.916                73.308                0.096
+Slice ``rd0``          77       12.300                25.788                0.096
+Slice ``rd1``          77       25.884                39.372                0.096
+Slice ``rd2``          77       39.468                52.956                0.096
+Slice ``wb0``          76       53.052                66.396                0.096
+Slice ``wb1``          76       66.492                79.884                0.096
 =====================  =======  ====================  ====================  ===========
 
 3.2 West Edge
@@ -139,8 +150,8 @@ first), ``apb_pwdata[31:0]`` (MSB first), ``apb_paddr[11:0]`` (MSB first),
 ``apb_pwrite``, ``apb_penable``, ``apb_psel``, ``prst_n`` and ``pclk``.
 
 The layout figures of the west edge are given in the following table (run:
-closing build of commit 94cfe49, both revisions equal). The pins are 0.070 um
-deep and 0.032 um wide.
+the build of commit 1bbf763, both revisions equal). Each y is the centre of
+the pin. The pins are 0.070 um deep and 0.032 um wide.
 
 Layout figures: west edge
 -------------------------
@@ -148,22 +159,23 @@ Layout figures: west edge
 =================================  =======  =============  =============  ===========
 Pins                               Count    y, lowest      y, highest     Pitch (um)
 =================================  =======  =============  =============  ===========
-``scan_out``                       40       17.040         99.408         2.112
-``scan_in``                        40       101.520        183.888        2.112
-``scan_en``, ``test_mode``,        3        204.816        207.376        1.280
+``scan_out``                       40       15.824         85.712         1.792
+``scan_in``                        40       87.504         157.392        1.792
+``scan_en``, ``test_mode``,        3        176.016        178.704        1.344
 ``vrst_n``
-APB                                81       208.656        311.056        1.280
-``prst_n``, ``pclk``               2        312.336        313.616        1.280
+APB                                81       180.048        287.568        1.344
+``prst_n``, ``pclk``               2        288.912        290.256        1.344
 =================================  =======  =============  =============  ===========
 
 3.3 Clock Entry
 ---------------
 
-``vclk`` enters the top on M7 at the centre of the north edge (x = 382.736 um,
-y = 319.950 um in the closing build of commit 94cfe49). It is the top's only north-edge pin.
-``pclk`` enters on the west edge with APB (section 3.2). Inside the top, each
-slice's ``vclk`` pin stands on M5 at the centre of the slice's north edge
-(x = 39.516 um in slice coordinates), next to its ``rst_n``, ``slice_id``,
+``vclk`` enters the top on M7 at the centre of the north edge (x = 434.576 um,
+y = 295.920 um in the build of commit 1bbf763). It is the top's only
+north-edge pin. ``pclk`` enters on the west edge with APB (section 3.2).
+Inside the top, each slice's ``vclk`` pin stands on M5 at the centre of the
+slice's north edge (x = 46.044 um in slice coordinates, so x = 76.284 +
+102.384 s um in the top), next to its ``rst_n``, ``slice_id``,
 ``scan_en``, ``scan_in`` and ``scan_out`` pins. No signal port of either level
 stands on the east edge.
 
@@ -265,6 +277,12 @@ slices' clock pins and inside the slice are given in section 5.3. Sign-off
 times every path between the top's and the slices' registers through the
 views, and flat timing times them through the routed slices.
 
+A clock gate of the top whose registers spread over more than 150 um of the
+band is cloned per column after placement. Each clone drives the registers of
+its own column and shares the gate's clock, enable and test enable, which
+keeps the tree below each gate local. The build of commit 1bbf763 has 13 such
+gates with 46 clones.
+
 5.3 Insertion Delay and Skew at the Port Registers
 --------------------------------------------------
 
@@ -292,10 +310,28 @@ Top B vclk  567.1, 16.7 ps            405.3, 6.0 ps             313.7, 3.9 ps
 Top B pclk  139.1, 0.8 ps             96.1, 0.8 ps              71.9, 0.6 ps
 ==========  ========================  ========================  ========================
 
-``make port-clocks`` measures the same arrivals per port group (lane,
-command and pass ports in the slice, the lane ports' slice pins, command and
-APB at the top) from the gathered views and layouts. Its table from the
-release run of commit 4eac6dd is kept in runs/release_1_0.rst, section 3.
+``make port-clocks`` measures the same arrivals per port group from the
+gathered views and layouts, with the clock ports driven at 40 ps. Its figures
+for the build of commit 1bbf763 are given in the following table as the mean
+arrival and the spread (latest minus earliest) over the group's registers.
+The top's lane ports reach no register of the top, so the top's lane row
+gives the arrival at the eight slices' ``vclk`` pins. Revision B differs from
+revision A by at most 0.1 ps.
+
+Layout figures: clock arrival at the port registers
+---------------------------------------------------
+
+==========  ===================  ======  ==================  ==================  ==================
+Level       Group                Pins    SS (ps)             TT (ps)             FF (ps)
+==========  ===================  ======  ==================  ==================  ==================
+vrf_slice   lane                 849     251.0, 27.8         182.7, 17.2         142.2, 13.2
+vrf_slice   command              192     245.8, 23.3         178.0, 17.4         137.8, 13.8
+vrf_slice   pass                 233     245.6, 24.1         178.1, 13.9         138.3, 10.8
+vrf_top     lane (slice          8       455.7, 11.4         340.3, 9.8          272.2, 8.4
+            ``vclk`` pins)
+vrf_top     command              209     565.9, 15.6         414.6, 9.9          326.1, 7.3
+vrf_top     APB (pclk)           39      118.0, 4.2          86.3, 3.7           66.8, 2.7
+==========  ===================  ======  ==================  ==================  ==================
 
 6. Resets
 =========
@@ -371,8 +407,8 @@ Top      M9      vertical      2.0 um, a pair every 10 um (the supply pins)
 =======  ======  ============  ==================================================
 
 The layout figures of the supply pins are given in the following table (run:
-closing build of commit 94cfe49, both revisions equal, read from the routed
-databases and the top's bump list).
+the build of commit 1bbf763, both revisions equal, read from the routed DEFs
+and the top's bump list).
 
 Layout figures: supply pins and bumps
 -------------------------------------
@@ -380,17 +416,18 @@ Layout figures: supply pins and bumps
 ============================  ==============================================================
 Item                          Figure
 ============================  ==============================================================
-Top, M9 pins                  77 VDD and 76 VSS straps over the full height, 2.0 um wide,
+Top, M9 pins                  87 VDD and 87 VSS straps over the full height, 2.0 um wide,
                               VDD centred at x = 3.08 + 10 k um, VSS at x = 8.08 + 10 k um
 Top, bumps                    50 um pitch per rail, the rails staggered by 25 um in x and y;
-                              90 VDD and 90 VSS bump sites of four feed points each (360
-                              points a rail), VDD at x = 13.08 + 50 i, y = 26.08 + 50 j um,
-                              VSS at x = 38.08 + 50 i, y = 51.08 + 50 j um
-Slice, M6 pins                35 VDD and 35 VSS straps, 0.288 um wide, VDD centred at
+                              102 VDD bump sites (17 x 6) and 85 VSS bump sites (17 x 5) of
+                              four feed points each (408 and 340 points), VDD at x = 13.08 +
+                              50 i, y = 26.08 + 50 j um, VSS at x = 38.08 + 50 i, y = 51.08
+                              + 50 j um
+Slice, M6 pins                30 VDD and 30 VSS straps, 0.288 um wide, VDD centred at
                               y = 3.78 + 5.4 k um, VSS at y = 6.48 + 5.4 k um
 Slice, M4 wires over the      352 VDD and 352 VSS wires, 0.096 um wide, over the banks'
-banks                         pins at x = 1.180 to 9.340 um (west column) and 69.706 to
-                              77.866 um (east column)
+banks                         pins at x = 1.180 to 9.340 um (west column) and 82.666 to
+                              90.826 um (east column)
 ============================  ==============================================================
 
 7.2 IR Drop
@@ -453,8 +490,8 @@ Scan bits            Clock   Chains                                  Flops per c
 
 The flop counts depend on the netlist of each revision and are given in the
 following table, from the scan flush of the project's checks on the closing
-build of commit 94cfe49. The scan flops of the routed databases count the
-same.
+build of commit 94cfe49. The scan flops of its routed databases count the
+same, and so do those of the routed DEFs of the build of commit 1bbf763.
 
 Layout figures: scan flops
 --------------------------
@@ -557,7 +594,7 @@ spine band.
 ``make spare-cells`` lists the spare gates of the four routed databases by
 kind and place (scripts/spare_cells.tcl). A gate counts as unconnected while
 every input is on its group's tie net and its output drives nothing. It was
-run on the closing build of commit 94cfe49, and gave the following totals::
+run on the build of commit 1bbf763, and gave the following totals::
 
     spare cells vrf_slice: 64 gates and 6 tie cells in 6 groups, 64 unconnected, 0 used
     spare cells vrf_slice_revb: 64 gates and 6 tie cells in 6 groups, 64 unconnected, 0 used
@@ -566,35 +603,37 @@ run on the closing build of commit 94cfe49, and gave the following totals::
 
 The groups of both levels are given in the following table from the same run.
 The place is the centre of the group in the level's own coordinates, and the
-module named is the one with the most registers within 8 um. The band groups
+module named is the one with the most registers within 8 um in revision A.
+Some of the registers that revision B restores (section 9.1) lie beside slice
+group 1, whose nearest module there is ``u_addr_gen.u_setup``. The band groups
 4, 5, 6, 9, 10 and 11 of the top have no register within 8 um. Groups 7 and 8
-stand above slices 3 and 4, beside the switch setter and the pass selector.
+stand above slices 3 and 4, beside the switch setter.
 
-Layout figures: spare groups (make spare-cells, closing build of commit 94cfe49)
---------------------------------------------------------------------------------
+Layout figures: spare groups (make spare-cells, build of commit 1bbf763)
+------------------------------------------------------------------------
 
 =======  ======  ======================  ==========================  =====  ==============  ==============
 Level    Group   Centre (um)             Near                        Gates  Unconnected,    Unconnected,
                                                                             revision A      revision B
 =======  ======  ======================  ==========================  =====  ==============  ==============
-Slice    0       (20.736, 174.437)       ``u_addr_gen.u_index``      16     16              16
-Slice    1       (24.850, 174.369)       ``u_addr_gen.u_index``      16     16              16
-Slice    2       (31.961, 48.904)        ``u_xbar.g_output[0]``      8      8               8
-Slice    3       (48.532, 48.701)        ``g_port[3].u_skid``        8      8               8
-Slice    4       (32.474, 143.775)       ``u_pass.g_issue[1]``       8      8               8
-Slice    5       (48.276, 143.741)       ``u_pass.u_write_queue``    8      8               8
-Top      0       (415.760, 254.998)      ``u_spine.u_selector``      16     16              16
-Top      1       (423.954, 255.015)      ``u_spine.u_selector``      16     16              16
-Top      2       (415.533, 258.930)      ``u_spine.u_selector``      16     16              16
-Top      3       (423.900, 259.166)      ``u_spine.u_selector``      16     16              16
-Top      4       (70.821, 260.955)       band above slice 0          8      8               8
-Top      5       (160.117, 260.955)      band above slice 1          8      8               8
-Top      6       (249.440, 261.022)      band above slice 2          8      8               8
-Top      7       (338.992, 261.124)      ``u_spine.u_setter``        8      8               8
-Top      8       (428.058, 260.989)      ``u_spine.u_selector``      8      8               8
-Top      9       (517.583, 260.989)      band above slice 5          8      8               8
-Top      10      (607.122, 260.887)      band above slice 6          8      8               8
-Top      11      (696.830, 260.955)      band above slice 7          8      8               8
+Slice    0       (26.109, 146.897)       ``u_addr_gen``              16     16              16
+Slice    1       (30.375, 147.015)       ``u_pass``                  16     16              16
+Slice    2       (38.867, 41.884)        ``u_xbar.g_output[1]``      8      8               8
+Slice    3       (54.742, 41.782)        ``g_port[3].u_skid``        8      8               8
+Slice    4       (39.292, 122.749)       ``u_pass``                  8      8               8
+Slice    5       (54.830, 122.580)       ``u_pass.u_write_queue``    8      8               8
+Top      0       (443.286, 235.356)      ``u_spine.u_selector``      16     16              16
+Top      1       (451.288, 235.389)      ``u_spine.u_selector``      16     16              16
+Top      2       (443.279, 239.541)      ``u_spine.u_selector``      16     16              16
+Top      3       (451.170, 239.439)      ``u_spine.u_selector``      16     16              16
+Top      4       (77.119, 234.799)       band above slice 0          8      8               8
+Top      5       (179.084, 234.799)      band above slice 1          8      8               8
+Top      6       (281.961, 234.765)      band above slice 2          8      8               8
+Top      7       (384.244, 234.833)      ``u_spine.u_setter``        8      8               8
+Top      8       (486.992, 234.697)      ``u_spine.u_setter``        8      8               8
+Top      9       (588.850, 234.731)      band above slice 5          8      8               8
+Top      10      (691.274, 234.934)      band above slice 6          8      8               8
+Top      11      (793.867, 234.866)      band above slice 7          8      8               8
 =======  ======  ======================  ==========================  =====  ==============  ==============
 
 The count by kind is given in the following table from the same run. Every
@@ -626,9 +665,6 @@ The following limitations apply to the delivery.
 
 * The sign-off verdicts of all four configurations are those of the closing
   run of commit 94cfe49.
-* The top is 2.39 times as wide as it is tall, against 2.9 to 3.1, and this
-  item stays open. The routed slice is at 45.4% utilization, within one point
-  of 46% (the project's checks on the closing build of commit 94cfe49).
 * The banks have no layout, and their only timing and power view is typical.
   The following figures rest on that view and are estimates: every slack of a
   path that starts or ends at a bank, the arrival at the banks' clock pins
