@@ -389,6 +389,11 @@ checks-fail-once: $(MODEL_LIST)
 	    $(FAULTS)/top_revb_added.def $(TOP_REVB_MAX_CELLS) $(TOP_REVB_MAX_GATES) > $(FAULTS)/top_eco_count.log)
 	grep -q 'over its budget' $(FAULTS)/top_eco_count.log
 	$(call expect_fail,spare cells of the floorplan before the spares are placed,$(call spare_cells,fault,$(SLICE_RESULT)/2_floorplan.odb,$(FAULTS)/spare_cells.log))
+	python3 scripts/top_eco_cones.py tests/cases/eco_cones_clone/old_good.v tests/cases/eco_cones_clone/new.v \
+	    $(FAULTS)/clone_good.patch $(TOP_REVB_LIBS) | grep ' 0 with a changed function' > /dev/null
+	$(call expect_fail,cone search with a clock gate clone on another enable,python3 scripts/top_eco_cones.py \
+	    tests/cases/eco_cones_clone/old_bad.v tests/cases/eco_cones_clone/new.v $(FAULTS)/clone_bad.patch \
+	    $(TOP_REVB_LIBS) | grep ' 0 with a changed function' > /dev/null)
 	@echo "checks-fail-once: every check failed on its bad input"
 
 # ============================================================================
