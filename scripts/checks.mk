@@ -24,11 +24,11 @@ TOP_LEFS       := $(SLICE_LEFS) $(SLICE_VIEWS)/vrf_slice.lef
 
 .PHONY: checks scan-flush-slice scan-flush-top xcheck-rtl xcheck-slices xcheck-netlist \
         targets-slice targets-top utilization-slice-routed \
-        slvt-slice slvt-top channels-top aspect-top flat-timing eco-counts checks-revb checks-fail-once \
+        slvt-slice slvt-top channels-top aspect-top flat-timing eco-counts checks-revb checks-fail-once power-sources \
         spare-cells
 
 checks: scan-flush-slice scan-flush-top xcheck-rtl xcheck-slices xcheck-netlist targets-slice targets-top \
-        flat-timing eco-counts checks-revb spare-cells views-check
+        flat-timing eco-counts checks-revb spare-cells views-check power-sources
 
 # ============================================================================
 # Cell models
@@ -132,6 +132,12 @@ aspect-top:
 	@$(call check_target,aspect,vrf_top routed,$(TOP_ROUTED),$(TOP_LEFS),top_aspect)
 
 targets-top: slvt-top channels-top aspect-top
+
+# The committed feed points of sign-off against the bumps of the floorplan
+TOP_POWER_SOURCES := $(TOP_RESULT)/vrf_top.power_sources.toml
+
+power-sources:
+	python3 scripts/power_sources_check.py signoff/vrf_top_power.toml $(TOP_POWER_SOURCES)
 
 # ============================================================================
 # Flat timing
@@ -389,6 +395,9 @@ checks-fail-once: $(MODEL_LIST)
 	    $(FAULTS)/top_revb_added.def $(TOP_REVB_MAX_CELLS) $(TOP_REVB_MAX_GATES) > $(FAULTS)/top_eco_count.log)
 	grep -q 'over its budget' $(FAULTS)/top_eco_count.log
 	$(call expect_fail,spare cells of the floorplan before the spares are placed,$(call spare_cells,fault,$(SLICE_RESULT)/2_floorplan.odb,$(FAULTS)/spare_cells.log))
+	sed -E 's/\["M9", [0-9.]+, [0-9.]+\], //' signoff/vrf_top_power.toml > $(FAULTS)/vrf_top_power.toml
+	$(call expect_fail,power sources with one feed point of each rail left out,python3 scripts/power_sources_check.py \
+	    $(FAULTS)/vrf_top_power.toml $(TOP_POWER_SOURCES))
 	python3 scripts/top_eco_cones.py tests/cases/eco_cones_clone/old_good.v tests/cases/eco_cones_clone/new.v \
 	    $(FAULTS)/clone_good.patch $(TOP_REVB_LIBS) | grep ' 0 with a changed function' > /dev/null
 	$(call expect_fail,cone search with a clock gate clone on another enable,python3 scripts/top_eco_cones.py \
