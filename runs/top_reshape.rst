@@ -189,3 +189,35 @@ flow's ECO had read that endpoint at +9.9 ps after its own rerouting, and at
 over 20 ps before it, so the hold ECO now runs a second round on the first
 round's output. A margin of 25 ps in one round was tried and took 3,013 delay
 cells while leaving the same endpoint at 10.7 ps.
+
+With the second round (commit 1bbf763), a whole ``make signoff`` with
+``--record`` ran on a fresh clone. Its routed DEFs of all four
+configurations equal those of the scratch build byte for byte. The verdicts
+are given in the following table.
+
+==============  ======================================  ==================  =================
+Configuration   Verdict                                 Setup, SS (ps)      Hold, FF (ps)
+==============  ======================================  ==================  =================
+vrf_slice       SIGNOFF PASS, 27 checks                 +39.3               +18.5
+vrf_top         SIGNOFF FAIL, 27 checks passed, ir      +7.6                +2.1
+vrf_slice_revb  SIGNOFF PASS, 28 checks                 +35.9               +18.5
+==============  ======================================  ==================  =================
+
+The top's IR check read::
+
+    fail drop/VDD: 4.5676 % (at most 2.2), 32 mV at u_slice7 (792.936, 87.48)
+    note: static, with ideal supplies: VDD at the 360 points of power.sources
+
+The floorplan had placed 408 VDD feed points, but the sign-off configuration
+takes them from a committed list (signoff/vrf_top_power.toml) that still
+held the 765 um die's columns, so no feed stood east of x = 713 um. The list
+was written again from the bumps (commit f2364fd), and ``make
+power-sources`` now compares the two. On the same layout the IR check alone
+then passed::
+
+    PASS  ir           2 of 2 items passed, 1448 s
+            note: static, with ideal supplies: VDD at the 408 points of power.sources; VSS at the 340 points of power.sources
+
+with 1.207% (8.4 mV) of drop. The top's revision B and the project's checks
+of that run had not ended when this was written. A clean whole sign-off of a
+commit that holds the fix has not been run.

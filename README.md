@@ -15,37 +15,46 @@ the routed databases of revision A.
 
 ![Routed top with its eight slices](runs/top_layout.png)
 
-Revision A of both levels is **signed off**: the closing run (`make signoff`
-on a fresh clone of commit 94cfe49, runs/release_1_0.rst) gave SIGNOFF PASS
-for vrf_slice (27 checks) and vrf_top (28 checks), DRC, LVS, IR drop, timing
-at every corner in both modes and the constraint audit among them.
-Revision B is signed off too: vrf_slice_revb (28 checks, placement and clock
-tree frozen but for 14 restored registers) and vrf_top_revb (29 checks, one
-tie cell swapped, placement and clock tree frozen with no exception) both
-gave SIGNOFF PASS, and both are proved equal to their patched RTL in the same
-run. The release run (`make signoff` with `--release` on a fresh clone of
-commit 4eac6dd, the same layouts) gave SIGNOFF PASS for all four under the
-release bars, reproduced every recorded figure, and ran the project's checks
-to their end. All of them passed but the aspect check, so `make signoff`
-ends with FAIL at checks. The RTL is frozen at commit 9db08e1, and the
-figures below come from the closing run unless a row names another run.
+Release 1.0 (commit 0b842e5) is **signed off** at both levels of both
+revisions: its release run (`make signoff` with `--release` on a fresh clone
+of commit 4eac6dd, runs/release_1_0.rst) gave SIGNOFF PASS for vrf_slice,
+vrf_top, vrf_slice_revb and vrf_top_revb, DRC, LVS, IR drop, timing at every
+corner in both modes and the constraint audit among them. Its top is 2.39
+times as wide as it is tall (765.504 x 319.950 um), which misses the
+specification's three to one, so the aspect check failed and that target
+stayed open.
 
-The design is therefore signed off by the sign-off command for both levels of
-both revisions, but not at every target of the specification. One target is
-open: the top is 2.39 times as wide as it is tall, against about three to
-one (signoff/pending, runs/top_reshape.rst). The spine band's height is set
-by its channel density and the slice is sized for its routed utilization of
-46%, so a top of three to one needs a wider, shorter slice. Three approaches
-were laid out at 2.98 to 1. The wider slice alone missed setup across the
-spine by 18 to 46 ps, because the top's clock tree grew with the width. A
-trunk for the top's registers made that tree longer. Clock gates cloned per
-column (`TOP_GATE_SPLIT`, run W5) brought the tree back to the released
-outline's figures, and the sign-off command's slack check then found 2
-endpoints 6.4 ps short (the far slices' pass-ready bits into the pass
-control's ready count), with hold met and the clones proved equal to the
-RTL. A setup ECO for that path, revision B on the W5 databases and a whole
-sign-off of that outline were not run. The project's aspect check (`make
-aspect-top`) fails on the released outline.
+Release 1.1 takes the top to 2.94 to 1 (869.184 x 295.920 um) and is not yet
+signed off. Its outline is the flow's default from commit 3b789d7: a wider
+slice (92.016 x 164.160 um, still 46% routed), the top's clock gates cloned
+per column where their registers spread across the band, and a spine band of
+120 um, which the channel-density check sets on the wider placement. The
+launch decision of the pass control, whose far ready bits crossed the band
+into an adder chain and missed sign-off by 6.4 ps at 2.98 to 1, was
+restructured at its cause (commit 5137f49, proved equal to the frozen RTL,
+so no cycle changed); the RTL is frozen again at that commit. The top's hold
+ECO now runs two rounds (commit 1bbf763). The record run (`make signoff`
+with `--record` on a fresh clone of commit 1bbf763; its log is kept outside the
+repository) reached these verdicts:
+
+| Configuration | Verdict | Notes |
+|---|---|---|
+| vrf_slice | SIGNOFF PASS, 27 checks | setup +39.3 ps (SS), hold +18.5 ps (FF), IR drop 0.213%, 45.7% routed |
+| vrf_top | SIGNOFF FAIL, 27 checks passed, ir failed | setup +7.6 ps (SS), hold +2.1 ps (FF); static drop 4.57% (VDD) and 4.13% (VSS) at slice 7 against 2.2% |
+| vrf_slice_revb | SIGNOFF PASS, 28 checks | setup +35.9 ps (SS), hold +18.5 ps (FF), IR drop 0.213%, 45.8% routed |
+| vrf_top_revb | not finished at this commit | |
+| make checks, port-clocks | not finished at this commit | |
+
+The top's drop came from a stale input, not from the grid: the committed
+feed points of sign-off (signoff/vrf_top_power.toml) still ended at the
+765 um die's last bump column, so the east 156 um of the new die had no
+feed. Commit f2364fd writes them again from the floorplan's bumps (408 VDD
+and 340 VSS points) and adds `make power-sources`, which compares the two.
+On the same layout with the corrected points, the sign-off command's IR check passed
+(`signoff run --only ir`, 1.207% and 8.4 mV). Every other target of the specification is met at release 1.1's
+outline in that run or in the checks named in the table below. What is left
+for release 1.1 is one clean `make signoff` of a commit that holds this fix,
+then the release run and its record (runs/release_1_1.rst).
 
 The slice's surviving mutants are open too. Of the closing run's survivors,
 mutant 92 is now caught by a slice bench of the permute fence; the others
@@ -53,38 +62,33 @@ are refuted by the equivalence tool with the slice's inputs free, from free
 registers and from reset (93 is undecided), and none shows at a slice port
 under inputs that the top can drive (runs/slice_mutants.rst).
 
-Commits after the release change no layout of the release. Commit 8a83a77
-adds the options of the aspect runs, both off by default. They change the
-inputs of the top's placement and tree stages, which therefore rerun, but
-with the options off they take the released steps; that rebuild was not run.
-Commit 1d6b5a7 adds the fence bench to the slice's configurations; no whole
-sign-off run has been made with it.
-
 ## Targets
 
-The following table gives each target of the specification with the figure
-of the closing run (`make signoff` on a fresh clone of commit 94cfe49,
-runs/release_1_0.rst) for both revisions.
+The following table gives each target of the specification with the figures
+of release 1.0 (its closing run, `make signoff` on a fresh clone of commit
+94cfe49, runs/release_1_0.rst) and of release 1.1's outline (the record run
+of commit 1bbf763 described above, unless a cell names another run). Where
+revisions A and B differ, both are given as A / B.
 
-| Target | Specification | Measured, revision A | Measured, revision B | Status |
+| Target | Specification | Release 1.0 | Release 1.1 outline | Status |
 |---|---|---|---|---|
-| vclk at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, setup uncertainty 30 ps | slice +42.7 ps, top +17.8 ps | slice +21.8 ps, top +17.8 ps | met |
-| Hold, SS/TT/FF, uncertainty 8 ps | no negative slack | slice +18.1 ps, top +3.7 ps (FF) | slice +18.1 ps, top +3.7 ps (FF) | met |
-| Flat timing across the hierarchy | as above | setup +14.4 ps (SS), hold +9.9 ps (FF), in the release run's `make checks` | setup +13.9 ps, hold +9.9 ps, same run | met |
+| vclk at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, setup uncertainty 30 ps | slice +42.7 / +21.8 ps, top +17.8 ps | slice +39.3 / +35.9 ps, top +7.6 ps | met |
+| Hold, SS/TT/FF, uncertainty 8 ps | no negative slack | slice +18.1 ps, top +3.7 ps (FF) | slice +18.5 ps, top +2.1 ps (FF) | met |
+| Flat timing across the hierarchy | as above | setup +14.4 / +13.9 ps (SS), hold +9.9 ps (FF), release run's checks | not yet run at 1.1's outline | met at 1.0, open at 1.1 |
 | pclk, scan shift | 100 MHz each | met at both levels in modes func and shift | same | met |
 | Port budgets | lane 380 ps, command 500 ps, APB 5 ns | held by the constraints, sdc check passes at both levels | same | met |
-| Operand read latency | at most 6 cycles pin to pin, every accepted read | 6 in the workload, with chained reads behind waiting write-backs | 6 | met |
+| Operand read latency | at most 6 cycles pin to pin, every accepted read | 6 in the workload | 6 | met |
 | Permute throughput | at least 15 elements per cycle | 16.0 (spread), 15.75 (segment) | same | met |
-| Pass selection | one cycle, revision B included | top setup +17.8 ps | top setup +17.8 ps | met |
-| Static IR drop | 3% per rail: 0.8% slice, 2.2% top | slice 0.213%, top 1.302% (9.1 mV) | slice 0.213%, top 1.302% (9.1 mV) | met |
-| SLVT cells | at most 28% | slice 4.3%, top 10.2% (release run) | not measured | met (A) |
-| Slice utilization | 46% routed | 45.4% | 45.5% | met |
-| Channels between slices | at most 12 um | 10.368 um | same | met |
+| Pass selection | one cycle, revision B included | top setup +17.8 ps | top setup +7.6 ps | met |
+| Static IR drop | 3% per rail: 0.8% slice, 2.2% top | slice 0.213%, top 1.302% | slice 0.213%; top 4.57% in the record run with the old die's feed points, 1.207% (8.4 mV) on the same layout with the corrected points (`signoff run --only ir`, commit f2364fd) | met on the corrected run; open until a whole run |
+| SLVT cells | at most 28% | slice 4.3%, top 10.2%; B not measured | slice 1.7%, top 15.8% (`make targets-slice targets-top` on the same layouts); B not yet measured | met |
+| Slice utilization | 46% routed | 45.4% / 45.5% | 45.7% / 45.8% | met |
+| Channels between slices | at most 12 um | 10.368 um | 10.368 um | met |
 | Routing layers | slice M1 to M6, top M7 | slice M2 to M6, top M2 to M7 | same | met |
-| Die area at RTL freeze | slice at most 15,400 um2, top at most 262,000 um2 | 15,198 and 244,923 um2 | same | met |
-| Top aspect ratio | about 3 to 1 (2.9 to 3.1) | 2.39 to 1 (765.504 x 319.950 um); at 2.98 to 1 the best layout (run W5) misses setup by 6.4 ps at 2 endpoints | same | open |
-| ECO budgets | under 150 gates, at most 200 cells a slice and 250 at the top added or moved | -- | slice 82 cells added (68 gates, 14 restored registers), none moved; top 1 tie cell swapped | met |
-| Cells | about 177,000 | 200,472 over all levels (46,624 in the top, 19,231 a slice) | 200,882 over all levels (46,530 in the top, 19,294 a slice) | noted |
+| Die area at RTL freeze | slice at most 15,400 um2, top at most 262,000 um2 | 15,198 and 244,923 um2 | 15,105 and 257,209 um2 | met |
+| Top aspect ratio | about 3 to 1 (2.9 to 3.1) | 2.39 to 1 (765.504 x 319.950 um) | 2.94 to 1 (869.184 x 295.920 um, `make aspect-top`) | met at 1.1's outline, to be signed off |
+| ECO budgets | under 150 gates, at most 200 cells a slice and 250 at the top added or moved | slice 82 cells (68 gates), top 1 tie cell swapped | slice 81 cells (67 gates, 14 restored registers), top 1 tie cell swapped | met |
+| Cells | about 177,000 | 200,472 / 200,882 over all levels | 200,381 over all levels (46,533 in the top, 19,231 a slice) / 200,446 (19,294 a slice) | noted |
 
 The specification is doc/plan.rst (function, pipelines, floorplan, power
 grid, clocks) and doc/interface.rst (ports, registers and ordering rules).
@@ -114,8 +118,10 @@ Other targets:
 | `make top-revb-gds`, `make top-revb-views`, `make top-revb-equiv`, `make top-revb-count` | the same for the top, on the slices' revision B (eco/top_revb.mk) |
 | `make views` | the hand-off views of all four configurations under build/views: routed database, DEF, GDS, LEF, Liberty and SPEF at the slow, typical and fast corners, netlist, and the SDC of each mode |
 | `make views-check`, `make port-clocks` | each Liberty's port arcs against its layout's own timing at the same corner, and the clock arrival at the port registers of each level |
+| `make top-grt-paths`, `make top-density` | the routed top's worst 20 setup paths at global route, and the spine band's tracks against its densest cut on the placed top |
+| `make rtl-change-equiv` | each RTL unit changed since the freeze, proved equal to its frozen version |
 | `make unit` | the unit testbenches under tests/unit |
-| `make checks` | the project's own checks: scan flush through every chain, four-state outputs after reset, routed slice utilization, SLVT share, channel widths, the top's aspect ratio, flat timing across the hierarchy, the ECO cell counts, scan flush and flat timing again on revision B, the spare cells and the views check |
+| `make checks` | the project's own checks: scan flush through every chain, four-state outputs after reset, routed slice utilization, SLVT share, channel widths, the top's aspect ratio, flat timing across the hierarchy, the ECO cell counts, scan flush, flat timing and SLVT share again on revision B, the spare cells, the views check and the sign-off feed points against the bumps (`make power-sources`) |
 | `make spare-cells` | the spare cells of each level and revision by kind and place |
 | `make slice-mutant-proofs` | equivalence proofs of the slice's surviving mutants against the RTL |
 | `make model` | the Murphi models of the permute messages and the lane pipeline (outside CI, about 9 minutes) |
@@ -135,9 +141,17 @@ stands in tools/.
 ## Release
 
 Release 1.0 is commit 0b842e5, which adds the release verdicts to
-runs/release_1_0.rst. Its layouts are those of commit 94cfe49 (the closing run) and
-commit 4eac6dd (the release run), since later commits change only documents,
-run records and the floorplan check's placed band. The hand-off views of all
-four configurations are built by `make views` under build/views and are not
-committed (doc/integration.rst, section 1). `signoff run --release` passed on
-all four configurations in the release run (runs/release_1_0.rst).
+runs/release_1_0.rst. Its layouts are those of commit 94cfe49 (the closing
+run) and commit 4eac6dd (the release run). It stays reproducible from its
+commit: later commits change the flow's defaults (the wider slice, the
+cloned clock gates, the 120 um band, the two-round hold ECO) and the pass
+control's RTL, so a build of main no longer gives release 1.0's layouts. The
+hand-off views of all four configurations are built by `make views` under
+build/views and are not committed (doc/integration.rst, section 1).
+
+Release 1.1 (the top at 2.94 to 1) is not yet made. Its layouts are those of
+commit 1bbf763 and later (doc/integration.rst gives their outline, pins,
+port clocks and spare cells), and the record run above found one stale input
+(the feed points, fixed in commit f2364fd). A clean `make signoff` with
+`--record`, then the release run of the release commit with `--release` and
+runs/release_1_1.rst, were not run.
