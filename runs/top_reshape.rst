@@ -221,3 +221,21 @@ then passed::
 with 1.207% (8.4 mV) of drop. The top's revision B and the project's checks
 of that run had not ended when this was written. A clean whole sign-off of a
 commit that holds the fix has not been run.
+
+The project's checks on the same layouts (``make flat-timing checks-revb``)
+passed flat timing for revision A at every corner (+8.1 ps setup at SS, in
+slice 0, and +18.8 ps hold at FF) and failed it for revision B at the slow
+corner::
+
+    flat timing slow FAIL: negative setup slack; setup -18.4 ps (slices 8.1), hold 40.7 ps (slices 43.1)
+
+The path runs from candidate FIFO 0, above the west end slice, across the
+band through six repeaters into the pass selector's block bits
+(``u_spine.g_fifo[0].u_fifo.g_entry[1].entry_q[4]`` to
+``u_spine.u_selector.bank_block_q[14][1]``), launched 126 ps later than it
+is captured. The flow's own extraction of revision B reads the same -18.4 ps
+(``make top-revb-timing``), and revision A's worst setup is +9.1 ps there,
+because revision A's class-order tie holds the logic behind this path
+constant and its layout was never repaired for it. Revision B swaps the tie
+and makes the path live. Not done: timing revision A's layout with the class
+order free, or a setup repair of that path within revision B's ECO budget.

@@ -42,7 +42,7 @@ repository) reached these verdicts:
 | vrf_slice | SIGNOFF PASS, 27 checks | setup +39.3 ps (SS), hold +18.5 ps (FF), IR drop 0.213%, 45.7% routed |
 | vrf_top | SIGNOFF FAIL, 27 checks passed, ir failed | setup +7.6 ps (SS), hold +2.1 ps (FF); static drop 4.57% (VDD) and 4.13% (VSS) at slice 7 against 2.2% |
 | vrf_slice_revb | SIGNOFF PASS, 28 checks | setup +35.9 ps (SS), hold +18.5 ps (FF), IR drop 0.213%, 45.8% routed |
-| vrf_top_revb | not finished at this commit | |
+| vrf_top_revb | not finished at this commit | its slack check is expected to fail, see below |
 | make checks, port-clocks | not finished at this commit | |
 
 The top's drop came from a stale input, not from the grid: the committed
@@ -50,11 +50,25 @@ feed points of sign-off (signoff/vrf_top_power.toml) still ended at the
 765 um die's last bump column, so the east 156 um of the new die had no
 feed. Commit f2364fd writes them again from the floorplan's bumps (408 VDD
 and 340 VSS points) and adds `make power-sources`, which compares the two.
-On the same layout with the corrected points, the sign-off command's IR check passed
-(`signoff run --only ir`, 1.207% and 8.4 mV). Every other target of the specification is met at release 1.1's
-outline in that run or in the checks named in the table below. What is left
-for release 1.1 is one clean `make signoff` of a commit that holds this fix,
-then the release run and its record (runs/release_1_1.rst).
+On the same layout with the corrected points, the sign-off command's IR
+check passed (`signoff run --only ir`, 1.207% and 8.4 mV). Every other
+target of the specification is met by revision A at release 1.1's outline,
+in that run or in the checks named in the table below.
+
+Revision B of the top is not closed at the new outline. Its flat timing
+(`make checks-revb` on the record run's layouts) misses setup by 18.4 ps at
+the slow corner on a path from candidate FIFO 0, above the west end slice,
+across the band into the pass selector's block bits
+(`u_spine.g_fifo[0].u_fifo.g_entry[1].entry_q[4]` to
+`u_spine.u_selector.bank_block_q[14][1]`, the flow's extraction reads the
+same -18.4 ps). Revision A's class-order tie holds that logic constant, so
+revision A's layout never repaired the path, and revision B's swap of the
+tie makes it live; revision A's worst setup there is +9.1 ps. The fix, not
+yet made, is to time revision A's layout with the class order free, or to
+let revision B's ECO resize the path within its budget. What is left for
+release 1.1 is that fix, one clean `make signoff` of a commit that holds it
+and the feed-point fix, then the release run and its record
+(runs/release_1_1.rst).
 
 The slice's surviving mutants are open too. Of the closing run's survivors,
 mutant 92 is now caught by a slice bench of the permute fence; the others
@@ -74,14 +88,14 @@ revisions A and B differ, both are given as A / B.
 |---|---|---|---|---|
 | vclk at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, setup uncertainty 30 ps | slice +42.7 / +21.8 ps, top +17.8 ps | slice +39.3 / +35.9 ps, top +7.6 ps | met |
 | Hold, SS/TT/FF, uncertainty 8 ps | no negative slack | slice +18.1 ps, top +3.7 ps (FF) | slice +18.5 ps, top +2.1 ps (FF) | met |
-| Flat timing across the hierarchy | as above | setup +14.4 / +13.9 ps (SS), hold +9.9 ps (FF), release run's checks | not yet run at 1.1's outline | met at 1.0, open at 1.1 |
+| Flat timing across the hierarchy | as above | setup +14.4 / +13.9 ps (SS), hold +9.9 ps (FF), release run's checks | A: setup +8.1 ps (SS), hold +18.8 ps (FF); B: setup -18.4 ps (SS), hold +18.8 ps (`make flat-timing checks-revb` on the record run's layouts) | met at 1.0; open at 1.1 for B |
 | pclk, scan shift | 100 MHz each | met at both levels in modes func and shift | same | met |
 | Port budgets | lane 380 ps, command 500 ps, APB 5 ns | held by the constraints, sdc check passes at both levels | same | met |
 | Operand read latency | at most 6 cycles pin to pin, every accepted read | 6 in the workload | 6 | met |
 | Permute throughput | at least 15 elements per cycle | 16.0 (spread), 15.75 (segment) | same | met |
 | Pass selection | one cycle, revision B included | top setup +17.8 ps | top setup +7.6 ps | met |
 | Static IR drop | 3% per rail: 0.8% slice, 2.2% top | slice 0.213%, top 1.302% | slice 0.213%; top 4.57% in the record run with the old die's feed points, 1.207% (8.4 mV) on the same layout with the corrected points (`signoff run --only ir`, commit f2364fd) | met on the corrected run; open until a whole run |
-| SLVT cells | at most 28% | slice 4.3%, top 10.2%; B not measured | slice 1.7%, top 15.8% (`make targets-slice targets-top` on the same layouts); B not yet measured | met |
+| SLVT cells | at most 28% | slice 4.3%, top 10.2%; B not measured | slice 1.7% / 1.7%, top 15.8% / 15.8% (`make targets-slice targets-top checks-revb` on the same layouts) | met |
 | Slice utilization | 46% routed | 45.4% / 45.5% | 45.7% / 45.8% | met |
 | Channels between slices | at most 12 um | 10.368 um | 10.368 um | met |
 | Routing layers | slice M1 to M6, top M7 | slice M2 to M6, top M2 to M7 | same | met |
