@@ -239,3 +239,12 @@ because revision A's class-order tie holds the logic behind this path
 constant and its layout was never repaired for it. Revision B swaps the tie
 and makes the path live. Not done: timing revision A's layout with the class
 order free, or a setup repair of that path within revision B's ECO budget.
+
+The cause was confirmed on revision A's routed top in the flow's timer
+(slow corner, the flow's extraction): the path reads +193.8 ps as it
+stands, and -18.4 ps once the tie's output is set to logic one, as revision
+B has it. With the tie at one, 4 endpoints miss setup and 5 lie under 10 ps.
+``set_logic_dc`` on the tie's output changes nothing, because the tie cell's
+constant is still propagated. A repair of revision A's layout with the tie
+held at one as well, or a resize within revision B's ECO, covers those 4
+endpoints; neither was run.
