@@ -248,3 +248,12 @@ B has it. With the tie at one, 4 endpoints miss setup and 5 lie under 10 ps.
 constant is still propagated. A repair of revision A's layout with the tie
 held at one as well, or a resize within revision B's ECO, covers those 4
 endpoints; neither was run.
+
+The sign-off command's slack check of vrf_top_revb in the record run passed
+(36 of 36 items). On its own extraction the same path reads +3.1 ps::
+
+    Endpoint: u_spine.u_selector.bank_block_q[14][1]$_DFF_P_
+                                            0.0031   slack (MET)
+
+so the two extractions differ by 21.5 ps on this path, and the project's
+flat timing, which reads the flow's SPEF, is the stricter of the two here.

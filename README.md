@@ -42,7 +42,7 @@ repository) reached these verdicts:
 | vrf_slice | SIGNOFF PASS, 27 checks | setup +39.3 ps (SS), hold +18.5 ps (FF), IR drop 0.213%, 45.7% routed |
 | vrf_top | SIGNOFF FAIL, 27 checks passed, ir failed | setup +7.6 ps (SS), hold +2.1 ps (FF); static drop 4.57% (VDD) and 4.13% (VSS) at slice 7 against 2.2% |
 | vrf_slice_revb | SIGNOFF PASS, 28 checks | setup +35.9 ps (SS), hold +18.5 ps (FF), IR drop 0.213%, 45.8% routed |
-| vrf_top_revb | not finished at this commit | its slack check is expected to fail, see below |
+| vrf_top_revb | not finished at this commit | slack check passed (36 of 36 items) |
 | make checks, port-clocks | not finished at this commit | |
 
 The top's drop came from a stale input, not from the grid: the committed
@@ -61,7 +61,8 @@ the slow corner on a path from candidate FIFO 0, above the west end slice,
 across the band into the pass selector's block bits
 (`u_spine.g_fifo[0].u_fifo.g_entry[1].entry_q[4]` to
 `u_spine.u_selector.bank_block_q[14][1]`, the flow's extraction reads the
-same -18.4 ps). Revision A's class-order tie holds that logic constant, so
+same -18.4 ps, while the sign-off command's own extraction reads +3.1 ps and
+its slack check of vrf_top_revb passed). Revision A's class-order tie holds that logic constant, so
 revision A's layout never repaired the path, and revision B's swap of the
 tie makes it live; revision A's worst setup there is +9.1 ps. The fix, not
 yet made, is to time revision A's layout with the class order free, or to
