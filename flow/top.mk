@@ -101,7 +101,7 @@ $(TOP_RESULT)/5_3_routed.odb: $(TOP_STAMPS)/route.sha
 
 # Last hold misses at the fast corner alone, mended on the routed database
 $(TOP_STAMPS)/eco.sha: private STAMP_SETTINGS = $(call top_settings,ECO)
-$(TOP_STAMPS)/eco.sha: $(TOP_RESULT)/5_3_routed.odb flow/scripts/top_eco_hold.tcl \
+$(TOP_STAMPS)/eco.sha: $(TOP_RESULT)/5_3_routed.odb flow/scripts/top_eco_hold.tcl flow/scripts/top_eco_class.tcl \
         constraints/vrf_top.sdc $(TOP_SLICE_FAST) FORCE
 	$(content_stamp)
 
@@ -126,8 +126,15 @@ define top_eco_round
 	    $(TOP_WORK)/eco$(1)_mend.log $(TOP_WORK)/eco$(1)_verify.log | sed 's/^top eco:/top eco round $(1):/'
 endef
 
+# Revision B's class order first, by Vt swaps that keep every wire
+TOP_ECO_CLASS = run RUN_SCRIPT=$(abspath flow/scripts/top_eco_class.tcl) CORNERS=slow
+
 $(TOP_RESULT)/5_route.odb: $(TOP_STAMPS)/eco.sha
-	$(call top_eco_round,1,$(TOP_RESULT)/5_3_routed.odb,$(TOP_RESULT)/5_4_eco1.odb)
+	@rm -f $(TOP_RESULT)/5_4_class.odb
+	$(call top_stage,$(TOP_ECO_CLASS) TOP_ECO_INPUT=$(TOP_RESULT)/5_3_routed.odb \
+	    TOP_ECO_OUTPUT=$(TOP_RESULT)/5_4_class.odb RUN_LOG_NAME_STEM=5_4_eco_class,eco_class)
+	@grep -hE '^top eco class: [0-9]' $(TOP_WORK)/eco_class.log
+	$(call top_eco_round,1,$(TOP_RESULT)/5_4_class.odb,$(TOP_RESULT)/5_4_eco1.odb)
 	$(call top_eco_round,2,$(TOP_RESULT)/5_4_eco1.odb,$@)
 
 # Fill, extraction, the final database, DEF, netlist and SPEF

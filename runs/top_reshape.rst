@@ -257,3 +257,24 @@ The sign-off command's slack check of vrf_top_revb in the record run passed
 
 so the two extractions differ by 21.5 ps on this path, and the project's
 flat timing, which reads the flow's SPEF, is the stricter of the two here.
+
+The top's ECO stage now opens with that repair (``flow/scripts/top_eco_class.tcl``,
+commit after ddbad59): on the routed revision A top, with the tie set to
+one, each path under 10 ps has its cells swapped to SLVT, which keeps every
+footprint and wire, before the two hold rounds. On the build of that commit
+it swapped 17 cells on 4 endpoints and lifted their worst setup, with the
+tie at one, from -18.5 to +11.3 ps. Revision B was then rebuilt (1 tie swap,
+0 cells) and both revisions' equivalence proofs passed. The figures of that
+build are given in the following table.
+
+=====================================  ================  ================
+Check                                  Revision A        Revision B
+=====================================  ================  ================
+Flat timing, setup at SS               +8.7 ps           +8.7 ps
+Flat timing, hold at FF                +18.7 ps          +18.8 ps
+Sign-off slack check, setup / hold     +8.4 / +3.1 ps    not run
+SLVT share of the top                  15.8%             15.8%
+Scan flush                             not run           PASS
+=====================================  ================  ================
+
+No whole sign-off of this layout has been run.

@@ -151,3 +151,5 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_final_rc.tcl
 # endpoint at 10.7 ps.
 export TOP_ECO_HOLD_MARGIN = 20
 export TOP_ECO_SETUP_KEEP  = 3
+# Setup margin of revision B's class-order paths, timed on revision A
+export TOP_ECO_CLASS_MARGIN = 10
