@@ -55,20 +55,23 @@ check passed (`signoff run --only ir`, 1.207% and 8.4 mV). Every other
 target of the specification is met by revision A at release 1.1's outline,
 in that run or in the checks named in the table below.
 
-Revision B of the top is not closed at the new outline. Its flat timing
-(`make checks-revb` on the record run's layouts) misses setup by 18.4 ps at
-the slow corner on a path from candidate FIFO 0, above the west end slice,
-across the band into the pass selector's block bits
-(`u_spine.g_fifo[0].u_fifo.g_entry[1].entry_q[4]` to
-`u_spine.u_selector.bank_block_q[14][1]`, the flow's extraction reads the
-same -18.4 ps, while the sign-off command's own extraction reads +3.1 ps and
-its slack check of vrf_top_revb passed). Revision A's class-order tie holds that logic constant, so
-revision A's layout never repaired the path, and revision B's swap of the
-tie makes it live; revision A's worst setup there is +9.1 ps. The fix, not
-yet made, is to time revision A's layout with the class order free, or to
-let revision B's ECO resize the path within its budget. What is left for
-release 1.1 is that fix, one clean `make signoff` of a commit that holds it
-and the feed-point fix, then the release run and its record
+Revision B of the top missed in the project's flat timing of the record
+run's layouts: setup -18.4 ps at the slow corner on a path from candidate
+FIFO 0, above the west end slice, across the band into the pass selector's
+block bits (`u_spine.g_fifo[0].u_fifo.g_entry[1].entry_q[4]` to
+`u_spine.u_selector.bank_block_q[14][1]`; the sign-off command's own
+extraction read +3.1 ps there and its slack check of vrf_top_revb passed).
+Revision A's class-order tie holds the logic behind that path constant, so
+revision A's layout was never repaired for it, and revision B's swap of the
+tie makes it live. Commit 74b212c opens the top's ECO stage with that repair:
+with the tie set to one, the cells of each path under 10 ps are swapped to
+SLVT (17 cells on 4 endpoints), which keeps every wire. On the build of that
+commit flat timing passes for both revisions (+8.7 ps setup at SS, +18.7 and
++18.8 ps hold at FF) and the sign-off command's slack check of the top
+passes (+8.4 ps setup, +3.1 ps hold). This changes the top's layout after the
+record run, so the record run's figures for the top are those of commit
+1bbf763. What is left for release 1.1 is one clean `make signoff` of a
+commit that holds both fixes, then the release run and its record
 (runs/release_1_1.rst).
 
 The slice's surviving mutants are open too. Of the closing run's survivors,
@@ -89,7 +92,7 @@ revisions A and B differ, both are given as A / B.
 |---|---|---|---|---|
 | vclk at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, setup uncertainty 30 ps | slice +42.7 / +21.8 ps, top +17.8 ps | slice +39.3 / +35.9 ps, top +7.6 ps | met |
 | Hold, SS/TT/FF, uncertainty 8 ps | no negative slack | slice +18.1 ps, top +3.7 ps (FF) | slice +18.5 ps, top +2.1 ps (FF) | met |
-| Flat timing across the hierarchy | as above | setup +14.4 / +13.9 ps (SS), hold +9.9 ps (FF), release run's checks | A: setup +8.1 ps (SS), hold +18.8 ps (FF); B: setup -18.4 ps (SS), hold +18.8 ps (`make flat-timing checks-revb` on the record run's layouts) | met at 1.0; open at 1.1 for B |
+| Flat timing across the hierarchy | as above | setup +14.4 / +13.9 ps (SS), hold +9.9 ps (FF), release run's checks | record run's layouts: A +8.1 ps setup, +18.8 ps hold, B -18.4 ps setup; after commit 74b212c: +8.7 / +8.7 ps setup (SS), +18.7 / +18.8 ps hold (FF), `make flat-timing checks-revb` | met at 74b212c, to be signed off |
 | pclk, scan shift | 100 MHz each | met at both levels in modes func and shift | same | met |
 | Port budgets | lane 380 ps, command 500 ps, APB 5 ns | held by the constraints, sdc check passes at both levels | same | met |
 | Operand read latency | at most 6 cycles pin to pin, every accepted read | 6 in the workload | 6 | met |
