@@ -42,8 +42,9 @@ Figures that depend on the outline, the placement or the routing stand in the
 tables marked "Layout figures", each with the run that made it. The outline,
 pin, supply pin, clock arrival and spare cell figures come from the build of
 commit 1bbf763 (both levels to GDS, revision B of both and the views), which
-has the outline of release 1.1. The constraints and flow settings of that
-commit are the ones described here. The figures that only a whole sign-off run
+has the outline of release 1.1. Commit 74b212c then swaps 17 of the top's
+cells to SLVT for revision B's class-order paths, which moves no cell, pin or
+wire and leaves the clock tree as it is. The figures that only a whole sign-off run
 gives (slack, flat timing, IR drop, power, scan flop and ECO counts) name the
 closing run of commit 94cfe49, whose layouts have the outline of release 1.0
 (slice 79.056 x 192.240 um, top 765.504 x 319.950 um).
