@@ -43,8 +43,9 @@ tables marked "Layout figures", each with the run that made it. The outline,
 pin, supply pin, clock arrival and spare cell figures come from the build of
 commit 1bbf763 (both levels to GDS, revision B of both and the views), which
 has the outline of release 1.1. Commit 74b212c then swaps 17 of the top's
-cells to SLVT for revision B's class-order paths, which moves no cell, pin or
-wire and leaves the clock tree as it is. The figures that only a whole sign-off run
+cells to SLVT for revision B's class-order paths ahead of the hold ECO,
+whose delay cells then differ a little; the outline, the pins and the clock
+tree stay as given. The figures that only a whole sign-off run
 gives (slack, flat timing, IR drop, power, scan flop and ECO counts) name the
 closing run of commit 94cfe49, whose layouts have the outline of release 1.0
 (slice 79.056 x 192.240 um, top 765.504 x 319.950 um).
