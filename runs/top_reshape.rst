@@ -278,3 +278,17 @@ Scan flush                             not run           PASS
 =====================================  ================  ================
 
 No whole sign-off of this layout has been run.
+
+The record run ended with ``signoff: FAIL at vrf_top vrf_top_revb checks``.
+The sign-off run of vrf_top_revb was killed for lack of memory after 17 of
+its checks had passed (slack, equiv, frozen, lvs and power among them),
+while the scratch runs above shared the machine, so its drc, ir, clocks and
+constraint checks did not run. In the project's checks, scan flush,
+four-state, utilization, SLVT, channels, aspect, revision A's flat timing and
+the ECO count passed. Revision B's flat timing failed as described above,
+and the views check failed on one arc of the top's slow view in both
+revisions::
+
+    views check vrf_top/slow miss: apb_paddr[4] hold_fall: view -25.4 ps, layout -56.9 ps, 31.5 ps pessimistic
+
+That arc is not yet mended.

@@ -42,8 +42,8 @@ repository) reached these verdicts:
 | vrf_slice | SIGNOFF PASS, 27 checks | setup +39.3 ps (SS), hold +18.5 ps (FF), IR drop 0.213%, 45.7% routed |
 | vrf_top | SIGNOFF FAIL, 27 checks passed, ir failed | setup +7.6 ps (SS), hold +2.1 ps (FF); static drop 4.57% (VDD) and 4.13% (VSS) at slice 7 against 2.2% |
 | vrf_slice_revb | SIGNOFF PASS, 28 checks | setup +35.9 ps (SS), hold +18.5 ps (FF), IR drop 0.213%, 45.8% routed |
-| vrf_top_revb | not finished at this commit | slack check passed (36 of 36 items) |
-| make checks, port-clocks | not finished at this commit | |
+| vrf_top_revb | not finished: the run was killed for lack of memory while other runs shared the machine | 17 checks passed before that, slack (36 of 36 items), equiv, frozen, lvs and power among them; drc, ir, clocks and the constraint checks did not run |
+| make checks, port-clocks | FAIL at views-check and revision B's flat timing | scan flush, four-state, utilization, SLVT, channels, aspect (2.94 to 1), revision A's flat timing and the ECO count passed; the top's slow view was 31.5 ps pessimistic against 25 ps on `apb_paddr[4]` hold in both revisions; port clocks written |
 
 The top's drop came from a stale input, not from the grid: the committed
 feed points of sign-off (signoff/vrf_top_power.toml) still ended at the
@@ -70,8 +70,10 @@ commit flat timing passes for both revisions (+8.7 ps setup at SS, +18.7 and
 +18.8 ps hold at FF) and the sign-off command's slack check of the top
 passes (+8.4 ps setup, +3.1 ps hold). This changes the top's layout after the
 record run, so the record run's figures for the top are those of commit
-1bbf763. What is left for release 1.1 is one clean `make signoff` of a
-commit that holds both fixes, then the release run and its record
+1bbf763. The top's slow Liberty view also failed the project's views check on one
+arc (`apb_paddr[4]` hold, 31.5 ps pessimistic against at most 25 ps), which
+is not yet mended. What is left for release 1.1 is that arc, one clean
+`make signoff` of a commit that holds the fixes, then the release run and its record
 (runs/release_1_1.rst).
 
 The slice's surviving mutants are open too. Of the closing run's survivors,
