@@ -674,7 +674,11 @@ The following limitations apply to the delivery.
   bank read time of about 220 ps on which the lane read pipeline is budgeted.
 * The kit has one set of extraction rules, so the SPEF of each corner in the
   views is the same extraction. The Liberty views of both levels are written
-  one corner a session and checked against their layouts (``make
-  views-check``): no arc is more than 4 ps optimistic, and hold requirements
-  can read up to about 20 ps pessimistic, which costs hold buffers at the
-  integrating level and never a miss.
+  by the layout tool one corner a session and checked against their layouts
+  (``make views-check``). Timed by the layout tool, every arc agrees within
+  4 ps either way. Timed by the sign-off timer, no arc is more than 4 ps
+  optimistic, and hold requirements read about 15 ps pessimistic for each AO
+  or OA cell on an input's shortest path, because the layout tool takes those
+  cells' fastest state. The largest is 31.5 ps on ``apb_paddr[4]`` at the
+  slow corner. That costs hold buffers at the integrating level and never a
+  miss.

@@ -197,25 +197,30 @@ flat-timing:
 # Timing views against the layout
 # ============================================================================
 # Each gathered view's port arcs against the gathered layout it came from,
-# timed in OpenSTA at the same corner from its DEF and SPEF. Ports switch at
-# 40 ps, clocks too, which is a grid point of the views' slew axes and within
-# the kit's 60 ps clock slew limit. Outputs carry the constraints' loads.
+# timed at the same corner from its DEF and SPEF. Ports switch at 40 ps,
+# clocks too, which is a grid point of the views' slew axes and within the
+# kit's 60 ps clock slew limit. Outputs carry the constraints' loads.
 #
-# An optimistic arc hides a miss at the integrating level, so it may be off
-# by half the hold uncertainty at most. The views are written by the layout
-# tool's timer, which takes the fastest state of the AO and OA cells' arcs on
-# short paths where OpenSTA takes a slower one (an AO32x1 at 9.1 ps against
-# 15.9 ps), so hold requirements read up to 20 ps pessimistic. A pessimistic
-# arc costs hold buffers at the integrating level, not function, and 25 ps
-# still catches a view of another corner, whose worst arcs are 40 ps or more
-# off.
+# Each view is compared twice. Timed by the layout tool that wrote it, every
+# arc must agree within 4 ps either way, which catches a view of another
+# corner (40 ps or more off) and any arc the model writer drops or bends.
+# Timed by the sign-off timer, an arc may be at most 4 ps optimistic, since
+# an optimistic arc hides a miss at the integrating level. Its pessimism
+# there is reported and not bounded: the layout tool takes the fastest state
+# of the AO and OA cells' arcs on short paths where the sign-off timer takes
+# a slower one (an AO32x1 at 20.5 ps against 35.4 ps at the slow corner), so
+# hold requirements read about 15 ps pessimistic for each such cell on an
+# input's shortest path (31.5 ps on apb_paddr[4], which has two). That costs
+# hold buffers at the integrating level, never a miss.
 
-VIEWS_CHECK_BUILD := $(CHECKS_BUILD)/views_check
-VIEWS_SLEW        := 40
-VIEWS_BOUNDS      := --optimistic 4 --pessimistic 25
+VIEWS_CHECK_BUILD   := $(CHECKS_BUILD)/views_check
+VIEWS_SLEW          := 40
+VIEWS_BOUNDS        := --optimistic 4 --pessimistic 4
+VIEWS_SIGNOFF_BOUNDS := --optimistic 4
 # The integrating level's cell derates, as in both levels' constraints
-VIEWS_DERATES     := --late 1.05 --early 0.95
-VIEWS_TIMER       ?= openroad
+VIEWS_DERATES       := --late 1.05 --early 0.95
+VIEWS_TIMER         ?= $(OPENROAD_EXE)
+VIEWS_SIGNOFF_TIMER ?= openroad
 
 corner_code    = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
 corner_cells   = $(foreach vt,LVT RVT SLVT,$(addprefix $(ASAP7_NLDM)/asap7sc7p5t_, \
@@ -237,20 +242,20 @@ VIEWS_OUTPUTS_vrf_slice     := lane_* net_*
 VIEWS_INPUTS_vrf_top        := lane* cmd_* apb_*
 VIEWS_OUTPUTS_vrf_top       := lane* cmd_* apb_*
 
-# One shell command: configuration, corner
+# One shell command: configuration, corner, timer, file stem, bounds
 views_check = folder=$(VIEWS_HOME)/$(1); work=$(VIEWS_CHECK_BUILD)/$(1); design=$(VIEWS_DESIGN_$(1)); \
-    mkdir -p $$work; rm -f $$work/$(2).tsv; \
+    mkdir -p $$work; rm -f $$work/$(4).tsv; \
     VIEWS_CORNER=$(2) VIEWS_DEF=$$folder/$$design.def VIEWS_SPEF=$$folder/$${design}_$(2).spef \
     VIEWS_LEFS='$(SLICE_LEFS) $(if $(VIEWS_SLICE_$(1)),$(VIEWS_HOME)/$(VIEWS_SLICE_$(1))/vrf_slice.lef)' \
     VIEWS_LIBS='$(call corner_cells,$(call corner_code,$(2))) $(if $(VIEWS_SLICE_$(1)), \
         $(VIEWS_HOME)/$(VIEWS_SLICE_$(1))/vrf_slice_$(2).lib,$(ASAP7_NLDM)/fakeregfile_128x64.lib)' \
     VIEWS_SDC=constraints/$$design.sdc VIEWS_SLEW=$(VIEWS_SLEW) \
     VIEWS_INPUTS='$(VIEWS_INPUTS_$(VIEWS_DESIGN_$(1)))' VIEWS_OUTPUTS='$(VIEWS_OUTPUTS_$(VIEWS_DESIGN_$(1)))' \
-    VIEWS_OUT=$$work/$(2).tsv \
-    $(VIEWS_TIMER) -exit -no_init -threads $(CHECK_THREADS) scripts/views_timing.tcl > $$work/$(2).log 2>&1; \
-    grep -h '^views timing' $$work/$(2).log; \
-    python3 scripts/views_check.py $(1)/$(2) $$folder/$${design}_$(2).lib $$work/$(2).tsv \
-        --slew $(VIEWS_SLEW) $(VIEWS_BOUNDS) $(VIEWS_DERATES) 2>&1
+    VIEWS_OUT=$$work/$(4).tsv \
+    $(3) -exit -no_init -threads $(CHECK_THREADS) scripts/views_timing.tcl > $$work/$(4).log 2>&1; \
+    grep -h '^views timing' $$work/$(4).log; \
+    python3 scripts/views_check.py $(1)/$(4) $$folder/$${design}_$(2).lib $$work/$(4).tsv \
+        --slew $(VIEWS_SLEW) $(5) $(VIEWS_DERATES) 2>&1
 
 # Every configuration and corner runs, and the target fails after the last
 # if any failed.
@@ -259,7 +264,10 @@ views-check:
 	@failed=; \
 	$(foreach config,$(VIEW_CONFIGS),$(foreach corner,$(VIEW_CORNERS), \
 	    start=$$(date +%s); \
-	    ( $(call views_check,$(config),$(corner)) ) || failed="$$failed $(config)/$(corner)"; \
+	    ( $(call views_check,$(config),$(corner),$(VIEWS_TIMER),$(corner),$(VIEWS_BOUNDS)) ) \
+	        || failed="$$failed $(config)/$(corner)"; \
+	    ( $(call views_check,$(config),$(corner),$(VIEWS_SIGNOFF_TIMER),$(corner)_signoff,$(VIEWS_SIGNOFF_BOUNDS)) ) \
+	        || failed="$$failed $(config)/$(corner)_signoff"; \
 	    echo "views check $(config)/$(corner): session of $$(( $$(date +%s) - start )) s"; )) \
 	if [ -n "$$failed" ]; then echo "views-check: FAIL at$$failed"; exit 1; fi; \
 	echo "views-check: PASS for every configuration and corner"
@@ -281,6 +289,9 @@ views-check-fail-once:
 	$(call expect_fail,views check of the slow view against the fast layout,\
 	    python3 scripts/views_check.py fault $(VIEWS_HOME)/vrf_slice/vrf_slice_slow.lib \
 	    $(VIEWS_CHECK_BUILD)/vrf_slice/fast.tsv --slew $(VIEWS_SLEW) $(VIEWS_BOUNDS) $(VIEWS_DERATES))
+	$(call expect_fail,views check of the slow view against the fast layout with pessimism unbounded,\
+	    python3 scripts/views_check.py fault $(VIEWS_HOME)/vrf_slice/vrf_slice_slow.lib \
+	    $(VIEWS_CHECK_BUILD)/vrf_slice/fast.tsv --slew $(VIEWS_SLEW) $(VIEWS_SIGNOFF_BOUNDS) $(VIEWS_DERATES))
 	head -c 1000000 $(VIEWS_HOME)/vrf_slice/vrf_slice_slow.lib > $(VIEWS_FAULTS)/short.lib
 	$(call expect_fail,views check of a view cut short,\
 	    python3 scripts/views_check.py fault $(VIEWS_FAULTS)/short.lib $(VIEWS_CHECK_BUILD)/vrf_slice/slow.tsv \

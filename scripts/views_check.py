@@ -2,7 +2,7 @@
 # ============================================================================
 # views_check.py : timing view arcs against the layout's timing
 # ============================================================================
-"""Usage: views_check.py LABEL VIEW.lib LAYOUT.tsv --slew PS --optimistic PS --pessimistic PS
+"""Usage: views_check.py LABEL VIEW.lib LAYOUT.tsv --slew PS --optimistic PS [--pessimistic PS]
                       --late K --early K
 
 LAYOUT.tsv is written by views_timing.tcl from the routed layout at the
@@ -17,7 +17,8 @@ derates. An arc is optimistic where it asks less of the integrating level
 than the layout needs (a smaller setup or hold requirement, an earlier late
 or a later early output), and pessimistic the other way. Fails when an arc
 is more optimistic or more pessimistic than its bound, when an arc stands in
-one and not the other, or when either file cannot be read in full.
+one and not the other, or when either file cannot be read in full. Without
+--pessimistic, pessimism is reported and not bounded.
 """
 
 import argparse
@@ -205,11 +206,14 @@ def main():
     parser.add_argument("layout")
     parser.add_argument("--slew", type=float, required=True)
     parser.add_argument("--optimistic", type=float, required=True)
-    parser.add_argument("--pessimistic", type=float, required=True)
+    parser.add_argument("--pessimistic", type=float)
     parser.add_argument("--late", type=float, required=True)
     parser.add_argument("--early", type=float, required=True)
     options = parser.parse_args()
     label = options.label
+
+    bound = "unbounded" if options.pessimistic is None else f"{options.pessimistic:g} ps"
+    pessimistic = float("inf") if options.pessimistic is None else options.pessimistic
 
     view = read_liberty(label, options.liberty)
     layout = read_layout(label, options.layout)
@@ -247,7 +251,7 @@ def main():
 
             low, high = worst.get(kind, ((0.0, ""), (0.0, "")))
             worst[kind] = (min(low, (pessimism, port)), max(high, (pessimism, port)))
-            if pessimism > options.pessimistic or -pessimism > options.optimistic:
+            if pessimism > pessimistic or -pessimism > options.optimistic:
                 side = "pessimistic" if pessimism > 0 else "optimistic"
                 misses.append((abs(pessimism), f"{port} {arc}: view {expected:.1f} ps, layout "
                                                 f"{timing[arc]:.1f} ps, {abs(pessimism):.1f} ps {side}"))
@@ -265,9 +269,9 @@ def main():
             print(f"views check {label} miss: {text}")
         sys.stdout.flush()
         fail(label, f"{len(misses)} of {compared} arcs beyond {options.optimistic:g} ps optimistic or "
-                    f"{options.pessimistic:g} ps pessimistic, or on one side only")
+                    f"{bound} pessimistic, or on one side only")
     print(f"views check {label} PASS: {compared} arcs of {len(layout)} ports within {options.optimistic:g} ps "
-          f"optimistic and {options.pessimistic:g} ps pessimistic")
+          f"optimistic and {bound} pessimistic")
 
 
 if __name__ == "__main__":
