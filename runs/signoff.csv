@@ -2,62 +2,62 @@ name,figure,value
 vrf_slice,bench_permute_elements_per_cycle,16
 vrf_slice,bench_read_latency_cycles,6
 vrf_slice,bench_segment_elements_per_cycle,15.75
-vrf_slice,cell_area_um2,4326.41
-vrf_slice,core_area_um2,14616.4
-vrf_slice,die_area_um2,15197.7
+vrf_slice,cell_area_um2,4348.73
+vrf_slice,core_area_um2,14556.7
+vrf_slice,die_area_um2,15105.3
 vrf_slice,excepted_endpoints,0
 vrf_slice,exceptions,2
-vrf_slice,hold_slack_ns,0.018072
+vrf_slice,hold_slack_ns,0.018547
 vrf_slice,period_ns,1
-vrf_slice,power_mw,65.6618
-vrf_slice,setup_slack_ns,0.042743
+vrf_slice,power_mw,65.7
+vrf_slice,setup_slack_ns,0.039289
 vrf_slice,synth_cells,19469
 vrf_slice,timed_endpoints,29024
-vrf_slice,wire_length_um,282317
+vrf_slice,wire_length_um,280143
 vrf_slice_revb,bench_permute_elements_per_cycle,16
 vrf_slice_revb,bench_read_latency_cycles,6
 vrf_slice_revb,bench_segment_elements_per_cycle,15.75
-vrf_slice_revb,cell_area_um2,4339.33
-vrf_slice_revb,core_area_um2,14616.4
-vrf_slice_revb,die_area_um2,15197.7
+vrf_slice_revb,cell_area_um2,4361.61
+vrf_slice_revb,core_area_um2,14556.7
+vrf_slice_revb,die_area_um2,15105.3
 vrf_slice_revb,excepted_endpoints,0
 vrf_slice_revb,exceptions,2
-vrf_slice_revb,hold_slack_ns,0.018072
+vrf_slice_revb,hold_slack_ns,0.018548
 vrf_slice_revb,period_ns,1
-vrf_slice_revb,power_mw,65.6753
-vrf_slice_revb,setup_slack_ns,0.021832
+vrf_slice_revb,power_mw,65.7133
+vrf_slice_revb,setup_slack_ns,0.035865
 vrf_slice_revb,synth_cells,19518
 vrf_slice_revb,timed_endpoints,29080
-vrf_slice_revb,wire_length_um,282820
+vrf_slice_revb,wire_length_um,280707
 vrf_top,bench_permute_elements_per_cycle,16
 vrf_top,bench_read_latency_cycles,6
 vrf_top,bench_segment_elements_per_cycle,15.75
-vrf_top,cell_area_um2,10710.7
-vrf_top,core_area_um2,242583
-vrf_top,die_area_um2,244923
+vrf_top,cell_area_um2,11558.3
+vrf_top,core_area_um2,254697
+vrf_top,die_area_um2,257209
 vrf_top,excepted_endpoints,444
 vrf_top,exceptions,12
-vrf_top,hold_slack_ns,0.003705
+vrf_top,hold_slack_ns,0.002084
 vrf_top,max_delays_ns,1
 vrf_top,period_ns,1
-vrf_top,power_mw,547.732
-vrf_top,setup_slack_ns,0.017845
-vrf_top,synth_cells,46682
-vrf_top,timed_endpoints,61165
-vrf_top,wire_length_um,1.17542e+06
+vrf_top,power_mw,550.23
+vrf_top,setup_slack_ns,0.007587
+vrf_top,synth_cells,46591
+vrf_top,timed_endpoints,61257
+vrf_top,wire_length_um,1.3569e+06
 vrf_top_revb,bench_permute_elements_per_cycle,16
 vrf_top_revb,bench_read_latency_cycles,6
 vrf_top_revb,bench_segment_elements_per_cycle,15.75
-vrf_top_revb,cell_area_um2,10710.7
-vrf_top_revb,core_area_um2,242583
-vrf_top_revb,die_area_um2,244923
+vrf_top_revb,cell_area_um2,11558.9
+vrf_top_revb,core_area_um2,254697
+vrf_top_revb,die_area_um2,257209
 vrf_top_revb,excepted_endpoints,444
 vrf_top_revb,exceptions,12
-vrf_top_revb,hold_slack_ns,0.003681
+vrf_top_revb,hold_slack_ns,0.006056
 vrf_top_revb,max_delays_ns,1
 vrf_top_revb,period_ns,1
 vrf_top_revb,power_mw,548.888
-vrf_top_revb,setup_slack_ns,0.017845
-vrf_top_revb,synth_cells,46583
+vrf_top_revb,setup_slack_ns,0.007721
+vrf_top_revb,synth_cells,46550
 vrf_top_revb,timed_endpoints,61165
-vrf_top_revb,wire_length_um,1.17542e+06
+vrf_top_revb,wire_length_um,1.35688e+06
