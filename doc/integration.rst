@@ -45,10 +45,10 @@ commit 1bbf763 (both levels to GDS, revision B of both and the views), which
 has the outline of release 1.1. Commit 74b212c then swaps 17 of the top's
 cells to SLVT for revision B's class-order paths ahead of the hold ECO,
 whose delay cells then differ a little; the outline, the pins and the clock
-tree stay as given. The figures that only a whole sign-off run
-gives (slack, flat timing, IR drop, power, scan flop and ECO counts) name the
-closing run of commit 94cfe49, whose layouts have the outline of release 1.0
-(slice 79.056 x 192.240 um, top 765.504 x 319.950 um).
+tree stay as given. The figures that only a whole sign-off run gives (slack,
+flat timing, IR drop, power, scan flop and ECO counts) come from the release
+run of release 1.1 (``make signoff`` with ``--release`` on a fresh clone of
+commit 9b646d4), whose layouts include that step.
 
 2. Outline and Orientation
 ==========================
@@ -222,11 +222,10 @@ beside the pins, and -30 ps of hold on its lane inputs once the clock tree is
 built. They matter to the chip only through the slice's timing views.
 
 The results at the budgets are given in the following table, from the whole
-sign-off runs of the closing run of commit 94cfe49 (worst slack over every
+sign-off runs of the release run of commit 9b646d4 (worst slack over every
 endpoint, setup at SS and hold at FF, mode func unless noted) and from flat
-timing of the top with its eight routed slices (``make checks`` in the
-release run of commit 4eac6dd, whose layouts are the same as the closing
-run's).
+timing of the top with its eight routed slices (``make checks`` in the same
+run).
 
 Layout figures: timing at the budgets
 -------------------------------------
@@ -234,12 +233,12 @@ Layout figures: timing at the budgets
 ==============================  ============  ============  ============  ============
 Figure                          Slice A       Slice B       Top A         Top B
 ==============================  ============  ============  ============  ============
-Setup, SS                       +42.7 ps      +21.8 ps      +17.8 ps      +17.8 ps
-Hold, FF                        +18.1 ps      +18.1 ps      +3.7 ps       +3.7 ps
-Setup, SS, mode shift           +4669.1 ps    +4668.9 ps    +400.3 ps     +400.3 ps
-Flat timing, setup, slow        as top A      as top B      +14.4 ps      +13.9 ps
-Flat timing, hold, fast         as top A      as top B      +9.9 ps       +9.9 ps
-Timed endpoints                 29,024        29,080        61,165        61,165
+Setup, SS                       +39.3 ps      +35.9 ps      +8.4 ps       +7.7 ps
+Hold, FF                        +18.5 ps      +18.5 ps      +3.1 ps       +6.1 ps
+Setup, SS, mode shift           +4674.0 ps    +4673.9 ps    +544.7 ps     +544.7 ps
+Flat timing, setup, slow        as top A      as top B      +8.7 ps       +8.7 ps
+Flat timing, hold, fast         as top A      as top B      +18.7 ps      +18.8 ps
+Timed endpoints                 29,024        29,080        61,257        61,257
 ==============================  ============  ============  ============  ============
 
 5. Clocks
@@ -298,18 +297,18 @@ at the top is the arrival at the slice's ``vclk`` pin plus the slice's own.
 
 The sign-off command's clocks check holds the port registers of every level
 to 50 ps of their mean on vclk (500 ps on pclk and in mode shift). Its
-figures in the whole runs of the closing run of commit 94cfe49 are given in
+figures in the whole runs of the release run of commit 9b646d4 are given in
 the following table as the mean arrival and the largest deviation from it.
 
 ==========  ========================  ========================  ========================
 Level       SS                        TT                        FF
 ==========  ========================  ========================  ========================
-Slice A     283.3, 25.9 ps            200.5, 22.9 ps            154.7, 20.7 ps
-Slice B     283.3, 25.9 ps            200.6, 22.9 ps            154.7, 20.7 ps
-Top A vclk  567.1, 16.7 ps            405.3, 6.0 ps             313.7, 3.9 ps
-Top A pclk  139.1, 0.8 ps             96.1, 0.8 ps              71.9, 0.6 ps
-Top B vclk  567.1, 16.7 ps            405.3, 6.0 ps             313.7, 3.9 ps
-Top B pclk  139.1, 0.8 ps             96.1, 0.8 ps              71.9, 0.6 ps
+Slice A     262.5, 22.0 ps            183.7, 13.1 ps            139.6, 10.2 ps
+Slice B     262.6, 22.0 ps            183.8, 13.1 ps            139.6, 10.2 ps
+Top A vclk  585.1, 27.0 ps            423.6, 14.5 ps            331.2, 8.6 ps
+Top A pclk  134.6, 2.8 ps             92.7, 2.3 ps              69.2, 1.6 ps
+Top B vclk  585.1, 27.0 ps            423.6, 14.5 ps            331.2, 8.6 ps
+Top B pclk  134.6, 2.8 ps             92.7, 2.3 ps              69.2, 1.6 ps
 ==========  ========================  ========================  ========================
 
 ``make port-clocks`` measures the same arrivals per port group from the
@@ -441,9 +440,9 @@ for the top (15.4 mV). Both shares assume 2.0 mW for each bank. The slice is
 analysed with ideal supplies at its M6 pins, and the top with ideal supplies at
 its bump feed points, with each slice counted at the power of its own run. The
 results are given in the following table, from the whole sign-off runs of the
-closing run of commit 94cfe49. Every figure rests on the bank's power, which is only what its
-typical-only view and the 2.0 mW assumption state, so all of them are
-estimates.
+release run of commit 9b646d4. Every figure rests on the bank's power, which
+is only what its typical-only view and the 2.0 mW assumption state, so all of
+them are estimates.
 
 Layout figures: IR drop and power (estimates)
 ---------------------------------------------
@@ -451,11 +450,17 @@ Layout figures: IR drop and power (estimates)
 ==========================  ================  ================  ================  ================
 Figure                      Slice A           Slice B           Top A             Top B
 ==========================  ================  ================  ================  ================
-Worst drop, VDD             0.213% (1.49 mV)  0.213% (1.49 mV)  1.182% (8.27 mV)  1.182% (8.28 mV)
-Worst drop, VSS             0.207% (1.45 mV)  0.207% (1.45 mV)  1.302% (9.11 mV)  1.302% (9.12 mV)
+Worst drop, VDD             0.213% (1.49 mV)  0.213% (1.49 mV)  1.567% (11.0 mV)  1.568% (11.0 mV)
+Worst drop, VSS             0.210% (1.47 mV)  0.210% (1.47 mV)  1.583% (11.1 mV)  1.584% (11.1 mV)
 Share                       0.8%              0.8%              2.2%              2.2%
-Power, workload, TT         65.7 mW           65.7 mW           547.7 mW          548.9 mW
+Power, workload, TT         65.7 mW           65.7 mW           550.2 mW          551.6 mW
 ==========================  ================  ================  ================  ================
+
+The top's drop is higher than release 1.0's (1.302% on the old outline) and
+stays within its share. Its cause on the new outline was not analysed. A
+sign-off run limited to the IR check read 1.207% on the record run's layout.
+A run limited to some checks counts the slices at no power (its power check
+gives 25.9 mW for the top), which is the likely reason, not checked further.
 
 The worst drops of the two levels together must stay below 3% of the supply.
 
@@ -491,9 +496,8 @@ Scan bits            Clock   Chains                                  Flops per c
 ===================  ======  ======================================  ====================
 
 The flop counts depend on the netlist of each revision and are given in the
-following table, from the scan flush of the project's checks on the closing
-build of commit 94cfe49. The scan flops of its routed databases count the
-same, and so do those of the routed DEFs of the build of commit 1bbf763.
+following table, from the scan flush of the project's checks in the release
+run of commit 9b646d4, which traces every chain through the routed netlists.
 
 Layout figures: scan flops
 --------------------------
@@ -559,24 +563,31 @@ differs between the routed revision A netlist and the new netlist form the
 patch. At the slice they are added to the routed database with every revision
 A cell locked, repaired at the slow corner, and routed incrementally. At the
 top the patch is the class order's tie alone, which is rebuilt with the
-tie-high master on its own site. The flow's finishing step then writes the
-final database, GDS and views. The top's revision B contains the slices'
-revision B. Each revision B is proved equal to its patched RTL.
+tie-high master on its own site. The slices' revision B views move the hold
+requirement at their pins by a few picoseconds, so the top's hold ECO then
+runs again on the new database. The flow's finishing step writes the final
+database, GDS and views. The top's revision B contains the slices' revision
+B. Each revision B is proved equal to its patched RTL.
 
-The ECO figures are given in the following table, from the ECO logs of the
-closing run of commit 94cfe49 and a comparison of the cells of its routed
-databases of both revisions (``make top-revb-count`` counts 1 cell at the
-top).
+The ECO figures are given in the following table, from the ECO logs and the
+cell counts (``make slice-revb-count``, ``make top-revb-count``) of the
+release run of commit 9b646d4. At the top the count compares the routed DEFs
+of both revisions and gives::
+
+    eco count: 5 added, 0 moved, 0 removed, 5 resized, 4 swapped, 0 spares used
+    eco count: 9 cells added, moved or swapped (limit 250), 9 gates (limit 149)
 
 ==========================  ==================  ====================
 Figure                      Slice               Top
 ==========================  ==================  ====================
-Cells added                 82 (68 gates and    0
+Cells added                 81 (67 gates and    5 hold delay cells
                             14 restored flops)
 Cells removed               0                   0
-Tie cells swapped           0                   1
-Cells moved or resized      0                   0
+Cells swapped               0                   4 (the tie and 3
+                                                delay cells)
+Cells moved                 0                   0
 Spare gates used            0                   0
+Counted against budget      81                  9
 Budget, added or moved      200                 250
 Sign-off                    SIGNOFF PASS        SIGNOFF PASS
 ==========================  ==================  ====================
@@ -596,7 +607,8 @@ spine band.
 ``make spare-cells`` lists the spare gates of the four routed databases by
 kind and place (scripts/spare_cells.tcl). A gate counts as unconnected while
 every input is on its group's tie net and its output drives nothing. It was
-run on the build of commit 1bbf763, and gave the following totals::
+run on the build of commit 1bbf763 and again in the release run of commit
+9b646d4, and both gave the following totals::
 
     spare cells vrf_slice: 64 gates and 6 tie cells in 6 groups, 64 unconnected, 0 used
     spare cells vrf_slice_revb: 64 gates and 6 tie cells in 6 groups, 64 unconnected, 0 used
@@ -665,8 +677,8 @@ remain after revision B.
 
 The following limitations apply to the delivery.
 
-* The sign-off verdicts of all four configurations are those of the closing
-  run of commit 94cfe49.
+* The sign-off verdicts of all four configurations are those of the release
+  run of commit 9b646d4 (release 1.1).
 * The banks have no layout, and their only timing and power view is typical.
   The following figures rest on that view and are estimates: every slack of a
   path that starts or ends at a bank, the arrival at the banks' clock pins

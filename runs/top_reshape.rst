@@ -291,4 +291,6 @@ revisions::
 
     views check vrf_top/slow miss: apb_paddr[4] hold_fall: view -25.4 ps, layout -56.9 ps, 31.5 ps pessimistic
 
-That arc is not yet mended.
+Commit aff794c mends the views check at its cause, a difference between the
+two timers on AO and OA cells, and the release run of commit 9b646d4 then
+took the outline to SIGNOFF PASS at every level (runs/release_1_1.rst).
