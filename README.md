@@ -128,8 +128,8 @@ stands in tools/.
 
 ## Release
 
-Release 1.1 is commit 4fe557e, which adds runs/release_1_1.rst, the release run's verdicts and
-figures to commit 9b646d4. Its layouts are those of the release run, and
+Release 1.1 is commit 4fe557e, which adds the release run's verdicts and
+figures (runs/release_1_1.rst) to commit 9b646d4. Its layouts are those of the release run, and
 commits after 9b646d4 change only documents, run records and the pending
 list.
 
