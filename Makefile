@@ -15,6 +15,7 @@ include flow/flow.mk
 include tools/equiv.mk
 include eco/slice_revb.mk
 include eco/top_revb.mk
+include eco/top_revb_metal.mk
 include flow/views.mk
 include scripts/checks.mk
 include tools/mutant_proofs.mk
@@ -83,16 +84,16 @@ ci:
 # Sign-off
 # ============================================================================
 # Every level from its sources to GDS, revision B's ECOs on the routed
-# databases and the hand-off views of all four, then a whole sign-off run of
-# each configuration, one after the other, and the project's own checks. Each
-# runs even when an earlier one fails, and the target fails at the end. It
-# runs outside CI.
+# databases and its metal step, the hand-off views of all five configurations,
+# then a whole sign-off run of each, one after the other, and the project's own
+# checks. Each runs even when an earlier one fails, and the target fails at the
+# end. It runs outside CI.
 
 SIGNOFF_JOBS ?= 6
 # --record renews runs/signoff.csv from these runs (commit it after a change
 # that moves the figures).
 SIGNOFF_FLAGS ?=
-SIGNOFF_CONFIGS := vrf_slice vrf_top vrf_slice_revb vrf_top_revb
+SIGNOFF_CONFIGS := vrf_slice vrf_top vrf_slice_revb vrf_top_revb vrf_top_revb_metal
 
 .PHONY: signoff
 signoff:
@@ -100,6 +101,7 @@ signoff:
 	$(MAKE) --no-print-directory top-gds top-equiv
 	$(MAKE) --no-print-directory slice-revb-gds slice-revb-views slice-revb-equiv
 	$(MAKE) --no-print-directory top-revb-gds top-revb-equiv
+	$(MAKE) --no-print-directory top-metal-gds top-metal-equiv
 	$(MAKE) --no-print-directory views
 	@failed=; \
 	for config in $(SIGNOFF_CONFIGS); do \

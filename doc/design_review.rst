@@ -16,7 +16,9 @@ found outside the specification's wording. Row 27 comes from the review of
 the class order's tie cell in the pass selector (sections 5.3 and 6), which
 proved the selector equal to its former form in both revisions by induction,
 compared them over 200,000 random cycles, and ran the directed retry cases of
-tests/unit/vrf_selector_cases_tb.sv, all without a fault.
+tests/unit/vrf_selector_cases_tb.sv, all without a fault. Row 28 is a gap
+of release 1.1 at the register interface: both revisions read the same ID
+word.
 The following table gives each case, its severity, the fix as the design now
 stands and the bench run, model run or flow run that covers it.
 
@@ -214,4 +216,16 @@ stands and the bench run, model run or flow run that covers it.
 |     | of 82 passes for a retried slot  |          | passes and names the run (section  | (``vrf_pass_selector_tb``)       |
 |     | on a hot bank in revision A; the |          | 5.3). It is the same before and    |                                  |
 |     | selector's unit test prints 67.  |          | after the tie cell.                |                                  |
++-----+----------------------------------+----------+------------------------------------+----------------------------------+
+| 28  | Both revisions ship, and a       | Medium   | ID bits 7:0 give the revision:     | ``+test=apb``,                   |
+|     | segment permute with a source at |          | 0x5652_0001 in revision A,         | ``+test=reset_pclk``,            |
+|     | or past vl writes the source     |          | 0x5652_0002 in revision B          | ``+test=reset_both`` and the     |
+|     | element in revision A and a zero |          | (interface specification, section  | register checks of the other     |
+|     | in revision B. Release 1.1 read  |          | 6.1). Revision B's change is made  | tests read ID (bench patch       |
+|     | 0x5652_0001 from ID in both, so  |          | in metal on its routed top, from   | eco/revb_bench_id.patch under    |
+|     | software cannot tell whether to  |          | three spare gates                  | ``+revision_b``); sign-off of    |
+|     | keep the compiler's workaround   |          | (runs/eco_top_revb_metal.rst).     | ``vrf_top_revb_metal`` (bench,   |
+|     | for segment reads.               |          |                                    | equiv, rtl, frozen); own checks  |
+|     |                                  |          |                                    | ``make top-metal-compare``,      |
+|     |                                  |          |                                    | ``make top-metal-count``         |
 +-----+----------------------------------+----------+------------------------------------+----------------------------------+

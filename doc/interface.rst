@@ -466,7 +466,10 @@ table. Bits not listed read as zero and ignore writes.
 +----------+-----------+---------+--------+---------------+--------------------------------------------+
 | Address  | Name      | Access  | Clock  | Reset         | Fields                                     |
 +==========+===========+=========+========+===============+============================================+
-| 0x000    | ID        | RO      | pclk   | 0x5652_0001   | Constant identification word               |
+| 0x000    | ID        | RO      | pclk   | 0x5652_0001   | Constant identification word. Bits 31:8    |
+|          |           |         |        | (revision A), | read 0x5652_00. Bits 7:0 give the          |
+|          |           |         |        | 0x5652_0002   | revision: 0x01 in revision A, 0x02 in      |
+|          |           |         |        | (revision B)  | revision B                                 |
 +----------+-----------+---------+--------+---------------+--------------------------------------------+
 | 0x004    | STATUS    | RO      | vclk   | 0             | Bit 0 busy (a command is queued or in      |
 |          |           |         |        |               | flight, or a pass is under way). Bits 3:1  |
@@ -483,6 +486,11 @@ table. Bits not listed read as zero and ignore writes.
 | 0x010    | ELEMENTS  | RO      | vclk   | 0             | Elements written by permutes, zeros        |
 |          |           |         |        |               | included, wraps at 2^32                    |
 +----------+-----------+---------+--------+---------------+--------------------------------------------+
+
+The revision field of ID tells software which of the two revisions of section
+5.1 it runs on: revision A writes the source element for a segment source at or
+past vl, and revision B writes a zero there. Both revisions read the same word in
+bits 31:8.
 
 A write to ID, STATUS, PASSES or ELEMENTS has no effect and completes without an
 error. A write to STATUS, PASSES or ELEMENTS still crosses to ``vclk``, so it

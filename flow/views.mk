@@ -1,12 +1,12 @@
 # ============================================================================
 # views.mk : hand-off views of both levels and revisions
 # ============================================================================
-# Needs flow/flow.mk, flow/top.mk and both eco/*.mk first (results, timing
+# Needs flow/flow.mk, flow/top.mk and the eco/*.mk files first (results, timing
 # views, stamps and stage macros of every configuration).
 
 VIEWS_HOME    := $(abspath $(or $(BUILD),build)/views)
 VIEW_CORNERS  := slow typical fast
-VIEW_CONFIGS  := vrf_slice vrf_top vrf_slice_revb vrf_top_revb
+VIEW_CONFIGS  := vrf_slice vrf_top vrf_slice_revb vrf_top_revb vrf_top_revb_metal
 
 # The modes that each level's constraints accept
 SLICE_MODES   := $(shell sed -n 's/.*$$mode ni {\([^}]*\)}.*/\1/p' constraints/vrf_slice.sdc)
@@ -49,6 +49,12 @@ $(VIEWS_HOME)/vrf_top_revb/vrf_top_%.sdc: $(TOP_REVB_STAMPS)/views.sha flow/scri
 	@rm -f $@
 	$(call top_revb_stage,$(MODE_SDC),sdc_$*)
 	@test -f $@ || { tail -30 $(TOP_REVB_WORK)/sdc_$*.log; exit 1; }
+
+$(VIEWS_HOME)/vrf_top_revb_metal/vrf_top_%.sdc: $(TOP_METAL_STAMPS)/views.sha flow/scripts/mode_sdc.tcl
+	@mkdir -p $(@D)
+	@rm -f $@
+	$(call top_metal_stage,$(MODE_SDC),sdc_$*)
+	@test -f $@ || { tail -30 $(TOP_METAL_WORK)/sdc_$*.log; exit 1; }
 
 # ============================================================================
 # Gathered views
@@ -95,6 +101,7 @@ $(eval $(call gather_views,vrf_slice,vrf_slice,$(SLICE_RESULT),$(SLICE_VIEWS),$(
 $(eval $(call gather_views,vrf_slice_revb,vrf_slice,$(REVB_RESULT),$(REVB_VIEWS),$(SLICE_MODES)))
 $(eval $(call gather_views,vrf_top,vrf_top,$(TOP_RESULT),$(TOP_VIEWS),$(TOP_MODES)))
 $(eval $(call gather_views,vrf_top_revb,vrf_top,$(TOP_REVB_RESULT),$(TOP_REVB_VIEWS),$(TOP_MODES)))
+$(eval $(call gather_views,vrf_top_revb_metal,vrf_top,$(TOP_METAL_RESULT),$(TOP_METAL_VIEWS),$(TOP_MODES)))
 
 # Every configuration is built and gathered in turn, so that one flow runs
 # at a time.

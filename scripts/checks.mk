@@ -232,9 +232,11 @@ VIEWS_DESIGN_vrf_slice      := vrf_slice
 VIEWS_DESIGN_vrf_slice_revb := vrf_slice
 VIEWS_DESIGN_vrf_top        := vrf_top
 VIEWS_DESIGN_vrf_top_revb   := vrf_top
+VIEWS_DESIGN_vrf_top_revb_metal := vrf_top
 # The slices inside each top
 VIEWS_SLICE_vrf_top         := vrf_slice
 VIEWS_SLICE_vrf_top_revb    := vrf_slice_revb
+VIEWS_SLICE_vrf_top_revb_metal := vrf_slice_revb
 
 # Inputs with setup and hold arcs, and outputs with clock to output arcs
 VIEWS_INPUTS_vrf_slice      := lane_* net_cmd_*
@@ -343,7 +345,8 @@ port-clocks:
 
 SPARE_BUILD := $(CHECKS_BUILD)/spare_cells
 SPARE_DBS   := vrf_slice=$(SLICE_RESULT)/6_final.odb vrf_slice_revb=$(REVB_RESULT)/6_final.odb \
-               vrf_top=$(TOP_RESULT)/6_final.odb vrf_top_revb=$(TOP_REVB_RESULT)/6_final.odb
+               vrf_top=$(TOP_RESULT)/6_final.odb vrf_top_revb=$(TOP_REVB_RESULT)/6_final.odb \
+               vrf_top_revb_metal=$(TOP_METAL_RESULT)/6_final.odb
 
 # One shell command: label, database, log file
 spare_cells = mkdir -p $(dir $(3)); \
@@ -414,6 +417,7 @@ checks-fail-once: $(MODEL_LIST)
 	$(call expect_fail,cone search with a clock gate clone on another enable,python3 scripts/top_eco_cones.py \
 	    tests/cases/eco_cones_clone/old_bad.v tests/cases/eco_cones_clone/new.v $(FAULTS)/clone_bad.patch \
 	    $(TOP_REVB_LIBS) | grep ' 0 with a changed function' > /dev/null)
+	$(MAKE) --no-print-directory top-metal-fail-once
 	@echo "checks-fail-once: every check failed on its bad input"
 
 # ============================================================================
@@ -421,18 +425,19 @@ checks-fail-once: $(MODEL_LIST)
 # ============================================================================
 # Revision B's cells added and moved at each level, against its budget
 
-eco-counts: slice-revb-count top-revb-count
+eco-counts: slice-revb-count top-revb-count top-metal-count top-metal-compare
 
 # ============================================================================
 # Revision B
 # ============================================================================
-# The scan flush and flat timing again, on revision B's netlists and views
+# The scan flush and flat timing again, on revision B's netlists and views.
+# Revision B's top is the layout of its metal step, the one handed off.
 
-REVB_CHECK_FILES = CHECKS_BUILD=$(CHECKS_BUILD)/revb TOP_RESULT=$(TOP_REVB_RESULT) \
-    TOP_NETLIST=$(TOP_REVB_RESULT)/6_final.v TOP_SPEF=$(TOP_REVB_RESULT)/6_final.spef \
+REVB_CHECK_FILES = CHECKS_BUILD=$(CHECKS_BUILD)/revb TOP_RESULT=$(TOP_METAL_RESULT) \
+    TOP_NETLIST=$(TOP_METAL_RESULT)/6_final.v TOP_SPEF=$(TOP_METAL_RESULT)/6_final.spef \
     SLICE_VIEWS=$(REVB_VIEWS) SLICE_NETLIST=$(REVB_VIEWS)/vrf_slice.v SLICE_SPEF=$(REVB_VIEWS)/vrf_slice.spef
 
 # The SLVT share of both routed revision B layouts is judged too.
 checks-revb:
 	$(MAKE) --no-print-directory -k scan-flush-slice scan-flush-top flat-timing slvt-slice slvt-top \
-	    $(REVB_CHECK_FILES) SLICE_ROUTED=$(REVB_RESULT)/6_final.def TOP_ROUTED=$(TOP_REVB_RESULT)/6_final.def
+	    $(REVB_CHECK_FILES) SLICE_ROUTED=$(REVB_RESULT)/6_final.def TOP_ROUTED=$(TOP_METAL_RESULT)/6_final.def
