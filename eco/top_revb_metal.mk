@@ -239,3 +239,15 @@ top-metal-timing: $(TOP_REVB_RESULT)/6_final.def $(TOP_METAL_RESULT)/6_final.def
 	        grep -h '^top metal timing' $(TOP_METAL_WORK)/timing_$${side%%:*}_$$corner.log; \
 	    done; \
 	done
+
+# Picture of the touched nets between the APB registers and the spare group
+# (runs/top_revb_metal.png is made by this target)
+TOP_METAL_PICTURE ?= $(TOP_METAL_WORK)/top_revb_metal.png
+
+.PHONY: top-metal-picture
+top-metal-picture: $(TOP_METAL_RESULT)/6_final.def
+	cd $(TOP_METAL_WORK) && QT_QPA_PLATFORM=offscreen DEF=$(TOP_METAL_RESULT)/6_final.def \
+	    PNG=$(abspath $(TOP_METAL_PICTURE)) WIDTH=900 AREA='0 195 90 245' \
+	    NETS="$$(cat $(TOP_METAL_RESULT)/5_1_touched.txt)" EXTRA_LEFS=$(abspath $(TOP_REVB_SLICE)/vrf_slice.lef) \
+	    openroad -gui -exit -no_init $(abspath scripts/metal_picture.tcl) > $(TOP_METAL_WORK)/picture.log 2>&1
+	@test -s $(TOP_METAL_PICTURE) || { tail -20 $(TOP_METAL_WORK)/picture.log; exit 1; }
