@@ -251,3 +251,22 @@ top-metal-picture: $(TOP_METAL_RESULT)/6_final.def
 	    NETS="$$(cat $(TOP_METAL_RESULT)/5_1_touched.txt)" EXTRA_LEFS=$(abspath $(TOP_REVB_SLICE)/vrf_slice.lef) \
 	    openroad -gui -exit -no_init $(abspath scripts/metal_picture.tcl) > $(TOP_METAL_WORK)/picture.log 2>&1
 	@test -s $(TOP_METAL_PICTURE) || { tail -20 $(TOP_METAL_WORK)/picture.log; exit 1; }
+
+# The bench copy on revision B's RTL without the ID patch: the runs that read
+# ID must fail (eight of the twelve read it), which shows that the bench
+# copy checks the revision field.
+TOP_METAL_BENCH_CHECKS := design,bench
+
+.PHONY: top-metal-bench-fail-once
+top-metal-bench-fail-once: $(TOP_METAL_WORK)/vrf_top_revb_metal.json $(TOP_REVB_RTL_DIR)/patched
+	@mkdir -p $(TOP_METAL_FAULTS)
+	sed 's|$(patsubst $(CURDIR)/%,%,$(TOP_METAL_RTL_DIR))/|$(patsubst $(CURDIR)/%,%,$(TOP_REVB_RTL_DIR))/|g' \
+	    $(TOP_METAL_WORK)/vrf_top_revb_metal.json > $(TOP_METAL_FAULTS)/bench_fault.json
+	sed -e 's|^design  = .*|design  = "$(patsubst $(CURDIR)/%,%,$(TOP_METAL_FAULTS))/bench_fault.json"|' \
+	    -e 's|^name    = .*|name    = "vrf_top_revb_metal_bench_fault"|' \
+	    signoff/vrf_top_revb_metal.toml > $(TOP_METAL_FAULTS)/bench_fault.toml
+	$(call expect_fail,revision B's bench copy on the RTL without the ID patch,signoff run -j 4 \
+	    $(TOP_METAL_FAULTS)/bench_fault.toml --only $(TOP_METAL_BENCH_CHECKS) --out $(BUILD)/signoff/metal_bench_fault \
+	    > $(TOP_METAL_FAULTS)/bench_fault.log 2>&1)
+	grep -q 'ID read 56520001' $(TOP_METAL_FAULTS)/bench_fault.log
+	@echo "top-metal-bench-fail-once: the bench copy failed on the ID word of revision A"

@@ -417,7 +417,7 @@ checks-fail-once: $(MODEL_LIST)
 	$(call expect_fail,cone search with a clock gate clone on another enable,python3 scripts/top_eco_cones.py \
 	    tests/cases/eco_cones_clone/old_bad.v tests/cases/eco_cones_clone/new.v $(FAULTS)/clone_bad.patch \
 	    $(TOP_REVB_LIBS) | grep ' 0 with a changed function' > /dev/null)
-	$(MAKE) --no-print-directory top-metal-fail-once
+	$(MAKE) --no-print-directory top-metal-fail-once top-metal-bench-fail-once
 	@echo "checks-fail-once: every check failed on its bad input"
 
 # ============================================================================
