@@ -16,7 +16,9 @@ Specification".
 
 Both revisions ship. Revision A is the RTL frozen at commit 5137f49, and
 revision B is revision A with two functional ECOs made on its routed databases
-(section 9). Commit 5137f49 restructured the pass control and the pass
+and a third made in metal alone on its routed top (section 9). The ID register
+tells them apart: it reads 0x5652_0001 in revision A and 0x5652_0002 in
+revision B (bits 7:0 give the revision). Commit 5137f49 restructured the pass control and the pass
 selector of the first frozen RTL (commit 9db08e1) for the timing of the launch
 path. Their cycles are unchanged, and ``make rtl-change-equiv`` proves both
 units equal to the first frozen RTL. Each level and revision is handed over as
@@ -31,8 +33,16 @@ vrf_slice   A         ``slice-final``, ``slice-views``     routed database, GDS,
 vrf_slice   B         ``slice-revb-gds``,                  the same set, from the ECO on revision A's database
                       ``slice-revb-views``
 vrf_top     A         ``top-final``, ``top-gds``           routed database, DEF, GDS, netlist, SPEF, SDC
-vrf_top     B         ``top-revb-gds``                     the same set, on the slices' revision B views and GDS
+vrf_top     B         ``top-metal-gds``,                   the same set and the Liberty views and abstract,
+                      ``top-metal-views``                  from the metal step (section 9.3) on the slices'
+                                                           revision B views and GDS
 ==========  ========  ===================================  ====================================================
+
+Revision B's top is handed over from its metal step. The database that the
+metal step starts from (``top-revb-gds``, signed off as ``vrf_top_revb``) is
+an intermediate step and is not handed over. ``make views`` gathers the five
+configurations under build/views: ``vrf_top_revb_metal`` there is revision
+B's top.
 
 The banks have no layout of their own. Their cells in the merged GDS are
 empty, and the chip must supply the bank layout under the cell name
@@ -531,12 +541,16 @@ Segment mask    slice   a segment read past vl reads the      the read is masked
                         bank and writes element src mod 256   zero is written
 Retry priority  top     new slots of the pass selector rank   retried slots rank ahead of new
                         ahead of retried ones                 ones, so no gather element starves
+Revision field  top     ID reads 0x5652_0001                  ID reads 0x5652_0002, made in metal
+                                                              (section 9.3)
 ==============  ======  ====================================  ====================================
 
 At the ports, revision B differs only in the data that a segment permute with
-sources past vl writes, and in the order in which the pass selector admits
-competing elements, which changes pass timing but not the results. No port,
-register address or reset value changes. The registers that change are given
+sources past vl writes, in the order in which the pass selector admits
+competing elements, which changes pass timing but not the results, and in the
+revision field of the ID word, by which software tells the revisions apart. No
+port or register address changes, and ID is the only register whose value
+differs. The registers that change are given
 in the following table.
 
 ======  ==========================================================  ==================================
@@ -547,6 +561,8 @@ Slice   14 registers of bit 8 of the address generator's source     added, on th
 Slice   candidate zero flags (``u_addr_gen.cand_zero[1:0]``)        new next-state logic
 Top     none; the class order of the pass selector comes from one   tie-low cell replaced by a tie-high
         tie cell (``u_spine.u_selector.u_class_order``)             cell, no register changed
+Top     APB read data bits 0 and 1 (``u_apb_regs.rdata_q[1:0]``)    new next-state logic from three
+                                                                    spare gates (metal step)
 ======  ==========================================================  ==================================
 
 The floorplan stage of revision A removed the 14 slice registers, which had
@@ -555,9 +571,11 @@ no loads there, so the ECO restores them.
 9.2 How Revision B Is Made
 --------------------------
 
-Revision B is built by ``make`` from revision A's routed databases, with the
-RTL and scripts of revision A unchanged (eco/slice_revb.mk and
-eco/top_revb.mk). Each level copies the RTL, applies its patch from eco/ to
+Revision B is made in two steps: a placed-cell ECO of each level on revision
+A's routed databases (this section), then a metal step on the top that the
+first step gives (section 9.3). Revision B is built by ``make`` from revision
+A's routed databases, with the RTL and scripts of revision A unchanged
+(eco/slice_revb.mk and eco/top_revb.mk). Each level copies the RTL, applies its patch from eco/ to
 the copy and synthesizes it with revision A's script. The gates whose function
 differs between the routed revision A netlist and the new netlist form the
 patch. At the slice they are added to the routed database with every revision
@@ -592,6 +610,39 @@ Budget, added or moved      200                 250
 Sign-off                    SIGNOFF PASS        SIGNOFF PASS
 ==========================  ==================  ====================
 
+9.3 Metal Step of Revision B
+----------------------------
+
+The revision field of the ID word is made on revision B's routed top in metal
+and vias alone (eco/top_revb_metal.mk). A third copy of the RTL takes
+revision B's two patches and eco/revb_top_id.patch, and is synthesized with
+revision A's script. The endpoints whose function differs from the routed
+revision B netlist are the next state of bits 0 and 1 of the APB read data,
+and each is made from spare gate kinds over nets that revision B already
+has, checked on its whole truth table (scripts/top_spare_patch.py). Bit 0
+takes an XOR2 of the ID term and its old next state, and bit 1 a NOR2 and an
+INV, which add the ID term. The three gates come from spare group 4, above
+slice 0, the group nearest the APB registers (section 10). Their inputs leave
+the group's tie net; no cell is added, removed, moved, resized or swapped, and
+the clock tree and scan chains are unchanged. The seven touched nets are
+routed on M2 to M4 in a session in which every other net is held as special
+wiring, and their wires are spliced into the database, so every other net
+keeps its wires. The changed layers are M1 (via landings only), V1, M2, V2,
+M3, V3 and M4; M5 to M9, V4 to V8 and Pad are unchanged. The flow's finishing
+step then writes revision B's final database, GDS and views. The metal step is
+proved equal to the patched RTL and signed off as ``vrf_top_revb_metal``, whose
+frozen check holds revision B's base layers and the unchanged layers. The
+record of the step is "Top Revision B: ID Word in Metal" (runs/).
+
+Its record run on the build of commit cd49cee gave SIGNOFF PASS with 30
+checks: setup +7.7 ps at SS and hold +6.1 ps at FF in mode func, the same as
+vrf_top_revb, and the frozen check found the base layers and the held layers
+unchanged (7 nets routed again). ``make top-metal-count`` compares the final
+DEFs of both steps and gives::
+
+    eco count: 0 added, 0 moved, 0 removed, 0 resized, 0 swapped, 3 spares used
+    eco count: 0 cells added, moved or swapped (limit 0), 3 gates (limit 8)
+
 10. Spare Cells
 ===============
 
@@ -604,16 +655,22 @@ generator and four small ones in the central strip. The top has four large
 groups around the pass selector and one small group above each slice in the
 spine band.
 
-``make spare-cells`` lists the spare gates of the four routed databases by
+``make spare-cells`` lists the spare gates of the five routed databases by
 kind and place (scripts/spare_cells.tcl). A gate counts as unconnected while
 every input is on its group's tie net and its output drives nothing. It was
 run on the build of commit 1bbf763 and again in the release run of commit
-9b646d4, and both gave the following totals::
+9b646d4, and both gave the totals of the first four lines below. The fifth,
+revision B after its metal step, and the three spares that the step uses,
+are from the build of commit 3fa1435::
 
     spare cells vrf_slice: 64 gates and 6 tie cells in 6 groups, 64 unconnected, 0 used
     spare cells vrf_slice_revb: 64 gates and 6 tie cells in 6 groups, 64 unconnected, 0 used
     spare cells vrf_top: 128 gates and 12 tie cells in 12 groups, 128 unconnected, 0 used
     spare cells vrf_top_revb: 128 gates and 12 tie cells in 12 groups, 128 unconnected, 0 used
+    spare cells vrf_top_revb_metal: 128 gates and 12 tie cells in 12 groups, 125 unconnected, 3 used
+    spare cells vrf_top_revb_metal used spare_4_1      NOR2x1_ASAP7_75t_R     at (76.356, 234.630) um
+    spare cells vrf_top_revb_metal used spare_4_2      INVx1_ASAP7_75t_R      at (76.950, 234.900) um
+    spare cells vrf_top_revb_metal used spare_4_5      XOR2x1_ASAP7_75t_R     at (76.680, 234.630) um
 
 The groups of both levels are given in the following table from the same run.
 The place is the centre of the group in the level's own coordinates, and the
@@ -640,7 +697,8 @@ Top      0       (443.286, 235.356)      ``u_spine.u_selector``      16     16  
 Top      1       (451.288, 235.389)      ``u_spine.u_selector``      16     16              16
 Top      2       (443.279, 239.541)      ``u_spine.u_selector``      16     16              16
 Top      3       (451.170, 239.439)      ``u_spine.u_selector``      16     16              16
-Top      4       (77.119, 234.799)       band above slice 0          8      8               8
+Top      4       (77.119, 234.799)       band above slice 0          8      8               8, 5 after the
+                                                                                            metal step
 Top      5       (179.084, 234.799)      band above slice 1          8      8               8
 Top      6       (281.961, 234.765)      band above slice 2          8      8               8
 Top      7       (384.244, 234.833)      ``u_spine.u_setter``        8      8               8
@@ -655,30 +713,36 @@ slice instance holds the slice's set, so the chip holds 8 x 64 slice spares.
 
 ================  =====================  =====================  =====================  =====================
 Kind              Slice, placed          Slice, unconnected     Top, placed            Top, unconnected
-                                         (A and B)                                     (A / B)
+                                         (A and B)                                     (A / B placed-cell
+                                                                                       step / B metal step)
 ================  =====================  =====================  =====================  =====================
-NAND2x1           8                      8                      16                     16 / 16
-NOR2x1            8                      8                      16                     16 / 16
-INVx1             8                      8                      16                     16 / 16
-AOI22x1           8                      8                      16                     16 / 16
-OAI21x1           8                      8                      16                     16 / 16
-XOR2x1            8                      8                      16                     16 / 16
-BUFx2             8                      8                      16                     16 / 16
-NAND3x1           8                      8                      16                     16 / 16
-All               64                     64                     128                    128 / 128
+NAND2x1           8                      8                      16                     16 / 16 / 16
+NOR2x1            8                      8                      16                     16 / 16 / 15
+INVx1             8                      8                      16                     16 / 16 / 15
+AOI22x1           8                      8                      16                     16 / 16 / 16
+OAI21x1           8                      8                      16                     16 / 16 / 16
+XOR2x1            8                      8                      16                     16 / 16 / 15
+BUFx2             8                      8                      16                     16 / 16 / 16
+NAND3x1           8                      8                      16                     16 / 16 / 16
+All               64                     64                     128                    128 / 128 / 125
 ================  =====================  =====================  =====================  =====================
 
-Neither ECO used a spare. The slice's ECO placed new cells, and the top's ECO
-swapped one tie cell, so all 64 spares of each slice and all 128 of the top
-remain after revision B.
+Neither placed-cell ECO used a spare. The slice's ECO placed new cells, and
+the top's ECO swapped one tie cell. The metal step of revision B (section 9.3)
+uses one XOR2x1, one NOR2x1 and one INVx1 of top group 4, so all 64 spares of
+each slice and 125 of the top's 128 remain in revision B.
 
 11. Known Limitations
 =====================
 
 The following limitations apply to the delivery.
 
-* The sign-off verdicts of all four configurations are those of the release
-  run of commit 9b646d4 (release 1.1).
+* The sign-off verdicts of vrf_slice, vrf_top, vrf_slice_revb and
+  vrf_top_revb are those of the release run of commit 9b646d4 (release 1.1).
+  That of vrf_top_revb_metal, revision B's handed-over top, is SIGNOFF PASS
+  from its record run on the build of commit cd49cee
+  ("Top Revision B: ID Word in Metal", section 6). The release run of release
+  1.2, with all five configurations, has not been made.
 * The banks have no layout, and their only timing and power view is typical.
   The following figures rest on that view and are estimates: every slack of a
   path that starts or ends at a bank, the arrival at the banks' clock pins

@@ -11,9 +11,19 @@ outer network stages) in one row under the spine of the top (`vrf_top`), which
 holds the five inner network stages, the pass selector, the switch-setting
 pipeline, the command queue and the APB registers. Revision B changes the
 slice's segment mask and the top's retry priority, and is built as an ECO on
-the routed databases of revision A.
+the routed databases of revision A. Its ID word reads 0x5652_0002 (revision A
+0x5652_0001), made by a metal-only step on revision B's routed top that
+rewires three spare gates (runs/eco_top_revb_metal.rst).
 
 ![Routed top with its eight slices](runs/top_layout.png)
+
+**Release 1.2 is open.** Its change, revision B's revision field in the ID
+word made in metal on revision B's routed top, is built and signed off as
+the fifth configuration vrf_top_revb_metal (SIGNOFF PASS in its record run on
+the build of commit cd49cee, runs/eco_top_revb_metal.rst), and its rows are in
+runs/signoff.csv. The release run of release 1.2 (`make signoff` with
+`--release` on a fresh clone, all five configurations) has not been made, so
+the table below still gives release 1.1's run for the first four rows.
 
 Release 1.1 is **signed off** at both levels of both revisions, with the top
 at 2.94 to 1 (869.184 x 295.920 um) on a slice of 92.016 x 164.160 um. Its
@@ -26,6 +36,7 @@ release run (`make signoff` with `--release` on a fresh clone of commit
 | vrf_top | SIGNOFF PASS, 29 checks | setup +8.4 ps (SS), hold +3.1 ps (FF), IR drop 1.583% |
 | vrf_slice_revb | SIGNOFF PASS, 29 checks | setup +35.9 ps (SS), hold +18.5 ps (FF), IR drop 0.213%, 45.8% routed |
 | vrf_top_revb | SIGNOFF PASS, 30 checks | setup +7.7 ps (SS), hold +6.1 ps (FF), IR drop 1.584%; frozen check passed (ports, pins, outline, placement and clock tree of revision A kept) |
+| vrf_top_revb_metal | SIGNOFF PASS, 30 checks (record run at commit cd49cee, not a release run) | revision B's top after its metal step, ID 0x5652_0002: setup +7.7 ps (SS), hold +6.1 ps (FF), IR drop 1.584%; frozen check passed (base layers, ports, pins, outline, clock tree, and M5 to M9, V4 to V8 unchanged; 7 nets routed again) |
 | make checks, port-clocks | every check passed | scan flush, four-state, utilization, SLVT (B measured too), channels, aspect (2.94 to 1), flat timing of both revisions, ECO counts, views check, feed points; port clocks written |
 
 The record check passed in each run, so every main figure of runs/signoff.csv
@@ -75,7 +86,7 @@ are given as A / B.
 | Routing layers | slice M1 to M6, top M7 | slice M2 to M6, top M2 to M7 | same | met |
 | Die area at RTL freeze | slice at most 15,400 um2, top at most 262,000 um2 | 15,198 and 244,923 um2 | 15,105 and 257,209 um2 | met |
 | Top aspect ratio | about 3 to 1 (2.9 to 3.1) | 2.39 to 1 (765.504 x 319.950 um) | 2.94 to 1 (869.184 x 295.920 um) | met |
-| ECO budgets | under 150 gates, at most 200 cells a slice and 250 at the top added or moved | slice 82 cells (68 gates), top 1 tie cell swapped | slice 81 cells (67 gates, 14 restored registers); top 9 cells (the tie swapped, 5 hold delay cells added, 3 swapped to other delay cells), 9 gates | met |
+| ECO budgets | under 150 gates, at most 200 cells a slice and 250 at the top added or moved | slice 82 cells (68 gates), top 1 tie cell swapped | slice 81 cells (67 gates, 14 restored registers); top 9 cells (the tie swapped, 5 hold delay cells added, 3 swapped to other delay cells), 9 gates; the metal step (record run, cd49cee) adds and moves no cell and uses 3 spare gates | met |
 | Cells | about 177,000 | 200,472 / 200,882 over all levels | 200,381 / 200,847 over all levels | noted |
 
 The specification is doc/plan.rst (function, pipelines, floorplan, power
@@ -104,16 +115,18 @@ Other targets:
 | `make top-final`, `make top-views`, `make top-equiv` | top from synthesis to GDS on the slice's views, with the hold ECO stage on the routed database, its timing views, and the equivalence of the routed top with its RTL |
 | `make slice-revb-gds`, `make slice-revb-views`, `make slice-revb-equiv`, `make slice-revb-count` | revision B of the slice as an ECO on the routed revision A slice (eco/slice_revb.mk), its views, its equivalence with the patched RTL, and its cell count against the budget |
 | `make top-revb-gds`, `make top-revb-views`, `make top-revb-equiv`, `make top-revb-count` | the same for the top, on the slices' revision B (eco/top_revb.mk) |
-| `make views` | the hand-off views of all four configurations under build/views: routed database, DEF, GDS, LEF, Liberty and SPEF at the slow, typical and fast corners, netlist, and the SDC of each mode |
+| `make top-metal-gds`, `make top-metal-views`, `make top-metal-equiv` | revision B's metal step on its routed top (eco/top_revb_metal.mk): the ID word's revision field from spare gates, no cell added or moved, the touched nets routed on M2 to M4; its views, and its equivalence with the patched RTL |
+| `make top-metal-count`, `make top-metal-compare`, `make top-metal-timing`, `make top-metal-fail-once` | the metal step against revision B's top: cells and spares, every other net's pins and wires, slack before and after, and each script on a bad input |
+| `make views` | the hand-off views of all five configurations under build/views: routed database, DEF, GDS, LEF, Liberty and SPEF at the slow, typical and fast corners, netlist, and the SDC of each mode |
 | `make views-check`, `make port-clocks` | each Liberty's port arcs against its layout's timing at the same corner, by the layout tool (within 4 ps) and by the sign-off timer (at most 4 ps optimistic), and the clock arrival at the port registers of each level |
 | `make top-grt-paths`, `make top-density` | the routed top's worst 20 setup paths at global route, and the spine band's tracks against its densest cut on the placed top |
 | `make rtl-change-equiv` | each RTL unit changed since the freeze, proved equal to its frozen version |
 | `make unit` | the unit testbenches under tests/unit |
-| `make checks` | the project's own checks: scan flush through every chain, four-state outputs after reset, routed slice utilization, SLVT share, channel widths, the top's aspect ratio, flat timing across the hierarchy, the ECO cell counts, scan flush, flat timing and SLVT share again on revision B, the spare cells, the views check and the sign-off feed points against the bumps (`make power-sources`) |
+| `make checks` | the project's own checks: scan flush through every chain, four-state outputs after reset, routed slice utilization, SLVT share, channel widths, the top's aspect ratio, flat timing across the hierarchy, the ECO cell counts with the metal step's count and net compare, scan flush, flat timing and SLVT share again on revision B (its top after the metal step), the spare cells, the views check and the sign-off feed points against the bumps (`make power-sources`) |
 | `make spare-cells` | the spare cells of each level and revision by kind and place |
 | `make slice-mutant-proofs` | equivalence proofs of the slice's surviving mutants against the RTL |
 | `make model` | the Murphi models of the permute messages and the lane pipeline (outside CI, about 9 minutes) |
-| `make signoff` | every level from a clean checkout to GDS, revision B's ECOs, the views, then the whole sign-off run of vrf_slice, vrf_top, vrf_slice_revb and vrf_top_revb and the own checks, each to its end (about 3.5 hours on 12 jobs) |
+| `make signoff` | every level from a clean checkout to GDS, revision B's ECOs and metal step, the views, then the whole sign-off run of vrf_slice, vrf_top, vrf_slice_revb, vrf_top_revb and vrf_top_revb_metal and the own checks, each to its end (about 4.5 hours on 12 jobs, estimated from release 1.1's 3.5 hours and the new configuration's 70 minutes) |
 
 The build folder `build/` may be a link to a scratch disk. Every stage is
 redone only when the content of its inputs changes.
@@ -128,6 +141,10 @@ stands in tools/.
 
 ## Release
 
+Release 1.2 has not been made: its release run is still to come (see the
+top of this file). Until then, main holds release 1.1's four configurations
+unchanged and the metal step as a fifth.
+
 Release 1.1 is commit 4fe557e, which adds the release run's verdicts and
 figures (runs/release_1_1.rst) to commit 9b646d4. Its layouts are those of the release run, and
 commits after 9b646d4 change only documents, run records and the pending
@@ -139,5 +156,6 @@ release 1.1 no longer gives its layouts, because the flow's defaults (the
 wider slice, the cloned clock gates, the 120 um band, the two-round hold
 ECO) and the pass control's RTL changed.
 
-The hand-off views of all four configurations are built by `make views`
+The hand-off views of all five configurations are built by `make views`
 under build/views and are not committed (doc/integration.rst, section 1).
+Revision B's top is handed over from its metal step (vrf_top_revb_metal).
