@@ -52,6 +52,11 @@ top-metal-picture   the picture of this record (runs/top_revb_metal.png)
 
 From revision B's final database to the metal step's, the three sessions
 take under a minute, and the finishing step, GDS and views about two more.
+With its work folder removed, the step was rebuilt from its sources at commit
+819f863 (``make top-metal-gds top-metal-equiv top-metal-views``, 2 minutes
+13 seconds): the final DEF, netlist and slow Liberty view are the same files
+as those signed off in section 6, and the GDS holds the same records but for
+their time stamps.
 
 2. Changed Logic
 ----------------
