@@ -249,7 +249,9 @@ optimistic by the sign-off timer, at all three corners), ``make port-clocks
 PORT_CONFIGS=vrf_top_revb_metal``, ``make spare-cells``,
 ``make top-metal-count``, ``make top-metal-compare``,
 ``make top-metal-fail-once`` and ``make top-metal-bench-fail-once``; all
-passed. CI (.ci/run with an empty HOME on a fresh clone of commit cd49cee)
+passed. At commit 95ff33b, ``make -k checks`` (every own check of the five
+configurations, 37 minutes) and ``make checks-fail-once`` passed on the same
+build. CI (.ci/run with an empty HOME on a fresh clone of commit cd49cee)
 passed in 1,164 s.
 
 7. Against vrf_top_revb
