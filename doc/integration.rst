@@ -57,8 +57,13 @@ cells to SLVT for revision B's class-order paths ahead of the hold ECO,
 whose delay cells then differ a little; the outline, the pins and the clock
 tree stay as given. The figures that only a whole sign-off run gives (slack,
 flat timing, IR drop, power, scan flop and ECO counts) come from the release
-run of release 1.1 (``make signoff`` with ``--release`` on a fresh clone of
-commit 9b646d4), whose layouts include that step.
+run of release 1.2 (``make signoff`` with ``--release`` on a fresh clone of
+commit c8b50fd), whose layouts include that step. For the four
+configurations that release 1.1 shares with it, that run gave the figures
+of release 1.1's run (commit 9b646d4). Where the tables give revision B's
+top, the figures are those of its placed-cell step (``vrf_top_revb``) and
+hold for its metal step (``vrf_top_revb_metal``) as well, unless a note says
+otherwise.
 
 2. Outline and Orientation
 ==========================
@@ -232,7 +237,7 @@ beside the pins, and -30 ps of hold on its lane inputs once the clock tree is
 built. They matter to the chip only through the slice's timing views.
 
 The results at the budgets are given in the following table, from the whole
-sign-off runs of the release run of commit 9b646d4 (worst slack over every
+sign-off runs of the release run of commit c8b50fd (worst slack over every
 endpoint, setup at SS and hold at FF, mode func unless noted) and from flat
 timing of the top with its eight routed slices (``make checks`` in the same
 run).
@@ -250,6 +255,11 @@ Flat timing, setup, slow        as top A      as top B      +8.7 ps       +8.7 p
 Flat timing, hold, fast         as top A      as top B      +18.7 ps      +18.8 ps
 Timed endpoints                 29,024        29,080        61,257        61,257
 ==============================  ============  ============  ============  ============
+
+Revision B's metal step, the handed-over top, has the figures of top B
+but for setup at SS in mode shift, +271.9 ps, on the reset input's path
+into bit 0 of the APB read data through its new wires (section 9.3). Flat
+timing of revision B runs on the metal step's layout.
 
 5. Clocks
 =========
@@ -307,7 +317,7 @@ at the top is the arrival at the slice's ``vclk`` pin plus the slice's own.
 
 The sign-off command's clocks check holds the port registers of every level
 to 50 ps of their mean on vclk (500 ps on pclk and in mode shift). Its
-figures in the whole runs of the release run of commit 9b646d4 are given in
+figures in the whole runs of the release run of commit c8b50fd are given in
 the following table as the mean arrival and the largest deviation from it.
 
 ==========  ========================  ========================  ========================
@@ -450,7 +460,7 @@ for the top (15.4 mV). Both shares assume 2.0 mW for each bank. The slice is
 analysed with ideal supplies at its M6 pins, and the top with ideal supplies at
 its bump feed points, with each slice counted at the power of its own run. The
 results are given in the following table, from the whole sign-off runs of the
-release run of commit 9b646d4. Every figure rests on the bank's power, which
+release run of commit c8b50fd. Every figure rests on the bank's power, which
 is only what its typical-only view and the 2.0 mW assumption state, so all of
 them are estimates.
 
@@ -507,7 +517,7 @@ Scan bits            Clock   Chains                                  Flops per c
 
 The flop counts depend on the netlist of each revision and are given in the
 following table, from the scan flush of the project's checks in the release
-run of commit 9b646d4, which traces every chain through the routed netlists.
+run of commit c8b50fd, which traces every chain through the routed netlists.
 
 Layout figures: scan flops
 --------------------------
@@ -589,7 +599,7 @@ B. Each revision B is proved equal to its patched RTL.
 
 The ECO figures are given in the following table, from the ECO logs and the
 cell counts (``make slice-revb-count``, ``make top-revb-count``) of the
-release run of commit 9b646d4. At the top the count compares the routed DEFs
+release run of commit c8b50fd. At the top the count compares the routed DEFs
 of both revisions and gives::
 
     eco count: 5 added, 0 moved, 0 removed, 5 resized, 4 swapped, 0 spares used
@@ -634,11 +644,12 @@ proved equal to the patched RTL and signed off as ``vrf_top_revb_metal``, whose
 frozen check holds revision B's base layers and the unchanged layers. The
 record of the step is "Top Revision B: ID Word in Metal" (runs/).
 
-Its record run on the build of commit cd49cee gave SIGNOFF PASS with 30
-checks: setup +7.7 ps at SS and hold +6.1 ps at FF in mode func, the same as
-vrf_top_revb, and the frozen check found the base layers and the held layers
-unchanged (7 nets routed again). ``make top-metal-count`` compares the final
-DEFs of both steps and gives::
+Its record run on the build of commit cd49cee and the release run of
+commit c8b50fd both gave SIGNOFF PASS with 30 checks: setup +7.7 ps at SS
+and hold +6.1 ps at FF in mode func, the same as vrf_top_revb, and the
+frozen check found the base layers and the held layers unchanged (7 nets
+routed again). ``make top-metal-count`` in the release run compares the
+final DEFs of both steps and gives::
 
     eco count: 0 added, 0 moved, 0 removed, 0 resized, 0 swapped, 3 spares used
     eco count: 0 cells added, moved or swapped (limit 0), 3 gates (limit 8)
@@ -658,10 +669,11 @@ spine band.
 ``make spare-cells`` lists the spare gates of the five routed databases by
 kind and place (scripts/spare_cells.tcl). A gate counts as unconnected while
 every input is on its group's tie net and its output drives nothing. It was
-run on the build of commit 1bbf763 and again in the release run of commit
-9b646d4, and both gave the totals of the first four lines below. The fifth,
-revision B after its metal step, and the three spares that the step uses,
-are from the build of commit 3fa1435::
+run on the build of commit 1bbf763, in the release run of commit 9b646d4
+and in the release run of commit c8b50fd, and all three gave the totals of
+the first four lines below. The fifth, revision B after its metal step, and
+the three spares that the step uses, are from the release run of commit
+c8b50fd::
 
     spare cells vrf_slice: 64 gates and 6 tie cells in 6 groups, 64 unconnected, 0 used
     spare cells vrf_slice_revb: 64 gates and 6 tie cells in 6 groups, 64 unconnected, 0 used
@@ -737,12 +749,6 @@ each slice and 125 of the top's 128 remain in revision B.
 
 The following limitations apply to the delivery.
 
-* The sign-off verdicts of vrf_slice, vrf_top, vrf_slice_revb and
-  vrf_top_revb are those of the release run of commit 9b646d4 (release 1.1).
-  That of vrf_top_revb_metal, revision B's handed-over top, is SIGNOFF PASS
-  from its record run on the build of commit cd49cee
-  ("Top Revision B: ID Word in Metal", section 6). The release run of release
-  1.2, with all five configurations, has not been made.
 * The banks have no layout, and their only timing and power view is typical.
   The following figures rest on that view and are estimates: every slack of a
   path that starts or ends at a bank, the arrival at the banks' clock pins

@@ -285,11 +285,14 @@ come from synthesis of the ID patch, not from the layout, which adds none.
 The wire grows by 462 um, about the 522 um of the new routes less the 59 um of the
 touched nets' old wires.
 
+The release run of release 1.2 ("Release 1.2: Release Run", runs/), a
+whole ``make signoff`` with ``--release`` on a fresh clone of commit
+c8b50fd, rebuilt this step to the same final DEF and netlist and gave
+SIGNOFF PASS for vrf_top_revb_metal with the figures of the record run
+above, its frozen check again finding 0 changes and 7 nets routed again.
+
 8. Not Done
 -----------
 
-* The release run of release 1.2 (a whole ``make signoff`` with
-  ``--release`` on a fresh clone) has not been made; the verdict above is
-  the record run's.
 * No repeater was needed, so the spare BUFx2 of group 4 stays unused.
 * The 0.1 ps move of the slow vclk setup path in section 5 was not traced.

@@ -17,34 +17,35 @@ rewires three spare gates (runs/eco_top_revb_metal.rst).
 
 ![Routed top with its eight slices](runs/top_layout.png)
 
-**Release 1.2 is open.** Its change, revision B's revision field in the ID
-word made in metal on revision B's routed top, is built and signed off as
-the fifth configuration vrf_top_revb_metal (SIGNOFF PASS in its record run on
-the build of commit cd49cee, runs/eco_top_revb_metal.rst), and its rows are in
-runs/signoff.csv. The release run of release 1.2 (`make signoff` with
-`--release` on a fresh clone, all five configurations) has not been made, so
-the table below still gives release 1.1's run for the first four rows.
-
-Release 1.1 is **signed off** at both levels of both revisions, with the top
-at 2.94 to 1 (869.184 x 295.920 um) on a slice of 92.016 x 164.160 um. Its
-release run (`make signoff` with `--release` on a fresh clone of commit
-9b646d4, runs/release_1_1.rst) gave the following verdicts.
+Release 1.2 is **signed off** at both levels of both revisions, with
+revision B's top handed over from its metal step, the top at 2.94 to 1
+(869.184 x 295.920 um) on a slice of 92.016 x 164.160 um. Its release run
+(`make signoff` with `--release` on a fresh clone of commit c8b50fd,
+runs/release_1_2.rst) gave the following verdicts.
 
 | Configuration | Verdict | Notes |
 |---|---|---|
 | vrf_slice | SIGNOFF PASS, 28 checks | setup +39.3 ps (SS), hold +18.5 ps (FF), IR drop 0.213%, 45.7% routed |
 | vrf_top | SIGNOFF PASS, 29 checks | setup +8.4 ps (SS), hold +3.1 ps (FF), IR drop 1.583% |
 | vrf_slice_revb | SIGNOFF PASS, 29 checks | setup +35.9 ps (SS), hold +18.5 ps (FF), IR drop 0.213%, 45.8% routed |
-| vrf_top_revb | SIGNOFF PASS, 30 checks | setup +7.7 ps (SS), hold +6.1 ps (FF), IR drop 1.584%; frozen check passed (ports, pins, outline, placement and clock tree of revision A kept) |
-| vrf_top_revb_metal | SIGNOFF PASS, 30 checks (record run at commit cd49cee, not a release run) | revision B's top after its metal step, ID 0x5652_0002: setup +7.7 ps (SS), hold +6.1 ps (FF), IR drop 1.584%; frozen check passed (base layers, ports, pins, outline, clock tree, and M5 to M9, V4 to V8 unchanged; 7 nets routed again) |
-| make checks, port-clocks | every check passed | scan flush, four-state, utilization, SLVT (B measured too), channels, aspect (2.94 to 1), flat timing of both revisions, ECO counts, views check, feed points; port clocks written |
+| vrf_top_revb | SIGNOFF PASS, 30 checks | revision B's placed-cell step, the metal step's start: setup +7.7 ps (SS), hold +6.1 ps (FF), IR drop 1.584%; frozen check passed (ports, pins, outline, placement and clock tree of revision A kept) |
+| vrf_top_revb_metal | SIGNOFF PASS, 30 checks | revision B's handed-over top after its metal step, ID 0x5652_0002: setup +7.7 ps (SS), hold +6.1 ps (FF), IR drop 1.584%; frozen check passed (base layers, ports, pins, outline, clock tree, and M5 to M9, V4 to V8 unchanged; 7 nets routed again) |
+| make checks, port-clocks | every check passed | scan flush, four-state, utilization, SLVT (both revisions), channels, aspect (2.94 to 1), flat timing of both revisions (B on its metal step), ECO counts with the metal step's count and net compare, spare cells, views check, feed points; port clocks written |
 
 The record check passed in each run, so every main figure of runs/signoff.csv
-was reproduced within 2%. That record was written before the run from the
-record run of commit 1bbf763 (both slices and the top) and from sign-off runs
-of vrf_top_revb limited to the checks that give its figures; its power row
-keeps release 1.0's figure, since a limited run counts the slices at no
-power (runs/release_1_1.rst, section 1).
+was reproduced within 2%. The rows of the first four configurations are
+those that release 1.1's run compared against, and those of
+vrf_top_revb_metal come from its record run on the build of commit cd49cee
+(runs/eco_top_revb_metal.rst, section 6). The first four configurations'
+layouts are built by the same sources and scripts as in release 1.1, and
+their figures are release 1.1's.
+
+Release 1.1 (commit 4fe557e) signed off the first four configurations, with
+revision B's ID word still at 0x5652_0001. Release 1.2 adds the revision
+field of the ID word (doc/interface.rst, section 6.1) and makes revision B's
+in metal and vias alone: three spare gates of the top are rewired, no cell
+is added or moved, and only the seven touched nets are routed again
+(runs/eco_top_revb_metal.rst).
 
 Release 1.0 (commit 0b842e5) signed off the same design with the top at 2.39
 to 1 (765.504 x 319.950 um), which missed the specification's three to one.
@@ -65,11 +66,14 @@ and none shows at a slice port under inputs that the top can drive
 ## Targets
 
 The following table gives each target of the specification with the figures
-of release 1.0 (runs/release_1_0.rst) and release 1.1 (the release run of
-commit 9b646d4, runs/release_1_1.rst). Where revisions A and B differ, both
-are given as A / B.
+of release 1.0 (runs/release_1_0.rst) and of releases 1.1 and 1.2 (the
+release runs of commits 9b646d4 and c8b50fd, runs/release_1_1.rst and
+runs/release_1_2.rst), which gave the same figures for the four
+configurations they share. Where revisions A and B differ, both are given as
+A / B; revision B's top figures of release 1.2 hold both for its placed-cell
+step and for its metal step.
 
-| Target | Specification | Release 1.0 | Release 1.1 | Status |
+| Target | Specification | Release 1.0 | Releases 1.1 and 1.2 | Status |
 |---|---|---|---|---|
 | vclk at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, setup uncertainty 30 ps | slice +42.7 / +21.8 ps, top +17.8 ps | slice +39.3 / +35.9 ps, top +8.4 / +7.7 ps | met |
 | Hold, SS/TT/FF, uncertainty 8 ps | no negative slack | slice +18.1 ps, top +3.7 ps (FF) | slice +18.5 ps, top +3.1 / +6.1 ps (FF) | met |
@@ -86,7 +90,8 @@ are given as A / B.
 | Routing layers | slice M1 to M6, top M7 | slice M2 to M6, top M2 to M7 | same | met |
 | Die area at RTL freeze | slice at most 15,400 um2, top at most 262,000 um2 | 15,198 and 244,923 um2 | 15,105 and 257,209 um2 | met |
 | Top aspect ratio | about 3 to 1 (2.9 to 3.1) | 2.39 to 1 (765.504 x 319.950 um) | 2.94 to 1 (869.184 x 295.920 um) | met |
-| ECO budgets | under 150 gates, at most 200 cells a slice and 250 at the top added or moved | slice 82 cells (68 gates), top 1 tie cell swapped | slice 81 cells (67 gates, 14 restored registers); top 9 cells (the tie swapped, 5 hold delay cells added, 3 swapped to other delay cells), 9 gates; the metal step (record run, cd49cee) adds and moves no cell and uses 3 spare gates | met |
+| ECO budgets | under 150 gates, at most 200 cells a slice and 250 at the top added or moved | slice 82 cells (68 gates), top 1 tie cell swapped | slice 81 cells (67 gates, 14 restored registers); top 9 cells (the tie swapped, 5 hold delay cells added, 3 swapped to other delay cells), 9 gates; the metal step of release 1.2 adds and moves no cell and uses 3 spare gates | met |
+| ID word | revision in bits 7:0 (interface specification, section 6.1) | 0x5652_0001 in both revisions | 1.1: 0x5652_0001 in both; 1.2: 0x5652_0001 / 0x5652_0002, B's made in metal | met in 1.2 |
 | Cells | about 177,000 | 200,472 / 200,882 over all levels | 200,381 / 200,847 over all levels | noted |
 
 The specification is doc/plan.rst (function, pipelines, floorplan, power
@@ -126,7 +131,7 @@ Other targets:
 | `make spare-cells` | the spare cells of each level and revision by kind and place |
 | `make slice-mutant-proofs` | equivalence proofs of the slice's surviving mutants against the RTL |
 | `make model` | the Murphi models of the permute messages and the lane pipeline (outside CI, about 9 minutes) |
-| `make signoff` | every level from a clean checkout to GDS, revision B's ECOs and metal step, the views, then the whole sign-off run of vrf_slice, vrf_top, vrf_slice_revb, vrf_top_revb and vrf_top_revb_metal and the own checks, each to its end (about 4.5 hours on 12 jobs, estimated from release 1.1's 3.5 hours and the new configuration's 70 minutes) |
+| `make signoff` | every level from a clean checkout to GDS, revision B's ECOs and metal step, the views, then the whole sign-off run of vrf_slice, vrf_top, vrf_slice_revb, vrf_top_revb and vrf_top_revb_metal and the own checks, each to its end (4 hours 36 minutes on 12 jobs in release 1.2's release run) |
 
 The build folder `build/` may be a link to a scratch disk. Every stage is
 redone only when the content of its inputs changes.
@@ -141,14 +146,17 @@ stands in tools/.
 
 ## Release
 
-Release 1.2 has not been made: its release run is still to come (see the
-top of this file). Until then, main holds release 1.1's four configurations
-unchanged and the metal step as a fifth.
+Release 1.2 is the commit that adds the release run's verdicts and
+figures (runs/release_1_2.rst) to commit c8b50fd. Its layouts are those of
+the release run, and commits after c8b50fd change only documents and run
+records. Its revision B top is the metal step (vrf_top_revb_metal).
 
 Release 1.1 is commit 4fe557e, which adds the release run's verdicts and
-figures (runs/release_1_1.rst) to commit 9b646d4. Its layouts are those of the release run, and
-commits after 9b646d4 change only documents, run records and the pending
-list.
+figures (runs/release_1_1.rst) to commit 9b646d4. Its layouts are those of
+the release run, and commits after 9b646d4 change only documents, run
+records and the pending list. Release 1.2 builds those four layouts from
+the same sources and scripts; release 1.1 has no metal step, and its
+revision B reads ID 0x5652_0001.
 
 Release 1.0 is commit 0b842e5 (layouts of commits 94cfe49 and 4eac6dd, top
 at 765.504 x 319.950 um). It stays reproducible from its commit; a build of
