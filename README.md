@@ -146,7 +146,7 @@ stands in tools/.
 
 ## Release
 
-Release 1.2 is the commit that adds the release run's verdicts and
+Release 1.2 is commit 875d175, which adds the release run's verdicts and
 figures (runs/release_1_2.rst) to commit c8b50fd. Its layouts are those of
 the release run, and commits after c8b50fd change only documents and run
 records. Its revision B top is the metal step (vrf_top_revb_metal).
