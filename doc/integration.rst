@@ -358,10 +358,10 @@ vrf_top     APB (pclk)           39      118.0, 4.2          86.3, 3.7          
 =========
 
 The top has two reset inputs, both active low and asynchronous to both
-clocks. Each asserts at once into its synchronizer and is released through
-it. The slice's ``rst_n`` is synchronous and driven by the top's reset
-pipeline, so the chip never drives it. The resets are given in the following
-table.
+clocks. Each passes a two-flop synchronizer on its own clock when it falls and
+when it rises, so both clocks must run. The slice's ``rst_n`` is synchronous
+and driven by the top's reset pipeline, so the chip never drives it. The
+resets are given in the following table.
 
 ==========  ==========  ===================  ===============================================
 Reset       Clock       Minimum length       Effect

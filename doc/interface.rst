@@ -15,8 +15,9 @@ reports status, errors and activity.
 
 The design runs on two clocks, which are asynchronous to each other. The lane
 ports and the command port are timed by ``vclk`` at 1.0 GHz. The APB port is
-timed by ``pclk`` at 100 MHz. All timing below is counted in rising edges of the
-clock named.
+timed by ``pclk`` at 100 MHz. ``pclk`` may stop while no APB access is in
+progress, outside a reset. An access to a ``vclk`` register completes only while
+``vclk`` runs. All timing below is counted in rising edges of the clock named.
 
 2. Ports
 ========
@@ -66,8 +67,8 @@ The command port is listed in the following table. It is timed by ``vclk``.
 +==================+=======+========+===============================================================+
 | ``cmd_valid``    | in    | 1      | Command valid                                                 |
 +------------------+-------+--------+---------------------------------------------------------------+
-| ``cmd_ready``    | out   | 1      | The command queue can accept a command, driven from a         |
-|                  |       |        | register                                                      |
+| ``cmd_ready``    | out   | 1      | High while the command queue holds fewer than four commands,  |
+|                  |       |        | outside a reset, driven from a register                       |
 +------------------+-------+--------+---------------------------------------------------------------+
 | ``cmd_op``       | in    | 2      | Kind (0 strided, 1 segment, 2 indexed, 3 reserved)            |
 +------------------+-------+--------+---------------------------------------------------------------+
@@ -182,10 +183,11 @@ it and the request fields until the transfer takes place.
 same cycle. Each port has a two-entry skid buffer, so a port accepts one
 request per cycle for as long as its requests are granted at that rate. The
 ``ready`` of a port is low while its skid buffer is full and while the
-``vclk`` domain is in reset (section 7). The ``ready`` of the three read ports of
-a lane is also held low while a permute read or index read in that lane's slice
-has waited four cycles or more. This hold lets permutes make progress and
-does not delay reads that are already accepted.
+``vclk`` domain is in reset (section 7), and only then, apart from the hold
+below. The ``ready`` of the three read ports of a lane is also held low while a
+permute read or index read in that lane's slice has waited four cycles or more.
+This hold lets permutes make progress and does not delay reads that are
+already accepted.
 
 4.2 Read Responses
 ------------------
@@ -260,9 +262,10 @@ rule. The traffic that can exceed 6 cycles is given in the following table.
 --------------------------
 
 A write-back is performed in the first cycle in which it is its port's head, no
-permute write takes its bank, it is the oldest waiting write-back head of its
-lane that names the bank (at one edge, wb0 before wb1), and no read of the same
-element accepted at the same or an earlier edge is still waiting for its grant.
+permute write takes its bank, it is the oldest write-back head of its lane that
+names the bank and that no interlock holds (at one edge, wb0 before wb1), and
+no read of the same element accepted at the same or an earlier edge is still
+waiting for its grant.
 A write-back has no response. Its wait has no fixed bound, because permute
 writes take precedence on the bank's write port.
 
@@ -375,9 +378,9 @@ command.
 | vl = 0 and no error condition            | Completes with no write and no error             |
 +------------------------------------------+--------------------------------------------------+
 
-An error command writes nothing. It sets bit 0 of the ERROR register, writes
-its ``cmd_tag`` into bits 7:4 of that register, and completes in order like any
-other command.
+An error command writes nothing. It sets bit 0 of the ERROR register and writes
+its ``cmd_tag`` into bits 7:4, no later than the edge at which its ``cmd_done``
+rises, and completes in order like any other command.
 
 5.3 Order of Commands
 ---------------------
@@ -474,7 +477,8 @@ table. Bits not listed read as zero and ignore writes.
 | 0x004    | STATUS    | RO      | vclk   | 0             | Bit 0 busy (a command is queued or in      |
 |          |           |         |        |               | flight, or a pass is under way). Bits 3:1  |
 |          |           |         |        |               | commands in the queue (0 to 4). Bits 6:4   |
-|          |           |         |        |               | commands in flight (0 to 4)                |
+|          |           |         |        |               | commands in flight (0 to 4), error and     |
+|          |           |         |        |               | vl = 0 commands included                   |
 +----------+-----------+---------+--------+---------------+--------------------------------------------+
 | 0x008    | ERROR     | RW1C,   | vclk   | 0             | Bit 0 sticky error, cleared by writing 1   |
 |          |           | RO      |        |               | (RW1C). Bits 7:4 ``cmd_tag`` of the last   |
@@ -497,8 +501,9 @@ error. A write to STATUS, PASSES or ELEMENTS still crosses to ``vclk``, so it
 completes with PSLVERR while the ``vclk`` domain is in reset, like any access to
 a ``vclk`` register (section 6.2).
 The ``vclk`` registers are sampled in one ``vclk`` cycle, so a read returns a
-consistent 32-bit value. If an error command sets ERROR bit 0 in the same
-``vclk`` cycle in which a write clears it, the bit stays set.
+consistent 32-bit value. A command accepted or completed during an access to
+STATUS may or may not be counted in it. If an error command sets ERROR bit 0 in
+the same ``vclk`` cycle in which a write clears it, the bit stays set.
 
 6.2 Access Timing
 -----------------
@@ -542,7 +547,8 @@ effects.
 * From the seventh ``vclk`` edge after ``vrst_n`` falls at the latest, the
   ``ready`` of every lane port and ``cmd_ready`` are low, and they stay low
   until the domain leaves reset. No transfer is accepted into logic that is
-  being cleared.
+  being cleared. A transfer accepted after ``vrst_n`` falls, while ``ready`` is
+  still high, counts as accepted before the reset.
 * A write-back accepted before the reset and not yet performed is either
   performed whole or discarded.
 * A read accepted before the reset returns its response only if the response
@@ -553,15 +559,19 @@ effects.
   reset is therefore undefined after it, as for any discarded write-back.
   From the eighth ``vclk`` edge after ``vrst_n`` falls, ``rvalid`` and
   ``cmd_done`` stay low until new requests are accepted.
-* A command accepted before the reset never completes. Each element that it was
-  to write holds either its old value or the permuted value.
+* A command accepted before the reset completes only if its ``cmd_done`` is
+  sampled high before the eighth ``vclk`` edge after ``vrst_n`` falls, and then
+  with all its writes performed. Otherwise it never completes, and each element
+  that it was to write holds either its old value or the permuted value.
 * After the reset, STATUS, ERROR, PASSES and ELEMENTS read 0.
 * The ``pclk`` side sees the reset at the fourth ``pclk`` edge after the eighth
   ``vclk`` edge after ``vrst_n`` falls at the latest. An access to a ``vclk``
   register that is still waiting at that edge has ``apb_pready`` and
   ``apb_pslverr`` raised together at it, and one whose setup phase ends later,
   while the reset is seen, has them raised at the end of its setup phase. Both
-  complete with no effect. ID reads normally.
+  complete with no effect. A read of a ``vclk`` register that completes normally
+  after ``vrst_n`` falls returns the register's value from before the ``vclk``
+  logic was cleared. ID reads normally.
 
 The ``ready`` of every lane port and ``cmd_ready`` rise at the sixth ``vclk``
 edge after ``vrst_n`` rises, or at the seventh when the first synchronizer flop
@@ -588,8 +598,8 @@ of the ``pclk`` domain alone, with ``vclk`` running, has the following effects.
   or the fourth when the synchronizer resolves late. From then on
   ``apb_pready`` is low and no access completes until the logic leaves reset.
 * An access cut off by the reset is abandoned. A write of 1 to ERROR bit 0 that
-  was cut off takes effect at most once, and whether it takes effect is not
-  defined.
+  was cut off takes effect at most once, before the APB logic leaves reset, and
+  whether it takes effect is not defined.
 * The ``vclk`` domain is not affected. Lane traffic and permutes continue, and
   the ``vclk`` registers keep their values and go on counting.
 

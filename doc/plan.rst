@@ -169,9 +169,9 @@ competes.
 | Read       | Lane read heads, oldest first, lower | Permute source reads, then index reads of  |
 |            | port number at one edge              | indexed permutes                           |
 +------------+--------------------------------------+--------------------------------------------+
-| Write      | Permute writes, which arrive from    | Lane write-back heads, oldest first,       |
-|            | the network at a fixed time and are  | ``wb0`` before ``wb1`` at one edge         |
-|            | always accepted                      |                                            |
+| Write      | Permute writes, which arrive from    | Lane write-back heads that no interlock    |
+|            | the network at a fixed time and are  | holds, oldest first, ``wb0`` before        |
+|            | always accepted                      | ``wb1`` at one edge                        |
 +------------+--------------------------------------+--------------------------------------------+
 
 Lane reads rank ahead of permute reads, so a permute never adds latency to an
@@ -249,8 +249,9 @@ The top holds a four-entry command queue behind ``cmd_valid`` and
 (0 to 3), and ``cmd_tag`` is kept beside the internal tag. The queue head is
 issued when a tag is free and the head has no RAW, WAR or WAW hazard with a
 command in flight. A hazard holds it until that command is done. Error
-commands and commands with vl = 0 are never issued. They complete in order
-without an internal tag.
+commands and commands with vl = 0 are issued as soon as a tag is free, without
+a hazard check. They take an internal tag, count as in flight and complete in
+order like any other command, but are never broadcast.
 
 The issue registers stand at the east end of the band, about 700 um from
 slice 0, which is more wire than half a cycle allows. They therefore feed one

@@ -126,7 +126,7 @@ from   = ["u_vclk_regs.data_q"]
 to     = ["u_apb_regs.rdata_q"]
 reason = "held by the vclk side while the acknowledge is high, read once the synchronized acknowledge arrives"
 
-# Resets assert asynchronously at the pins and leave through the synchronizers.
+# Both edges of each reset pass a two-flop synchronizer on its own clock.
 [[crossing]]
 scheme = "reset"
 from   = ["prst_n"]
