@@ -599,7 +599,9 @@ of the ``pclk`` domain alone, with ``vclk`` running, has the following effects.
   ``apb_pready`` is low and no access completes until the logic leaves reset.
 * An access cut off by the reset is abandoned. A write of 1 to ERROR bit 0 that
   was cut off takes effect at most once, before the APB logic leaves reset, and
-  whether it takes effect is not defined.
+  whether it takes effect is not defined. No other access completes with the
+  response of the abandoned one, only with its own register's word or its own
+  PSLVERR.
 * The ``vclk`` domain is not affected. Lane traffic and permutes continue, and
   the ``vclk`` registers keep their values and go on counting.
 

@@ -36,6 +36,7 @@ module vrf_apb_regs (
   // ==========================================================================
 
   logic pending_q;
+  logic dropped_q;
   logic pready_q;
   logic start;
   logic hit_id;
@@ -104,13 +105,21 @@ module vrf_apb_regs (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending_q <= 1'b0;
+      dropped_q <= 1'b0;
       request_q <= 1'b0;
       pready_q  <= 1'b0;
       pslverr_q <= 1'b0;
     end else begin
-      if (pready_q && apb_psel && apb_penable) begin
+      // The response stands for one cycle only, so that an access which the
+      // master gave up never hands its word to the next one.
+      if (pready_q) begin
         pready_q  <= 1'b0;
         pslverr_q <= 1'b0;
+      end
+
+      // A waiting access whose master left it completes without a response.
+      if (pending_q && !(apb_psel && apb_penable)) begin
+        dropped_q <= 1'b1;
       end
 
       if (start) begin
@@ -130,9 +139,10 @@ module vrf_apb_regs (
 
       if (finish_error || finish_ok) begin
         pending_q <= 1'b0;
+        dropped_q <= 1'b0;
         request_q <= 1'b0;
-        pready_q  <= 1'b1;
-        pslverr_q <= finish_error;
+        pready_q  <= !dropped_q && apb_psel && apb_penable;
+        pslverr_q <= finish_error && !dropped_q && apb_psel && apb_penable;
       end
     end
   end
