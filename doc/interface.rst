@@ -183,11 +183,33 @@ it and the request fields until the transfer takes place.
 same cycle. Each port has a two-entry skid buffer, so a port accepts one
 request per cycle for as long as its requests are granted at that rate. The
 ``ready`` of a port is low while its skid buffer is full and while the
-``vclk`` domain is in reset (section 7), and only then, apart from the hold
-below. The ``ready`` of the three read ports of a lane is also held low while a
-permute read or index read in that lane's slice has waited four cycles or more.
-This hold lets permutes make progress and does not delay reads that are
-already accepted.
+``vclk`` domain is in reset (section 7), and only then, apart from the read
+admission and the hold below.
+
+A read port takes a request only if the request can be granted within two
+cycles (section 4.3). A read of the lane waits in a cycle if it was accepted at
+that cycle's edge or earlier and has not been granted in an earlier cycle, and
+one read is older than another if it was accepted at an earlier edge, or at
+the same edge on a lower port number. The ``ready`` of a read port is high in a
+cycle only if the port has no waiting read in that cycle, or no older waiting
+read of the lane names the same bank as its waiting read. Its waiting read is
+then granted in that cycle, so a read port never holds more than one waiting
+read, and a bank is named by at most three waiting reads. A request accepted
+at the next edge therefore finds at most two older waiting reads of its bank,
+and the bank grants one waiting read in every cycle.
+
+The ``ready`` of the three read ports of a lane is also low in the cycle after
+one in which a permute source read of that lane's slice loses its bank to a
+lane read for the fourth time or more since it began to wait, and in the
+second cycle after one in which an index read does so. A permute source read
+here is the next source read of one network input of the slice. It waits while
+the fence of its tag is clear (section 5.2) and it is not granted, and an index
+read waits from its issue until its grant. A cycle counts as lost to a lane
+read whenever a lane read takes the bank, whether or not another permute read
+also names it. This hold occurs only while a permute runs in the slice, lets
+permutes make progress, and does not delay reads that are already accepted. A
+permute or index read that waits only behind other permute reads holds no lane
+port.
 
 4.2 Read Responses
 ------------------
@@ -221,42 +243,31 @@ no lane read is granted on it, so they never delay a lane read. Counting cycle
 n as the cycle that follows edge n, a read accepted at edge n and granted in
 cycle g has latency 4 + g - n.
 
-The latency of reads streamed by the three ports in lock-step is given in the
-following table. In such streams every port presents one request per cycle and
-steps through consecutive local elements, so each port's requests name a new
-bank each cycle.
+The read admission of section 4.1 grants every accepted read by cycle n + 2, so
+the latency of every read is 4 to 6 cycles for any traffic, with or without
+permutes running and whether or not write-backs of its element are waiting. A
+read of an element that the lane wrote back one cycle earlier (a chained
+operand) is forwarded whenever that write-back still waits.
 
-+------------------------------------------+------------------------------+
-| Operands of one cycle that share a bank  | Latency of each stream       |
-+==========================================+==============================+
-| One (no sharing)                         | 4                            |
-+------------------------------------------+------------------------------+
-| Two                                      | 4 and 5                      |
-+------------------------------------------+------------------------------+
-| Three                                    | 4, 5 and 6                   |
-+------------------------------------------+------------------------------+
+Reads streamed by the three ports are given in the following table. In such
+streams every port presents a request in every cycle and steps through
+consecutive local elements, so each port's requests name a new bank each cycle.
+When streams meet on one bank, the later ones wait, their ports take no request
+for as many cycles, and the streams then run that many cycles apart without
+meeting again.
 
-The limit of 6 cycles holds for every read of a lane, with or without permutes
-running and whether or not write-backs of its element are waiting, as long as
-at most one of the three read ports names the same bank in two successive
-requests. A read of an element that the lane wrote back one cycle earlier
-(a chained operand) is forwarded whenever that write-back still waits, so
-chaining needs no rule of its own.
-
-Streams of consecutive local elements of one register meet the rule for every
-register allocation, because each request of such a stream names the next
-bank. Gaps in a stream, and ``ready`` held low by a permute, do not break the
-rule. The traffic that can exceed 6 cycles is given in the following table.
-
-+----------------------------------------------+----------------------------------------------+
-| Traffic                                      | Longest latency                              |
-+==============================================+==============================================+
-| Two read ports each name the same bank in    | 7                                            |
-| two successive requests (for example         |                                              |
-| elements j and j + 8 of one register)        |                                              |
-+----------------------------------------------+----------------------------------------------+
-| All three read ports do so                   | 8                                            |
-+----------------------------------------------+----------------------------------------------+
++------------------------------------------+----------------------------------------------+
+| Operands of one cycle that share a bank  | Latency of each stream                       |
++==========================================+==============================================+
+| One (no sharing)                         | 4                                            |
++------------------------------------------+----------------------------------------------+
+| Two                                      | 4, and 5 once for the second stream, which   |
+|                                          | then runs one cycle behind at 4              |
++------------------------------------------+----------------------------------------------+
+| Three                                    | 4, and 5 and 6 once for the second and third |
+|                                          | streams, which then run one and two cycles   |
+|                                          | behind at 4                                  |
++------------------------------------------+----------------------------------------------+
 
 4.4 Order of Lane Accesses
 --------------------------
@@ -390,7 +401,8 @@ acceptance. A strided or segment permute reads ``vs``, an indexed permute reads
 ``vs`` and ``vi``, and every permute writes ``vd``. A command is held in the
 queue while it meets an earlier command that is not yet complete in one of the
 ways given in the following table. Commands that meet in none of these ways
-overlap.
+overlap. An error command and a command with vl = 0 read and write nothing,
+so no hazard holds them.
 
 +------------+------------------------------------------------------------------------+
 | Hazard     | Held while an earlier incomplete command                               |
@@ -422,8 +434,8 @@ The outcome of each case is given in the following table.
 | accepted between those edges                 | element holds one whole value written by one |
 |                                              | of them                                      |
 +----------------------------------------------+----------------------------------------------+
-| Lane access to any other register while the  | Not affected, apart from bank waits          |
-| permute runs                                 |                                              |
+| Lane access to any other register while the  | Not affected, apart from bank waits and the  |
+| permute runs                                 | read hold of section 4.1                     |
 +----------------------------------------------+----------------------------------------------+
 | Lane read and permute read of one bank       | See section 4.4                              |
 +----------------------------------------------+----------------------------------------------+

@@ -178,11 +178,15 @@ Lane reads rank ahead of permute reads, so a permute never adds latency to an
 accepted lane read. A forwarded lane read takes no read port and is left out
 of this order. Two permute reads of one bank go to input k = 0 first, and
 two index reads of one bank likewise. Permute reads make progress because the
-slice holds the ``ready`` of its three lane read ports low while any permute or
-index read has waited four cycles or more. A permute read counts only the
-cycles in which the fence of its tag is clear (section 5.2). The lane reads
-already accepted then drain, and the waiting permute read takes the bank.
-Write-back ports are not held.
+slice holds the ``ready`` of its three lane read ports low once a permute or
+index read has lost its bank to lane reads in four cycles, and again in each
+later cycle in which it loses it to them. A cycle counts when a lane read takes
+the bank, whether or not a permute read of a lower input also names it. Cycles
+in which only other permute reads take the bank do not count, since a hold of
+the lane cannot help there. The permute read of each network input is the head
+of its queue, and it counts only while the fence of its tag is clear (section
+5.2). The lane reads already accepted then drain, and the waiting permute read
+takes the bank. Write-back ports are not held.
 
 4.3 Ordering Interlocks
 -----------------------
@@ -232,6 +236,31 @@ stage earlier, so ``ready`` is low in every cycle in which ``rst_q`` is low and
 rises at the edge at which ``rst_q`` rises. A transfer accepted at the edge at
 which ``rst_q`` falls is cleared with the rest of the logic. The banks are not
 cleared.
+
+4.5 Read Admission
+------------------
+
+Each bank grants one lane read a cycle, so a read accepted behind two or more
+older reads of its bank would wait more than the two cycles that the latency
+of 6 leaves. A read port therefore takes a request only if its read of the
+next cycle, if it has one, is then the oldest read of its bank, and so is
+granted in that cycle. Since ``ready`` is registered, the slice decides this
+one cycle ahead, from the next state of the age matrix (section 4.3).
+
+Each read port then holds at most one waiting read, every waiting read heads
+its port, and every bank with a waiting read grants one of them in each cycle.
+A bank is named by at most three waiting reads, one from each port, so a read
+that the port takes finds at most two older reads of its bank and is granted
+within two cycles. The rule adds a few gate levels after the bank arbitration
+and after the bank decode of the new requests, ahead of the ``ready``
+registers (section 12.2). Streams of consecutive elements keep three reads a
+cycle, and streams that meet on one bank wait once and then run apart
+(interface specification, section 4.3).
+
+With at most one waiting read, the second entry of a read port's skid buffer
+holds a request only in alternation with the first. The entries are kept, so
+that the read and write-back ports share one skid buffer, one age matrix and
+one set of interlocks.
 
 5. Permute Path
 ===============
@@ -1047,6 +1076,10 @@ estimates.
 +----------------------------------+----------------------------------------------------------+
 | Slice lane input to E0           | 1,000 - 460 - 30 = 510 ps for the pin wire, the bank and |
 |                                  | word address and setup                                   |
++----------------------------------+----------------------------------------------------------+
+| Slice lane input to read         | The same 510 ps for the pin wire, the bank decode, the   |
+| ``ready``                        | age compare of the next cycle's reads (section 4.5) and  |
+|                                  | setup                                                    |
 +----------------------------------+----------------------------------------------------------+
 | E3 to slice lane output          | 510 ps for clock to output, about 80 um of wire and the  |
 |                                  | output buffer                                            |

@@ -26,6 +26,7 @@ module vrf_addr_gen
   output logic [2*BANK_BITS-1:0]            idx_req_bank,
   output logic [2*ADDR_BITS-1:0]            idx_req_addr,
   input  logic [1:0]                        idx_req_grant,
+  input  logic [7:0]                        lane_bank_busy,
   input  logic [1:0]                        idx_rsp_valid,
   input  logic [2*ELEM_BITS-1:0]            idx_rsp_data,
 
@@ -354,6 +355,7 @@ module vrf_addr_gen
     .idx_req_bank  (idx_req_bank),
     .idx_req_addr  (idx_req_addr),
     .idx_req_grant (idx_req_grant),
+    .lane_bank_busy (lane_bank_busy),
     .idx_rsp_valid (idx_rsp_valid),
     .idx_rsp_data  (idx_rsp_data),
     .idx_wait_long (idx_wait_long),

@@ -19,6 +19,7 @@ module vrf_addr_gen_index
   output logic [2*BANK_BITS-1:0]      idx_req_bank,
   output logic [2*ADDR_BITS-1:0]      idx_req_addr,
   input  logic [1:0]                  idx_req_grant,
+  input  logic [7:0]                  lane_bank_busy,
   input  logic [1:0]                  idx_rsp_valid,
   input  logic [2*ELEM_BITS-1:0]      idx_rsp_data,
   output logic                        idx_wait_long,
@@ -50,6 +51,7 @@ module vrf_addr_gen_index
   logic                   wait_long_q;
   logic                   load         [2];
   logic                   granted      [2];
+  logic                   lane_taken   [2];
   logic                   valid_next   [2];
   logic [2:0]             wait_next    [2];
 
@@ -61,6 +63,7 @@ module vrf_addr_gen_index
     assign ahead   = issue_q[k] - head_q;
     assign room    = (ahead < (LOCAL_BITS+1)'(ENTRIES));
     assign granted[k] = req_valid_q[k] & idx_req_grant[k];
+    assign lane_taken[k] = req_valid_q[k] & ~idx_req_grant[k] & lane_bank_busy[req_bank_q[k]];
     assign free    = ~req_valid_q[k] | idx_req_grant[k];
     assign load[k] = active & fence_ok & free & room & (issue_q[k] < count);
 
@@ -73,7 +76,7 @@ module vrf_addr_gen_index
       end else if (granted[k]) begin
         valid_next[k] = 1'b0;
         wait_next[k]  = 3'd0;
-      end else if (req_valid_q[k] && wait_q[k] < 3'(WAIT_LIMIT)) begin
+      end else if (lane_taken[k] && wait_q[k] < 3'(WAIT_LIMIT)) begin
         wait_next[k] = wait_q[k] + 3'd1;
       end
     end
@@ -105,12 +108,15 @@ module vrf_addr_gen_index
     assign idx_req_addr[k*ADDR_BITS +: ADDR_BITS]   = req_addr_q[k];
   end
 
+  // Only cycles in which a lane read takes the bank count, and the hold
+  // stands only while lane reads still take it. Lane reads cannot help an
+  // index read that waits behind permute source reads.
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
       wait_long_q <= 1'b0;
     end else begin
-      wait_long_q <= (valid_next[0] & (wait_next[0] == 3'(WAIT_LIMIT)))
-                   | (valid_next[1] & (wait_next[1] == 3'(WAIT_LIMIT)));
+      wait_long_q <= (lane_taken[0] & (wait_next[0] == 3'(WAIT_LIMIT)))
+                   | (lane_taken[1] & (wait_next[1] == 3'(WAIT_LIMIT)));
     end
   end
 

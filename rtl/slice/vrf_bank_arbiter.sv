@@ -38,6 +38,9 @@ module vrf_bank_arbiter #(
   input  logic [1:0][6:0]                  index_addr,
   output logic [1:0]                       index_grant,
 
+  // banks that a lane read takes in this cycle
+  output logic [7:0]                       lane_bank_busy,
+
   // permute writes of the oldest write entry, taken on write_strobe
   input  logic                             write_strobe,
   input  logic [P-1:0]                     write_valid,
@@ -277,6 +280,7 @@ module vrf_bank_arbiter #(
     assign bank_write_data[b] = write_data_q;
   end
 
+  assign lane_bank_busy    = lane_busy;
   assign bank_read_enable  = read_enable_q;
   assign bank_read_addr    = read_addr_q;
   assign bank_write_enable = write_enable_q;

@@ -28,6 +28,7 @@ module vrf_lane_order #(
   output logic [READS-1:0]                 forward,
   output logic [READS-1:0][WRITES-1:0]     forward_source,
   output logic [ENTRIES-1:0][ENTRIES-1:0]  bank_older,
+  output logic [READ_PORTS-1:0]            read_admit,
   output logic [vrf_pkg::NUM_TAGS-1:0]     fence_clear
 );
 
@@ -36,6 +37,9 @@ module vrf_lane_order #(
   // hazard[x][y]: entry x was accepted first, names the same element as y,
   // and one of the two writes it
   logic [ENTRIES-1:0][ENTRIES-1:0] hazard;
+
+  // bank_older as it will be after this edge
+  logic [ENTRIES-1:0][ENTRIES-1:0] older_next;
 
   // ==========================================================================
   // Pairwise order
@@ -77,21 +81,25 @@ module vrf_lane_order #(
       // same bank, same direction
       if (!SAME_PORT && (X_WRITES == Y_WRITES)) begin : g_bank
         logic [7:0] bank_x;
+        logic       older_load;
         logic       older_q;
 
-        assign bank_x = load[x] ? load_bank[x / 2] : bank[x];
+        assign bank_x     = load[x] ? load_bank[x / 2] : bank[x];
+        assign older_load = (load[x] ? X_FIRST : 1'b1) & (|(bank_x & load_bank[y / 2]));
 
         always_ff @(posedge clk) begin
           if (load[y]) begin
-            older_q <= (load[x] ? X_FIRST : 1'b1) & (|(bank_x & load_bank[y / 2]));
+            older_q <= older_load;
           end else if (load[x]) begin
             older_q <= 1'b0;
           end
         end
 
         assign bank_older[x][y] = older_q;
+        assign older_next[x][y] = load[y] ? older_load : (~load[x] & older_q);
       end else begin : g_no_bank
         assign bank_older[x][y] = 1'b0;
+        assign older_next[x][y] = 1'b0;
       end
     end
   end
@@ -144,6 +152,36 @@ module vrf_lane_order #(
 
       assign forward_source[y][x] = hazard[FIRST_WB + x][y] & ~|overtaken;
     end
+  end
+
+  // ==========================================================================
+  // Read admission
+  // ==========================================================================
+  // A read port takes a request at the next edge only if its read of the
+  // next cycle, if any, is the oldest read of its bank then, and so is
+  // granted in that cycle. Each read port then holds at most one waiting
+  // read, every bank with a waiting read grants one in each cycle, and a bank
+  // is named by at most three reads, so a new read finds at most two older
+  // ones of its bank and waits at most two cycles, which holds the read
+  // latency to 6.
+  logic [READS-1:0] read_next;
+  logic [READS-1:0] read_first;
+
+  assign read_next = (valid[READS-1:0] & ~pop[READS-1:0]) | load[READS-1:0];
+
+  // next cycle's reads with no older read of their bank
+  for (genvar y = 0; y < READS; y++) begin : g_read_first
+    logic [READS-1:0] older;
+
+    for (genvar x = 0; x < READS; x++) begin : g_older
+      assign older[x] = read_next[x] & older_next[x][y];
+    end
+
+    assign read_first[y] = ~|older;
+  end
+
+  for (genvar p = 0; p < READ_PORTS; p++) begin : g_admit
+    assign read_admit[p] = ~|(read_next[2*p +: 2] & ~read_first[2*p +: 2]);
   end
 
   // ==========================================================================

@@ -27,6 +27,7 @@ module vrf_pass_buffer #(
   input  logic [P-1:0]                      read_grant,
   input  logic [P-1:0][63:0]                read_data,
   input  logic [P-1:0]                      read_landed,
+  input  logic [7:0]                        lane_bank_busy,
   output logic                              wait_long,
 
   // launch, stage 1
@@ -115,6 +116,7 @@ module vrf_pass_buffer #(
   logic [P-1:0][DEPTH-1:0]           stage3_entry_q;
   logic [P-1:0][2:0]                 wait_count_q;
   logic [P-1:0]                      waiting;
+  logic [P-1:0]                      lane_taken;
 
   // reads of each k issue in pass order from their own queue
   for (genvar k = 0; k < P; k++) begin : g_issue
@@ -135,9 +137,12 @@ module vrf_pass_buffer #(
     assign {issue_entry[k], read_bank[k], read_addr[k], issue_tag[k]} = issue_head[k];
     assign read_valid[k] = issue_valid[k] & fence_clear[issue_tag[k]];
     assign waiting[k]    = read_valid[k] & ~read_grant[k];
+    assign lane_taken[k] = waiting[k] & lane_bank_busy[read_bank[k]];
   end
 
-  // wait counters
+  // Wait counters count only the cycles that a lane read takes the bank,
+  // since a read that waits behind another permute read gains nothing from
+  // a hold of the lane.
   always_ff @(posedge clk) begin
     if (!rst_q_n) begin
       wait_count_q <= '0;
@@ -145,7 +150,7 @@ module vrf_pass_buffer #(
       for (int k = 0; k < P; k++) begin
         if (!waiting[k]) begin
           wait_count_q[k] <= 3'd0;
-        end else if (wait_count_q[k] != 3'd4) begin
+        end else if (lane_taken[k] && wait_count_q[k] != 3'd4) begin
           wait_count_q[k] <= wait_count_q[k] + 3'd1;
         end
       end
@@ -161,11 +166,12 @@ module vrf_pass_buffer #(
     end
   end
 
-  // a source read that waits its fourth cycle holds the lane read ports
+  // a source read that loses its bank to a lane read a fourth time holds the
+  // lane read ports
   always_comb begin
     wait_long = 1'b0;
     for (int k = 0; k < P; k++) begin
-      wait_long = wait_long | (waiting[k] & (wait_count_q[k] >= 3'd3));
+      wait_long = wait_long | (lane_taken[k] & (wait_count_q[k] >= 3'd3));
     end
   end
 

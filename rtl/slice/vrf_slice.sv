@@ -141,6 +141,8 @@ module vrf_slice (
 
   logic                         perm_wait_long;
   logic                         idx_wait_long;
+  logic [READ_PORTS-1:0]        read_admit;
+  logic [7:0]                   lane_bank_busy;
   logic [vrf_pkg::NUM_TAGS-1:0] fence_clear;
 
   assign port_valid = {lane_wb1_valid, lane_wb0_valid, lane_rd2_valid, lane_rd1_valid, lane_rd0_valid};
@@ -154,11 +156,12 @@ module vrf_slice (
   assign lane_wb0_ready = port_ready[3];
   assign lane_wb1_ready = port_ready[4];
 
-  // Lane reads stop while a permute source read or an index read waits long,
-  // because lane reads rank above both at the banks.
+  // Lane reads stop while a permute source read or an index read keeps
+  // losing its bank to them, because lane reads rank above both at the banks,
+  // and while a new read could not be granted in time.
   for (genvar p = 0; p < PORTS; p++) begin : g_port
     if (p < READ_PORTS) begin : g_read_hold
-      assign port_hold[p] = perm_wait_long | idx_wait_long;
+      assign port_hold[p] = perm_wait_long | idx_wait_long | ~read_admit[p];
     end else begin : g_wb_hold
       assign port_hold[p] = 1'b0;
     end
@@ -207,6 +210,7 @@ module vrf_slice (
     .forward        (entry_forward),
     .forward_source (entry_forward_source),
     .bank_older     (entry_bank_older),
+    .read_admit     (read_admit),
     .fence_clear    (fence_clear)
   );
 
@@ -240,6 +244,7 @@ module vrf_slice (
     .idx_req_bank   (idx_req_bank),
     .idx_req_addr   (idx_req_addr),
     .idx_req_grant  (idx_req_grant),
+    .lane_bank_busy (lane_bank_busy),
     .idx_rsp_valid  (idx_rsp_valid),
     .idx_rsp_data   (idx_rsp_data),
     .cand_valid     (net_cand_valid),
@@ -291,6 +296,7 @@ module vrf_slice (
     .read_grant  (perm_grant),
     .read_data   (perm_data),
     .read_landed (perm_landed),
+    .lane_bank_busy (lane_bank_busy),
     .wait_long   (perm_wait_long),
     .launch      (net_launch),
     .swap_in     (net_swap_in),
@@ -342,6 +348,7 @@ module vrf_slice (
     .index_bank          (idx_req_bank),
     .index_addr          (idx_req_addr),
     .index_grant         (idx_req_grant),
+    .lane_bank_busy      (lane_bank_busy),
     .write_strobe        (net_in_valid),
     .write_valid         (write_valid),
     .write_zero          (write_zero),

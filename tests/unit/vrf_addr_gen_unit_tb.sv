@@ -41,6 +41,8 @@ module vrf_addr_gen_unit_tb;
   logic [2*ADDR_BITS-1:0]         idx_req_addr   [NUM_SLICES];
   logic [1:0]                     idx_req_grant  [NUM_SLICES];
   logic [1:0]                     grant_random   [NUM_SLICES];
+  logic [7:0]                     lane_bank_busy [NUM_SLICES];
+  logic [1:0]                     lane_taken     [NUM_SLICES];
   logic [1:0]                     idx_rsp_valid  [NUM_SLICES];
   logic [2*ELEM_BITS-1:0]         idx_rsp_data   [NUM_SLICES];
   logic [P-1:0]                   cand_valid     [NUM_SLICES];
@@ -75,6 +77,7 @@ module vrf_addr_gen_unit_tb;
       .idx_req_bank   (idx_req_bank[d]),
       .idx_req_addr   (idx_req_addr[d]),
       .idx_req_grant  (idx_req_grant[d]),
+      .lane_bank_busy (lane_bank_busy[d]),
       .idx_rsp_valid  (idx_rsp_valid[d]),
       .idx_rsp_data   (idx_rsp_data[d]),
       .cand_valid     (cand_valid[d]),
@@ -292,6 +295,9 @@ module vrf_addr_gen_unit_tb;
       for (int k = 0; k < 2; k++) begin
         grant_random[d][k] <= ($urandom_range(1, 100) <= grant_percent);
       end
+      for (int b = 0; b < 8; b++) begin
+        lane_bank_busy[d][b] <= ($urandom_range(1, 100) <= 70);
+      end
 
       // fences: low from the cycle after the broadcast for a random time
       for (int t = 0; t < NUM_TAGS; t++) begin
@@ -350,16 +356,19 @@ module vrf_addr_gen_unit_tb;
         response_pipe[d][k][1] <= response_pipe[d][k][0];
         response_pipe[d][k][0] <= fresh;
 
+        // only the cycles that a lane read takes the bank count
+        lane_taken[d][k] <= idx_req_valid[d][k] && !idx_req_grant[d][k]
+                            && lane_bank_busy[d][idx_req_bank[d][3*k +: 3]];
         if (idx_req_valid[d][k] && idx_req_grant[d][k]) begin
           wait_count[d][k] <= 0;
-        end else if (idx_req_valid[d][k]) begin
+        end else if (idx_req_valid[d][k] && lane_bank_busy[d][idx_req_bank[d][3*k +: 3]]) begin
           wait_count[d][k] <= wait_count[d][k] + 1;
         end
       end
 
       if (rst_n_q) begin
         logic long_expected;
-        long_expected = (idx_req_valid[d][0] && wait_count[d][0] >= 4) || (idx_req_valid[d][1] && wait_count[d][1] >= 4);
+        long_expected = (lane_taken[d][0] && wait_count[d][0] >= 4) || (lane_taken[d][1] && wait_count[d][1] >= 4);
         if (idx_wait_long[d] !== long_expected) begin
           fail($sformatf("slice %0d: idx_wait_long %b, expected %b", d, idx_wait_long[d], long_expected));
         end
@@ -474,6 +483,8 @@ module vrf_addr_gen_unit_tb;
       fence_clear[d] = '1;
       cand_ready[d]  = 1'b0;
       grant_random[d] = '0;
+      lane_bank_busy[d] = '0;
+      lane_taken[d]   = '0;
       for (int k = 0; k < 2; k++) begin
         wait_count[d][k] = 0;
         for (int s = 0; s < 3; s++) response_pipe[d][k][s] = '0;
