@@ -25,3 +25,29 @@ unit-fail-once:
 	    tests/unit/vrf_slice_forward_tb.sv; then \
 	    echo "unit-fail-once: the forwarding bench passed a slice without forwarded data"; exit 1; fi
 	@echo "unit-fail-once: the forwarding bench failed on its bad input"
+
+# Each bench of a mended fault against the RTL with that fault put back. The
+# function's arguments: bench, RTL file, sed script.
+define unit_fault_once
+	@rm -rf $(UNIT_WORK)/fault_$(1) && mkdir -p $(UNIT_WORK)/fault_$(1)
+	sed $(3) $(2) > $(UNIT_WORK)/fault_$(1)/$(notdir $(2))
+	! cmp -s $(2) $(UNIT_WORK)/fault_$(1)/$(notdir $(2))
+	@if tools/unit_run.sh $(UNIT_WORK)/fault_$(1) $(1) \
+	    $(filter-out $(2),$(UNIT_RTL)) $(UNIT_WORK)/fault_$(1)/$(notdir $(2)) tests/unit/$(1).sv; then \
+	    echo "unit-fail-once: $(1) passed the RTL with its fault put back"; exit 1; fi
+	@echo "unit-fail-once: $(1) failed on the RTL with its fault put back"
+endef
+
+.PHONY: unit-fail-once-faults
+unit-fail-once: unit-fail-once-faults
+
+# The three mended faults, one bench each
+unit-fail-once-faults:
+	$(call unit_fault_once,vrf_apb_reset_tb,rtl/top/vrf_apb_regs.sv,\
+	    -e 's/if (pready_q) begin/if (pready_q \&\& apb_psel \&\& apb_penable) begin/' \
+	    -e 's/pready_q  <= !dropped_q \&\& apb_psel \&\& apb_penable;/pready_q  <= 1'"'"'b1;/')
+	$(call unit_fault_once,vrf_read_latency_tb,rtl/slice/vrf_slice.sv,\
+	    -e 's/ | ~read_admit\[p\];/;/')
+	$(call unit_fault_once,vrf_read_hold_tb,rtl/slice/vrf_addr_gen_index.sv,\
+	    -e 's/ \& lane_bank_busy\[req_bank_q\[k\]\];/;/')
+
