@@ -45,7 +45,7 @@ lint:
 bench:
 	signoff run signoff/vrf_top.toml --only lock,design,bench
 
-# The protocol models run outside CI (about 12 minutes on 4 threads).
+# The protocol models run outside CI (about 7 minutes on 4 threads).
 model:
 	model/run.sh
 

@@ -1118,12 +1118,14 @@ minutes. The models are given in the following table.
 |                    | elastic launch, delivery and         | write entries, 1 lane request per    |
 |                    | completion in order                  | slice                                |
 +--------------------+--------------------------------------+--------------------------------------+
-| ``lane_pipeline.m``| One slice's lane ports cycle by      | 2 read and 2 write-back ports with   |
-|                    | cycle: skid buffers, bank            | 2-entry skid buffers, 2 banks of one |
-|                    | arbitration, interlocks, forwarding, | word each, one permute read and one  |
-|                    | bank registers and macro edge, fence | index read in flight                 |
-|                    | marks, the ready hold, and the reset |                                      |
-|                    | with ready cleared one stage early   |                                      |
+| ``lane_pipeline.m``| One slice's lane ports cycle by      | 2 read and 2 write-back ports, or 3  |
+|                    | cycle: skid buffers, bank            | read ports and 1 write-back port,    |
+|                    | arbitration, interlocks, forwarding, | with 2-entry skid buffers, 2 banks   |
+|                    | bank registers and macro edge, fence | of one word each, one permute read   |
+|                    | marks, the read admission, the ready | and one index read in flight         |
+|                    | hold counted in cycles lost to lane  |                                      |
+|                    | reads, and the reset with ready      |                                      |
+|                    | cleared one stage early              |                                      |
 +--------------------+--------------------------------------+--------------------------------------+
 
 Both models check the data against an architectural copy that takes lane
@@ -1134,15 +1136,25 @@ retried slot waits a bounded number of passes. ``lane_pipeline.m`` also checks
 that ready is low in every cycle of the reset, that no lane request, permute
 read or index read waits without bound, and, as an invariant, that no waiting
 lane read is older than its run's bound on the wait before its grant. In
-``lane_read_latency`` and ``lane_permute`` that bound is 2 cycles, a latency of
-6. ``lane_read_latency`` lets permute writes take a bank in every cycle and
+``lane_read_latency``, ``lane_permute`` and ``lane_admission`` that bound is 2
+cycles, a latency of 6. ``lane_admission`` has three read ports, so three reads
+of one bank accepted at one edge are granted in port order and the third
+waits the full 2 cycles. A permute or index read counts its wait only in the
+cycles in which its fence is clear. Its bound is the 4 cycles lost to lane
+reads before the hold, one more cycle for each read port while the accepted
+reads drain, and one more for an index read, whose hold comes a cycle later.
+A permute read therefore waits at most 5 cycles with one read port and 7 with
+three, an index read 6 and 8, and the runs reach these waits.
+``lane_read_latency`` lets permute writes take a bank in every cycle and
 lets write-backs wait for ever, so that reads meet older waiting write-backs
 of their element and are forwarded. Each rule of the design is also switched
 off in one run, which must end with the rule's counterexample: the WAW and WAR
 holds, the fence, the interlocks, forwarding (``lane_no_forward``, in which
 the read waits for the write-back as in the first revision and passes its
-bound), the marks, the ready hold, age order in the selector, the write entry
-depth, and the wait of a broadcast for a command context. One more run,
+bound), the marks, the ready hold, the read admission (``lane_no_admission``,
+in which a read port takes a read behind its waiting one and a read waits 3
+cycles for its bank), age order in the selector, the write entry depth, and
+the wait of a broadcast for a command context. One more run,
 ``lane_back_to_back``, must end with a counterexample that shows a limit of the
 design: a write-back waits without bound when permute writes take its bank in
 every cycle.
@@ -1152,8 +1164,12 @@ The models leave out the following. The permute kinds are reduced to a gather
 with a free choice of sources when data is not tracked. Error commands, vl = 0,
 the revision B segment mask, width 8 and the switch settings are left out, and
 a pass is routed by slot. ``permute.m`` interleaves its steps freely, so it
-covers every timing but checks no cycle count. APB and the clock crossing are
-not modelled.
+covers every timing but checks no cycle count. ``lane_pipeline.m`` has three
+read ports only in ``lane_admission`` and ``lane_no_admission``, which keep one
+write-back port, because three read ports with two write-back ports run past
+the limit. Its permute read and index read name different banks, so a cycle
+that one of them loses only to another permute read, which the hold does not
+count, is not modelled. APB and the clock crossing are not modelled.
 
 The following choices were made in writing them. The control unit touches no
 register of a queued or running command, so only lane requests accepted before
@@ -1163,12 +1179,16 @@ passes waiting for launch and those in the network. Permute writes are assumed
 to take a bank at most every second cycle, because a write-back otherwise waits
 without bound, except in the two forwarding runs, which leave out permute
 reads and commands and keep a write-back's age at its maximum once reached.
-The fairness runs perform a pass in one step and are bounded in depth.
+The fairness runs perform a pass in one step and are bounded in depth. An
+index read can be issued in ``lane_pipeline.m`` before the fence clears, and it
+counts neither wait nor lost cycles until then, because the slice issues none
+while the fence holds (section 5.2).
 
-All 19 runs give their expected result in ``make model`` on 4 threads (8.5
+All 21 runs give their expected result in ``make model`` on 4 threads (7
 minutes). The longest, ``permute_rev_a``, explores 8.9 million states in
-170 s, inside the limit. ``lane_write_backs`` explores 0.34 million states,
-because reads no longer wait behind write-backs. The models found four
+110 s, inside the limit. ``lane_admission`` explores 0.66 million states in
+23 s. ``lane_write_backs`` explores 0.34 million states, because reads no
+longer wait behind write-backs. The models found four
 faults, each answered in the section named: a broadcast that reaches a slice
 with both contexts busy (section 5.2), write entries that overflow at 16
 (section 5.5), a lane read that waits without bound behind a write-back

@@ -7,29 +7,34 @@
 -- ============================================================================
 
 const
-  READ_PORTS    : 2;
-  WRITE_PORTS   : 2;
-  SKID          : 2;
-  BANKS         : 2;
-  CELLS         : 2;
-  PERMUTE_DEPTH : 1;
-  AGE_MAX       : 4;
-  HOLD_AFTER    : 4;
-  SOURCE_CELL   : 0;
-  INDEX_CELL    : CELLS - 1;
+  READ_PORTS     : 2;
+  WRITE_PORTS    : 2;
+  SKID           : 2;
+  BANKS          : 2;
+  CELLS          : 2;
+  PERMUTE_DEPTH  : 1;
+  AGE_MAX        : 4;
+  HOLD_AFTER     : 4;
+  SOURCE_CELL    : 0;
+  INDEX_CELL     : CELLS - 1;
 
-  READ_WAIT     : 3;
-  PERMUTE_WAIT  : 7;
-  WRITE_GAP     : true;
-  WRITE_BOUND   : true;
-  RESETS        : false;
-  PERMUTES      : true;
+  -- Longest wait of a permute or index read with its fence clear. Four cycles
+  -- are lost before the hold, the reads already accepted drain in one cycle
+  -- per read port, and the index read's hold comes one cycle later.
+  PERMUTE_WAIT   : HOLD_AFTER + READ_PORTS + 1;
 
-  READ_FIRST    : true;
-  INTERLOCKS    : true;
-  FORWARD       : true;
-  MARKS         : true;
-  READY_HOLD    : true;
+  READ_WAIT      : 3;
+  WRITE_GAP      : true;
+  WRITE_BOUND    : true;
+  RESETS         : false;
+  PERMUTES       : true;
+
+  READ_FIRST     : true;
+  INTERLOCKS     : true;
+  FORWARD        : true;
+  MARKS          : true;
+  READY_HOLD     : true;
+  READ_ADMISSION : true;
 
 -- ============================================================================
 -- Types
@@ -60,10 +65,12 @@ type
     ready : boolean;
   end;
 
-  -- a permute source read or index read waiting in the slice
+  -- a permute source read or index read in the slice, with the cycles that
+  -- it waited with its fence clear and those that it lost to lane reads
   internal_t : record
     cell : cell_t;
     wait : 0..PERMUTE_WAIT;
+    lost : 0..HOLD_AFTER;
   end;
 
   queue_t : record
@@ -92,18 +99,23 @@ type
 -- ============================================================================
 
 var
-  rport     : array [rport_t] of port_t;
-  wport     : array [wport_t] of port_t;
-  permute   : queue_t;
-  index     : queue_t;
-  bank_read : array [bank_t] of bank_read_t;
-  bank_wr   : array [bank_t] of bank_write_t;
-  last_pw   : array [bank_t] of boolean;
-  running   : boolean;
-  rst_q     : boolean;
-  memory    : array [cell_t] of value_t;
-  arch      : array [cell_t] of value_t;
-  phase     : phase_t;
+  rport      : array [rport_t] of port_t;
+  wport      : array [wport_t] of port_t;
+  permute    : queue_t;
+  index      : queue_t;
+  bank_read  : array [bank_t] of bank_read_t;
+  bank_wr    : array [bank_t] of bank_write_t;
+  last_pw    : array [bank_t] of boolean;
+  running    : boolean;
+  rst_q      : boolean;
+  memory     : array [cell_t] of value_t;
+  arch       : array [cell_t] of value_t;
+  phase      : phase_t;
+
+  -- The edge sets read_hold for the ready that it loads. index_hold is the
+  -- index read's registered hold, which reaches ready one edge later.
+  read_hold  : boolean;
+  index_hold : boolean;
 
 -- ============================================================================
 -- Functions
@@ -181,14 +193,32 @@ begin
   undefine q.entry[q.used];
 end;
 
-function offered(r0 : 0..CELLS; r1 : 0..CELLS; w0 : 0..CELLS; w1 : 0..CELLS) : boolean;
+-- A read port is admitted only if each of its reads of the next cycle is then
+-- the oldest read of its bank. Age is compared across ports only, as in the
+-- order matrix, and forwarded reads count like the others.
+function admitted(p : rport_t) : boolean;
+begin
+  if !READ_ADMISSION then
+    return true;
+  endif;
+  return forall y : entry_t do
+           y >= rport[p].used
+         | !(exists q : rport_t do exists x : entry_t do
+               q != p & x < rport[q].used
+               & bank_of(rport[q].entry[x].cell) = bank_of(rport[p].entry[y].cell)
+               & read_before_read(q, x, p, y)
+             endexists endexists)
+         endforall;
+end;
+
+function offered(r0 : 0..CELLS; r1 : 0..CELLS; r2 : 0..CELLS; w0 : 0..CELLS; w1 : 0..CELLS) : boolean;
 var request : 0..CELLS;
 begin
-  if (READ_PORTS < 2 & r1 != CELLS) | (WRITE_PORTS < 2 & w1 != CELLS) then
+  if (READ_PORTS < 2 & r1 != CELLS) | (READ_PORTS < 3 & r2 != CELLS) | (WRITE_PORTS < 2 & w1 != CELLS) then
     return false;
   endif;
   for p : rport_t do
-    if p = 0 then request := r0; else request := r1; endif;
+    if p = 0 then request := r0; elsif p = 1 then request := r1; else request := r2; endif;
     if request != CELLS & !rport[p].ready then
       return false;
     endif;
@@ -239,6 +269,8 @@ begin
     undefine bank_wr[b].value;
     last_pw[b] := false;
   endfor;
+  read_hold := false;
+  index_hold := false;
   running := false;
   rst_q := true;
   for c : cell_t do
@@ -273,7 +305,11 @@ var lane_grant  : array [rport_t] of boolean;
     write_grant : array [wport_t] of boolean;
     perm_grant  : boolean;
     index_grant : boolean;
+    perm_lost   : boolean;
+    index_lost  : boolean;
+    fence_clear : boolean;
     bank_taken  : array [bank_t] of boolean;
+    lane_bank   : array [bank_t] of boolean;
     wbank_taken : array [bank_t] of boolean;
     blocked     : boolean;
     best        : 0..WRITE_PORTS;
@@ -340,21 +376,31 @@ begin
     endif;
   endfor;
 
+  -- banks that lane reads take
+  lane_bank := bank_taken;
+  fence_clear := !marked();
+
   -- permute source read, then index read
   perm_grant := false;
   index_grant := false;
-  if permute.used > 0 & !marked() then
+  perm_lost := false;
+  index_lost := false;
+  if permute.used > 0 & fence_clear then
     b := bank_of(permute.entry[0].cell);
     if !bank_taken[b] then
       perm_grant := true;
       bank_taken[b] := true;
+    else
+      perm_lost := lane_bank[b];
     endif;
   endif;
-  if index.used > 0 & !marked() then
+  if index.used > 0 & fence_clear then
     b := bank_of(index.entry[0].cell);
     if !bank_taken[b] then
       index_grant := true;
       bank_taken[b] := true;
+    else
+      index_lost := lane_bank[b];
     endif;
   endif;
 
@@ -474,6 +520,22 @@ begin
     endif;
   endfor;
 
+  -- ready hold from the fourth lost cycle
+  read_hold := READY_HOLD & index_hold;
+  index_hold := false;
+  if perm_lost then
+    read_hold := read_hold | (READY_HOLD & permute.entry[0].lost >= HOLD_AFTER - 1);
+    if permute.entry[0].lost < HOLD_AFTER then
+      permute.entry[0].lost := permute.entry[0].lost + 1;
+    endif;
+  endif;
+  if index_lost then
+    index_hold := READY_HOLD & index.entry[0].lost >= HOLD_AFTER - 1;
+    if index.entry[0].lost < HOLD_AFTER then
+      index.entry[0].lost := index.entry[0].lost + 1;
+    endif;
+  endif;
+
   -- waiting requests age
   for p : rport_t do
     for y : entry_t do
@@ -497,13 +559,13 @@ begin
     endfor;
   endfor;
   for y : depth_t do
-    if y < permute.used then
+    if y < permute.used & fence_clear then
       if permute.entry[y].wait >= PERMUTE_WAIT then
         error "permute read waits without bound";
       endif;
       permute.entry[y].wait := permute.entry[y].wait + 1;
     endif;
-    if y < index.used then
+    if y < index.used & fence_clear then
       if index.entry[y].wait >= PERMUTE_WAIT then
         error "index read waits without bound";
       endif;
@@ -536,11 +598,13 @@ begin
   if event = SOURCE & permute.used < PERMUTE_DEPTH then
     permute.entry[permute.used].cell := SOURCE_CELL;
     permute.entry[permute.used].wait := 0;
+    permute.entry[permute.used].lost := 0;
     permute.used := permute.used + 1;
   endif;
   if event = INDEX_READ & index.used < PERMUTE_DEPTH then
     index.entry[index.used].cell := INDEX_CELL;
     index.entry[index.used].wait := 0;
+    index.entry[index.used].lost := 0;
     index.used := index.used + 1;
   endif;
 
@@ -558,6 +622,7 @@ begin
     undefine permute.entry;
     index.used := 0;
     undefine index.entry;
+    index_hold := false;
     for x : bank_t do
       bank_read[x].kind := NONE;
         undefine bank_read[x].cell;
@@ -583,18 +648,18 @@ endruleset;
 
 -- A port offers a request only while ready is high, since nothing else is
 -- accepted. Cell CELLS stands for no request. Write-back port k writes the
--- value k + 1, so that the order of two ports shows in the data.
-ruleset r0 : 0..CELLS; r1 : 0..CELLS; w0 : 0..CELLS; w1 : 0..CELLS do
+-- value k + 1, so that the order of two ports shows in the data. The rule
+-- takes up to three read ports and two write-back ports.
+ruleset r0 : 0..CELLS; r1 : 0..CELLS; r2 : 0..CELLS; w0 : 0..CELLS; w1 : 0..CELLS do
 rule "accept"
-  phase = ACCEPT & offered(r0, r1, w0, w1)
+  phase = ACCEPT & offered(r0, r1, r2, w0, w1)
 ==>
 var read  : array [rport_t] of 0..CELLS;
     write : array [wport_t] of 0..CELLS;
     r     : request_t;
-    hold  : boolean;
 begin
   for p : rport_t do
-    if p = 0 then read[p] := r0; else read[p] := r1; endif;
+    if p = 0 then read[p] := r0; elsif p = 1 then read[p] := r1; else read[p] := r2; endif;
   endfor;
   for p : wport_t do
     if p = 0 then write[p] := w0; else write[p] := w1; endif;
@@ -626,14 +691,13 @@ begin
   endfor;
 
   -- ready registered, low from the raw reset
-  hold := READY_HOLD & ((exists y : depth_t do y < permute.used & permute.entry[y].wait >= HOLD_AFTER endexists)
-                      | (exists y : depth_t do y < index.used & index.entry[y].wait >= HOLD_AFTER endexists));
   for p : rport_t do
-    rport[p].ready := rst_q & rport[p].used < SKID & !hold;
+    rport[p].ready := rst_q & rport[p].used < SKID & !read_hold & admitted(p);
   endfor;
   for p : wport_t do
     wport[p].ready := rst_q & wport[p].used < SKID;
   endfor;
+  read_hold := false;
   phase := EDGE;
 endrule;
 endruleset;

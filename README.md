@@ -130,7 +130,7 @@ Other targets:
 | `make checks` | the project's own checks: scan flush through every chain, four-state outputs after reset, routed slice utilization, SLVT share, channel widths, the top's aspect ratio, flat timing across the hierarchy, the ECO cell counts with the metal step's count and net compare, scan flush, flat timing and SLVT share again on revision B (its top after the metal step), the spare cells, the views check and the sign-off feed points against the bumps (`make power-sources`) |
 | `make spare-cells` | the spare cells of each level and revision by kind and place |
 | `make slice-mutant-proofs` | equivalence proofs of the slice's surviving mutants against the RTL |
-| `make model` | the Murphi models of the permute messages and the lane pipeline (outside CI, about 9 minutes) |
+| `make model` | the Murphi models of the permute messages and the lane pipeline (outside CI, about 7 minutes) |
 | `make signoff` | every level from a clean checkout to GDS, revision B's ECOs and metal step, the views, then the whole sign-off run of vrf_slice, vrf_top, vrf_slice_revb, vrf_top_revb and vrf_top_revb_metal and the own checks, each to its end (4 hours 36 minutes on 12 jobs in release 1.2's release run) |
 
 The build folder `build/` may be a link to a scratch disk. Every stage is
