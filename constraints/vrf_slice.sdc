@@ -50,10 +50,9 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 if {$mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
 }
-# Shift mode: every scan mux selects the chain and every clock gate is open.
-if {$mode eq "shift"} {
-    set_case_analysis 1 [get_ports scan_en]
-}
+# Shift mode leaves scan_en free, so that its setup and hold to every scan
+# mux and clock gate test enable are timed at the shift period, together with
+# both inputs of each scan mux.
 
 # ============================================================================
 # Port drivers and loads

@@ -59,10 +59,11 @@ if {$mode eq "func"} {
 if {$mode eq "layout"} {
     set_case_analysis 0 [get_ports test_mode]
 }
-# Shift mode: every scan mux selects the chain, every clock gate is open, and
-# test_mode bypasses the reset synchronizer.
+# Shift mode: test_mode bypasses the reset synchronizer. scan_en stays free,
+# so that its setup and hold to every scan mux and clock gate test enable,
+# the slices' included, are timed at the shift period, together with both
+# inputs of each scan mux.
 if {$mode eq "shift"} {
-    set_case_analysis 1 [get_ports scan_en]
     set_case_analysis 1 [get_ports test_mode]
 }
 
@@ -169,11 +170,22 @@ if {$mode ne "shift"} {
     set_false_path -setup -from [get_ports scan_in*]
 }
 
-# scan_en is free in the layout mode only so that the shift paths get hold
-# repair. Its setup to every scan mux and clock gate across the die is timed
-# in mode shift, at the shift period, and not at the functional one here.
+# scan_en is free in the layout mode so that its paths and the shift paths
+# get hold repair. Its setup is cut here, at the functional period, because
+# scan_en changes only while vclk runs at the shift period, where mode shift
+# times it.
 if {$mode eq "layout"} {
     set_false_path -setup -from [get_ports scan_en]
 }
 set_input_delay  {*}$outside  -max 500 [get_ports {scan_en test_mode}]
 set_input_delay  {*}$outside  -min 0   [get_ports {scan_en test_mode}]
+
+# scan_en also enables the pclk scan flops and clock gates, so it is timed
+# from pclk there with the same budget. Its launch by the other clock is cut
+# both ways: the two clocks are asynchronous, each domain's chain shifts on
+# its own clock, and a vclk-referenced delay could never meet the 1 ns bound
+# of the crossings across the die.
+set_input_delay  {*}$apb_side -max 500 -add_delay [get_ports scan_en]
+set_input_delay  {*}$apb_side -min 0   -add_delay [get_ports scan_en]
+set_false_path -from [get_clocks vclk] -through [get_ports scan_en] -to [get_clocks pclk]
+set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks vclk]

@@ -218,7 +218,9 @@ Ports                         Clock     Input delay      Output delay     Driver
 Lane ports                    vclk      380 ps, 0        380 ps, 0        BUFx4        3 fF
 Command port                  vclk      500 ps, 0        500 ps, 0        BUFx4        10 fF
 APB                           pclk      5 ns, 0          5 ns, 0          BUFx4        10 fF
-``scan_en``, ``test_mode``    vclk      500 ps, 0        --               BUFx4        --
+``scan_en``                   vclk,     500 ps, 0        --               BUFx4        --
+                              pclk
+``test_mode``                 vclk      500 ps, 0        --               BUFx4        --
 Scan data, shift              vclk or   4 ns, 0          4 ns, 0          BUFx4        10 fF
                               pclk
 ============================  ========  ===============  ===============  ===========  ==========
@@ -283,6 +285,14 @@ pclk        100 MHz      100 MHz         ``pclk``, M6,     APB logic
 
 Scan shift uses the same clock trees as functional operation, so insertion
 delay and skew are the same in both modes.
+
+Sign-off times two modes at both levels. Mode func holds ``scan_en`` and
+``test_mode`` low. Mode shift runs both clocks at 10 ns, holds ``test_mode``
+high and leaves ``scan_en`` free, so that the setup and hold of ``scan_en`` at
+every scan flop and clock gate test enable are timed, together with both inputs
+of each scan mux. ``scan_en`` is timed from ``vclk`` into the ``vclk`` domain
+and the slices, whose timing views carry its checks at their pins, and from
+``pclk`` into the APB logic, with 500 ps of input delay on each.
 
 5.2 Structure
 -------------

@@ -16,10 +16,12 @@ foreach library $::env([string toupper $corner]_LIB_FILES) {
 read_db $::env(RESULTS_DIR)/6_final.odb
 read_spef $::env(RESULTS_DIR)/6_final.spef
 
-# Functional mode, timed from the built tree. The port drivers stay out,
-# because the model would count the clock port's driver into every arc.
+# Functional mode with scan_en free (mode layout), timed from the built tree,
+# so that the view carries the setup and hold of scan_en at its pin for the
+# top's mode shift. The port drivers stay out, because the model would count
+# the clock port's driver into every arc.
 set ::clock_tree_built 1
-set ::SIGNOFF_MODE func
+set ::SIGNOFF_MODE layout
 set ::env(SDC_NO_DRIVERS) 1
 read_sdc $::env(SLICE_SDC_FILE)
 set_propagated_clock [all_clocks]
