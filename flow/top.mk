@@ -102,7 +102,7 @@ $(TOP_RESULT)/5_3_routed.odb: $(TOP_STAMPS)/route.sha
 # Last hold misses at the fast corner alone, mended on the routed database
 $(TOP_STAMPS)/eco.sha: private STAMP_SETTINGS = $(call top_settings,ECO)
 $(TOP_STAMPS)/eco.sha: $(TOP_RESULT)/5_3_routed.odb flow/scripts/top_eco_hold.tcl flow/scripts/top_eco_class.tcl \
-        constraints/vrf_top.sdc $(TOP_SLICE_FAST) FORCE
+        flow/scripts/top_eco_setup.tcl constraints/vrf_top.sdc $(TOP_SLICE_SLOW) $(TOP_SLICE_FAST) FORCE
 	$(content_stamp)
 
 # Two rounds: the first mends the routed database's misses, and the second
@@ -129,13 +129,33 @@ endef
 # Revision B's class order first, by Vt swaps that keep every wire
 TOP_ECO_CLASS = run RUN_SCRIPT=$(abspath flow/scripts/top_eco_class.tcl) CORNERS=slow
 
+# Last setup misses by resizing, after the hold rounds, each corner verified
+# in a session of its own
+TOP_ECO_SETUP = run RUN_SCRIPT=$(abspath flow/scripts/top_eco_setup.tcl)
+
+define top_eco_setup
+	@rm -f $(2)
+	$(call top_stage,$(TOP_ECO_SETUP) TOP_ECO_INPUT=$(1) TOP_ECO_OUTPUT=$(2) TOP_ECO_STEP=mend CORNERS=slow \
+	    RUN_LOG_NAME_STEM=5_5_eco_setup_mend,eco_setup_mend)
+	@test -f $(2) || { tail -30 $(TOP_WORK)/eco_setup_mend.log; exit 1; }
+	$(call top_stage,$(TOP_ECO_SETUP) TOP_ECO_INPUT=$(1) TOP_ECO_OUTPUT=$(2) TOP_ECO_STEP=verify CORNERS=slow \
+	    RUN_LOG_NAME_STEM=5_5_eco_setup_slow,eco_setup_slow)
+	$(call top_stage,$(TOP_ECO_SETUP) TOP_ECO_INPUT=$(1) TOP_ECO_OUTPUT=$(2) TOP_ECO_STEP=verify CORNERS=fast \
+	    RUN_LOG_NAME_STEM=5_5_eco_setup_fast,eco_setup_fast)
+	@grep -hE '^top eco setup: [0-9]' $(TOP_WORK)/eco_setup_mend.log $(TOP_WORK)/eco_setup_slow.log \
+	    $(TOP_WORK)/eco_setup_fast.log
+	@grep -q '^top eco setup: 0 endpoints miss hold' $(TOP_WORK)/eco_setup_fast.log \
+	    || { echo "top eco setup: hold misses after the setup ECO"; exit 1; }
+endef
+
 $(TOP_RESULT)/5_route.odb: $(TOP_STAMPS)/eco.sha
 	@rm -f $(TOP_RESULT)/5_4_class.odb
 	$(call top_stage,$(TOP_ECO_CLASS) TOP_ECO_INPUT=$(TOP_RESULT)/5_3_routed.odb \
 	    TOP_ECO_OUTPUT=$(TOP_RESULT)/5_4_class.odb RUN_LOG_NAME_STEM=5_4_eco_class,eco_class)
 	@grep -hE '^top eco class: [0-9]' $(TOP_WORK)/eco_class.log
 	$(call top_eco_round,1,$(TOP_RESULT)/5_4_class.odb,$(TOP_RESULT)/5_4_eco1.odb)
-	$(call top_eco_round,2,$(TOP_RESULT)/5_4_eco1.odb,$@)
+	$(call top_eco_round,2,$(TOP_RESULT)/5_4_eco1.odb,$(TOP_RESULT)/5_4_eco2.odb)
+	$(call top_eco_setup,$(TOP_RESULT)/5_4_eco2.odb,$@)
 
 # Fill, extraction, the final database, DEF, netlist and SPEF
 $(TOP_STAMPS)/final.sha: $(TOP_RESULT)/5_route.odb FORCE

@@ -153,3 +153,8 @@ export TOP_ECO_HOLD_MARGIN = 20
 export TOP_ECO_SETUP_KEEP  = 3
 # Setup margin of revision B's class-order paths, timed on revision A
 export TOP_ECO_CLASS_MARGIN = 10
+# Setup after the hold rounds. The routed repair stops a few ps over zero on
+# its own extraction. Sign-off read the clock trunk to the far east slice
+# 9.5 ps slower, so its pass-ready path into the spine's launch gate, +9.7 ps
+# here, read -0.6 ps there, and the margin is 12 ps.
+export TOP_ECO_SETUP_MARGIN = 12
