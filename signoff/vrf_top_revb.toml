@@ -141,6 +141,15 @@ to     = ["u_reset.u_vrst_sync.stage1_q", "u_reset.stage_a_q"]
 modes  = ["func"]
 reason = "vector reset pin, synchronized to vclk ahead of the reset pipeline"
 
+# In mode shift test_mode bypasses both reset synchronizers, and with scan_en
+# free the reset pins reach the logic's synchronous clears directly. The
+# tester holds each reset steady while it shifts and captures.
+[[crossing]]
+scheme = "other"
+from   = ["prst_n", "vrst_n"]
+modes  = ["shift"]
+reason = "reset pins through the test-mode bypass of the synchronizers, held steady by the tester in mode shift"
+
 # Scan data reaches the slices' chains, which capture it only while scan_en
 # shifts. Mode func holds scan_en low.
 [[crossing]]
