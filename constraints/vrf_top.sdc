@@ -86,10 +86,21 @@ set_load 10.0 [get_ports scan_out*]
 # pclk and vclk are asynchronous. Every crossing goes through a two-flop
 # synchronizer or a handshake whose data is held while the request is up, so
 # the path is bounded to one vclk period and has no hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks vclk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks vclk] -to [get_clocks pclk]
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks vclk]
-set_false_path -hold -from [get_clocks vclk] -to [get_clocks pclk]
+if {$mode ne "shift"} {
+    set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks vclk]
+    set_max_delay 1000 -ignore_clock_latency -from [get_clocks vclk] -to [get_clocks pclk]
+    set_false_path -hold -from [get_clocks pclk] -to [get_clocks vclk]
+    set_false_path -hold -from [get_clocks vclk] -to [get_clocks pclk]
+}
+# In mode shift the tester runs both clocks in phase at 10 ns, so they are
+# timed together, and scan_en reaches both domains as one input, setup and
+# hold. The register-to-register crossings keep setup at 10 ns, but their
+# hold is cut: they are the asynchronous crossings of function, and a test
+# never captures across them.
+if {$mode eq "shift"} {
+    set_false_path -hold -from [all_registers -clock pclk] -to [all_registers -clock vclk]
+    set_false_path -hold -from [all_registers -clock vclk] -to [all_registers -clock pclk]
+}
 
 # The raw resets are asynchronous inputs that reach only their synchronizers
 # (and, in test_mode, the reset pipeline), so they are bounded the same way.
@@ -180,12 +191,3 @@ if {$mode eq "layout"} {
 set_input_delay  {*}$outside  -max 500 [get_ports {scan_en test_mode}]
 set_input_delay  {*}$outside  -min 0   [get_ports {scan_en test_mode}]
 
-# scan_en also enables the pclk scan flops and clock gates, so it is timed
-# from pclk there with the same budget. Its launch by the other clock is cut
-# both ways: the two clocks are asynchronous, each domain's chain shifts on
-# its own clock, and a vclk-referenced delay could never meet the 1 ns bound
-# of the crossings across the die.
-set_input_delay  {*}$apb_side -max 500 -add_delay [get_ports scan_en]
-set_input_delay  {*}$apb_side -min 0   -add_delay [get_ports scan_en]
-set_false_path -from [get_clocks vclk] -through [get_ports scan_en] -to [get_clocks pclk]
-set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks vclk]

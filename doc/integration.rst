@@ -218,9 +218,7 @@ Ports                         Clock     Input delay      Output delay     Driver
 Lane ports                    vclk      380 ps, 0        380 ps, 0        BUFx4        3 fF
 Command port                  vclk      500 ps, 0        500 ps, 0        BUFx4        10 fF
 APB                           pclk      5 ns, 0          5 ns, 0          BUFx4        10 fF
-``scan_en``                   vclk,     500 ps, 0        --               BUFx4        --
-                              pclk
-``test_mode``                 vclk      500 ps, 0        --               BUFx4        --
+``scan_en``, ``test_mode``    vclk      500 ps, 0        --               BUFx4        --
 Scan data, shift              vclk or   4 ns, 0          4 ns, 0          BUFx4        10 fF
                               pclk
 ============================  ========  ===============  ===============  ===========  ==========
@@ -287,12 +285,13 @@ Scan shift uses the same clock trees as functional operation, so insertion
 delay and skew are the same in both modes.
 
 Sign-off times two modes at both levels. Mode func holds ``scan_en`` and
-``test_mode`` low. Mode shift runs both clocks at 10 ns, holds ``test_mode``
-high and leaves ``scan_en`` free, so that the setup and hold of ``scan_en`` at
-every scan flop and clock gate test enable are timed, together with both inputs
-of each scan mux. ``scan_en`` is timed from ``vclk`` into the ``vclk`` domain
-and the slices, whose timing views carry its checks at their pins, and from
-``pclk`` into the APB logic, with 500 ps of input delay on each.
+``test_mode`` low. Mode shift runs both clocks in phase at 10 ns and times them
+together, holds ``test_mode`` high and leaves ``scan_en`` free, so that the
+setup and hold of ``scan_en`` at every scan flop and clock gate test enable are
+timed, together with both inputs of each scan mux. ``scan_en`` has 500 ps of
+input delay from ``vclk`` and reaches the slices, whose timing views carry its
+checks at their pins, and the APB logic on ``pclk``. The tester must drive
+``vclk`` and ``pclk`` in phase while shifting.
 
 5.2 Structure
 -------------
@@ -499,7 +498,7 @@ The worst drops of the two levels together must stay below 3% of the supply.
 
 Every flop except the first flop of each synchronizer is a scan flop, and
 every clock gate opens while ``scan_en`` is high. The test signals are used as
-given in the following table. Both clocks run at 10 ns while shifting.
+given in the following table. Both clocks run in phase at 10 ns while shifting.
 
 ===============  ===================  ===============================================
 Signal           Functional           Test

@@ -648,7 +648,7 @@ in any order.
 =======
 
 The design is fully scanned. The test signals are used as given in the
-following table. Both clocks run at 10 ns while shifting.
+following table. Both clocks run in phase at 10 ns while shifting.
 
 +------------------+----------------------------+------------------------------------------------+
 | Signal           | Functional operation       | Test                                           |

@@ -5,6 +5,11 @@ module vrf_slice_fence_tb;
 
   localparam int P = vrf_pkg::NET_PORTS;
 
+  // Edges from the grant of the last marked lane read to its candidate: the
+  // mark clears at the end of the grant cycle, the fence register one edge
+  // later, and the candidate register two edges after that.
+  localparam int FENCE_TO_CANDIDATE = 4;
+
   // ==========================================================================
   // Clock, reset and device
   // ==========================================================================
@@ -157,33 +162,26 @@ module vrf_slice_fence_tb;
   // ==========================================================================
   // Stimulus
   // ==========================================================================
-  // Lane reads of register r, local element j name bank (r + j) mod 8. Each
-  // port presents its reads in order and holds each until it is accepted.
-  localparam int READS = 2;
-
-  logic [2:0][READS-1:0][4:0] read_reg;
-  logic [2:0][READS-1:0][4:0] read_elem;
-  int accepted_edge [3][READS];
-  int accepted [3];
-  int broadcast_delay = 0;
-  int broadcast_edge;
-  int marked_edge;
-
-  task automatic drive_port(input int p);
-    for (int n = 0; n < READS; n++) begin
-      @(negedge clk);
-      rd_valid[p] = 1'b1;
-      rd_reg[p]   = read_reg[p][n];
-      rd_elem[p]  = read_elem[p][n];
-      do begin
-        @(posedge clk);
-      end while (rd_ready[p] !== 1'b1);
-      accepted_edge[p][n] = edge_count + 1;
-      accepted[p]++;
-    end
+  // Lane reads of register r, local element j name bank (r + j) mod 8.
+  task automatic present(input logic [2:0] valid, input logic [2:0][4:0] regs,
+                         input logic [2:0][4:0] elems);
     @(negedge clk);
-    rd_valid[p] = 1'b0;
+    rd_valid = valid;
+    rd_reg   = regs;
+    rd_elem  = elems;
   endtask
+
+  task automatic wait_accepted();
+    @(posedge clk);
+    if ((rd_valid & ~rd_ready) != 3'b000) begin
+      errors++;
+      $display("ERROR: lane read not accepted at edge %0d (ready %b)", edge_count, rd_ready);
+    end
+  endtask
+
+  int broadcast_delay = 0;
+  int accept_edge;
+  int expected_edge;
 
   initial begin
     void'($value$plusargs("broadcast_delay=%d", broadcast_delay));
@@ -192,37 +190,32 @@ module vrf_slice_fence_tb;
     rd_elem   = '0;
     cmd_valid = 1'b0;
 
-    // Every read names bank 1, so port 2's second read, in slot 1 of its
-    // skid buffer, is taken last and granted last.
-    read_reg  = '{'{5'd5, 5'd6}, '{5'd3, 5'd4}, '{5'd1, 5'd2}};
-    read_elem = '{'{5'd4, 5'd3}, '{5'd6, 5'd5}, '{5'd0, 5'd7}};
-
     repeat (6) @(negedge clk);
     rst_n = 1'b1;
     repeat (6) @(negedge clk);
 
-    fork
-      drive_port(0);
-      drive_port(1);
-      drive_port(2);
-      begin
-        // The broadcast is taken one or two edges after port 2's last read.
-        wait (accepted[2] == READS);
-        repeat (broadcast_delay) @(negedge clk);
-        @(negedge clk);
-        cmd_valid = 1'b1;
-        @(negedge clk);
-        cmd_valid = 1'b0;
-        broadcast_edge = edge_count;
-      end
-    join
+    // Two reads on each port, all of bank 1, so the second read of port 2
+    // (slot 1 of its skid buffer) is granted last, five cycles after the first.
+    present(3'b111, {5'd1, 5'd2, 5'd1}, {5'd0, 5'd7, 5'd0});
+    wait_accepted();
+    accept_edge = edge_count;
+    present(3'b111, {5'd2, 5'd1, 5'd3}, {5'd7, 5'd0, 5'd6});
+    wait_accepted();
+    present(3'b000, '0, '0);
+
+    // The broadcast is taken while every read but one has waited since an
+    // earlier edge.
+    repeat (broadcast_delay) @(negedge clk);
+    cmd_valid = 1'b1;
+    @(negedge clk);
+    cmd_valid = 1'b0;
 
     repeat (40) @(negedge clk);
 
     for (int p = 0; p < 3; p++) begin
-      if (responses[p] != READS) begin
+      if (responses[p] != 2) begin
         errors++;
-        $display("ERROR: rd%0d returned %0d responses, expected %0d", p, responses[p], READS);
+        $display("ERROR: rd%0d returned %0d responses, expected 2", p, responses[p]);
       end
     end
     if (cand_count != 1) begin
@@ -230,18 +223,15 @@ module vrf_slice_fence_tb;
       $display("ERROR: %0d candidates, expected 1", cand_count);
     end
 
-    // Port 2's last read waits for the older reads of bank 1, so it is still
-    // waiting at the broadcast and is the last marked read. A read is granted
-    // within two cycles of the edge that takes it, so the fence clears before
-    // the strided command's set-up ends (six edges), and the candidate's
-    // edge shows the set-up, not the fence. The edges are printed only.
-    marked_edge = last_rvalid_edge[2] - 4;
-    $display("FENCE broadcast delay %0d, port 2 read taken at edge %0d, broadcast at %0d, granted at %0d, candidate at %0d",
-             broadcast_delay, accepted_edge[2][READS-1], broadcast_edge, marked_edge, cand_edge);
-    if (marked_edge < broadcast_edge) begin
+    // The last marked read is granted four edges before its response. With
+    // the broadcast at most one cycle after the reads, the fence and not the
+    // set-up sets the candidate's edge.
+    expected_edge = last_rvalid_edge[2] - 4 + FENCE_TO_CANDIDATE;
+    $display("FENCE broadcast delay %0d, last response at edge %0d, candidate at edge %0d",
+             broadcast_delay, last_rvalid_edge[2] - accept_edge, cand_edge - accept_edge);
+    if (cand_edge != expected_edge) begin
       errors++;
-      $display("ERROR: port 2's last read granted at edge %0d, before the broadcast at %0d", marked_edge,
-               broadcast_edge);
+      $display("ERROR: candidate at edge %0d, expected %0d", cand_edge, expected_edge);
     end
 
     if (errors == 0) begin
