@@ -26,8 +26,10 @@ start  = "build/flow/vrf_slice/results/asap7/vrf_slice/base/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
     "u_addr_gen.*[8]$_DFF*",
+    "_32523_",
+    "_32531_",
 ]
-reason = "revision B is a functional ECO on the routed revision A slice: the segment mask of eco/revb_slice_segment_mask.patch, with new cells placed around held ones"
+reason = "revision B is a functional ECO on the routed revision A slice: the segment mask of eco/revb_slice_segment_mask.patch, with new cells placed around held ones; the ECO sweeps the two inverters of revision A (_32523_, _32531_) that drove cand_zero[0] and cand_zero[1] and nothing else"
 
 # ============================================================================
 # Modes
