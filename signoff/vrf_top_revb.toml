@@ -31,7 +31,15 @@ gds   = "build/flow/vrf_top_revb/results/asap7/vrf_top/base/6_final.gds"
 [frozen]
 start  = "build/flow/vrf_top/results/asap7/vrf_top/base/6_final.def"
 keep   = ["ports", "clock_tree", "pins", "pin_order", "outline", "placement"]
-reason = "functional ECO of revision B (retried slots rank first) on revision A's routed top: the class order's tie cell is rebuilt as the other kind on its own site, so no cell moves"
+except = [
+    "hold15129", "hold15145", "hold15234", "hold15860", "hold15925",
+    "hold15949", "hold16173", "hold16263", "hold39564", "hold40011",
+    "hold40268", "hold40714", "hold40948", "hold41246", "hold41373",
+    "hold41386", "hold41523", "hold41745", "hold42009", "hold49394",
+    "hold50300", "hold50406", "hold50675", "hold51445", "hold51463",
+    "input1367", "input444",
+]
+reason = "functional ECO of revision B (retried slots rank first) on revision A's routed top: the class order's tie cell is rebuilt as the other kind on its own site; the hold round on revision B's slice views swaps delay cells, and the legalizer moves 25 hold buffers and 2 input buffers beside them"
 
 # ============================================================================
 # Modes
