@@ -18,7 +18,14 @@ proved the selector equal to its former form in both revisions by induction,
 compared them over 200,000 random cycles, and ran the directed retry cases of
 tests/unit/vrf_selector_cases_tb.sv, all without a fault. Row 28 is a gap
 of release 1.1 at the register interface: both revisions read the same ID
-word.
+word. Rows 29 to 32 are faults of release 1.2 that verification at the top's
+ports and a review of the timing modes found, rows 33 to 38 come from the
+review of their repair, the read admission and the changed read hold
+(sections 4.2 and 4.5 of the specification), and row 39 is a fixed bench that
+the repair of row 30 contradicts. That review also worked the
+latency bound for every placement of three waiting reads on one bank, the
+stream table, forwarding, the reset and starvation of every port, and showed
+no fault there.
 The following table gives each case, its severity, the fix as the design now
 stands and the bench run, model run or flow run that covers it.
 
@@ -228,4 +235,78 @@ stands and the bench run, model run or flow run that covers it.
 |     | for segment reads.               |          |                                    | equiv, rtl, frozen); own checks  |
 |     |                                  |          |                                    | ``make top-metal-compare``,      |
 |     |                                  |          |                                    | ``make top-metal-count``         |
++-----+----------------------------------+----------+------------------------------------+----------------------------------+
+| 29  | An access cut off by a pclk      | High     | The APB response stands one cycle, | ``make unit``                    |
+|     | reset leaves its completion      |          | and a waiting access whose master  | (``vrf_apb_reset_tb``), ``make   |
+|     | standing, and the next master's  |          | left it raises none (interface     | unit-fail-once``                 |
+|     | access takes it: with prst_n     |          | specification, section 7.2).       |                                  |
+|     | falling 0.5 ns after the setup   |          |                                    |                                  |
+|     | edge of an ID read, a read of    |          |                                    |                                  |
+|     | ELEMENTS (200) returns           |          |                                    |                                  |
+|     | 0x5652_0001 with no wait state.  |          |                                    |                                  |
++-----+----------------------------------+----------+------------------------------------+----------------------------------+
+| 30  | rd0 to rd2 read elements 0 and   | High     | Read admission: a read port takes  | ``make unit``                    |
+|     | then 8 of v2, v10 and v18, all   |          | a request only if its waiting read | (``vrf_read_latency_tb``,        |
+|     | in bank 2: rd1's second read has |          | is the oldest of its bank (section | latency and ``ready`` in every   |
+|     | latency 7 and rd2's 8, against   |          | 4.5).                              | cycle), ``make unit-fail-once``, |
+|     | the limit of 6.                  |          |                                    | ``+test=latency``                |
++-----+----------------------------------+----------+------------------------------------+----------------------------------+
+| 31  | Gathers whose index reads wait   | High     | Permute and index reads count only | ``make unit``                    |
+|     | behind permute source reads of   |          | the cycles that lane reads take    | (``vrf_read_hold_tb``,           |
+|     | one bank hold a lane's read      |          | their bank (section 4.2).          | ``vrf_addr_gen_unit_tb``),       |
+|     | ports for 301 to 466 cycles      |          |                                    | ``make unit-fail-once``          |
+|     | while its reads name other       |          |                                    |                                  |
+|     | banks.                           |          |                                    |                                  |
++-----+----------------------------------+----------+------------------------------------+----------------------------------+
+| 32  | Both signed-off modes hold       | Medium   | Mode shift leaves ``scan_en`` free | Sign-off slack, mode shift, of   |
+|     | ``scan_en`` by case analysis, so |          | at both levels and times both      | all five configurations          |
+|     | no path from it is timed, and    |          | clocks together, and the slice's   |                                  |
+|     | its 500 ps budget is checked by  |          | views carry its checks (section    |                                  |
+|     | nothing.                         |          | 8).                                |                                  |
++-----+----------------------------------+----------+------------------------------------+----------------------------------+
+| 33  | Each read port holds at most one | Low      | None. The read and write-back      | --                               |
+|     | waiting read, so the second skid |          | ports keep one skid buffer, age    |                                  |
+|     | entry of a read port is used     |          | matrix and interlock structure     |                                  |
+|     | only in alternation with the     |          | (section 4.5).                     |                                  |
+|     | first.                           |          |                                    |                                  |
++-----+----------------------------------+----------+------------------------------------+----------------------------------+
+| 34  | A second admission term (reads   | Medium   | The term is removed from the RTL   | ``vrf_read_latency_tb`` (the     |
+|     | of the most named bank less one, |          | and the documents.                 | term is still checked)           |
+|     | plus lower ports taken, at most  |          |                                    |                                  |
+|     | 2) follows from the first and    |          |                                    |                                  |
+|     | never changes ``ready``, yet     |          |                                    |                                  |
+|     | lengthened the path from the     |          |                                    |                                  |
+|     | lane pins to ``ready``.          |          |                                    |                                  |
++-----+----------------------------------+----------+------------------------------------+----------------------------------+
+| 35  | The documents counted a permute  | Medium   | The next read of each network      | ``vrf_read_hold_tb``             |
+|     | read's losses differently (any   |          | input counts, in every cycle in    |                                  |
+|     | queued read against the next     |          | which a lane read takes its bank,  |                                  |
+|     | read of an input, a loss shared  |          | and the hold occurs only while a   |                                  |
+|     | with a lower permute read), so   |          | permute runs (interface            |                                  |
+|     | the hold was not one rule.       |          | specification, section 4.1).       |                                  |
++-----+----------------------------------+----------+------------------------------------+----------------------------------+
+| 36  | Interface specification 5.4 said | Low      | The row names the read hold.       | --                               |
+|     | that lane access to other        |          |                                    |                                  |
+|     | registers is affected only by    |          |                                    |                                  |
+|     | bank waits, which the read hold  |          |                                    |                                  |
+|     | contradicts.                     |          |                                    |                                  |
++-----+----------------------------------+----------+------------------------------------+----------------------------------+
+| 37  | The lane model has two read      | Medium   | The model takes three read ports   | ``make model``                   |
+|     | ports and no admission, so a     |          | and the admission, with a run that | (``lane_admission``,             |
+|     | wait of two cycles and the       |          | switches it off (section 13).      | ``lane_no_admission``)           |
+|     | three-port tie cannot be         |          |                                    |                                  |
+|     | reached.                         |          |                                    |                                  |
++-----+----------------------------------+----------+------------------------------------+----------------------------------+
+| 38  | The path from the lane pins      | Low      | A row in section 12.2, met by the  | Sign-off slack of ``vrf_slice``  |
+|     | through the bank decode and the  |          | slice's layout.                    |                                  |
+|     | age compare to the read          |          |                                    |                                  |
+|     | ``ready`` registers has no       |          |                                    |                                  |
+|     | budget.                          |          |                                    |                                  |
++-----+----------------------------------+----------+------------------------------------+----------------------------------+
+| 39  | The fixed slice fence bench      | Medium   | None in the bench, which is a      | signoff/pending                  |
+|     | takes two reads of bank 1 on     |          | fixed file. The read admission     |                                  |
+|     | every read port at two           |          | keeps the limit of 6, so the bench |                                  |
+|     | successive edges, and the last   |          | fails, and the slice's coverage    |                                  |
+|     | is granted five cycles after it  |          | and mutants checks are pending.    |                                  |
+|     | is taken (latency 8).            |          |                                    |                                  |
 +-----+----------------------------------+----------+------------------------------------+----------------------------------+

@@ -49,21 +49,21 @@ empty, and the chip must supply the bank layout under the cell name
 ``fakeregfile_128x64``.
 
 Figures that depend on the outline, the placement or the routing stand in the
-tables marked "Layout figures", each with the run that made it. The outline,
-pin, supply pin, clock arrival and spare cell figures come from the build of
-commit 1bbf763 (both levels to GDS, revision B of both and the views), which
-has the outline of release 1.1. Commit 74b212c then swaps 17 of the top's
-cells to SLVT for revision B's class-order paths ahead of the hold ECO,
-whose delay cells then differ a little; the outline, the pins and the clock
-tree stay as given. The figures that only a whole sign-off run gives (slack,
-flat timing, IR drop, power, scan flop and ECO counts) come from the release
-run of release 1.2 (``make signoff`` with ``--release`` on a fresh clone of
-commit c8b50fd), whose layouts include that step. For the four
-configurations that release 1.1 shares with it, that run gave the figures
-of release 1.1's run (commit 9b646d4). Where the tables give revision B's
-top, the figures are those of its placed-cell step (``vrf_top_revb``) and
-hold for its metal step (``vrf_top_revb_metal``) as well, unless a note says
-otherwise.
+tables marked "Layout figures", each with the run that made it. Release 1.3
+lays both levels out again from the mended RTL with the floorplan, pin and
+grid scripts of release 1.2, so the outline, pin and supply pin figures, from
+the build of commit 1bbf763, are expected to hold. The dies of release 1.3
+have the same sizes (slice 92.016 x 164.160 um, top 869.184 x 295.920 um),
+but its pin places were not compared with those of that build. The timing figures of section 4 come from the sign-off runs and
+``make checks`` of release 1.3 (the build of commit 618ecb3,
+runs/faults_1_2.rst). The clock arrival, IR drop, power, scan flop, ECO and
+spare cell figures of sections 5 to 10 were measured on the layouts of
+release 1.2 (the build of commit 1bbf763 and the release run of commit
+c8b50fd) and were not measured again on those of release 1.3, whose slices
+carry the read admission and whose top ends with a setup stage, so they can
+differ slightly. Where the tables give revision B's top, the figures are
+those of its placed-cell step (``vrf_top_revb``) and hold for its metal step
+(``vrf_top_revb_metal``) as well, unless a note says otherwise.
 
 2. Outline and Orientation
 ==========================
@@ -237,10 +237,10 @@ beside the pins, and -30 ps of hold on its lane inputs once the clock tree is
 built. They matter to the chip only through the slice's timing views.
 
 The results at the budgets are given in the following table, from the whole
-sign-off runs of the release run of commit c8b50fd (worst slack over every
-endpoint, setup at SS and hold at FF, mode func unless noted) and from flat
-timing of the top with its eight routed slices (``make checks`` in the same
-run).
+sign-off runs of release 1.3 on the build of commit 618ecb3 (worst slack over
+every endpoint, setup at SS and hold at FF, mode func unless noted) and from
+flat timing of the top with its eight routed slices (``make checks`` on the
+same build). Revision B's top had not been signed off on that build.
 
 Layout figures: timing at the budgets
 -------------------------------------
@@ -248,18 +248,18 @@ Layout figures: timing at the budgets
 ==============================  ============  ============  ============  ============
 Figure                          Slice A       Slice B       Top A         Top B
 ==============================  ============  ============  ============  ============
-Setup, SS                       +39.3 ps      +35.9 ps      +8.4 ps       +7.7 ps
-Hold, FF                        +18.5 ps      +18.5 ps      +3.1 ps       +6.1 ps
-Setup, SS, mode shift           +4674.0 ps    +4673.9 ps    +544.7 ps     +544.7 ps
-Flat timing, setup, slow        as top A      as top B      +8.7 ps       +8.7 ps
-Flat timing, hold, fast         as top A      as top B      +18.7 ps      +18.8 ps
-Timed endpoints                 29,024        29,080        61,257        61,257
+Setup, SS                       +36.4 ps      +27.4 ps      +4.3 ps       not run
+Hold, FF                        +17.6 ps      +17.6 ps      +4.6 ps       not run
+Setup, SS, mode shift           +4677.8 ps    +4675.2 ps    +397.4 ps     not run
+Hold, FF, mode shift            +17.6 ps      +17.6 ps      +4.6 ps       not run
+Flat timing, setup, slow        as top A      as top B      +8.3 ps       not run
+Flat timing, hold, fast         as top A      as top B      +14.0 ps      not run
+Timed endpoints                 35,848        35,918        74,193        not run
 ==============================  ============  ============  ============  ============
 
-Revision B's metal step, the handed-over top, has the figures of top B
-but for setup at SS in mode shift, +271.9 ps, on the reset input's path
-into bit 0 of the APB read data through its new wires (section 9.3). Flat
-timing of revision B runs on the metal step's layout.
+In mode shift ``scan_en`` itself has +34.9 ps of hold at FF into the slice's
+scan flops and +31.1 ps into the top's, and +9.04 ns (slice) and +6.50 ns
+(top) of setup at SS.
 
 5. Clocks
 =========

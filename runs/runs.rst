@@ -68,6 +68,15 @@ without fillers.
 |     | run 9, slice_id    | 190.08    |        |          |         |          |       |        | closing    |
 |     | budget 250 ps      |           |        |          |         |          |       |        | run        |
 +-----+--------------------+-----------+--------+----------+---------+----------+-------+--------+------------+
+| 11  | Final, GDS, views; | 89.86 x   | +36.4  | 0        | +17.6   | --       | 0     | 45.7%  | sign-off,  |
+|     | read admission and | 162.00    |        |          |         |          |       |        | whole,     |
+|     | read hold mended   |           |        |          |         |          |       |        | record     |
+|     | (5f737f6)          |           |        |          |         |          |       |        |            |
++-----+--------------------+-----------+--------+----------+---------+----------+-------+--------+------------+
+| 12  | Revision B ECO on  | 89.86 x   | +27.4  | 0        | +17.6   | --       | 0     | not    | sign-off,  |
+|     | run 11 (c61833b)   | 162.00    |        |          |         |          |       | read   | whole,     |
+|     |                    |           |        |          |         |          |       |        | record     |
++-----+--------------------+-----------+--------+----------+---------+----------+-------+--------+------------+
 
 The records are the following files:
 
@@ -81,6 +90,7 @@ The records are the following files:
 * Run 8: eco_slice_revb.rst
 * Runs 9 and 10: release_1_0.rst (commit 94cfe49), with slice_m4_wires.rst and
   eco_slice_revb.rst, section 8
+* Runs 11 and 12: faults_1_2.rst
 
 2. Top
 ------
@@ -224,6 +234,14 @@ timed by their Liberty views. Area is the die.
 |     | c8b50fd, release   | 295.9     |        |          | (FF)    |          |       |            | whole,     |
 |     | 1.2 (revision A)   |           |        |          |         |          |       |            | release    |
 +-----+--------------------+-----------+--------+----------+---------+----------+-------+------------+------------+
+| 31  | Mended RTL         | 869.2 x   | -0.6   | -0.6     | --      | --       | 0     | 257,208    | sign-off,  |
+|     | (c5227e5), two     | 295.9     |        |          |         |          |       |            | slack only |
+|     | hold ECO rounds    |           |        |          |         |          |       |            | (top_q2)   |
++-----+--------------------+-----------+--------+----------+---------+----------+-------+------------+------------+
+| 32  | Setup ECO stage at | 869.2 x   | +4.3   | 0        | +4.6    | --       | 0     | 257,208    | sign-off,  |
+|     | 12 ps (bb49e01),   | 295.9     |        |          | (FF)    |          |       |            | whole,     |
+|     | modes of 5f737f6   |           |        |          |         |          |       |            | record     |
++-----+--------------------+-----------+--------+----------+---------+----------+-------+------------+------------+
 
 The records are runs/top_density.rst (runs 0 and 0a and the band height),
 runs/top_layout_01.rst (runs 1 to 3), runs/top_layout_02.rst (runs 4 to 8),
@@ -231,6 +249,6 @@ runs/top_signoff_whole.rst (run 9), runs/top_flat_timing.rst (runs 10 and
 11, two attempts at the lane input windows, and runs 13 to 15 at commit
 19af370, the slice's hold budget), runs/top_layout_03.rst (run
 12, the supply grid) runs/top_signoff_whole.rst, section 5 (run 16) and runs/eco_top_revb.rst,
-section 7 (run 17), runs/top_reshape.rst (runs 18 and 22 to 27), runs/release_1_1.rst (run 28), runs/eco_top_revb_metal.rst (run 29, revision B's top), runs/release_1_2.rst (run 30) and runs/release_1_0.rst
+section 7 (run 17), runs/top_reshape.rst (runs 18 and 22 to 27), runs/release_1_1.rst (run 28), runs/eco_top_revb_metal.rst (run 29, revision B's top), runs/release_1_2.rst (run 30), runs/faults_1_2.rst (runs 31 and 32) and runs/release_1_0.rst
 (runs 19 and 20, commit 94cfe49, and run 21). Cell area in runs 9, 16 and 17 is the top's
 own standard cells, without the slices.

@@ -17,82 +17,80 @@ rewires three spare gates (runs/eco_top_revb_metal.rst).
 
 ![Routed top with its eight slices](runs/top_layout.png)
 
-Release 1.2 is **signed off** at both levels of both revisions, with
-revision B's top handed over from its metal step, the top at 2.94 to 1
-(869.184 x 295.920 um) on a slice of 92.016 x 164.160 um. Its release run
-(`make signoff` with `--release` on a fresh clone of commit c8b50fd,
-runs/release_1_2.rst) gave the following verdicts.
+Release 1.3 mends three faults that verification of release 1.2 found at the
+top's ports, in both revisions, and times `scan_en` in mode shift, and lays
+both levels out again from the mended RTL (runs/faults_1_2.rst):
+
+* an APB access cut off by a pclk reset no longer hands its response to the
+  next access (the response stands one cycle, and an abandoned access raises
+  none);
+* a lane read port takes a request only if it can be granted within two
+  cycles, so every accepted read returns within 6 cycles for any traffic
+  (release 1.2 returned some reads after 7 or 8);
+* permute and index reads hold the lane's read ports only for the cycles that
+  lane reads take their bank (release 1.2 held them for hundreds of cycles
+  behind permute source reads);
+* mode shift leaves `scan_en` free and times both clocks together, so its
+  setup and hold at every scan flop and clock gate are signed off.
+
+The sign-off runs of the build of commit 618ecb3 gave the following
+verdicts.
 
 | Configuration | Verdict | Notes |
 |---|---|---|
-| vrf_slice | SIGNOFF PASS, 28 checks | setup +39.3 ps (SS), hold +18.5 ps (FF), IR drop 0.213%, 45.7% routed |
-| vrf_top | SIGNOFF PASS, 29 checks | setup +8.4 ps (SS), hold +3.1 ps (FF), IR drop 1.583% |
-| vrf_slice_revb | SIGNOFF PASS, 29 checks | setup +35.9 ps (SS), hold +18.5 ps (FF), IR drop 0.213%, 45.8% routed |
-| vrf_top_revb | SIGNOFF PASS, 30 checks | revision B's placed-cell step, the metal step's start: setup +7.7 ps (SS), hold +6.1 ps (FF), IR drop 1.584%; frozen check passed (ports, pins, outline, placement and clock tree of revision A kept) |
-| vrf_top_revb_metal | SIGNOFF PASS, 30 checks | revision B's handed-over top after its metal step, ID 0x5652_0002: setup +7.7 ps (SS), hold +6.1 ps (FF), IR drop 1.584%; frozen check passed (base layers, ports, pins, outline, clock tree, and M5 to M9, V4 to V8 unchanged; 7 nets routed again) |
-| make checks, port-clocks | every check passed | scan flush, four-state, utilization, SLVT (both revisions), channels, aspect (2.94 to 1), flat timing of both revisions (B on its metal step), ECO counts with the metal step's count and net compare, spare cells, views check, feed points; port clocks written |
+| vrf_slice | SIGNOFF OPEN, 26 checks passed | open: coverage, mutants (the fixed fence bench, below); setup +36.4 ps (SS), hold +17.6 ps (FF), mode shift setup +4.68 ns, IR drop 0.213% |
+| vrf_top | SIGNOFF OPEN, 28 checks passed | open: levels (the slice is OPEN); setup +4.3 ps (SS), hold +4.6 ps (FF), mode shift setup +397.4 ps and hold +4.6 ps, IR drop 1.582%, 550.9 mW |
+| vrf_slice_revb | SIGNOFF OPEN, 27 checks passed | open: coverage, mutants; setup +27.4 ps (SS), hold +17.6 ps (FF), IR drop 0.213%; frozen check passed |
+| vrf_top_revb | not run on this build by the time of this commit | its whole run follows vrf_top's; the ECO count passes (60 cells, 33 gates) |
+| vrf_top_revb_metal | not run on this build by the time of this commit | the metal step rebuilt as in release 1.2: 3 spare gates, 0 cells added or moved |
+| make checks | passed so far: scan flush of the slice and the top (66,085 flops in 40 chains), four-state outputs, slice utilization 45.7%, SLVT 4.1% / 15.7%, channels 10.368 um, aspect 2.94 to 1, flat timing (setup +8.3 ps slow, hold +14.0 ps fast), ECO counts; revision B's checks and port-clocks were still running at this commit | |
 
-The record check passed in each run, so every main figure of runs/signoff.csv
-was reproduced within 2%. The rows of the first four configurations are
-those that release 1.1's run compared against, and those of
-vrf_top_revb_metal come from its record run on the build of commit cd49cee
-(runs/eco_top_revb_metal.rst, section 6). The first four configurations'
-layouts are built by the same sources and scripts as in release 1.1, and
-their figures are release 1.1's.
+Nothing of release 1.3 is signed off yet. The slice configurations end
+SIGNOFF OPEN, and vrf_top passes every check but levels, which is open only
+because its slice is. The slice configurations end SIGNOFF OPEN: their coverage and mutants checks
+run the fixed slice fence bench (tb/vrf_slice_fence_tb.sv), which takes two
+reads of bank 1 on every read port at two successive edges and so demands a
+read latency of 8, and fails under the read admission that the requirement
+of 6 needs. Both checks stand in signoff/pending with that reason. Every other
+check of both slices passes. The slice's surviving mutants of the earlier
+closing run are still open as well (signoff/pending).
 
-Release 1.1 (commit 4fe557e) signed off the first four configurations, with
-revision B's ID word still at 0x5652_0001. Release 1.2 adds the revision
-field of the ID word (doc/interface.rst, section 6.1) and makes revision B's
-in metal and vias alone: three spare gates of the top are rewired, no cell
-is added or moved, and only the seven touched nets are routed again
-(runs/eco_top_revb_metal.rst).
-
-Release 1.0 (commit 0b842e5) signed off the same design with the top at 2.39
-to 1 (765.504 x 319.950 um), which missed the specification's three to one.
-Release 1.1 reached the ratio with a wider slice, the top's clock gates
-cloned per column, a 120 um spine band set by the channel-density check, the
-pass control's launch decision restructured so that the far slices' ready
-bits arrive last (proved equal to the frozen RTL), a two-round hold ECO at
-the top, and a Vt step for revision B's class-order paths
-(runs/top_reshape.rst).
-
-The slice's surviving mutants are still open (signoff/pending). Of the
-closing run's survivors, mutant 92 is now caught by a slice bench of the
-permute fence; the others are refuted by the equivalence tool with the
-slice's inputs free, from free registers and from reset (93 is undecided),
-and none shows at a slice port under inputs that the top can drive
-(runs/slice_mutants.rst).
+Earlier releases: release 1.2 (commit 875d175) signed off all five
+configurations with the faults above; release 1.1 (commit 4fe557e) the first
+four, with revision B's ID word at 0x5652_0001; release 1.0 (commit 0b842e5)
+the same design with the top at 2.39 to 1. Each stays reproducible from its
+commit, and a build of release 1.3 no longer gives their layouts, since the
+RTL, the constraints and the top's ECO stages changed. Every ECO script and
+patch of revision B (eco/) and its metal step run again on the new layouts,
+so none is out of use.
 
 ## Targets
 
 The following table gives each target of the specification with the figures
-of release 1.0 (runs/release_1_0.rst) and of releases 1.1 and 1.2 (the
-release runs of commits 9b646d4 and c8b50fd, runs/release_1_1.rst and
-runs/release_1_2.rst), which gave the same figures for the four
-configurations they share. Where revisions A and B differ, both are given as
-A / B; revision B's top figures of release 1.2 hold both for its placed-cell
-step and for its metal step.
+of release 1.2 (its release run of commit c8b50fd, runs/release_1_2.rst) and
+of release 1.3 (the sign-off runs and `make checks` on the build of commit
+618ecb3, runs/faults_1_2.rst). Where revisions A and B differ, both are
+given as A / B.
 
-| Target | Specification | Release 1.0 | Releases 1.1 and 1.2 | Status |
+| Target | Specification | Release 1.2 | Release 1.3 | Status |
 |---|---|---|---|---|
-| vclk at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, setup uncertainty 30 ps | slice +42.7 / +21.8 ps, top +17.8 ps | slice +39.3 / +35.9 ps, top +8.4 / +7.7 ps | met |
-| Hold, SS/TT/FF, uncertainty 8 ps | no negative slack | slice +18.1 ps, top +3.7 ps (FF) | slice +18.5 ps, top +3.1 / +6.1 ps (FF) | met |
-| Flat timing across the hierarchy | as above | setup +14.4 / +13.9 ps (SS), hold +9.9 ps (FF) | setup +8.7 / +8.7 ps (SS), hold +18.7 / +18.8 ps (FF) | met |
-| pclk, scan shift | 100 MHz each | met at both levels in modes func and shift | same | met |
-| Port budgets | lane 380 ps, command 500 ps, APB 5 ns | held by the constraints, sdc check passes at both levels | same | met |
-| Operand read latency | at most 6 cycles pin to pin, every accepted read | 6 in the workload | 6 | met |
+| vclk at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, setup uncertainty 30 ps | slice +39.3 / +35.9 ps, top +8.4 / +7.7 ps | slice +36.4 / +27.4 ps, top +4.3 ps (A; B not yet signed off) | met for A |
+| Hold, SS/TT/FF, uncertainty 8 ps | no negative slack | slice +18.5 ps, top +3.1 / +6.1 ps (FF) | slice +17.6 / +17.6 ps, top +4.6 ps (A, FF) | met for A |
+| Flat timing across the hierarchy | as above | setup +8.7 / +8.7 ps (SS), hold +18.7 / +18.8 ps (FF) | setup +8.3 ps (SS), hold +14.0 ps (FF), revision A | met for A |
+| pclk, scan shift | 100 MHz each, setup and hold in every mode | met in modes func and shift, `scan_en` untimed (held by case analysis) | met in modes func and shift at both levels, `scan_en` timed in mode shift (slice setup +4.68 ns, hold +17.6 ps; top setup +397.4 ps, hold +4.6 ps, revision A) | met for A |
+| Port budgets | lane 380 ps, command 500 ps, APB 5 ns, `scan_en` 500 ps | held by the constraints; `scan_en` unchecked | held by the constraints, sdc check passes at both levels | met |
+| Operand read latency | at most 6 cycles pin to pin | 6 in the workload, 7 and 8 under bank conflicts (fault) | 4 to 6 for every accepted read (read admission; `vrf_read_latency_tb`, 6 in the workload) | met |
 | Permute throughput | at least 15 elements per cycle | 16.0 (spread), 15.75 (segment) | same | met |
-| Pass selection | one cycle, revision B included | top setup +17.8 ps | top setup +8.4 / +7.7 ps | met |
-| Static IR drop | 3% per rail: 0.8% slice, 2.2% top | slice 0.213%, top 1.302% | slice 0.213%, top 1.583% / 1.584% | met |
-| SLVT cells | at most 28% | slice 4.3%, top 10.2%; B not measured | slice 1.7% / 1.7%, top 15.8% / 15.8% | met |
-| Slice utilization | 46% routed | 45.4% / 45.5% | 45.7% / 45.8% | met |
+| Pass selection | one cycle, revision B included | top setup +8.4 / +7.7 ps | top setup +4.3 ps (A) | met for A |
+| Static IR drop | 3% per rail: 0.8% slice, 2.2% top | slice 0.213%, top 1.583% / 1.584% | slice 0.213% / 0.213%, top 1.582% (A) | met |
+| SLVT cells | at most 28% | slice 1.7%, top 15.8% | slice 4.1%, top 15.7% (A) | met |
+| Slice utilization | 46% routed | 45.7% / 45.8% | 45.7% (A) | met |
 | Channels between slices | at most 12 um | 10.368 um | 10.368 um | met |
 | Routing layers | slice M1 to M6, top M7 | slice M2 to M6, top M2 to M7 | same | met |
-| Die area at RTL freeze | slice at most 15,400 um2, top at most 262,000 um2 | 15,198 and 244,923 um2 | 15,105 and 257,209 um2 | met |
-| Top aspect ratio | about 3 to 1 (2.9 to 3.1) | 2.39 to 1 (765.504 x 319.950 um) | 2.94 to 1 (869.184 x 295.920 um) | met |
-| ECO budgets | under 150 gates, at most 200 cells a slice and 250 at the top added or moved | slice 82 cells (68 gates), top 1 tie cell swapped | slice 81 cells (67 gates, 14 restored registers); top 9 cells (the tie swapped, 5 hold delay cells added, 3 swapped to other delay cells), 9 gates; the metal step of release 1.2 adds and moves no cell and uses 3 spare gates | met |
-| ID word | revision in bits 7:0 (interface specification, section 6.1) | 0x5652_0001 in both revisions | 1.1: 0x5652_0001 in both; 1.2: 0x5652_0001 / 0x5652_0002, B's made in metal | met in 1.2 |
-| Cells | about 177,000 | 200,472 / 200,882 over all levels | 200,381 / 200,847 over all levels | noted |
+| Top aspect ratio | about 3 to 1 (2.9 to 3.1) | 2.94 to 1 (869.184 x 295.920 um) | same outline | met |
+| ECO budgets | under 150 gates, at most 200 cells a slice and 250 at the top added or moved | slice 81 cells (67 gates); top 9 cells, 9 gates; metal step 0 cells, 3 spares | slice 84 cells (70 gates, 14 restored registers); top 60 cells (33 gates); metal step 0 cells, 3 spares | met |
+| ID word | revision in bits 7:0 | 0x5652_0001 / 0x5652_0002, B's made in metal | same | met |
+| Cells | about 177,000 | 200,381 / 200,847 over all levels | 201,630 over all levels (A) | noted |
 
 The specification is doc/plan.rst (function, pipelines, floorplan, power
 grid, clocks) and doc/interface.rst (ports, registers and ordering rules).
@@ -117,7 +115,7 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make slice-final`, `make slice-views` | slice from synthesis to GDS, and its LEF, Liberty (slow, typical, fast), netlist, SPEF and SDC |
-| `make top-final`, `make top-views`, `make top-equiv` | top from synthesis to GDS on the slice's views, with the hold ECO stage on the routed database, its timing views, and the equivalence of the routed top with its RTL |
+| `make top-final`, `make top-views`, `make top-equiv` | top from synthesis to GDS on the slice's views, with the hold and setup ECO stages on the routed database, its timing views, and the equivalence of the routed top with its RTL |
 | `make slice-revb-gds`, `make slice-revb-views`, `make slice-revb-equiv`, `make slice-revb-count` | revision B of the slice as an ECO on the routed revision A slice (eco/slice_revb.mk), its views, its equivalence with the patched RTL, and its cell count against the budget |
 | `make top-revb-gds`, `make top-revb-views`, `make top-revb-equiv`, `make top-revb-count` | the same for the top, on the slices' revision B (eco/top_revb.mk) |
 | `make top-metal-gds`, `make top-metal-views`, `make top-metal-equiv` | revision B's metal step on its routed top (eco/top_revb_metal.mk): the ID word's revision field from spare gates, no cell added or moved, the touched nets routed on M2 to M4; its views, and its equivalence with the patched RTL |
@@ -146,23 +144,20 @@ stands in tools/.
 
 ## Release
 
+Release 1.3 is the commit that adds runs/faults_1_2.rst and this README's
+verdicts to the build of commit 618ecb3, whose sources and scripts made the
+layouts that its sign-off runs judged; later commits change only documents
+and run records. Its whole sign-off is not complete: vrf_top_revb and
+vrf_top_revb_metal had not been run on its build, and no configuration
+reaches SIGNOFF PASS while the fixed fence bench contradicts the read latency
+limit (signoff/pending).
+
 Release 1.2 is commit 875d175, which adds the release run's verdicts and
-figures (runs/release_1_2.rst) to commit c8b50fd. Its layouts are those of
-the release run, and commits after c8b50fd change only documents and run
-records. Its revision B top is the metal step (vrf_top_revb_metal).
-
-Release 1.1 is commit 4fe557e, which adds the release run's verdicts and
-figures (runs/release_1_1.rst) to commit 9b646d4. Its layouts are those of
-the release run, and commits after 9b646d4 change only documents, run
-records and the pending list. Release 1.2 builds those four layouts from
-the same sources and scripts; release 1.1 has no metal step, and its
-revision B reads ID 0x5652_0001.
-
-Release 1.0 is commit 0b842e5 (layouts of commits 94cfe49 and 4eac6dd, top
-at 765.504 x 319.950 um). It stays reproducible from its commit; a build of
-release 1.1 no longer gives its layouts, because the flow's defaults (the
-wider slice, the cloned clock gates, the 120 um band, the two-round hold
-ECO) and the pass control's RTL changed.
+figures (runs/release_1_2.rst) to commit c8b50fd. Its revision B top is the
+metal step (vrf_top_revb_metal). Release 1.1 is commit 4fe557e (the release
+run of commit 9b646d4), and release 1.0 is commit 0b842e5 (layouts of commits
+94cfe49 and 4eac6dd, top at 765.504 x 319.950 um). Each stays reproducible
+from its commit.
 
 The hand-off views of all five configurations are built by `make views`
 under build/views and are not committed (doc/integration.rst, section 1).
