@@ -240,7 +240,9 @@ The results at the budgets are given in the following table, from the whole
 sign-off runs of release 1.3 on the build of commit 618ecb3 (worst slack over
 every endpoint, setup at SS and hold at FF, mode func unless noted) and from
 flat timing of the top with its eight routed slices (``make checks`` on the
-same build). Revision B's top had not been signed off on that build.
+same build). Revision B's top had not been signed off on that build, and its
+flat timing misses setup by 1.3 ps at the slow corner, at the read admission's
+``ready`` register of slice 5 behind revision B's hold round.
 
 Layout figures: timing at the budgets
 -------------------------------------
@@ -252,8 +254,8 @@ Setup, SS                       +36.4 ps      +27.4 ps      +4.3 ps       not ru
 Hold, FF                        +17.6 ps      +17.6 ps      +4.6 ps       not run
 Setup, SS, mode shift           +4677.8 ps    +4675.2 ps    +397.4 ps     not run
 Hold, FF, mode shift            +17.6 ps      +17.6 ps      +4.6 ps       not run
-Flat timing, setup, slow        as top A      as top B      +8.3 ps       not run
-Flat timing, hold, fast         as top A      as top B      +14.0 ps      not run
+Flat timing, setup, slow        as top A      as top B      +8.3 ps       -1.3 ps
+Flat timing, hold, fast         as top A      as top B      +14.0 ps      +18.2 ps
 Timed endpoints                 35,848        35,918        74,193        not run
 ==============================  ============  ============  ============  ============
 

@@ -193,12 +193,21 @@ Its mutants check passed. The following lines are from the runs.
             fail vrf_slice: build/signoff/vrf_slice/report.json says OPEN
     SIGNOFF OPEN vrf_top (not signed off): 28 passed; open: levels
 
-``make checks`` on the same build passed, at the time of the release commit,
-the scan flush of the slice (6,672 flops in 4 chains) and of the top (66,085
-flops in 40 chains), the four-state outputs, the slice's utilization (45.7%),
-SLVT (4.1% slice, 15.7% top), channels (10.368 um), aspect (2.94 to 1), flat
-timing at every corner (setup +8.3 ps slow, hold +14.0 ps fast) and the ECO
-counts of both levels. Its revision B checks were still running. CI (.ci/run
+``make checks`` on the same build failed at one check, the flat timing of
+revision B at the slow corner: setup -1.3 ps at the ``ready`` register of
+read port 1 of slice 5, on the read admission's path from the lane pins.
+Revision B's hold round swaps delay cells on the top's lane input paths after
+revision A's setup stage, and no setup stage follows it in revision B, whose
+slice view alone read the path with margin. A setup stage after revision B's
+hold round, as at revision A, is the intended mend and was not made. Every
+other check passed: the scan flush of the slice (6,672 and 6,686 flops in 4
+chains) and of the top (66,085 and 66,197 flops in 40 chains), the
+four-state outputs, the slice's utilization (45.7%), SLVT (4.1% slice, 15.7%
+top), channels (10.368 um), aspect (2.94 to 1), flat timing of revision A at
+every corner (setup +8.3 ps slow, hold +14.0 ps fast), the ECO counts (slice,
+top, and the metal step with 0 cells and 3 spare gates), the views check of
+all five configurations and the feed points. ``make port-clocks`` was not
+run. CI (.ci/run
 with an empty HOME on a fresh clone of commit 618ecb3) passed in 893 s.
 
 7. What Was Not Done or Not Checked
@@ -230,6 +239,8 @@ with an empty HOME on a fresh clone of commit 618ecb3) passed in 893 s.
   showed that a read is granted before any strided command's set-up ends, so
   the fence of a lane read entry no longer moves a candidate, and removing
   every mark left the candidate at the same edge.
+* Flat timing of revision B misses setup by 1.3 ps at the slow corner
+  (section 6), with no setup stage after revision B's hold round.
 * The layout pictures are drawn from the GDS by scripts/layout_picture.py,
   because the timer's GUI could not write an image on this machine
   (GUI-0078 with every image format).

@@ -43,7 +43,7 @@ verdicts.
 | vrf_slice_revb | SIGNOFF OPEN, 27 checks passed | open: coverage, mutants; setup +27.4 ps (SS), hold +17.6 ps (FF), IR drop 0.213%; frozen check passed |
 | vrf_top_revb | not run on this build by the time of this commit | its whole run follows vrf_top's; the ECO count passes (60 cells, 33 gates) |
 | vrf_top_revb_metal | not run on this build by the time of this commit | the metal step rebuilt as in release 1.2: 3 spare gates, 0 cells added or moved |
-| make checks | passed so far: scan flush of the slice and the top (66,085 flops in 40 chains), four-state outputs, slice utilization 45.7%, SLVT 4.1% / 15.7%, channels 10.368 um, aspect 2.94 to 1, flat timing (setup +8.3 ps slow, hold +14.0 ps fast), ECO counts; revision B's checks and port-clocks were still running at this commit | |
+| make checks | FAIL at one check | flat timing of revision B misses setup by 1.3 ps at the slow corner (slice 5's read port 1 `ready` register, behind revision B's hold round); every other check passed: scan flush of both levels and revisions (top 66,085 / 66,197 flops in 40 chains), four-state outputs, slice utilization 45.7%, SLVT 4.1% / 15.7%, channels 10.368 um, aspect 2.94 to 1, flat timing of revision A (setup +8.3 ps slow, hold +14.0 ps fast), ECO counts (slice, top, metal step 0 cells and 3 spares), views check of all five configurations, feed points; port-clocks not run |
 
 Nothing of release 1.3 is signed off yet. The slice configurations end
 SIGNOFF OPEN, and vrf_top passes every check but levels, which is open only
@@ -76,7 +76,7 @@ given as A / B.
 |---|---|---|---|---|
 | vclk at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, setup uncertainty 30 ps | slice +39.3 / +35.9 ps, top +8.4 / +7.7 ps | slice +36.4 / +27.4 ps, top +4.3 ps (A; B not yet signed off) | met for A |
 | Hold, SS/TT/FF, uncertainty 8 ps | no negative slack | slice +18.5 ps, top +3.1 / +6.1 ps (FF) | slice +17.6 / +17.6 ps, top +4.6 ps (A, FF) | met for A |
-| Flat timing across the hierarchy | as above | setup +8.7 / +8.7 ps (SS), hold +18.7 / +18.8 ps (FF) | setup +8.3 ps (SS), hold +14.0 ps (FF), revision A | met for A |
+| Flat timing across the hierarchy | as above | setup +8.7 / +8.7 ps (SS), hold +18.7 / +18.8 ps (FF) | setup +8.3 / -1.3 ps (SS), hold +14.0 / +18.2 ps (FF) | met for A, missed for B |
 | pclk, scan shift | 100 MHz each, setup and hold in every mode | met in modes func and shift, `scan_en` untimed (held by case analysis) | met in modes func and shift at both levels, `scan_en` timed in mode shift (slice setup +4.68 ns, hold +17.6 ps; top setup +397.4 ps, hold +4.6 ps, revision A) | met for A |
 | Port budgets | lane 380 ps, command 500 ps, APB 5 ns, `scan_en` 500 ps | held by the constraints; `scan_en` unchecked | held by the constraints, sdc check passes at both levels | met |
 | Operand read latency | at most 6 cycles pin to pin | 6 in the workload, 7 and 8 under bank conflicts (fault) | 4 to 6 for every accepted read (read admission; `vrf_read_latency_tb`, 6 in the workload) | met |
@@ -148,7 +148,8 @@ Release 1.3 is the commit that adds runs/faults_1_2.rst and this README's
 verdicts to the build of commit 618ecb3, whose sources and scripts made the
 layouts that its sign-off runs judged; later commits change only documents
 and run records. Its whole sign-off is not complete: vrf_top_revb and
-vrf_top_revb_metal had not been run on its build, and no configuration
+vrf_top_revb_metal had not been run on its build, flat timing of revision B
+misses setup by 1.3 ps, and no configuration
 reaches SIGNOFF PASS while the fixed fence bench contradicts the read latency
 limit (signoff/pending).
 
