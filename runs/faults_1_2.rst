@@ -179,10 +179,17 @@ vrf_top             SIGNOFF OPEN    28       levels               setup +4.3 ps 
                                                                   shift +397.4 / +4.6 ps, IR 1.582%,
                                                                   550.9 mW, 74,193 endpoints
 vrf_top_revb        not run         --       --                   --
-vrf_top_revb_metal  not run         --       --                   --
+vrf_top_revb_metal  frozen fails    --       --                   run in progress at the last commit
 ==================  ==============  =======  ===================  ==========================================
 
 The top's levels check is open only because the slice's verdict is OPEN.
+The whole run of vrf_top_revb_metal, started at 05:01 UTC, failed its frozen
+check: the metal step touches seven nets and routes them again on M2 to M4,
+and one of them, ``_017789_``, which now also feeds two spare gates, lost a
+V4 via and its M5 landing at (4.908, 201.852) um, so layers M5 and V4 change
+(15 of 17 frozen items passed). In release 1.2 no touched net had wires above
+M4. The step must keep the touched nets' existing wires above M4 and route
+only the new connections; that was not done.
 Its mutants check passed. The following lines are from the runs.
 
 ::
@@ -239,6 +246,8 @@ with an empty HOME on a fresh clone of commit 618ecb3) passed in 893 s.
   showed that a read is granted before any strided command's set-up ends, so
   the fence of a lane read entry no longer moves a candidate, and removing
   every mark left the candidate at the same edge.
+* Revision B's metal step fails the frozen check on one V4 via and its M5
+  landing of a touched net (section 6).
 * Flat timing of revision B misses setup by 1.3 ps at the slow corner
   (section 6), with no setup stage after revision B's hold round.
 * The layout pictures are drawn from the GDS by scripts/layout_picture.py,
