@@ -179,7 +179,8 @@ vrf_top             SIGNOFF OPEN    28       levels               setup +4.3 ps 
                                                                   shift +397.4 / +4.6 ps, IR 1.582%,
                                                                   550.9 mW, 74,193 endpoints
 vrf_top_revb        not run         --       --                   --
-vrf_top_revb_metal  frozen fails    --       --                   run in progress at the last commit
+vrf_top_revb_metal  SIGNOFF FAIL    28       levels; frozen       setup +4.2 ps SS, hold +7.3 ps FF,
+                                             failed               550.3 mW
 ==================  ==============  =======  ===================  ==========================================
 
 The top's levels check is open only because the slice's verdict is OPEN.

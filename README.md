@@ -42,7 +42,7 @@ verdicts.
 | vrf_top | SIGNOFF OPEN, 28 checks passed | open: levels (the slice is OPEN); setup +4.3 ps (SS), hold +4.6 ps (FF), mode shift setup +397.4 ps and hold +4.6 ps, IR drop 1.582%, 550.9 mW |
 | vrf_slice_revb | SIGNOFF OPEN, 27 checks passed | open: coverage, mutants; setup +27.4 ps (SS), hold +17.6 ps (FF), IR drop 0.213%; frozen check passed |
 | vrf_top_revb | not run on this build by the time of this commit | its whole run follows vrf_top's; the ECO count passes (60 cells, 33 gates) |
-| vrf_top_revb_metal | fails its frozen check (whole run in progress at this commit) | the metal step rebuilt as in release 1.2 (3 spare gates, 0 cells added or moved, 7 nets touched), but rerouting the touched net `_017789_` on M2 to M4 removed one of its V4 vias and its M5 landing at (4.908, 201.852) um, so layers M5 and V4 change; the step must keep the touched nets' wires above M4 |
+| vrf_top_revb_metal | SIGNOFF FAIL, 28 checks passed | failed: frozen; open: levels; setup +4.2 ps (SS), hold +7.3 ps (FF), 550.3 mW; frozen: the metal step rebuilt as in release 1.2 (3 spare gates, 0 cells added or moved, 7 nets touched), but rerouting the touched net `_017789_` on M2 to M4 removed one of its V4 vias and its M5 landing at (4.908, 201.852) um, so layers M5 and V4 change; the step must keep the touched nets' wires above M4 |
 | make checks | FAIL at one check | flat timing of revision B misses setup by 1.3 ps at the slow corner (slice 5's read port 1 `ready` register, behind revision B's hold round); every other check passed: scan flush of both levels and revisions (top 66,085 / 66,197 flops in 40 chains), four-state outputs, slice utilization 45.7%, SLVT 4.1% / 15.7%, channels 10.368 um, aspect 2.94 to 1, flat timing of revision A (setup +8.3 ps slow, hold +14.0 ps fast), ECO counts (slice, top, metal step 0 cells and 3 spares), views check of all five configurations, feed points; port-clocks not run |
 
 Nothing of release 1.3 is signed off yet. The slice configurations end
