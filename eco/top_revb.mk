@@ -112,25 +112,45 @@ $(TOP_REVB_RESULT)/5_3_revb.odb: $(TOP_REVB_STAMPS)/eco.sha
 # database with those views.
 $(TOP_REVB_STAMPS)/hold.sha: private STAMP_SETTINGS = $(call top_settings,ECO)
 $(TOP_REVB_STAMPS)/hold.sha: $(TOP_REVB_RESULT)/5_3_revb.odb flow/scripts/top_eco_hold.tcl \
-        constraints/vrf_top.sdc $(TOP_REVB_SLICE)/vrf_slice_fast.lib FORCE
+        flow/scripts/top_eco_setup.tcl constraints/vrf_top.sdc $(TOP_REVB_SLICE)/vrf_slice_slow.lib \
+        $(TOP_REVB_SLICE)/vrf_slice_fast.lib FORCE
 	$(content_stamp)
 
 TOP_REVB_HOLD = run RUN_SCRIPT=$(abspath flow/scripts/top_eco_hold.tcl) \
-                TOP_ECO_INPUT=$(TOP_REVB_RESULT)/5_3_revb.odb TOP_ECO_OUTPUT=$(TOP_REVB_RESULT)/5_route.odb
+                TOP_ECO_INPUT=$(TOP_REVB_RESULT)/5_3_revb.odb TOP_ECO_OUTPUT=$(TOP_REVB_RESULT)/5_4_hold.odb
+
+# The hold round moves setup by a few picoseconds (a slice 5 read port's
+# ready path lost 1.3 ps against sign-off's flat timing at the slow corner),
+# so revision A's setup stage follows it here too: cells resized along each
+# path under the margin, then the fast corner checked for hold.
+TOP_REVB_SETUP = run RUN_SCRIPT=$(abspath flow/scripts/top_eco_setup.tcl) \
+                 TOP_ECO_INPUT=$(TOP_REVB_RESULT)/5_4_hold.odb TOP_ECO_OUTPUT=$(TOP_REVB_RESULT)/5_route.odb
 
 $(TOP_REVB_RESULT)/5_route.odb: $(TOP_REVB_STAMPS)/hold.sha
-	@rm -f $@ $(TOP_REVB_RESULT)/5_4_eco_misses.txt $(TOP_REVB_RESULT)/5_4_eco_slacks.txt
+	@rm -f $@ $(TOP_REVB_RESULT)/5_4_hold.odb $(TOP_REVB_RESULT)/5_4_eco_misses.txt \
+	    $(TOP_REVB_RESULT)/5_4_eco_slacks.txt
 	$(call top_revb_stage,$(TOP_REVB_HOLD) TOP_ECO_STEP=list RUN_LOG_NAME_STEM=5_4_eco_list,hold_list)
 	@test -f $(TOP_REVB_RESULT)/5_4_eco_misses.txt || { tail -30 $(TOP_REVB_WORK)/hold_list.log; exit 1; }
 	$(call top_revb_stage,$(TOP_REVB_HOLD) TOP_ECO_STEP=check RUN_LOG_NAME_STEM=5_4_eco_check,hold_check)
 	@test -f $(TOP_REVB_RESULT)/5_4_eco_slacks.txt || { tail -30 $(TOP_REVB_WORK)/hold_check.log; exit 1; }
 	$(call top_revb_stage,$(TOP_REVB_HOLD) TOP_ECO_STEP=mend RUN_LOG_NAME_STEM=5_4_eco_mend,hold_mend)
-	@test -f $@ || { tail -30 $(TOP_REVB_WORK)/hold_mend.log; exit 1; }
+	@test -f $(TOP_REVB_RESULT)/5_4_hold.odb || { tail -30 $(TOP_REVB_WORK)/hold_mend.log; exit 1; }
 	$(call top_revb_stage,$(TOP_REVB_HOLD) TOP_ECO_STEP=verify RUN_LOG_NAME_STEM=5_4_eco_verify,hold_verify)
 	@grep -q 'endpoints under the hold margin after routing' $(TOP_REVB_WORK)/hold_verify.log \
 	    || { tail -30 $(TOP_REVB_WORK)/hold_verify.log; exit 1; }
 	@grep -hE '^top eco: [0-9]' $(TOP_REVB_WORK)/hold_list.log $(TOP_REVB_WORK)/hold_check.log \
 	    $(TOP_REVB_WORK)/hold_mend.log $(TOP_REVB_WORK)/hold_verify.log
+	$(call top_revb_stage,$(TOP_REVB_SETUP) TOP_ECO_STEP=mend CORNERS=slow \
+	    RUN_LOG_NAME_STEM=5_5_eco_setup_mend,setup_mend)
+	@test -f $@ || { tail -30 $(TOP_REVB_WORK)/setup_mend.log; exit 1; }
+	$(call top_revb_stage,$(TOP_REVB_SETUP) TOP_ECO_STEP=verify CORNERS=slow \
+	    RUN_LOG_NAME_STEM=5_5_eco_setup_slow,setup_slow)
+	$(call top_revb_stage,$(TOP_REVB_SETUP) TOP_ECO_STEP=verify CORNERS=fast \
+	    RUN_LOG_NAME_STEM=5_5_eco_setup_fast,setup_fast)
+	@grep -hE '^top eco setup: [0-9]' $(TOP_REVB_WORK)/setup_mend.log $(TOP_REVB_WORK)/setup_slow.log \
+	    $(TOP_REVB_WORK)/setup_fast.log
+	@grep -q '^top eco setup: 0 endpoints miss hold' $(TOP_REVB_WORK)/setup_fast.log \
+	    || { echo "top eco setup: hold misses after the setup ECO"; exit 1; }
 
 $(TOP_REVB_STAMPS)/final.sha: $(TOP_REVB_RESULT)/5_route.odb FORCE
 	$(content_stamp)

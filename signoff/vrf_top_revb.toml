@@ -26,20 +26,30 @@ gds   = "build/flow/vrf_top_revb/results/asap7/vrf_top/base/6_final.gds"
 # ============================================================================
 
 # Revision B changes the pass selector's logic on revision A's final layout.
-# Cells are added and unloaded gates removed, so neither the netlist nor the
-# placement is kept; the ports, the clock tree and the outline are.
+# Cells are added and resized, so the netlist is not kept; the placement is,
+# but for the cells that the hold and setup stages' legalization moved (the
+# list below, read from the two final DEFs).
 [frozen]
 start  = "build/flow/vrf_top/results/asap7/vrf_top/base/6_final.def"
 keep   = ["ports", "clock_tree", "pins", "pin_order", "outline", "placement"]
 except = [
-    "hold15129", "hold15145", "hold15234", "hold15860", "hold15925",
-    "hold15949", "hold16173", "hold16263", "hold39564", "hold40011",
-    "hold40268", "hold40714", "hold40948", "hold41246", "hold41373",
-    "hold41386", "hold41523", "hold41745", "hold42009", "hold49394",
-    "hold50300", "hold50406", "hold50675", "hold51445", "hold51463",
-    "input1367", "input444",
+    "hold15129", "hold15145", "hold15234", "hold15850",
+    "hold15860", "hold15925", "hold15949", "hold15980",
+    "hold16034", "hold16112", "hold16123", "hold16135",
+    "hold16173", "hold16263", "hold16338", "hold16384",
+    "hold39539", "hold39545", "hold39564", "hold39920",
+    "hold39947", "hold40011", "hold40089", "hold40268",
+    "hold40293", "hold40330", "hold40391", "hold40472",
+    "hold40714", "hold40948", "hold41246", "hold41373",
+    "hold41386", "hold41523", "hold41745", "hold42009",
+    "hold49394", "hold50300", "hold50406", "hold50456",
+    "hold50675", "hold51436", "hold51445", "hold51463",
+    "input1367", "input444", "load_slew19551", "load_slew19559",
+    "load_slew19568", "load_slew19582", "load_slew21524", "load_slew21609",
+    "rebuffer6267", "rebuffer6369", "u_slice6_12778", "u_slice6_12788",
+    "u_slice6_12789",
 ]
-reason = "functional ECO of revision B (retried slots rank first) on revision A's routed top: the class order's tie cell is rebuilt as the other kind on its own site; the hold round on revision B's slice views swaps delay cells, and the legalizer moves 25 hold buffers and 2 input buffers beside them"
+reason = "functional ECO of revision B (retried slots rank first) on revision A's routed top: the class order's tie cell is rebuilt as the other kind on its own site; the hold round on revision B's slice views swaps delay cells and adds one, the setup stage after it resizes 22 cells, and the legalizer moves 57 cells beside them (hold, input, repair and slew buffers)"
 
 # ============================================================================
 # Modes
