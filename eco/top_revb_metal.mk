@@ -197,7 +197,9 @@ top-metal-compare: $(TOP_REVB_RESULT)/6_final.def $(TOP_METAL_RESULT)/6_final.de
 
 # Each script of the step on a bad input: the compare with one untouched
 # net's wire moved, and with a fill cell moved one site; the count with a cell
-# moved; the patch search on the netlist that it starts from.
+# moved; the patch search on the netlist that it starts from; the patch step
+# with routing cut to M3, where every net that the patch may load has wires
+# above the routed layers.
 TOP_METAL_FAULTS := $(TOP_METAL_WORK)/faults
 
 top-metal-fail-once: $(TOP_REVB_RESULT)/6_final.def $(TOP_METAL_RESULT)/6_final.def
@@ -222,6 +224,11 @@ top-metal-fail-once: $(TOP_REVB_RESULT)/6_final.def $(TOP_METAL_RESULT)/6_final.
 	$(call expect_fail,spare patch search of revision B's own synthesis,python3 scripts/top_spare_patch.py \
 	    --ignore 'port/scan_out*' --kinds '$(TOP_METAL_SPARE_KINDS)' $(TOP_REVB_RESULT)/6_final.v \
 	    $(TOP_REVB_SYNTH)/vrf_top.v $(TOP_METAL_FAULTS)/none.patch $(TOP_REVB_LIBS) $(TOP_REVB_SLICE)/vrf_slice.lef)
+	$(call expect_fail,metal patch step with the routed layers cut to M3,$(TOP_METAL_ORFS) $(TOP_METAL_STEP) \
+	    TOP_METAL_STEP=patch TOP_METAL_TOP=M3 RUN_LOG_NAME_STEM=metal_patch_fault \
+	    TOP_METAL_PATCHED=$(TOP_METAL_FAULTS)/patched.odb TOP_METAL_PATCHED_DEF=$(TOP_METAL_FAULTS)/patched.def \
+	    TOP_METAL_TOUCHED=$(TOP_METAL_FAULTS)/touched.txt > $(TOP_METAL_FAULTS)/patch_layers.log 2>&1)
+	grep -q 'wires at or below M3' $(TOP_METAL_FAULTS)/patch_layers.log
 	@echo "top-metal-fail-once: every script of the metal step failed on its bad input"
 
 # Slack of the touched nets' endpoints and of the whole top, before and after

@@ -50,6 +50,31 @@ proc read_lines {path} {
     return $lines
 }
 
+# The highest routing level that a net's wires reach, 0 without wires
+proc wire_level {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return 0
+    }
+    set level 0
+    set iterator [odb::new_dbWireShapeItr]
+    set shape [odb::new_dbShape]
+    $iterator begin $wire
+    while {[$iterator next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            set layer [$via getTopLayer]
+        } else {
+            set layer [$shape getTechLayer]
+        }
+        set level [expr {max($level, [$layer getRoutingLevel])}]
+    }
+    return $level
+}
+
 # ============================================================================
 # Step patch
 # ============================================================================
@@ -194,7 +219,12 @@ proc step_patch {} {
     }
 
     # Each old reference names nets of one function; the one with a pin
-    # nearest the spare serves.
+    # nearest the spare serves, among those whose wires stay at or below
+    # TOP_METAL_TOP. A touched net is routed again between TOP_METAL_BOTTOM
+    # and TOP_METAL_TOP, so a net with wires above would lose them, and the
+    # held layers would change.
+    set tech [[ord::get_db] getTech]
+    set top_level [[$tech findLayer $::env(TOP_METAL_TOP)] getRoutingLevel]
     set new_nets [dict create]
     foreach entry $pins {
         lassign $entry cell pin reference
@@ -212,9 +242,14 @@ proc step_patch {} {
         } else {
             lassign [$inst getLocation] x y
             set net ""
+            set high {}
             foreach name [lrange $reference 1 end] {
                 set candidate [find_object Net $name]
                 if {$candidate eq "NULL"} continue
+                if {[wire_level $candidate] > $top_level} {
+                    lappend high [$candidate getName]
+                    continue
+                }
                 set distance 1e18
                 foreach other [$candidate getITerms] {
                     lassign [[$other getInst] getLocation] other_x other_y
@@ -225,8 +260,11 @@ proc step_patch {} {
                     set net_distance $distance
                 }
             }
+            foreach name $high {
+                puts "top metal: $name passed over, its wires reach above $::env(TOP_METAL_TOP)"
+            }
             if {$net eq ""} {
-                error "top metal: no net in the database for $reference"
+                error "top metal: no net in the database for $reference with wires at or below $::env(TOP_METAL_TOP)"
             }
         }
         $iterm connect $net
@@ -264,6 +302,12 @@ proc step_patch {} {
     # Wires of the touched nets
     # ------------------------------------------------------------------------
     set names [lsort [dict keys $touched]]
+    foreach name $names {
+        set net [$block findNet $name]
+        if {[wire_level $net] > $top_level} {
+            error "top metal: touched net $name has wires above $::env(TOP_METAL_TOP), which routing again would change"
+        }
+    }
     set channel [open $::env(TOP_METAL_TOUCHED) w]
     foreach name $names {
         set net [$block findNet $name]
