@@ -41,7 +41,7 @@ endef
 .PHONY: unit-fail-once-faults
 unit-fail-once: unit-fail-once-faults
 
-# The three mended faults, one bench each
+# The mended faults, one bench for each file they touched
 unit-fail-once-faults:
 	$(call unit_fault_once,vrf_apb_reset_tb,rtl/top/vrf_apb_regs.sv,\
 	    -e 's/if (pready_q) begin/if (pready_q \&\& apb_psel \&\& apb_penable) begin/' \
@@ -50,4 +50,6 @@ unit-fail-once-faults:
 	    -e 's/ | ~read_admit\[p\];/;/')
 	$(call unit_fault_once,vrf_read_hold_tb,rtl/slice/vrf_addr_gen_index.sv,\
 	    -e 's/ \& lane_bank_busy\[req_bank_q\[k\]\];/;/')
+	$(call unit_fault_once,vrf_pass_hold_tb,rtl/slice/vrf_pass_buffer.sv,\
+	    -e 's/(lane_taken\[k\] \&\& wait_count_q\[k\] != 3'"'"'d4)/(waiting[k] \&\& wait_count_q[k] != 3'"'"'d4)/')
 
