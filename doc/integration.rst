@@ -328,27 +328,29 @@ at the top is the arrival at the slice's ``vclk`` pin plus the slice's own.
 
 The sign-off command's clocks check holds the port registers of every level
 to 50 ps of their mean on vclk (500 ps on pclk and in mode shift). Its
-figures in the whole runs of the release run of commit c8b50fd are given in
-the following table as the mean arrival and the largest deviation from it.
+figures in mode func, from the whole runs of release 1.3 (the slices and
+revision A's top on the build of commit 618ecb3, revision B's top on the
+build of commit a1d7e06), are given in the following table as the mean
+arrival and the largest deviation from it.
 
 ==========  ========================  ========================  ========================
 Level       SS                        TT                        FF
 ==========  ========================  ========================  ========================
-Slice A     262.5, 22.0 ps            183.7, 13.1 ps            139.6, 10.2 ps
-Slice B     262.6, 22.0 ps            183.8, 13.1 ps            139.6, 10.2 ps
-Top A vclk  585.1, 27.0 ps            423.6, 14.5 ps            331.2, 8.6 ps
-Top A pclk  134.6, 2.8 ps             92.7, 2.3 ps              69.2, 1.6 ps
-Top B vclk  585.1, 27.0 ps            423.6, 14.5 ps            331.2, 8.6 ps
-Top B pclk  134.6, 2.8 ps             92.7, 2.3 ps              69.2, 1.6 ps
+Slice A     284.8, 20.9 ps            202.2, 14.4 ps            156.9, 12.5 ps
+Slice B     284.7, 20.9 ps            202.2, 14.4 ps            156.9, 12.5 ps
+Top A vclk  579.5, 9.9 ps             415.4, 7.0 ps             322.3, 6.5 ps
+Top A pclk  203.9, 4.7 ps             142.7, 2.7 ps             108.0, 2.4 ps
+Top B vclk  579.5, 9.9 ps             415.4, 7.0 ps             322.3, 6.5 ps
+Top B pclk  203.9, 4.7 ps             142.7, 2.7 ps             108.0, 2.4 ps
 ==========  ========================  ========================  ========================
 
 ``make port-clocks`` measures the same arrivals per port group from the
 gathered views and layouts, with the clock ports driven at 40 ps. Its figures
-for the build of commit 1bbf763 are given in the following table as the mean
-arrival and the spread (latest minus earliest) over the group's registers.
-The top's lane ports reach no register of the top, so the top's lane row
-gives the arrival at the eight slices' ``vclk`` pins. Revision B differs from
-revision A by at most 0.1 ps.
+for the layouts of release 1.3 (run on the build of commit a1d7e06) are given
+in the following table as the mean arrival and the spread (latest minus
+earliest) over the group's registers. The top's lane ports reach no register
+of the top, so the top's lane row gives the arrival at the eight slices'
+``vclk`` pins. Revision B differs from revision A by at most 0.4 ps.
 
 Layout figures: clock arrival at the port registers
 ---------------------------------------------------
@@ -356,13 +358,13 @@ Layout figures: clock arrival at the port registers
 ==========  ===================  ======  ==================  ==================  ==================
 Level       Group                Pins    SS (ps)             TT (ps)             FF (ps)
 ==========  ===================  ======  ==================  ==================  ==================
-vrf_slice   lane                 849     251.0, 27.8         182.7, 17.2         142.2, 13.2
-vrf_slice   command              192     245.8, 23.3         178.0, 17.4         137.8, 13.8
-vrf_slice   pass                 233     245.6, 24.1         178.1, 13.9         138.3, 10.8
-vrf_top     lane (slice          8       455.7, 11.4         340.3, 9.8          272.2, 8.4
+vrf_slice   lane                 849     263.2, 30.9         191.8, 19.9         149.9, 14.6
+vrf_slice   command              192     259.6, 18.9         192.9, 15.1         152.9, 13.0
+vrf_slice   pass                 233     260.6, 22.8         192.2, 13.3         151.5, 10.2
+vrf_top     lane (slice          8       452.1, 13.3         337.4, 9.9          269.6, 8.0
             ``vclk`` pins)
-vrf_top     command              209     565.9, 15.6         414.6, 9.9          326.1, 7.3
-vrf_top     APB (pclk)           39      118.0, 4.2          86.3, 3.7           66.8, 2.7
+vrf_top     command              209     573.2, 18.5         416.3, 11.1         325.7, 6.8
+vrf_top     APB (pclk)           40      180.1, 9.7          130.7, 5.9          101.0, 3.3
 ==========  ===================  ======  ==================  ==================  ==================
 
 6. Resets
@@ -604,7 +606,8 @@ A cell locked, repaired at the slow corner, and routed incrementally. At the
 top the patch is the class order's tie alone, which is rebuilt with the
 tie-high master on its own site. The slices' revision B views move the hold
 requirement at their pins by a few picoseconds, so the top's hold ECO then
-runs again on the new database. The flow's finishing step writes the final
+runs again on the new database, and revision A's setup stage after it. The
+flow's finishing step writes the final
 database, GDS and views. The top's revision B contains the slices' revision
 B. Each revision B is proved equal to its patched RTL.
 
@@ -640,7 +643,10 @@ revision B's two patches and eco/revb_top_id.patch, and is synthesized with
 revision A's script. The endpoints whose function differs from the routed
 revision B netlist are the next state of bits 0 and 1 of the APB read data,
 and each is made from spare gate kinds over nets that revision B already
-has, checked on its whole truth table (scripts/top_spare_patch.py). Bit 0
+has, checked on its whole truth table (scripts/top_spare_patch.py). Where
+several nets carry the function that a spare input needs, the step takes the
+nearest one whose wires stay at or below M4, and it stops if a touched net
+has wires above M4, because those layers must keep every shape. Bit 0
 takes an XOR2 of the ID term and its old next state, and bit 1 a NOR2 and an
 INV, which add the ID term. The three gates come from spare group 4, above
 slice 0, the group nearest the APB registers (section 10). Their inputs leave

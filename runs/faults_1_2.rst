@@ -222,8 +222,8 @@ with an empty HOME on a fresh clone of commit 618ecb3) passed in 893 s.
 -----------------------------------
 
 * The pass buffer's counter, put back alone, does not fail the read hold
-  bench, whose gathers wait on index reads. Its mend is covered by the lane
-  model and by reasoning only.
+  bench, whose gathers wait on index reads. A unit bench of the pass buffer
+  alone (vrf_pass_hold_tb, section 8) now fails with it put back.
 * With lane reads that keep taking a gather's bank, the gathers of the read
   hold bench's report-only case took 1,131 cycles against 631 before the
   mend, while the lane read 1.62 reads a cycle against 0.46. The

@@ -48,19 +48,19 @@ vrf_top,wire_length_um,1.33944e+06
 vrf_top_revb,bench_permute_elements_per_cycle,16
 vrf_top_revb,bench_read_latency_cycles,6
 vrf_top_revb,bench_segment_elements_per_cycle,15.75
-vrf_top_revb,cell_area_um2,11558.9
+vrf_top_revb,cell_area_um2,11468.7
 vrf_top_revb,core_area_um2,254697
 vrf_top_revb,die_area_um2,257209
-vrf_top_revb,excepted_endpoints,444
-vrf_top_revb,exceptions,12
-vrf_top_revb,hold_slack_ns,0.006056
+vrf_top_revb,excepted_endpoints,378
+vrf_top_revb,exceptions,13
+vrf_top_revb,hold_slack_ns,0.003729
 vrf_top_revb,max_delays_ns,1
 vrf_top_revb,period_ns,1
-vrf_top_revb,power_mw,548.888
-vrf_top_revb,setup_slack_ns,0.007721
-vrf_top_revb,synth_cells,46550
-vrf_top_revb,timed_endpoints,61165
-vrf_top_revb,wire_length_um,1.35688e+06
+vrf_top_revb,power_mw,550.314
+vrf_top_revb,setup_slack_ns,0.004164
+vrf_top_revb,synth_cells,46641
+vrf_top_revb,timed_endpoints,74193
+vrf_top_revb,wire_length_um,1.33945e+06
 vrf_top_revb_metal,bench_permute_elements_per_cycle,16
 vrf_top_revb_metal,bench_read_latency_cycles,6
 vrf_top_revb_metal,bench_segment_elements_per_cycle,15.75
