@@ -237,12 +237,13 @@ beside the pins, and -30 ps of hold on its lane inputs once the clock tree is
 built. They matter to the chip only through the slice's timing views.
 
 The results at the budgets are given in the following table, from the whole
-sign-off runs of release 1.3 on the build of commit 618ecb3 (worst slack over
-every endpoint, setup at SS and hold at FF, mode func unless noted) and from
-flat timing of the top with its eight routed slices (``make checks`` on the
-same build). Revision B's top had not been signed off on that build, and its
-flat timing misses setup by 1.3 ps at the slow corner, at the read admission's
-``ready`` register of slice 5 behind revision B's hold round.
+sign-off runs of release 1.4 (worst slack over every endpoint, setup at SS
+and hold at FF, mode func unless noted) and from flat timing of the top with
+its eight routed slices (``make checks`` on the build of commit a1d7e06).
+The slices and revision A's top were run on the build of commit 618ecb3 and
+revision B's top on that of commit a1d7e06, which has the same layouts of
+the slices and of revision A. Revision B's top is given after its metal step
+where the two differ.
 
 Layout figures: timing at the budgets
 -------------------------------------
@@ -250,13 +251,13 @@ Layout figures: timing at the budgets
 ==============================  ============  ============  ============  ============
 Figure                          Slice A       Slice B       Top A         Top B
 ==============================  ============  ============  ============  ============
-Setup, SS                       +36.4 ps      +27.4 ps      +4.3 ps       not run
-Hold, FF                        +17.6 ps      +17.6 ps      +4.6 ps       not run
-Setup, SS, mode shift           +4677.8 ps    +4675.2 ps    +397.4 ps     not run
-Hold, FF, mode shift            +17.6 ps      +17.6 ps      +4.6 ps       not run
-Flat timing, setup, slow        as top A      as top B      +8.3 ps       -1.3 ps
-Flat timing, hold, fast         as top A      as top B      +14.0 ps      +18.2 ps
-Timed endpoints                 35,848        35,918        74,193        not run
+Setup, SS                       +36.4 ps      +27.4 ps      +4.3 ps       +4.2 ps
+Hold, FF                        +17.6 ps      +17.6 ps      +4.6 ps       +3.7 ps
+Setup, SS, mode shift           +4677.8 ps    +4675.2 ps    +397.4 ps     +227.5 ps
+Hold, FF, mode shift            +17.6 ps      +17.6 ps      +4.6 ps       +3.7 ps
+Flat timing, setup, slow        as top A      as top B      +8.3 ps       +8.5 ps
+Flat timing, hold, fast         as top A      as top B      +14.0 ps      +13.6 ps
+Timed endpoints                 35,848        35,918        74,193        74,193
 ==============================  ============  ============  ============  ============
 
 In mode shift ``scan_en`` itself has +34.9 ps of hold at FF into the slice's
@@ -612,26 +613,31 @@ database, GDS and views. The top's revision B contains the slices' revision
 B. Each revision B is proved equal to its patched RTL.
 
 The ECO figures are given in the following table, from the ECO logs and the
-cell counts (``make slice-revb-count``, ``make top-revb-count``) of the
-release run of commit c8b50fd. At the top the count compares the routed DEFs
-of both revisions and gives::
+cell counts (``make slice-revb-count``, ``make top-revb-count``) on the build
+of commit a1d7e06. At the top the count compares the routed DEFs of both
+revisions and gives::
 
-    eco count: 5 added, 0 moved, 0 removed, 5 resized, 4 swapped, 0 spares used
-    eco count: 9 cells added, moved or swapped (limit 250), 9 gates (limit 149)
+    eco count: 1 added, 57 moved, 0 removed, 41 resized, 32 swapped, 0 spares used
+    eco count: 90 cells added, moved or swapped (limit 250), 33 gates (limit 149)
 
 ==========================  ==================  ====================
 Figure                      Slice               Top
 ==========================  ==================  ====================
-Cells added                 81 (67 gates and    5 hold delay cells
+Cells added                 84 (70 gates and    1 hold delay cell
                             14 restored flops)
-Cells removed               0                   0
-Cells swapped               0                   4 (the tie and 3
+Cells removed               2 (swept            0
+                            inverters)
+Cells swapped               0                   32 (the tie and 31
                                                 delay cells)
-Cells moved                 0                   0
+Cells resized               0                   41
+Cells moved                 0                   57 (legalized beside
+                                                resized cells)
 Spare gates used            0                   0
-Counted against budget      81                  9
+Counted against budget      84                  90
 Budget, added or moved      200                 250
-Sign-off                    SIGNOFF PASS        SIGNOFF PASS
+Sign-off                    SIGNOFF OPEN        SIGNOFF OPEN (levels)
+                            (coverage,
+                            mutants)
 ==========================  ==================  ====================
 
 9.3 Metal Step of Revision B
@@ -670,6 +676,12 @@ final DEFs of both steps and gives::
 
     eco count: 0 added, 0 moved, 0 removed, 0 resized, 0 swapped, 3 spares used
     eco count: 0 cells added, moved or swapped (limit 0), 3 gates (limit 8)
+
+On the layouts of release 1.4 (the build of commit a1d7e06) the step gives
+the same count and uses the same three spare gates. Its whole run ended
+SIGNOFF OPEN with 29 checks passed and only levels open, because the slice
+is OPEN: setup +4.2 ps at SS and hold +3.7 ps at FF in mode func, and the
+frozen check passed all 17 items.
 
 10. Spare Cells
 ===============

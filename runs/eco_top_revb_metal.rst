@@ -296,3 +296,10 @@ above, its frozen check again finding 0 changes and 7 nets routed again.
 
 * No repeater was needed, so the spare BUFx2 of group 4 stays unused.
 * The 0.1 ps move of the slow vclk setup path in section 5 was not traced.
+* On the layouts of release 1.3 one touched net, ``_017789_``, had wires up
+  to M5, and routing it again on M2 to M4 removed a V4 via and its M5
+  landing, so the frozen check failed. From commit a1d7e06 the patch step
+  loads spare inputs only from nets whose wires stay at or below M4 (there
+  the buffered copy ``net12619``), and stops if a touched net has wires
+  above M4. The frozen check then passed all 17 items ("Faults of Release
+  1.2: Mends and New Layout", section 8, runs/).

@@ -191,7 +191,8 @@ V4 via and its M5 landing at (4.908, 201.852) um, so layers M5 and V4 change
 (15 of 17 frozen items passed). In release 1.2 no touched net had wires above
 M4. The step must keep the touched nets' existing wires above M4 and route
 only the new connections; that was not done.
-Its mutants check passed. The following lines are from the runs.
+Its mutants check passed. Section 8 gives the runs that completed revision
+B after this landing. The following lines are from the runs.
 
 ::
 
@@ -247,10 +248,91 @@ with an empty HOME on a fresh clone of commit 618ecb3) passed in 893 s.
   showed that a read is granted before any strided command's set-up ends, so
   the fence of a lane read entry no longer moves a candidate, and removing
   every mark left the candidate at the same edge.
-* Revision B's metal step fails the frozen check on one V4 via and its M5
-  landing of a touched net (section 6).
-* Flat timing of revision B misses setup by 1.3 ps at the slow corner
-  (section 6), with no setup stage after revision B's hold round.
+* Revision B's metal step failed the frozen check on one V4 via and its M5
+  landing of a touched net, and flat timing of revision B missed setup by
+  1.3 ps at the slow corner (section 6). Both are mended in section 8.
 * The layout pictures are drawn from the GDS by scripts/layout_picture.py,
   because the timer's GUI could not write an image on this machine
   (GUI-0078 with every image format).
+
+8. Revision B Completed
+-----------------------
+
+Two changes to revision B's scripts mend the misses of section 6, and a unit
+bench covers the pass buffer's counter. Revision A's layouts and the slices'
+revision B are untouched: the build of commit a1d7e06 redid no stage of them,
+so their runs of section 6 stand for it.
+
+* A setup stage follows revision B's hold round (eco/top_revb.mk, commit
+  552cb25), as at revision A. It found 21 endpoints under the 12 ps margin,
+  resized 22 cells (hold buffers on the lane input paths, most to SLVT), and
+  left one endpoint at 11.9 ps. The fast corner then had no hold miss
+  (worst +11.8 ps on the flow's extraction). The cells that the two stages'
+  legalization moved (57 hold, input, repair and slew buffers) are listed as
+  exceptions of the frozen placement in signoff/vrf_top_revb.toml, read from
+  the two final DEFs. ``make top-revb-count`` gives::
+
+      eco count: 1 added, 57 moved, 0 removed, 41 resized, 32 swapped, 0 spares used
+      eco count: 90 cells added, moved or swapped (limit 250), 33 gates (limit 149)
+
+* The metal step's patch (commit a1d7e06) takes, among the nets that carry
+  the function a spare input needs, the nearest whose wires stay at or below
+  M4, and stops if a touched net has wires above M4. The buffered copy
+  ``net12619`` of ``_017789_`` now feeds the two spare inputs, and the
+  comparison with revision B's DEF gives::
+
+      metal compare: net12619: changed, wire 18.5 -> 116.7 um, layers M1 M2 M3 M4 V1 V2 V3
+      metal compare: 7 nets touched, 93227 other nets with the same pins and wires, all other sections the same
+      metal compare: layers changed: M1 M2 M3 M4 V1 V2 V3
+
+  ``make top-metal-fail-once`` runs the patch step with routing cut to M3,
+  where every candidate net has wires above the routed layers, and sees it
+  stop.
+
+* tests/unit/vrf_pass_hold_tb.sv drives the pass buffer alone and checks
+  ``wait_long`` against a count of lane losses every cycle, in 12 directed
+  cases and six random seeds (UNIT PASS, 18,363 cycles). With the count of
+  every waiting cycle put back (``make unit-fail-once``) it fails with 291
+  errors, the first where three cycles lost to permute reads and one lost
+  to a lane read raised the hold.
+
+The frozen checks of both tops were run alone first (``--only frozen``):
+7 of 7 items for vrf_top_revb, with its 57 exceptions, and 17 of 17 for
+vrf_top_revb_metal. The whole runs, one at a time with ``--record``, gave
+the verdicts in the following table.
+
+==================  ============  =======  ======  ================================================
+Configuration       Verdict       Passed   Open    Figures
+==================  ============  =======  ======  ================================================
+vrf_top_revb        SIGNOFF OPEN  29       levels  setup +4.2 ps SS, hold +3.7 ps FF, mode shift
+                                                   +397.4 / +3.7 ps, IR 1.583%, 550.3 mW
+vrf_top_revb_metal  SIGNOFF OPEN  29       levels  setup +4.2 ps SS, hold +3.7 ps FF, mode shift
+                                                   +227.5 / +3.7 ps, IR 1.583%, 550.3 mW,
+                                                   frozen 17 of 17
+==================  ============  =======  ======  ================================================
+
+Both levels checks are open only because the slice is OPEN. In mode shift
+the metal step's worst setup path is ``prst_n`` to ``u_apb_regs.rdata_q[1]``
+through the spare gates and their new wires of 94 to 117 um, 170 ps longer than revision B's worst
+(``prst_n`` to ``rdata_q[7]``). The following lines are from the runs
+(07:23 to 09:46 UTC).
+
+::
+
+    PASS  frozen       7 of 7 items passed, 523 s
+            note: placement: frozen.except allows 57 changes
+    SIGNOFF OPEN vrf_top_revb (not signed off): 29 passed; open: levels; not applicable: antenna, rebuilt, faults, record
+    PASS  frozen       17 of 17 items passed, 484 s
+    SIGNOFF OPEN vrf_top_revb_metal (not signed off): 29 passed; open: levels; not applicable: antenna, rebuilt, faults, record
+
+``make port-clocks`` on the same build passed for all five configurations
+at the three corners (doc/integration.rst, section 5.3). ``make checks``
+(09:46 to 10:12 UTC) passed every check. Flat timing of revision B (after
+the metal step) gave setup +8.5 ps at the slow corner and hold +13.6 ps at
+the fast one, against -1.3 ps and +18.2 ps in section 6, and revision A's
+figures were as before (+8.3 ps, +14.0 ps). CI (.ci/run with an empty HOME on
+a fresh clone of commit 9154bf4) passed in 797 s.
+
+The fixed fence bench still contradicts the read latency limit (section 7),
+so no configuration reaches SIGNOFF PASS.
+

@@ -242,6 +242,15 @@ timed by their Liberty views. Area is the die.
 |     | 12 ps (bb49e01),   | 295.9     |        |          | (FF)    |          |       |            | whole,     |
 |     | modes of 5f737f6   |           |        |          |         |          |       |            | record     |
 +-----+--------------------+-----------+--------+----------+---------+----------+-------+------------+------------+
+| 33  | Revision B with a  | 869.2 x   | +4.2   | 0        | +3.7    | --       | 0     | 257,208    | sign-off,  |
+|     | setup stage after  | 295.9     |        |          | (FF)    |          |       |            | whole,     |
+|     | its hold round     |           |        |          |         |          |       |            | record     |
+|     | (a1d7e06)          |           |        |          |         |          |       |            |            |
++-----+--------------------+-----------+--------+----------+---------+----------+-------+------------+------------+
+| 34  | Revision B metal   | 869.2 x   | +4.2   | 0        | +3.7    | --       | 0     | 257,208    | sign-off,  |
+|     | step, nets at or   | 295.9     |        |          | (FF)    |          |       |            | whole,     |
+|     | below M4 (a1d7e06) |           |        |          |         |          |       |            | record     |
++-----+--------------------+-----------+--------+----------+---------+----------+-------+------------+------------+
 
 The records are runs/top_density.rst (runs 0 and 0a and the band height),
 runs/top_layout_01.rst (runs 1 to 3), runs/top_layout_02.rst (runs 4 to 8),
@@ -249,6 +258,6 @@ runs/top_signoff_whole.rst (run 9), runs/top_flat_timing.rst (runs 10 and
 11, two attempts at the lane input windows, and runs 13 to 15 at commit
 19af370, the slice's hold budget), runs/top_layout_03.rst (run
 12, the supply grid) runs/top_signoff_whole.rst, section 5 (run 16) and runs/eco_top_revb.rst,
-section 7 (run 17), runs/top_reshape.rst (runs 18 and 22 to 27), runs/release_1_1.rst (run 28), runs/eco_top_revb_metal.rst (run 29, revision B's top), runs/release_1_2.rst (run 30), runs/faults_1_2.rst (runs 31 and 32) and runs/release_1_0.rst
+section 7 (run 17), runs/top_reshape.rst (runs 18 and 22 to 27), runs/release_1_1.rst (run 28), runs/eco_top_revb_metal.rst (run 29, revision B's top), runs/release_1_2.rst (run 30), runs/faults_1_2.rst (runs 31 and 32, and runs 33 and 34 in its section 8) and runs/release_1_0.rst
 (runs 19 and 20, commit 94cfe49, and run 21). Cell area in runs 9, 16 and 17 is the top's
 own standard cells, without the slices.

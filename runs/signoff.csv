@@ -64,16 +64,16 @@ vrf_top_revb,wire_length_um,1.33945e+06
 vrf_top_revb_metal,bench_permute_elements_per_cycle,16
 vrf_top_revb_metal,bench_read_latency_cycles,6
 vrf_top_revb_metal,bench_segment_elements_per_cycle,15.75
-vrf_top_revb_metal,cell_area_um2,11467.8
+vrf_top_revb_metal,cell_area_um2,11468.7
 vrf_top_revb_metal,core_area_um2,254697
 vrf_top_revb_metal,die_area_um2,257209
 vrf_top_revb_metal,excepted_endpoints,378
 vrf_top_revb_metal,exceptions,13
-vrf_top_revb_metal,hold_slack_ns,0.007304
+vrf_top_revb_metal,hold_slack_ns,0.003729
 vrf_top_revb_metal,max_delays_ns,1
 vrf_top_revb_metal,period_ns,1
-vrf_top_revb_metal,power_mw,550.312
-vrf_top_revb_metal,setup_slack_ns,0.004161
+vrf_top_revb_metal,power_mw,550.314
+vrf_top_revb_metal,setup_slack_ns,0.004164
 vrf_top_revb_metal,synth_cells,46585
 vrf_top_revb_metal,timed_endpoints,74193
-vrf_top_revb_metal,wire_length_um,1.3399e+06
+vrf_top_revb_metal,wire_length_um,1.33994e+06

@@ -33,33 +33,42 @@ both levels out again from the mended RTL (runs/faults_1_2.rst):
 * mode shift leaves `scan_en` free and times both clocks together, so its
   setup and hold at every scan flop and clock gate are signed off.
 
-The sign-off runs of the build of commit 618ecb3 gave the following
-verdicts.
+Release 1.4 completes revision B of those layouts: a setup stage follows the
+hold round of revision B's top, as at revision A, and the metal step loads
+its spare gates only from nets routed at or below M4, so that M5 and above
+keep every shape. A unit testbench of the pass buffer's read hold is added
+(runs/faults_1_2.rst, section 8).
+
+The sign-off runs gave the following verdicts. The slices and vrf_top were
+run on the build of commit 618ecb3 and revision B's tops on the build of
+commit a1d7e06, which redid no stage of the slices or of revision A's top,
+so that every run judges the layouts of release 1.4.
 
 | Configuration | Verdict | Notes |
 |---|---|---|
 | vrf_slice | SIGNOFF OPEN, 26 checks passed | open: coverage, mutants (the fixed fence bench, below); setup +36.4 ps (SS), hold +17.6 ps (FF), mode shift setup +4.68 ns, IR drop 0.213% |
 | vrf_top | SIGNOFF OPEN, 28 checks passed | open: levels (the slice is OPEN); setup +4.3 ps (SS), hold +4.6 ps (FF), mode shift setup +397.4 ps and hold +4.6 ps, IR drop 1.582%, 550.9 mW |
 | vrf_slice_revb | SIGNOFF OPEN, 27 checks passed | open: coverage, mutants; setup +27.4 ps (SS), hold +17.6 ps (FF), IR drop 0.213%; frozen check passed |
-| vrf_top_revb | not run on this build by the time of this commit | its whole run follows vrf_top's; the ECO count passes (60 cells, 33 gates) |
-| vrf_top_revb_metal | SIGNOFF FAIL, 28 checks passed | failed: frozen; open: levels; setup +4.2 ps (SS), hold +7.3 ps (FF), 550.3 mW; frozen: the metal step rebuilt as in release 1.2 (3 spare gates, 0 cells added or moved, 7 nets touched), but rerouting the touched net `_017789_` on M2 to M4 removed one of its V4 vias and its M5 landing at (4.908, 201.852) um, so layers M5 and V4 change; the step must keep the touched nets' wires above M4 |
-| make checks | FAIL at one check | flat timing of revision B misses setup by 1.3 ps at the slow corner (slice 5's read port 1 `ready` register, behind revision B's hold round); every other check passed: scan flush of both levels and revisions (top 66,085 / 66,197 flops in 40 chains), four-state outputs, slice utilization 45.7%, SLVT 4.1% / 15.7%, channels 10.368 um, aspect 2.94 to 1, flat timing of revision A (setup +8.3 ps slow, hold +14.0 ps fast), ECO counts (slice, top, metal step 0 cells and 3 spares), views check of all five configurations, feed points; port-clocks not run |
+| vrf_top_revb | SIGNOFF OPEN, 29 checks passed | open: levels; setup +4.2 ps (SS), hold +3.7 ps (FF), mode shift setup +397.4 ps, IR drop 1.583%, 550.3 mW; frozen placement passed with the 57 cells that its hold and setup stages moved |
+| vrf_top_revb_metal | SIGNOFF OPEN, 29 checks passed | open: levels; setup +4.2 ps (SS), hold +3.7 ps (FF), mode shift setup +227.5 ps, 550.3 mW; frozen passed (3 spare gates, 0 cells added or moved, 7 nets touched, M5 to M9 and V4 to V8 unchanged) |
+| make checks | PASS | on the build of a1d7e06: scan flush of both levels and revisions (top 66,085 / 66,197 flops in 40 chains), four-state outputs, slice utilization 45.7%, SLVT 4.1% / 15.7%, channels 10.368 um, aspect 2.94 to 1, flat timing (setup +8.3 / +8.5 ps slow, hold +14.0 / +13.6 ps fast), ECO counts (slice 84 cells, top 90 cells, metal step 0 cells and 3 spares), views check of all five configurations, feed points |
+| make port-clocks | PASS | all five configurations at SS, TT and FF (doc/integration.rst, section 5.3) |
 
-Nothing of release 1.3 is signed off yet. The slice configurations end
-SIGNOFF OPEN, and vrf_top passes every check but levels, which is open only
-because its slice is. The slice configurations end SIGNOFF OPEN: their coverage and mutants checks
-run the fixed slice fence bench (tb/vrf_slice_fence_tb.sv), which takes two
-reads of bank 1 on every read port at two successive edges and so demands a
-read latency of 8, and fails under the read admission that the requirement
-of 6 needs. Both checks stand in signoff/pending with that reason. Every other
-check of both slices passes. The slice's surviving mutants of the earlier
-closing run are still open as well (signoff/pending).
+Nothing of release 1.4 is signed off. The slice configurations end SIGNOFF
+OPEN: their coverage and mutants checks run the fixed slice fence bench
+(tb/vrf_slice_fence_tb.sv), which takes two reads of bank 1 on every read
+port at two successive edges and so demands a read latency of 8, and fails
+under the read admission that the requirement of 6 needs. Both checks stand
+in signoff/pending with that reason. Every other check of both slices
+passes, and each top passes every check but levels, which is open only
+because its slice is. The slice's surviving mutants of the earlier closing
+run are still open as well (signoff/pending).
 
 Earlier releases: release 1.2 (commit 875d175) signed off all five
 configurations with the faults above; release 1.1 (commit 4fe557e) the first
 four, with revision B's ID word at 0x5652_0001; release 1.0 (commit 0b842e5)
 the same design with the top at 2.39 to 1. Each stays reproducible from its
-commit, and a build of release 1.3 no longer gives their layouts, since the
+commit, and a build of release 1.4 no longer gives their layouts, since the
 RTL, the constraints and the top's ECO stages changed. Every ECO script and
 patch of revision B (eco/) and its metal step run again on the new layouts,
 so none is out of use.
@@ -68,29 +77,29 @@ so none is out of use.
 
 The following table gives each target of the specification with the figures
 of release 1.2 (its release run of commit c8b50fd, runs/release_1_2.rst) and
-of release 1.3 (the sign-off runs and `make checks` on the build of commit
-618ecb3, runs/faults_1_2.rst). Where revisions A and B differ, both are
-given as A / B.
+of release 1.4 (the sign-off runs above, and `make checks` on the build of
+commit a1d7e06, runs/faults_1_2.rst). Where revisions A and B differ, both
+are given as A / B.
 
-| Target | Specification | Release 1.2 | Release 1.3 | Status |
+| Target | Specification | Release 1.2 | Release 1.4 | Status |
 |---|---|---|---|---|
-| vclk at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, setup uncertainty 30 ps | slice +39.3 / +35.9 ps, top +8.4 / +7.7 ps | slice +36.4 / +27.4 ps, top +4.3 ps (A; B not yet signed off) | met for A |
-| Hold, SS/TT/FF, uncertainty 8 ps | no negative slack | slice +18.5 ps, top +3.1 / +6.1 ps (FF) | slice +17.6 / +17.6 ps, top +4.6 ps (A, FF) | met for A |
-| Flat timing across the hierarchy | as above | setup +8.7 / +8.7 ps (SS), hold +18.7 / +18.8 ps (FF) | setup +8.3 / -1.3 ps (SS), hold +14.0 / +18.2 ps (FF) | met for A, missed for B |
-| pclk, scan shift | 100 MHz each, setup and hold in every mode | met in modes func and shift, `scan_en` untimed (held by case analysis) | met in modes func and shift at both levels, `scan_en` timed in mode shift (slice setup +4.68 ns, hold +17.6 ps; top setup +397.4 ps, hold +4.6 ps, revision A) | met for A |
+| vclk at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz, setup uncertainty 30 ps | slice +39.3 / +35.9 ps, top +8.4 / +7.7 ps | slice +36.4 / +27.4 ps, top +4.3 / +4.2 ps | met |
+| Hold, SS/TT/FF, uncertainty 8 ps | no negative slack | slice +18.5 ps, top +3.1 / +6.1 ps (FF) | slice +17.6 / +17.6 ps, top +4.6 / +3.7 ps (FF) | met |
+| Flat timing across the hierarchy | as above | setup +8.7 / +8.7 ps (SS), hold +18.7 / +18.8 ps (FF) | setup +8.3 / +8.5 ps (SS), hold +14.0 / +13.6 ps (FF) | met |
+| pclk, scan shift | 100 MHz each, setup and hold in every mode | met in modes func and shift, `scan_en` untimed (held by case analysis) | met in modes func and shift at both levels, `scan_en` timed in mode shift (slice setup +4.68 ns, hold +17.6 ps; top setup +397.4 / +397.4 ps, +227.5 ps after the metal step, hold +4.6 / +3.7 ps) | met |
 | Port budgets | lane 380 ps, command 500 ps, APB 5 ns, `scan_en` 500 ps | held by the constraints; `scan_en` unchecked | held by the constraints, sdc check passes at both levels | met |
 | Operand read latency | at most 6 cycles pin to pin | 6 in the workload, 7 and 8 under bank conflicts (fault) | 4 to 6 for every accepted read (read admission; `vrf_read_latency_tb`, 6 in the workload) | met |
 | Permute throughput | at least 15 elements per cycle | 16.0 (spread), 15.75 (segment) | same | met |
-| Pass selection | one cycle, revision B included | top setup +8.4 / +7.7 ps | top setup +4.3 ps (A) | met for A |
-| Static IR drop | 3% per rail: 0.8% slice, 2.2% top | slice 0.213%, top 1.583% / 1.584% | slice 0.213% / 0.213%, top 1.582% (A) | met |
-| SLVT cells | at most 28% | slice 1.7%, top 15.8% | slice 4.1%, top 15.7% (A) | met |
+| Pass selection | one cycle, revision B included | top setup +8.4 / +7.7 ps | top setup +4.3 / +4.2 ps | met |
+| Static IR drop | 3% per rail: 0.8% slice, 2.2% top | slice 0.213%, top 1.583% / 1.584% | slice 0.213% / 0.213%, top 1.582% / 1.583% | met |
+| SLVT cells | at most 28% | slice 1.7%, top 15.8% | slice 4.1% / 4.1%, top 15.7% / 15.7% | met |
 | Slice utilization | 46% routed | 45.7% / 45.8% | 45.7% (A) | met |
 | Channels between slices | at most 12 um | 10.368 um | 10.368 um | met |
 | Routing layers | slice M1 to M6, top M7 | slice M2 to M6, top M2 to M7 | same | met |
 | Top aspect ratio | about 3 to 1 (2.9 to 3.1) | 2.94 to 1 (869.184 x 295.920 um) | same outline | met |
-| ECO budgets | under 150 gates, at most 200 cells a slice and 250 at the top added or moved | slice 81 cells (67 gates); top 9 cells, 9 gates; metal step 0 cells, 3 spares | slice 84 cells (70 gates, 14 restored registers); top 60 cells (33 gates); metal step 0 cells, 3 spares | met |
+| ECO budgets | under 150 gates, at most 200 cells a slice and 250 at the top added or moved | slice 81 cells (67 gates); top 9 cells, 9 gates; metal step 0 cells, 3 spares | slice 84 cells (70 gates, 14 restored registers); top 90 cells (33 gates); metal step 0 cells, 3 spares | met |
 | ID word | revision in bits 7:0 | 0x5652_0001 / 0x5652_0002, B's made in metal | same | met |
-| Cells | about 177,000 | 200,381 / 200,847 over all levels | 201,630 over all levels (A) | noted |
+| Cells | about 177,000 | 200,381 / 200,847 over all levels | 201,630 / 201,998 over all levels | noted |
 
 The specification is doc/plan.rst (function, pipelines, floorplan, power
 grid, clocks) and doc/interface.rst (ports, registers and ordering rules).
@@ -144,15 +153,16 @@ stands in tools/.
 
 ## Release
 
-Release 1.3 is the commit that adds runs/faults_1_2.rst and this README's
-verdicts to the build of commit 618ecb3, whose sources and scripts made the
-layouts that its sign-off runs judged; later commits change only documents
-and run records. Its whole sign-off is not complete: vrf_top_revb and
-vrf_top_revb_metal had not been run on its build when this was written,
-revision B's metal step changes one via on V4 and M5 and fails its frozen
-check, flat timing of revision B misses setup by 1.3 ps, and no configuration
-reaches SIGNOFF PASS while the fixed fence bench contradicts the read latency
-limit (signoff/pending).
+Release 1.4 is the commit that adds the sign-off verdicts of revision B's
+tops and the records of section 8 of runs/faults_1_2.rst to the build of
+commit a1d7e06, whose sources and scripts made every layout judged; later
+commits change only documents and run records. Release 1.3 (commit 050cd32,
+the build of commit 618ecb3) has the same RTL and the same layouts of the
+slices and of revision A's top, but its revision B top had no setup stage
+after its hold round (flat timing 1.3 ps short), and its metal step changed
+one via on V4 and M5 and failed its frozen check. No configuration reaches
+SIGNOFF PASS while the fixed fence bench contradicts the read latency limit
+(signoff/pending).
 
 Release 1.2 is commit 875d175, which adds the release run's verdicts and
 figures (runs/release_1_2.rst) to commit c8b50fd. Its revision B top is the
