@@ -49,21 +49,22 @@ empty, and the chip must supply the bank layout under the cell name
 ``fakeregfile_128x64``.
 
 Figures that depend on the outline, the placement or the routing stand in the
-tables marked "Layout figures", each with the run that made it. Release 1.3
-lays both levels out again from the mended RTL with the floorplan, pin and
-grid scripts of release 1.2, so the outline, pin and supply pin figures, from
-the build of commit 1bbf763, are expected to hold. The dies of release 1.3
-have the same sizes (slice 92.016 x 164.160 um, top 869.184 x 295.920 um),
-but its pin places were not compared with those of that build. The timing figures of section 4 come from the sign-off runs and
-``make checks`` of release 1.3 (the build of commit 618ecb3,
-runs/faults_1_2.rst). The clock arrival, IR drop, power, scan flop, ECO and
-spare cell figures of sections 5 to 10 were measured on the layouts of
-release 1.2 (the build of commit 1bbf763 and the release run of commit
-c8b50fd) and were not measured again on those of release 1.3, whose slices
-carry the read admission and whose top ends with a setup stage, so they can
-differ slightly. Where the tables give revision B's top, the figures are
-those of its placed-cell step (``vrf_top_revb``) and hold for its metal step
-(``vrf_top_revb_metal``) as well, unless a note says otherwise.
+tables marked "Layout figures", each with the run that made it. Release 1.4
+has the layouts of release 1.3, which lays both levels out again from the
+mended RTL with the floorplan, pin and grid scripts of release 1.2, and a
+new revision B of the top. The outline, pin and supply pin figures, from
+the build of commit 1bbf763, are expected to hold. The dies have the same
+sizes (slice 92.016 x 164.160 um, top 869.184 x 295.920 um), but their pin
+places were not compared with those of that build. The timing figures of
+section 4, the clock arrivals of section 5.3 and the ECO figures of section
+9 come from the sign-off runs, ``make checks`` and ``make port-clocks`` of
+release 1.4 (the builds of commits 618ecb3 and a1d7e06,
+runs/faults_1_2.rst), and so do the IR drop and power figures of section
+7.2, the scan flops of section 8 and the spare groups of section 10
+(``make spare-cells`` on the build of commit a1d7e06). Where the tables give revision
+B's top, the figures are those of its placed-cell step (``vrf_top_revb``)
+and hold for its metal step (``vrf_top_revb_metal``) as well, unless a note
+says otherwise.
 
 2. Outline and Orientation
 ==========================
@@ -329,7 +330,7 @@ at the top is the arrival at the slice's ``vclk`` pin plus the slice's own.
 
 The sign-off command's clocks check holds the port registers of every level
 to 50 ps of their mean on vclk (500 ps on pclk and in mode shift). Its
-figures in mode func, from the whole runs of release 1.3 (the slices and
+figures in mode func, from the whole runs of release 1.4 (the slices and
 revision A's top on the build of commit 618ecb3, revision B's top on the
 build of commit a1d7e06), are given in the following table as the mean
 arrival and the largest deviation from it.
@@ -347,7 +348,7 @@ Top B pclk  203.9, 4.7 ps             142.7, 2.7 ps             108.0, 2.4 ps
 
 ``make port-clocks`` measures the same arrivals per port group from the
 gathered views and layouts, with the clock ports driven at 40 ps. Its figures
-for the layouts of release 1.3 (run on the build of commit a1d7e06) are given
+for the layouts of release 1.4 (run on the build of commit a1d7e06) are given
 in the following table as the mean arrival and the spread (latest minus
 earliest) over the group's registers. The top's lane ports reach no register
 of the top, so the top's lane row gives the arrival at the eight slices'
@@ -473,8 +474,8 @@ levels because their drops add: 0.8% for the slice (5.6 mV at 0.7 V) and 2.2%
 for the top (15.4 mV). Both shares assume 2.0 mW for each bank. The slice is
 analysed with ideal supplies at its M6 pins, and the top with ideal supplies at
 its bump feed points, with each slice counted at the power of its own run. The
-results are given in the following table, from the whole sign-off runs of the
-release run of commit c8b50fd. Every figure rests on the bank's power, which
+results are given in the following table, from the whole sign-off runs of
+release 1.4 (section 1). Every figure rests on the bank's power, which
 is only what its typical-only view and the 2.0 mW assumption state, so all of
 them are estimates.
 
@@ -484,10 +485,10 @@ Layout figures: IR drop and power (estimates)
 ==========================  ================  ================  ================  ================
 Figure                      Slice A           Slice B           Top A             Top B
 ==========================  ================  ================  ================  ================
-Worst drop, VDD             0.213% (1.49 mV)  0.213% (1.49 mV)  1.567% (11.0 mV)  1.568% (11.0 mV)
-Worst drop, VSS             0.210% (1.47 mV)  0.210% (1.47 mV)  1.583% (11.1 mV)  1.584% (11.1 mV)
+Worst drop, VDD             0.213% (1.49 mV)  0.213% (1.49 mV)  1.566% (11.0 mV)  1.566% (11.0 mV)
+Worst drop, VSS             0.210% (1.47 mV)  0.210% (1.47 mV)  1.582% (11.1 mV)  1.583% (11.1 mV)
 Share                       0.8%              0.8%              2.2%              2.2%
-Power, workload, TT         65.7 mW           65.7 mW           550.2 mW          551.6 mW
+Power, workload, TT         65.6 mW           65.7 mW           550.9 mW          550.3 mW
 ==========================  ================  ================  ================  ================
 
 The top's drop is higher than release 1.0's (1.302% on the old outline) and
@@ -524,14 +525,15 @@ follow the netlist of the revision that is tested.
 Scan bits            Clock   Chains                                  Flops per chain
 ===================  ======  ======================================  ====================
 4 s + c (0 to 31)    vclk    chain c (0 to 3) of slice s             1,668 (revision A), 1,668
-                                                                     to 1,679 (revision B)
+                                                                     to 1,680 (revision B)
 32 to 38             vclk    the top's own vclk chains               1,805 to 1,810
-39                   pclk    the APB logic                           43
+39                   pclk    the APB logic                           44
 ===================  ======  ======================================  ====================
 
 The flop counts depend on the netlist of each revision and are given in the
-following table, from the scan flush of the project's checks in the release
-run of commit c8b50fd, which traces every chain through the routed netlists.
+following table, from the scan flush of the project's checks on the build
+of commit a1d7e06 (release 1.4), which traces every chain through the routed
+netlists.
 
 Layout figures: scan flops
 --------------------------
@@ -540,13 +542,14 @@ Layout figures: scan flops
 Figure                  Revision A    Revision B
 ======================  ============  ============
 Flops in one slice      6,672         6,686
-Flops in the top        12,708        12,708
-Flops in all 40 chains  66,084        66,196
+Flops in the top        12,709        12,709
+Flops in all 40 chains  66,085        66,197
 ======================  ============  ============
 
 The 14 flops by which the slice's revision B is larger are the restored
-registers of the ECO (section 9.2). They join chains 0 and 1 of each slice (3
-in chain 0 and 11 in chain 1), and both of these chains invert in revision B.
+registers of the ECO (section 9.2). They join chains 0 and 1 of each slice (2
+in chain 0 and 12 in chain 1). Of all 40 chains only chain 38 inverts, in
+both revisions.
 
 9. Revisions
 ============
@@ -697,12 +700,10 @@ spine band.
 
 ``make spare-cells`` lists the spare gates of the five routed databases by
 kind and place (scripts/spare_cells.tcl). A gate counts as unconnected while
-every input is on its group's tie net and its output drives nothing. It was
-run on the build of commit 1bbf763, in the release run of commit 9b646d4
-and in the release run of commit c8b50fd, and all three gave the totals of
-the first four lines below. The fifth, revision B after its metal step, and
-the three spares that the step uses, are from the release run of commit
-c8b50fd::
+every input is on its group's tie net and its output drives nothing. On
+the layouts of release 1.4 (the build of commit a1d7e06) it gave the
+following totals and the three spares that the metal step uses, the same as
+in the release run of release 1.2::
 
     spare cells vrf_slice: 64 gates and 6 tie cells in 6 groups, 64 unconnected, 0 used
     spare cells vrf_slice_revb: 64 gates and 6 tie cells in 6 groups, 64 unconnected, 0 used
@@ -718,33 +719,34 @@ The place is the centre of the group in the level's own coordinates, and the
 module named is the one with the most registers within 8 um in revision A.
 Some of the registers that revision B restores (section 9.1) lie beside slice
 group 1, whose nearest module there is ``u_addr_gen.u_setup``. The band groups
-4, 5, 6, 9, 10 and 11 of the top have no register within 8 um. Groups 7 and 8
-stand above slices 3 and 4, beside the switch setter.
+4, 5, 6, 9, 10 and 11 of the top have no register within 8 um. Group 7 stands
+above slice 3 beside the switch setter, and group 8 above slice 4 beside the
+pass selector.
 
-Layout figures: spare groups (make spare-cells, build of commit 1bbf763)
+Layout figures: spare groups (make spare-cells, build of commit a1d7e06)
 ------------------------------------------------------------------------
 
 =======  ======  ======================  ==========================  =====  ==============  ==============
 Level    Group   Centre (um)             Near                        Gates  Unconnected,    Unconnected,
                                                                             revision A      revision B
 =======  ======  ======================  ==========================  =====  ==============  ==============
-Slice    0       (26.109, 146.897)       ``u_addr_gen``              16     16              16
-Slice    1       (30.375, 147.015)       ``u_pass``                  16     16              16
-Slice    2       (38.867, 41.884)        ``u_xbar.g_output[1]``      8      8               8
-Slice    3       (54.742, 41.782)        ``g_port[3].u_skid``        8      8               8
-Slice    4       (39.292, 122.749)       ``u_pass``                  8      8               8
-Slice    5       (54.830, 122.580)       ``u_pass.u_write_queue``    8      8               8
-Top      0       (443.286, 235.356)      ``u_spine.u_selector``      16     16              16
-Top      1       (451.288, 235.389)      ``u_spine.u_selector``      16     16              16
-Top      2       (443.279, 239.541)      ``u_spine.u_selector``      16     16              16
-Top      3       (451.170, 239.439)      ``u_spine.u_selector``      16     16              16
+Slice    0       (26.467, 145.041)       ``u_addr_gen``              16     16              16
+Slice    1       (30.851, 145.176)       ``u_pass``                  16     16              16
+Slice    2       (38.664, 41.614)        ``u_xbar.g_output[0]``      8      8               8
+Slice    3       (55.039, 41.749)        ``g_port[3].u_skid``        8      8               8
+Slice    4       (39.089, 122.647)       ``u_pass.g_entry[3]``       8      8               8
+Slice    5       (54.884, 122.918)       ``u_pass.u_write_queue``    8      8               8
+Top      0       (454.417, 228.808)      ``u_spine.u_selector``      16     16              16
+Top      1       (462.469, 228.893)      ``u_spine.u_selector``      16     16              16
+Top      2       (454.481, 232.858)      ``u_spine.u_selector``      16     16              16
+Top      3       (462.237, 232.993)      ``u_spine.u_selector``      16     16              16
 Top      4       (77.119, 234.799)       band above slice 0          8      8               8, 5 after the
                                                                                             metal step
 Top      5       (179.084, 234.799)      band above slice 1          8      8               8
 Top      6       (281.961, 234.765)      band above slice 2          8      8               8
-Top      7       (384.244, 234.833)      ``u_spine.u_setter``        8      8               8
-Top      8       (486.992, 234.697)      ``u_spine.u_setter``        8      8               8
-Top      9       (588.850, 234.731)      band above slice 5          8      8               8
+Top      7       (384.338, 235.035)      ``u_spine.u_setter``        8      8               8
+Top      8       (487.134, 234.833)      ``u_spine.u_selector``      8      8               8
+Top      9       (589.032, 234.799)      band above slice 5          8      8               8
 Top      10      (691.274, 234.934)      band above slice 6          8      8               8
 Top      11      (793.867, 234.866)      band above slice 7          8      8               8
 =======  ======  ======================  ==========================  =====  ==============  ==============
