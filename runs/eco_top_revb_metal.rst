@@ -159,10 +159,13 @@ check with M1 in the list failed on the V1 landings, as it should.
 .. image:: top_revb_metal.png
    :width: 600
 
-The picture (``make top-metal-picture``, from the final DEF of this build)
-shows the area from (0, 195) to (90, 245) um with only the touched nets'
-wires: M3 upright and M4 across, from the APB registers at the lower left to
-group 4 at the upper right.
+The picture (``make top-metal-picture``, redrawn from the final DEF of the
+build of commit a1d7e06, release 1.4) shows the area from (0, 195) to
+(90, 245) um with only the touched nets' wires: M3 upright and M4 across,
+from the APB registers at the lower left to group 4 at the upper right. In
+that layout ``u_apb_regs.rdata_q[1]`` stands at x = 138.6 um, so the two
+wires that leave the area on the right are its new D net
+(``eco_metal_2_Y``) and the net of its old driver (``_017792_``).
 
 5. Timing
 ---------
