@@ -252,8 +252,10 @@ with an empty HOME on a fresh clone of commit 618ecb3) passed in 893 s.
   landing of a touched net, and flat timing of revision B missed setup by
   1.3 ps at the slow corner (section 6). Both are mended in section 8.
 * The layout pictures are drawn from the GDS by scripts/layout_picture.py,
-  because the timer's GUI could not write an image on this machine
-  (GUI-0078 with every image format).
+  because the timer's GUI failed to write them (GUI-0078 with every image
+  format). The same GUI later wrote the metal step's picture
+  (runs/top_revb_metal.png, section 8); the cause of the failure was not
+  traced.
 
 8. Revision B Completed
 -----------------------
@@ -325,7 +327,8 @@ through the spare gates and their new wires of 94 to 117 um, 170 ps longer than 
     PASS  frozen       17 of 17 items passed, 484 s
     SIGNOFF OPEN vrf_top_revb_metal (not signed off): 29 passed; open: levels; not applicable: antenna, rebuilt, faults, record
 
-``make port-clocks`` on the same build passed for all five configurations
+``make top-metal-picture`` redrew runs/top_revb_metal.png from the new
+metal step. ``make port-clocks`` on the same build passed for all five configurations
 at the three corners (doc/integration.rst, section 5.3). ``make checks``
 (09:46 to 10:12 UTC) passed every check. Flat timing of revision B (after
 the metal step) gave setup +8.5 ps at the slow corner and hold +13.6 ps at
