@@ -336,6 +336,12 @@ the fast one, against -1.3 ps and +18.2 ps in section 6, and revision A's
 figures were as before (+8.3 ps, +14.0 ps). CI (.ci/run with an empty HOME on
 a fresh clone of commit 9154bf4) passed in 797 s.
 
+``make slice-mutant-proofs`` (10:16 to 10:29 UTC) found the closing run's
+survivors in the release 1.4 RTL at their new lines and ended as on release
+1.2: mutant 92 is caught by a bench run, 0, 12, 103, 105, 107 and 111 are
+refuted with the slice's inputs free, and 93 is undecided within its
+budget. The row slice_mutant_proofs of signoff/pending stays.
+
 The fixed fence bench still contradicts the read latency limit (section 7),
 so no configuration reaches SIGNOFF PASS.
 
