@@ -50,6 +50,10 @@ unit-fail-once-faults:
 	    -e 's/ | ~read_admit\[p\];/;/')
 	$(call unit_fault_once,vrf_read_hold_tb,rtl/slice/vrf_addr_gen_index.sv,\
 	    -e 's/ \& lane_bank_busy\[req_bank_q\[k\]\];/;/')
+	$(call unit_fault_once,vrf_apb_cutoff_tb,rtl/top/vrf_apb_regs.sv,\
+	    -e '/^      pending_q <= 1.b0;$$/d' \
+	    -e 's/^      dropped_q <= 1.b0;$$/      dropped_q <= pending_q;/' \
+	    -e 's/^  logic pending_q;/  logic pending_q = 1'"'"'b0;/')
 	$(call unit_fault_once,vrf_pass_hold_tb,rtl/slice/vrf_pass_buffer.sv,\
 	    -e 's/(lane_taken\[k\] \&\& wait_count_q\[k\] != 3'"'"'d4)/(waiting[k] \&\& wait_count_q[k] != 3'"'"'d4)/')
 
