@@ -231,8 +231,11 @@ with an empty HOME on a fresh clone of commit 618ecb3) passed in 893 s.
   specification sets no bound on a gather's time.
 * An APB access from a second master can complete with its own response at
   the edge at which the reset clears the APB logic. The bench accepts it.
-* Whether a cut-off write of 1 to ERROR bit 0 acts at most once is not
-  checked by the APB bench.
+* Interface section 7.2 gives no bound on when an access held over the
+  reset completes. The cut-off bench (section 8) takes the latest leave edge
+  plus the wait states of section 6.2 as its bound. It cannot see whether a
+  cut-off clear of ERROR acted twice before the logic left reset, since
+  that is invisible at the ports.
 * The lane model leaves out a permute read that loses its bank to another
   permute read only, and three read ports run only with one write-back port.
 * The top's ``scan_en`` net is a chain of about 30 repair buffers (2.3 ns at
@@ -326,6 +329,15 @@ through the spare gates and their new wires of 94 to 117 um, 170 ps longer than 
     SIGNOFF OPEN vrf_top_revb (not signed off): 29 passed; open: levels; not applicable: antenna, rebuilt, faults, record
     PASS  frozen       17 of 17 items passed, 484 s
     SIGNOFF OPEN vrf_top_revb_metal (not signed off): 29 passed; open: levels; not applicable: antenna, rebuilt, faults, record
+
+A unit bench of the APB block under pclk resets
+(tests/unit/vrf_apb_cutoff_tb.sv) checks that a write of 1 to ERROR bit 0
+cut off by the reset acts at most once and before the logic leaves reset,
+with a later error kept set, and that an access of a second master set up
+during the reset is served with its own response after the leave edge. It
+passes on the RTL (889 resets, 303 clears cut, 333 held accesses), and a
+cut-off clear replayed after the reset fails it (``make unit-fail-once``),
+which the older reset bench does not see.
 
 ``make top-metal-picture`` redrew runs/top_revb_metal.png from the new
 metal step. ``make port-clocks`` on the same build passed for all five configurations
