@@ -36,7 +36,8 @@ both levels out again from the mended RTL (runs/faults_1_2.rst):
 Release 1.4 completes revision B of those layouts: a setup stage follows the
 hold round of revision B's top, as at revision A, and the metal step loads
 its spare gates only from nets routed at or below M4, so that M5 and above
-keep every shape. A unit testbench of the pass buffer's read hold is added
+keep every shape. Unit testbenches of the pass buffer's read hold and of
+APB accesses cut off or held over a pclk reset are added
 (runs/faults_1_2.rst, section 8).
 
 The sign-off runs gave the following verdicts. The slices and vrf_top were
