@@ -346,7 +346,8 @@ at the three corners (doc/integration.rst, section 5.3). ``make checks``
 the metal step) gave setup +8.5 ps at the slow corner and hold +13.6 ps at
 the fast one, against -1.3 ps and +18.2 ps in section 6, and revision A's
 figures were as before (+8.3 ps, +14.0 ps). CI (.ci/run with an empty HOME on
-a fresh clone of commit 9154bf4) passed in 797 s.
+a fresh clone of commit 9154bf4) passed in 797 s, and again on a fresh
+clone of commit 1daf4cc, with the cut-off bench, in 909 s.
 
 ``make slice-mutant-proofs`` (10:16 to 10:29 UTC) found the closing run's
 survivors in the release 1.4 RTL at their new lines and ended as on release
