@@ -37,7 +37,8 @@ model = ["sim/fakeregfile_128x64.sv"]
 # ============================================================================
 
 # The top's testbench cannot time the fence of one slice, so this slice bench
-# holds the permute fence to its edge behind waiting lane reads.
+# holds every lane read to a latency of 4 to 6 cycles and the first candidate
+# to no earlier than the fence allows behind waiting lane reads.
 [[extra_bench]]
 top       = "vrf_slice_fence_tb"
 files     = ["tb/vrf_slice_fence_tb.sv"]

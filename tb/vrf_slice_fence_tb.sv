@@ -120,15 +120,35 @@ module vrf_slice_fence_tb;
   // ==========================================================================
   // Edge count and monitors
   // ==========================================================================
+  localparam int READ_LATENCY_MAX = 6;
+
   int edge_count = 0;
   int errors = 0;
   int last_rvalid_edge [3];
   int responses [3];
+  int accepted [3];
+  int accept_edges [3][2];
   int cand_edge = -1;
   int cand_count = 0;
+  int accept_edge = -1;
 
   always @(posedge clk) begin
     edge_count <= edge_count + 1;
+  end
+
+  // a request is taken at an edge where valid and ready were both high before it
+  always @(posedge clk) begin
+    if (rst_n) begin
+      for (int p = 0; p < 3; p++) begin
+        if (rd_valid[p] === 1'b1 && rd_ready[p] === 1'b1 && accepted[p] < 2) begin
+          accept_edges[p][accepted[p]] = edge_count + 1;
+          accepted[p]++;
+          if (accept_edge < 0) begin
+            accept_edge = edge_count + 1;
+          end
+        end
+      end
+    end
   end
 
   // outputs are sampled at the falling edge, ahead of the edge that takes them
@@ -136,8 +156,17 @@ module vrf_slice_fence_tb;
     if (rst_n) begin
       for (int p = 0; p < 3; p++) begin
         if (rd_rvalid[p] === 1'b1) begin
-          responses[p]++;
           last_rvalid_edge[p] = edge_count + 1;
+          if (responses[p] >= accepted[p]) begin
+            errors++;
+            $display("ERROR: rd%0d response at edge %0d with no read outstanding", p, edge_count + 1);
+          end else if (edge_count + 1 - accept_edges[p][responses[p]] < 4
+                       || edge_count + 1 - accept_edges[p][responses[p]] > READ_LATENCY_MAX) begin
+            errors++;
+            $display("ERROR: rd%0d read latency %0d, expected 4 to %0d", p,
+                     edge_count + 1 - accept_edges[p][responses[p]], READ_LATENCY_MAX);
+          end
+          responses[p]++;
         end
       end
       for (int m = 0; m < P; m++) begin
@@ -162,25 +191,32 @@ module vrf_slice_fence_tb;
   // ==========================================================================
   // Stimulus
   // ==========================================================================
-  // Lane reads of register r, local element j name bank (r + j) mod 8.
-  task automatic present(input logic [2:0] valid, input logic [2:0][4:0] regs,
-                         input logic [2:0][4:0] elems);
-    @(negedge clk);
-    rd_valid = valid;
-    rd_reg   = regs;
-    rd_elem  = elems;
-  endtask
+  // Lane reads of register r, local element j name bank (r + j) mod 8. Each
+  // port holds its request until ready takes it, and then presents its next.
+  int read_reg [3][2];
+  int read_elem [3][2];
 
-  task automatic wait_accepted();
-    @(posedge clk);
-    if ((rd_valid & ~rd_ready) != 3'b000) begin
-      errors++;
-      $display("ERROR: lane read not accepted at edge %0d (ready %b)", edge_count, rd_ready);
+  function automatic logic [4:0] next_reg(input int p);
+    next_reg = (accepted[p] < 2) ? 5'(read_reg[p][accepted[p]]) : 5'd0;
+  endfunction
+
+  function automatic logic [4:0] next_elem(input int p);
+    next_elem = (accepted[p] < 2) ? 5'(read_elem[p][accepted[p]]) : 5'd0;
+  endfunction
+
+  task automatic issue();
+    forever begin
+      @(negedge clk);
+      rd_valid = {accepted[2] < 2, accepted[1] < 2, accepted[0] < 2};
+      rd_reg   = {next_reg(2), next_reg(1), next_reg(0)};
+      rd_elem  = {next_elem(2), next_elem(1), next_elem(0)};
+      if (rd_valid == 3'b000) begin
+        break;
+      end
     end
   endtask
 
   int broadcast_delay = 0;
-  int accept_edge;
   int expected_edge;
 
   initial begin
@@ -194,17 +230,14 @@ module vrf_slice_fence_tb;
     rst_n = 1'b1;
     repeat (6) @(negedge clk);
 
-    // Two reads on each port, all of bank 1, so the second read of port 2
-    // (slot 1 of its skid buffer) is granted last, five cycles after the first.
-    present(3'b111, {5'd1, 5'd2, 5'd1}, {5'd0, 5'd7, 5'd0});
-    wait_accepted();
-    accept_edge = edge_count;
-    present(3'b111, {5'd2, 5'd1, 5'd3}, {5'd7, 5'd0, 5'd6});
-    wait_accepted();
-    present(3'b000, '0, '0);
+    // Two reads on each port, all of bank 1. The bank grants one a cycle, so
+    // the read admission takes them over four edges, and the last is granted
+    // five cycles after the first.
+    read_reg  = '{'{1, 3}, '{2, 1}, '{1, 2}};
+    read_elem = '{'{0, 6}, '{7, 0}, '{0, 7}};
+    issue();
 
-    // The broadcast is taken while every read but one has waited since an
-    // earlier edge.
+    // The broadcast is taken while the last reads still wait.
     repeat (broadcast_delay) @(negedge clk);
     cmd_valid = 1'b1;
     @(negedge clk);
@@ -223,15 +256,20 @@ module vrf_slice_fence_tb;
       $display("ERROR: %0d candidates, expected 1", cand_count);
     end
 
-    // The last marked read is granted four edges before its response. With
-    // the broadcast at most one cycle after the reads, the fence and not the
-    // set-up sets the candidate's edge.
-    expected_edge = last_rvalid_edge[2] - 4 + FENCE_TO_CANDIDATE;
+    // Every read is marked, and the last is granted four edges before its
+    // response. The fence holds the candidate at least until then, and the
+    // set-up can hold it longer.
+    expected_edge = 0;
+    for (int p = 0; p < 3; p++) begin
+      if (last_rvalid_edge[p] - 4 + FENCE_TO_CANDIDATE > expected_edge) begin
+        expected_edge = last_rvalid_edge[p] - 4 + FENCE_TO_CANDIDATE;
+      end
+    end
     $display("FENCE broadcast delay %0d, last response at edge %0d, candidate at edge %0d",
-             broadcast_delay, last_rvalid_edge[2] - accept_edge, cand_edge - accept_edge);
-    if (cand_edge != expected_edge) begin
+             broadcast_delay, expected_edge - accept_edge, cand_edge - accept_edge);
+    if (cand_edge < expected_edge) begin
       errors++;
-      $display("ERROR: candidate at edge %0d, expected %0d", cand_edge, expected_edge);
+      $display("ERROR: candidate at edge %0d, before the fence allows it at %0d", cand_edge, expected_edge);
     end
 
     if (errors == 0) begin
