@@ -56,4 +56,13 @@ unit-fail-once-faults:
 	    -e 's/^  logic pending_q;/  logic pending_q = 1'"'"'b0;/')
 	$(call unit_fault_once,vrf_pass_hold_tb,rtl/slice/vrf_pass_buffer.sv,\
 	    -e 's/(lane_taken\[k\] \&\& wait_count_q\[k\] != 3'"'"'d4)/(waiting[k] \&\& wait_count_q[k] != 3'"'"'d4)/')
+# read order and admission mutants of the slice
+	$(call unit_fault_once,vrf_read_latency_tb,rtl/slice/vrf_lane_order.sv,\
+	    -e 's/\& (|(bank_x \& load_bank\[y \/ 2\]));/\& ((x == 4 \&\& y == 3) | (|(bank_x \& load_bank[y \/ 2])));/')
+	$(call unit_fault_once,vrf_read_latency_tb,rtl/slice/vrf_lane_order.sv,\
+	    -e 's/~|(read_next\[2\*p +: 2\] \& ~read_first\[2\*p +: 2\]);/~(read_next[2*p] \& ~read_first[2*p]) \& ~(read_next[2*p+1] \& ~read_first[2*p+1] \& (p != 0));/')
+	$(call unit_fault_once,vrf_read_latency_tb,rtl/slice/vrf_lane_order.sv,\
+	    -e 's/~|(read_next\[2\*p +: 2\] \& ~read_first\[2\*p +: 2\]);/~(read_next[2*p] \& ~read_first[2*p]) \& ~(read_next[2*p+1] \& ~read_first[2*p+1] \& (p != 1));/')
+	$(call unit_fault_once,vrf_read_latency_tb,rtl/slice/vrf_lane_order.sv,\
+	    -e 's/~|(read_next\[2\*p +: 2\] \& ~read_first\[2\*p +: 2\]);/~(read_next[2*p] \& ~read_first[2*p]) \& ~(read_next[2*p+1] \& ~read_first[2*p+1] \& (p != 2));/')
 
