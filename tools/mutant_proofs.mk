@@ -28,14 +28,15 @@ slice-mutant-proofs: $(REVB_COPY)/patched
 # ============================================================================
 # Bad inputs
 # ============================================================================
-# A mutant that the bench catches, and a survivor whose text is no longer in
-# the RTL, must both fail.
+# A mutant that the bench catches, a survivor that its unit bench misses, and
+# a survivor whose text is no longer in the RTL must each fail.
 
 slice-mutant-proofs-fail-once:
 	$(call expect_fail,proof of a mutant that changes the read ports,\
 	    $(MUTANT_PROOFS) $(MUTANT_BAD) A . $(MUTANT_WORK)/fault_caught constraints/vrf_slice.sdc $(SLICE_RTL))
 	grep -q 'NOT-EQUIVALENT' $(MUTANT_WORK)/fault_caught/summary.txt
+	grep -q 'vrf_read_latency_tb gave no FAIL line of its own' $(MUTANT_WORK)/fault_caught/summary.txt
 	$(call expect_fail,proof of a survivor whose text has gone,\
 	    $(MUTANT_PROOFS) $(MUTANT_BAD) B . $(MUTANT_WORK)/fault_moved constraints/vrf_slice.sdc $(SLICE_RTL))
 	grep -q 'the list needs renewing' $(MUTANT_WORK)/fault_moved/summary.txt
-	@echo "slice-mutant-proofs-fail-once: both bad inputs failed"
+	@echo "slice-mutant-proofs-fail-once: every bad input failed"

@@ -10,7 +10,9 @@ eqcheck: the mutant's netlist against the unmutated RTL of ROOT (the claim),
 and against the mutant's own RTL (the synthesis step). A mutant passes only
 when both proofs end with exit 0 and an EQUIVALENT verdict, or when its row
 names a run of the bench that catches it and that run is one of the design
-file's runs or of the extra benches in the slice's sign-off configuration.
+file's runs or of the extra benches in the slice's sign-off configuration,
+or when its row names a unit testbench (unit=BENCH, tests/unit/BENCH.sv)
+that ends with its own FAIL line on the mutated copy.
 Every other end (not equivalent, no answer, a refusal, a crash, a time-out, an
 edit that no longer matches) fails. SOURCE are the slice's
 files, relative to ROOT.
@@ -19,6 +21,7 @@ Needs EQUIV_LIBS; GATESYN and EQCHECK may name the tools, MUTANT_BUDGET_S the
 wall budget of one proof and MUTANT_ONLY a comma list of mutants.
 """
 
+import glob
 import json
 import os
 import shutil
@@ -55,7 +58,7 @@ with open(list_file) as handle:
         if len(fields) != 8 or not fields[5].isdigit():
             sys.exit(f"mutant proofs: {list_file}:{number}: unparsed row")
         name, revisions, outcome, mode, path, at, original, mutated = fields
-        if outcome != "proof" and not outcome.startswith("test="):
+        if outcome != "proof" and not outcome.startswith(("test=", "unit=")):
             sys.exit(f"mutant proofs: {list_file}:{number}: outcome '{outcome}'")
         if mode not in ("replace", "reset", "twoway"):
             sys.exit(f"mutant proofs: {list_file}:{number}: mode '{mode}'")
@@ -217,6 +220,31 @@ for name in chosen:
             results.append((name, "TEST", f"caught by the bench run '{wanted}'", 0))
         else:
             results.append((name, "FAIL", f"the bench has no run '{wanted}'", 0))
+        continue
+
+    # A unit bench must fail by its own check, not by a build error.
+    if outcome.startswith("unit="):
+        bench = outcome[len("unit="):]
+        files = [os.path.join(copy, "rtl", "vrf_pkg.sv")]
+        for part in ("common", "slice", "top"):
+            files += sorted(glob.glob(os.path.join(copy, "rtl", part, "*.sv")))
+        files += sorted(glob.glob(os.path.join(project, "sim", "*.sv")))
+        files.append(os.path.join(project, "tests", "unit", f"{bench}.sv"))
+        unit_work = os.path.join(folder, "unit")
+        run([os.path.join(project, "tools", "unit_run.sh"), unit_work, bench] + files,
+            os.path.join(folder, "unit.log"))
+        found = ""
+        bench_log = os.path.join(unit_work, f"{bench}.log")
+        if os.path.isfile(bench_log):
+            with open(bench_log, errors="replace") as handle:
+                found = next((line.strip() for line in handle
+                              if line.startswith(("UNIT FAIL", "TEST FAIL", "FORWARD FAIL"))), "")
+        elapsed = time.monotonic() - start
+        if found:
+            results.append((name, "UNIT", f"caught by {bench}: {found[:160]}", elapsed))
+        else:
+            results.append((name, "FAIL", f"{bench} gave no FAIL line of its own ({tail(os.path.join(folder, 'unit.log'), 1).strip()})", elapsed))
+        print(f"mutant {name}: {results[-1][1]} in {elapsed:.0f} s", flush=True)
         continue
 
     # mutant netlist, by the project's synthesis script
