@@ -219,7 +219,13 @@ Ports                         Clock     Input delay      Output delay     Driver
 Lane ports                    vclk      380 ps, 0        380 ps, 0        BUFx4        3 fF
 Command port                  vclk      500 ps, 0        500 ps, 0        BUFx4        10 fF
 APB                           pclk      5 ns, 0          5 ns, 0          BUFx4        10 fF
-``scan_en``, ``test_mode``    vclk      500 ps, 0        --               BUFx4        --
+``scan_en``                   vclk      500 ps, 0        --               BUFx4        --
+``test_mode``                 --        static: held     --               --           --
+                                        for the whole
+                                        of functional
+                                        operation and
+                                        of a test, not
+                                        timed
 Scan data, shift              vclk or   4 ns, 0          4 ns, 0          BUFx4        10 fF
                               pclk
 ============================  ========  ===============  ===============  ===========  ==========
