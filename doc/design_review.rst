@@ -303,10 +303,10 @@ stands and the bench run, model run or flow run that covers it.
 |     | ``ready`` registers has no       |          |                                    |                                  |
 |     | budget.                          |          |                                    |                                  |
 +-----+----------------------------------+----------+------------------------------------+----------------------------------+
-| 39  | The fixed slice fence bench      | Medium   | None in the bench, which is a      | signoff/pending                  |
-|     | takes two reads of bank 1 on     |          | fixed file. The read admission     |                                  |
-|     | every read port at two           |          | keeps the limit of 6, so the bench |                                  |
-|     | successive edges, and the last   |          | fails, and the slice's coverage    |                                  |
-|     | is granted five cycles after it  |          | and mutants checks are pending.    |                                  |
-|     | is taken (latency 8).            |          |                                    |                                  |
+| 39  | The slice fence bench took two   | Medium   | The bench holds each request until | Bench, coverage and mutants      |
+|     | reads of bank 1 on every read    |          | ``ready`` takes it, checks every   | checks of ``vrf_slice`` and      |
+|     | port at two successive edges,    |          | read for a latency of 4 to 6       | ``vrf_slice_revb``               |
+|     | and the last was granted five    |          | cycles and the first candidate for | (runs/release_1_5.rst)           |
+|     | cycles after it was taken        |          | no earlier than the fence allows.  |                                  |
+|     | (latency 8).                     |          |                                    |                                  |
 +-----+----------------------------------+----------+------------------------------------+----------------------------------+

@@ -49,19 +49,20 @@ empty, and the chip must supply the bank layout under the cell name
 ``fakeregfile_128x64``.
 
 Figures that depend on the outline, the placement or the routing stand in the
-tables marked "Layout figures", each with the run that made it. Release 1.4
-has the layouts of release 1.3, which lays both levels out again from the
-mended RTL with the floorplan, pin and grid scripts of release 1.2, and a
-new revision B of the top. The outline, pin and supply pin figures, from
-the build of commit 1bbf763, are expected to hold. The dies have the same
-sizes (slice 92.016 x 164.160 um, top 869.184 x 295.920 um), but their pin
-places were not compared with those of that build. The timing figures of
-section 4, the clock arrivals of section 5.3 and the ECO figures of section
-9 come from the sign-off runs, ``make checks`` and ``make port-clocks`` of
-release 1.4 (the builds of commits 618ecb3 and a1d7e06,
-runs/faults_1_2.rst), and so do the IR drop and power figures of section
-7.2, the scan flops of section 8 and the spare groups of section 10
-(``make spare-cells`` on the build of commit a1d7e06). Where the tables give revision
+tables marked "Layout figures", each with the run that made it. The current
+layouts are those of the build of commit a1d7e06, in which the slices and
+revision A's top are as built at commit 618ecb3. They use the floorplan, pin
+and grid scripts of the build of commit 1bbf763, whose outline, pin and
+supply pin figures are given and are expected to hold. The dies have the
+same sizes (slice 92.016 x 164.160 um, top 869.184 x 295.920 um), but their
+pin places were not compared with those of that build. The sign-off slack,
+clock arrival, IR drop and power figures of sections 4, 5.3 and 7.2 and the
+verdicts of section 9 come from the whole sign-off runs of release 1.5
+(runs/release_1_5.rst). Flat timing (section 4), ``make port-clocks``
+(section 5.3), the scan flops of section 8, the ECO counts of section 9 and
+the spare groups of section 10 come from ``make checks``, ``make
+port-clocks`` and ``make spare-cells`` on the build of commit a1d7e06.
+Where the tables give revision
 B's top, the figures are those of its placed-cell step (``vrf_top_revb``)
 and hold for its metal step (``vrf_top_revb_metal``) as well, unless a note
 says otherwise.
@@ -244,13 +245,10 @@ beside the pins, and -30 ps of hold on its lane inputs once the clock tree is
 built. They matter to the chip only through the slice's timing views.
 
 The results at the budgets are given in the following table, from the whole
-sign-off runs of release 1.4 (worst slack over every endpoint, setup at SS
+sign-off runs of release 1.5 (worst slack over every endpoint, setup at SS
 and hold at FF, mode func unless noted) and from flat timing of the top with
 its eight routed slices (``make checks`` on the build of commit a1d7e06).
-The slices and revision A's top were run on the build of commit 618ecb3 and
-revision B's top on that of commit a1d7e06, which has the same layouts of
-the slices and of revision A. Revision B's top is given after its metal step
-where the two differ.
+Revision B's top is given after its metal step where the two differ.
 
 Layout figures: timing at the budgets
 -------------------------------------
@@ -336,9 +334,8 @@ at the top is the arrival at the slice's ``vclk`` pin plus the slice's own.
 
 The sign-off command's clocks check holds the port registers of every level
 to 50 ps of their mean on vclk (500 ps on pclk and in mode shift). Its
-figures in mode func, from the whole runs of release 1.4 (the slices and
-revision A's top on the build of commit 618ecb3, revision B's top on the
-build of commit a1d7e06), are given in the following table as the mean
+figures in mode func, from the whole runs of release 1.5, are given in the
+following table as the mean
 arrival and the largest deviation from it.
 
 ==========  ========================  ========================  ========================
@@ -354,7 +351,7 @@ Top B pclk  203.9, 4.7 ps             142.7, 2.7 ps             108.0, 2.4 ps
 
 ``make port-clocks`` measures the same arrivals per port group from the
 gathered views and layouts, with the clock ports driven at 40 ps. Its figures
-for the layouts of release 1.4 (run on the build of commit a1d7e06) are given
+for the current layouts (run on the build of commit a1d7e06) are given
 in the following table as the mean arrival and the spread (latest minus
 earliest) over the group's registers. The top's lane ports reach no register
 of the top, so the top's lane row gives the arrival at the eight slices'
@@ -481,7 +478,7 @@ for the top (15.4 mV). Both shares assume 2.0 mW for each bank. The slice is
 analysed with ideal supplies at its M6 pins, and the top with ideal supplies at
 its bump feed points, with each slice counted at the power of its own run. The
 results are given in the following table, from the whole sign-off runs of
-release 1.4 (section 1). Every figure rests on the bank's power, which
+release 1.5 (section 1). Every figure rests on the bank's power, which
 is only what its typical-only view and the 2.0 mW assumption state, so all of
 them are estimates.
 
@@ -538,7 +535,7 @@ Scan bits            Clock   Chains                                  Flops per c
 
 The flop counts depend on the netlist of each revision and are given in the
 following table, from the scan flush of the project's checks on the build
-of commit a1d7e06 (release 1.4), which traces every chain through the routed
+of commit a1d7e06, which traces every chain through the routed
 netlists.
 
 Layout figures: scan flops
@@ -644,9 +641,7 @@ Cells moved                 0                   57 (legalized beside
 Spare gates used            0                   0
 Counted against budget      84                  90
 Budget, added or moved      200                 250
-Sign-off                    SIGNOFF OPEN        SIGNOFF OPEN (levels)
-                            (coverage,
-                            mutants)
+Sign-off, release 1.5       SIGNOFF PASS        SIGNOFF PASS
 ==========================  ==================  ====================
 
 9.3 Metal Step of Revision B
@@ -676,21 +671,14 @@ proved equal to the patched RTL and signed off as ``vrf_top_revb_metal``, whose
 frozen check holds revision B's base layers and the unchanged layers. The
 record of the step is "Top Revision B: ID Word in Metal" (runs/).
 
-Its record run on the build of commit cd49cee and the release run of
-commit c8b50fd both gave SIGNOFF PASS with 30 checks: setup +7.7 ps at SS
-and hold +6.1 ps at FF in mode func, the same as vrf_top_revb, and the
-frozen check found the base layers and the held layers unchanged (7 nets
-routed again). ``make top-metal-count`` in the release run compares the
-final DEFs of both steps and gives::
+``make top-metal-count`` compares the final DEFs of both steps and gives,
+on the build of commit a1d7e06::
 
     eco count: 0 added, 0 moved, 0 removed, 0 resized, 0 swapped, 3 spares used
     eco count: 0 cells added, moved or swapped (limit 0), 3 gates (limit 8)
 
-On the layouts of release 1.4 (the build of commit a1d7e06) the step gives
-the same count and uses the same three spare gates. Its whole run ended
-SIGNOFF OPEN with 29 checks passed and only levels open, because the slice
-is OPEN: setup +4.2 ps at SS and hold +3.7 ps at FF in mode func, and the
-frozen check passed all 17 items.
+Its whole run of release 1.5 ended SIGNOFF PASS with 30 checks passed: setup +4.2 ps at SS and
+hold +3.7 ps at FF in mode func, and the frozen check passed all 17 items.
 
 10. Spare Cells
 ===============
@@ -707,9 +695,8 @@ spine band.
 ``make spare-cells`` lists the spare gates of the five routed databases by
 kind and place (scripts/spare_cells.tcl). A gate counts as unconnected while
 every input is on its group's tie net and its output drives nothing. On
-the layouts of release 1.4 (the build of commit a1d7e06) it gave the
-following totals and the three spares that the metal step uses, the same as
-in the release run of release 1.2::
+the build of commit a1d7e06 it gave the following totals and the three
+spares that the metal step uses::
 
     spare cells vrf_slice: 64 gates and 6 tie cells in 6 groups, 64 unconnected, 0 used
     spare cells vrf_slice_revb: 64 gates and 6 tie cells in 6 groups, 64 unconnected, 0 used
