@@ -45,11 +45,8 @@ constraints or ECO stages changed.
 |         |         | 618ecb3)            | nothing signed off, for the same fence bench          |
 |         |         |                     | (runs/faults_1_2.rst, section 8)                      |
 +---------+---------+---------------------+-------------------------------------------------------+
-| 1.5     | see     | the layouts of      | the corrected slice fence bench; the sign-off runs of |
-|         | runs/   | release 1.4         | all five configurations                               |
-|         | release |                     | (runs/release_1_5.rst)                                |
-|         | _1_5    |                     |                                                       |
-|         | .rst    |                     |                                                       |
+| 1.5     | 60b9c2f | the layouts of      | the corrected slice fence bench; all five             |
+|         |         | release 1.4         | configurations SIGNOFF PASS (runs/release_1_5.rst)    |
 +---------+---------+---------------------+-------------------------------------------------------+
 
 2. Changes Between Releases

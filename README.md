@@ -130,8 +130,8 @@ Release 1.5 is the commit that adds the verdicts above. The files that the
 sign-off runs read are those of commit edddf61; the commits after it change
 the unit testbenches' fault list, the survivor list and script of the mutant
 proofs, the text of the mutant proofs' row in signoff/pending, and
-documents. Later commits change only documents and run records. The hand-off views of
-all five configurations are built by `make views` under build/views and are
-not committed (doc/integration.rst, section 1). The earlier releases, the
-commits from which each can be rebuilt and what each signed off are listed
-in runs/releases.rst.
+documents. Later commits change only documents and run records. The
+hand-off views of all five configurations are built by `make views` under
+build/views and are not committed (doc/integration.rst, section 1). The
+earlier releases, the commits from which each can be rebuilt and what each
+signed off are listed in runs/releases.rst.
